@@ -1,7 +1,7 @@
 // Output stage. The receive register takes the five partition results, the next stage zeroes
 // occluded pixels, and the output register pushes into a two-entry FIFO whose head drives the
 // stream. Almost-full is the FIFO's second entry being taken: the stall follows a cycle later and
-// samples are two stages apart, so at most one more push can arrive.
+// samples are at least two stages apart, so at most one more push can arrive.
 module fwu_output (
   input  logic         clk,
   input  logic         rst_n,

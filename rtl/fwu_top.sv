@@ -111,6 +111,7 @@ module fwu_top (
 
   // Refill writes
   logic         cache_arvalid;
+  logic         cache_rready;
   logic [3:0]   slice_refill_valid;
   logic [3:0]   slice_refill_slot;
   logic [4:0]   slice_refill_pair;
@@ -230,7 +231,7 @@ module fwu_top (
     .m_axi_refill_arsize  (m_axi_refill_arsize),
     .m_axi_refill_arburst (m_axi_refill_arburst),
     .m_axi_refill_rvalid  (m_axi_refill_rvalid),
-    .m_axi_refill_rready  (m_axi_refill_rready),
+    .m_axi_refill_rready  (cache_rready),
     .m_axi_refill_rdata   (m_axi_refill_rdata),
     .m_axi_refill_rresp   (m_axi_refill_rresp),
     .m_axi_refill_rlast   (m_axi_refill_rlast),
@@ -250,9 +251,10 @@ module fwu_top (
     .refill_queue_full    (refill_queue_full)
   );
 
-  // The controller's own registers leave reset two edges after the port register, so the address
-  // valid is held low from the first edge that sees rst_n low.
+  // The controller's own registers leave reset two edges after the port register, so arvalid and
+  // rready are held low from the first edge that sees rst_n low.
   assign m_axi_refill_arvalid = cache_arvalid & rst_port_q;
+  assign m_axi_refill_rready = cache_rready & rst_port_q;
 
   fwu_sample_pipe u_sample_pipe (
     .clk              (clk),

@@ -5,7 +5,7 @@
 // a holding register, and all passes meet in the result register seven advancing cycles after the
 // input register.
 module fwu_warp_slice #(
-  parameter int LANES = 8
+  parameter int LANES = fwu_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,1481 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of fwu_top
+module fwu_tb;
+  import fwu_tb_pkg::*;
+
+  // Hit throughput of the specification: 16 / LANES cycles per pixel, with LANES = 4
+  localparam int HIT_CYCLES_PER_PIXEL = 4;
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] FRAME_SIZE = 8'h04;
+  localparam logic [7:0] FEAT_BASE_LO = 8'h08;
+  localparam logic [7:0] FEAT_BASE_HI = 8'h0C;
+  localparam logic [7:0] BFLOW_BASE_LO = 8'h10;
+  localparam logic [7:0] BFLOW_BASE_HI = 8'h14;
+  localparam logic [7:0] CONF_BASE_LO = 8'h18;
+  localparam logic [7:0] CONF_BASE_HI = 8'h1C;
+  localparam logic [7:0] ALPHA = 8'h20;
+  localparam logic [7:0] BETA = 8'h24;
+  localparam logic [7:0] STATUS = 8'h28;
+  localparam logic [7:0] OOF_COUNT = 8'h2C;
+  localparam logic [7:0] OOF_LAST = 8'h30;
+  localparam logic [7:0] REFILL_COUNT = 8'h34;
+
+  // Inputs change this long after the clock edge. Clock gates put the design's flops a delta
+  // after the edge in simulation, so inputs driven exactly on the edge would race them.
+  localparam real DRIVE = 0.05;
+
+  localparam longint MAX_CYCLES = 150000;
+  localparam int STALL_LIMIT = 5000;
+
+  // Clocks and resets
+  real    period_ns;
+  logic   clk = 0;
+  logic   lite_clk = 0;
+  logic   rst_n = 0;
+  logic   lite_rst_n = 0;
+  logic   checks_enabled = 0;
+  logic   lite_checks_enabled = 0;
+
+  // Ports
+  logic         s_axis_flow_tvalid = 0;
+  logic         s_axis_flow_tready;
+  logic [31:0]  s_axis_flow_tdata = 0;
+  logic         s_axis_flow_tuser = 0;
+  logic         m_axis_warp_tvalid;
+  logic         m_axis_warp_tready = 0;
+  logic [511:0] m_axis_warp_tdata;
+  logic [9:0]   m_axis_warp_tuser;
+  logic         m_axis_warp_tlast;
+  logic         m_axi_refill_arvalid;
+  logic         m_axi_refill_arready;
+  logic [39:0]  m_axi_refill_araddr;
+  logic [7:0]   m_axi_refill_arlen;
+  logic [2:0]   m_axi_refill_arsize;
+  logic [1:0]   m_axi_refill_arburst;
+  logic         m_axi_refill_rvalid;
+  logic         m_axi_refill_rready;
+  logic [255:0] m_axi_refill_rdata;
+  logic [1:0]   m_axi_refill_rresp;
+  logic         m_axi_refill_rlast;
+  logic         s_axil_awvalid = 0;
+  logic         s_axil_awready;
+  logic [7:0]   s_axil_awaddr = 0;
+  logic         s_axil_wvalid = 0;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata = 0;
+  logic [3:0]   s_axil_wstrb = 0;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 0;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid = 0;
+  logic         s_axil_arready;
+  logic [7:0]   s_axil_araddr = 0;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 0;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic [44:0]  scan_out;
+
+  fwu_top dut (
+    .clk                  (clk),
+    .lite_clk             (lite_clk),
+    .rst_n                (rst_n),
+    .lite_rst_n           (lite_rst_n),
+    .scan_en              (1'b0),
+    .scan_in              (45'b0),
+    .scan_out             (scan_out),
+    .s_axis_flow_tvalid   (s_axis_flow_tvalid),
+    .s_axis_flow_tready   (s_axis_flow_tready),
+    .s_axis_flow_tdata    (s_axis_flow_tdata),
+    .s_axis_flow_tuser    (s_axis_flow_tuser),
+    .m_axis_warp_tvalid   (m_axis_warp_tvalid),
+    .m_axis_warp_tready   (m_axis_warp_tready),
+    .m_axis_warp_tdata    (m_axis_warp_tdata),
+    .m_axis_warp_tuser    (m_axis_warp_tuser),
+    .m_axis_warp_tlast    (m_axis_warp_tlast),
+    .m_axi_refill_arvalid (m_axi_refill_arvalid),
+    .m_axi_refill_arready (m_axi_refill_arready),
+    .m_axi_refill_araddr  (m_axi_refill_araddr),
+    .m_axi_refill_arlen   (m_axi_refill_arlen),
+    .m_axi_refill_arsize  (m_axi_refill_arsize),
+    .m_axi_refill_arburst (m_axi_refill_arburst),
+    .m_axi_refill_rvalid  (m_axi_refill_rvalid),
+    .m_axi_refill_rready  (m_axi_refill_rready),
+    .m_axi_refill_rdata   (m_axi_refill_rdata),
+    .m_axi_refill_rresp   (m_axi_refill_rresp),
+    .m_axi_refill_rlast   (m_axi_refill_rlast),
+    .s_axil_awvalid       (s_axil_awvalid),
+    .s_axil_awready       (s_axil_awready),
+    .s_axil_awaddr        (s_axil_awaddr),
+    .s_axil_wvalid        (s_axil_wvalid),
+    .s_axil_wready        (s_axil_wready),
+    .s_axil_wdata         (s_axil_wdata),
+    .s_axil_wstrb         (s_axil_wstrb),
+    .s_axil_bvalid        (s_axil_bvalid),
+    .s_axil_bready        (s_axil_bready),
+    .s_axil_bresp         (s_axil_bresp),
+    .s_axil_arvalid       (s_axil_arvalid),
+    .s_axil_arready       (s_axil_arready),
+    .s_axil_araddr        (s_axil_araddr),
+    .s_axil_rvalid        (s_axil_rvalid),
+    .s_axil_rready        (s_axil_rready),
+    .s_axil_rdata         (s_axil_rdata),
+    .s_axil_rresp         (s_axil_rresp)
+  );
+
+  fwu_tb_memory memory (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .checks_enabled (checks_enabled),
+    .arvalid        (m_axi_refill_arvalid),
+    .arready        (m_axi_refill_arready),
+    .araddr         (m_axi_refill_araddr),
+    .arlen          (m_axi_refill_arlen),
+    .arsize         (m_axi_refill_arsize),
+    .arburst        (m_axi_refill_arburst),
+    .rvalid         (m_axi_refill_rvalid),
+    .rready         (m_axi_refill_rready),
+    .rdata          (m_axi_refill_rdata),
+    .rresp          (m_axi_refill_rresp),
+    .rlast          (m_axi_refill_rlast)
+  );
+
+  // Design outputs as they stand before the next rising edge. The bench reads these and not the
+  // ports, because a process resumed on the edge may already see flops that switched on it.
+  logic         seen_s_axis_flow_tready;
+  logic         seen_m_axis_warp_tvalid;
+  logic [511:0] seen_m_axis_warp_tdata;
+  logic [9:0]   seen_m_axis_warp_tuser;
+  logic         seen_m_axis_warp_tlast;
+  logic         seen_m_axi_refill_arvalid;
+  logic         seen_m_axi_refill_rready;
+  logic         seen_s_axil_awready;
+  logic         seen_s_axil_wready;
+  logic         seen_s_axil_bvalid;
+  logic [1:0]   seen_s_axil_bresp;
+  logic         seen_s_axil_arready;
+  logic         seen_s_axil_rvalid;
+  logic [31:0]  seen_s_axil_rdata;
+  logic [1:0]   seen_s_axil_rresp;
+
+  always @(negedge clk) begin
+    seen_s_axis_flow_tready = s_axis_flow_tready;
+    seen_m_axis_warp_tvalid = m_axis_warp_tvalid;
+    seen_m_axis_warp_tdata = m_axis_warp_tdata;
+    seen_m_axis_warp_tuser = m_axis_warp_tuser;
+    seen_m_axis_warp_tlast = m_axis_warp_tlast;
+    seen_m_axi_refill_arvalid = m_axi_refill_arvalid;
+    seen_m_axi_refill_rready = m_axi_refill_rready;
+    seen_s_axil_awready = s_axil_awready;
+    seen_s_axil_wready = s_axil_wready;
+    seen_s_axil_bvalid = s_axil_bvalid;
+    seen_s_axil_bresp = s_axil_bresp;
+    seen_s_axil_arready = s_axil_arready;
+    seen_s_axil_rvalid = s_axil_rvalid;
+    seen_s_axil_rdata = s_axil_rdata;
+    seen_s_axil_rresp = s_axil_rresp;
+  end
+
+  // lite_clk rises on every other rising edge of clk
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1;
+      lite_clk = !lite_clk;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  always @(negedge clk) cycle++;
+
+  // Scoreboard state
+
+  typedef struct {
+    int     serial;
+    int     index;
+    bit     first;
+    bit     last;
+    longint accepted;
+  } expect_t;
+
+  typedef struct {
+    int serial;
+    int count;
+    bit first_user;
+  } plan_t;
+
+  expect_t expected[$];
+  plan_t   plan[$];
+  bit      frame_programmed[int];
+  bit      frame_started[int];
+  bit      frame_partial[int];
+  longint  tile_first_use[longint];
+
+  bit      source_busy = 0;
+  int      source_serial = -1;
+  int      source_index = 0;
+  int      source_count = 0;
+  bit      source_first_user = 1;
+  bit      source_probe = 0;
+  bit      presenting_probe = 0;
+  int      source_stop_index = -1;
+  int      source_gap_percent = 0;
+  longint  beats_accepted = 0;
+
+  int      tready_percent = 100;
+  bit      tready_force_low = 0;
+  longint  tready_low_until = 0;
+
+  longint  outputs_seen = 0;
+  longint  last_output_cycle = 0;
+  int      mismatches = 0;
+
+  // hit figures
+  longint  last_refill_active = -1000;
+  longint  last_input_disturbance = -1000;
+  longint  last_output_stall = -1000;
+  int      input_wait_run = 0;
+  longint  hit_interval_cycles = 0;
+  longint  hit_intervals = 0;
+  int      hit_latency_max = 0;
+  longint  hit_latency_samples = 0;
+  bit      measure_figures = 0;
+
+  logic [1:0] rst_history = 2'b00;
+  logic [1:0] lite_rst_history = 2'b00;
+  bit      output_held = 0;
+  logic [522:0] output_held_value;
+  bit      lite_read_held = 0;
+  bit      lite_response_held = 0;
+  logic [31:0] lite_read_held_data;
+
+  string   test_name;
+  int      seed = 1;
+
+  // Per-cycle checks and drivers on clk
+
+  function automatic void check_output(expect_t e);
+    pixel_t p;
+    logic [9:0] user;
+    int wrong_channels;
+    p = pixels[frames[e.serial].first_pixel + e.index];
+    user = {e.first, p.occluded, p.confidence};
+    if (seen_m_axis_warp_tdata !== p.data || seen_m_axis_warp_tuser !== user || seen_m_axis_warp_tlast !== e.last) begin
+      mismatches++;
+      wrong_channels = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (seen_m_axis_warp_tdata[8*c +: 8] !== p.data[8*c +: 8]) wrong_channels++;
+      end
+      fail($sformatf("frame %0d pixel %0d (%0d,%0d) flow %08h: tuser %03h tlast %0d, expected %03h %0d; %0d channels differ (ch0 %02h, expected %02h)",
+                     e.serial, e.index, p.x, p.y, p.flow, seen_m_axis_warp_tuser, seen_m_axis_warp_tlast, user, e.last,
+                     wrong_channels, seen_m_axis_warp_tdata[7:0], p.data[7:0]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      longint key;
+      if (p.needed[n]) begin
+        key = tile_key(e.serial, int'(p.tiles[16*n +: 8]), int'(p.tiles[16*n+8 +: 8]));
+        if (!tile_first_use.exists(key)) tile_first_use[key] = cycle;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit reset_window;
+    bit flow_accepted;
+    bit output_accepted;
+    expect_t e;
+
+    // Outputs stay quiet from the first edge that samples rst_n low until the internal reset ends
+    reset_window = !rst_history[0] || !rst_history[1];
+    rst_history = {rst_history[0], rst_n};
+    flow_accepted = s_axis_flow_tvalid && seen_s_axis_flow_tready;
+    output_accepted = seen_m_axis_warp_tvalid && m_axis_warp_tready;
+    if (checks_enabled && reset_window) begin
+      if (seen_s_axis_flow_tready) fail("s_axis_flow_tready high during reset");
+      if (seen_m_axis_warp_tvalid) fail("m_axis_warp_tvalid high during reset");
+      if (seen_m_axi_refill_arvalid) fail("m_axi_refill_arvalid high during reset");
+    end
+
+    // accepted flow beat
+    if (flow_accepted && checks_enabled && !reset_window) begin
+      if (presenting_probe) begin
+        fail("a flow beat offered during reset was taken");
+      end else if (source_busy) begin
+        e.serial = source_serial;
+        e.index = source_index;
+        e.first = source_index == 0;
+        e.last = source_index == frames[source_serial].pixel_count - 1;
+        e.accepted = cycle;
+        expected.push_back(e);
+        beats_accepted++;
+        if (source_index == 0) frame_started[source_serial] = 1;
+        source_index++;
+        if (source_index == source_count) source_busy = 0;
+      end
+    end
+
+    // output beat
+    if (checks_enabled && !reset_window && output_held) begin
+      if (!seen_m_axis_warp_tvalid || {seen_m_axis_warp_tlast, seen_m_axis_warp_tuser, seen_m_axis_warp_tdata} != output_held_value) begin
+        fail("m_axis_warp beat changed or withdrawn before tready");
+      end
+    end
+    output_held = seen_m_axis_warp_tvalid && !m_axis_warp_tready && !reset_window;
+    output_held_value = {seen_m_axis_warp_tlast, seen_m_axis_warp_tuser, seen_m_axis_warp_tdata};
+    if (output_accepted && checks_enabled && !reset_window) begin
+      if (expected.size() == 0) begin
+        fail("m_axis_warp beat with no flow beat outstanding");
+      end else begin
+        e = expected.pop_front();
+        check_output(e);
+        if (measure_figures) begin
+          if (last_output_cycle - 48 > last_refill_active && last_output_cycle - 48 > last_input_disturbance
+              && last_output_cycle - 48 > last_output_stall && outputs_seen > 0) begin
+            hit_interval_cycles += cycle - last_output_cycle;
+            hit_intervals++;
+          end
+          if (e.accepted - 16 > last_refill_active && e.accepted - 16 > last_output_stall) begin
+            hit_latency_samples++;
+            if (cycle - e.accepted > hit_latency_max) hit_latency_max = int'(cycle - e.accepted);
+          end
+        end
+      end
+      outputs_seen++;
+      last_output_cycle = cycle;
+    end
+
+    // activity that spoils hit figures
+    if (seen_m_axi_refill_arvalid || m_axi_refill_rvalid || outstanding_bursts > 0) last_refill_active = cycle;
+    if (!m_axis_warp_tready) last_output_stall = cycle;
+    if (s_axis_flow_tvalid && !seen_s_axis_flow_tready) input_wait_run++;
+    else input_wait_run = 0;
+    if (input_wait_run > 8 || (!s_axis_flow_tvalid && source_busy)) last_input_disturbance = cycle;
+
+    // watchdogs
+    if (cycle > MAX_CYCLES) begin
+      fail("watchdog: run too long");
+      finish_run();
+    end
+    if (input_wait_run > STALL_LIMIT) begin
+      fail($sformatf("watchdog: flow beat waiting for %0d cycles", STALL_LIMIT));
+      finish_run();
+    end
+    if (expected.size() > 0 && cycle - last_output_cycle > STALL_LIMIT
+        && cycle - expected[0].accepted > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no output for %0d cycles with %0d beats outstanding", STALL_LIMIT, expected.size()));
+      finish_run();
+    end
+
+    // flow source
+    if (source_probe) begin
+      source_busy = 0;
+      presenting_probe = 1;
+      s_axis_flow_tvalid <= #DRIVE 1;
+      s_axis_flow_tdata <= #DRIVE $urandom;
+      s_axis_flow_tuser <= #DRIVE 1;
+    end else if (!s_axis_flow_tvalid || flow_accepted || presenting_probe) begin
+      presenting_probe = 0;
+      if (!source_busy && plan.size() > 0 && frame_programmed.exists(plan[0].serial)) begin
+        plan_t next;
+        next = plan.pop_front();
+        source_busy = 1;
+        source_serial = next.serial;
+        source_index = 0;
+        source_count = next.count;
+        source_first_user = next.first_user;
+      end
+      if (source_busy && (source_stop_index < 0 || source_index < source_stop_index)
+          && $urandom_range(99) >= source_gap_percent) begin
+        s_axis_flow_tvalid <= #DRIVE 1;
+        s_axis_flow_tdata <= #DRIVE pixels[frames[source_serial].first_pixel + source_index].flow;
+        s_axis_flow_tuser <= #DRIVE (source_index == 0) ? source_first_user : 1'b0;
+      end else begin
+        s_axis_flow_tvalid <= #DRIVE 0;
+        s_axis_flow_tdata <= #DRIVE $urandom;
+        s_axis_flow_tuser <= #DRIVE 1'($urandom);
+      end
+    end
+
+    // output back-pressure
+    if (tready_force_low || cycle < tready_low_until) m_axis_warp_tready <= #DRIVE 0;
+    else m_axis_warp_tready <= #DRIVE ($urandom_range(99) < tready_percent);
+  end
+
+  // Lite handshakes drop while lite_rst_n or its pipeline is asserted
+  always @(posedge lite_clk) begin
+    bit reset_window;
+    reset_window = !lite_rst_history[0] || !lite_rst_history[1];
+    lite_rst_history = {lite_rst_history[0], lite_rst_n};
+    if (lite_checks_enabled && reset_window) begin
+      if (seen_s_axil_awready || seen_s_axil_wready || seen_s_axil_arready) fail("AXI4-Lite ready high during lite reset");
+      if (seen_s_axil_bvalid || seen_s_axil_rvalid) fail("AXI4-Lite response valid during lite reset");
+    end
+    if (lite_checks_enabled && !reset_window && lite_read_held
+        && (!seen_s_axil_rvalid || seen_s_axil_rdata != lite_read_held_data)) begin
+      fail("AXI4-Lite read data changed or withdrawn before rready");
+    end
+    if (lite_checks_enabled && !reset_window && lite_response_held && !seen_s_axil_bvalid) begin
+      fail("AXI4-Lite write response withdrawn before bready");
+    end
+    lite_read_held = seen_s_axil_rvalid && !s_axil_rready && !reset_window;
+    lite_read_held_data = seen_s_axil_rdata;
+    lite_response_held = seen_s_axil_bvalid && !s_axil_bready && !reset_window;
+  end
+
+  // AXI4-Lite master
+
+  bit     lite_aborted = 0;
+  bit     lite_jitter = 0;
+  longint lite_write_accepted = 0;
+  longint lite_read_accepted = 0;
+  bit     lite_write_address_done = 0;
+  bit     lite_write_data_done = 0;
+  logic [31:0] shadow [0:15];
+
+  // Each channel is served by one process, so that the protocol code exists once; callers post
+  // a request and wait for it. An immediate request is driven on the current edge.
+  typedef struct {
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    bit          immediate;
+  } lite_request_t;
+
+  lite_request_t write_queue[$];
+  lite_request_t read_queue[$];
+  int          writes_requested = 0;
+  int          writes_served = 0;
+  int          reads_requested = 0;
+  int          reads_served = 0;
+  bit          write_aborted = 0;
+  bit          read_aborted = 0;
+  bit          aborted_by_ticket[int];
+  event        write_posted;
+  event        write_finished;
+  event        read_posted;
+  event        read_finished;
+  logic [31:0] result_by_ticket[int];
+
+  task automatic lite_write(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe = 4'hF, input bit immediate = 0);
+    int ticket;
+    write_queue.push_back('{address: address, data: data, strobe: strobe, immediate: immediate});
+    ticket = ++writes_requested;
+    -> write_posted;
+    while (writes_served < ticket) @(write_finished);
+    lite_aborted = aborted_by_ticket[-ticket];
+  endtask
+
+  task automatic lite_read(input logic [7:0] address, output logic [31:0] data, input bit immediate = 0);
+    int ticket;
+    read_queue.push_back('{address: address, data: 0, strobe: 0, immediate: immediate});
+    ticket = ++reads_requested;
+    -> read_posted;
+    while (reads_served < ticket) @(read_finished);
+    lite_aborted = aborted_by_ticket[ticket];
+    data = result_by_ticket[ticket];
+  endtask
+
+  initial forever begin
+    int address_delay;
+    int data_delay;
+    int waited;
+    lite_request_t request;
+    if (write_queue.size() == 0) @(write_posted);
+    request = write_queue.pop_front();
+    if (!request.immediate) @(posedge lite_clk);
+    address_delay = lite_jitter ? $urandom_range(2) : 0;
+    data_delay = lite_jitter ? $urandom_range(2) : 0;
+    lite_write_address_done = 0;
+    lite_write_data_done = 0;
+    write_aborted = 0;
+    waited = 0;
+    while (!(lite_write_address_done && lite_write_data_done) && !write_aborted) begin
+      if (waited == address_delay) begin
+        s_axil_awvalid <= #DRIVE 1;
+        s_axil_awaddr <= #DRIVE request.address;
+      end
+      if (waited == data_delay) begin
+        s_axil_wvalid <= #DRIVE 1;
+        s_axil_wdata <= #DRIVE request.data;
+        s_axil_wstrb <= #DRIVE request.strobe;
+      end
+      @(posedge lite_clk);
+      waited++;
+
+      // A handshake on the edge that first samples lite_rst_n low still counts as a transfer
+      if (s_axil_awvalid && seen_s_axil_awready && !lite_write_address_done) begin
+        lite_write_address_done = 1;
+        lite_write_accepted = cycle;
+        s_axil_awvalid <= #DRIVE 0;
+      end
+      if (s_axil_wvalid && seen_s_axil_wready && !lite_write_data_done) begin
+        lite_write_data_done = 1;
+        lite_write_accepted = cycle;
+        s_axil_wvalid <= #DRIVE 0;
+      end
+      if (!lite_rst_n || waited > 2000) begin
+        if (lite_rst_n) fail($sformatf("AXI4-Lite write to %02h never accepted", request.address));
+        s_axil_awvalid <= #DRIVE 0;
+        s_axil_wvalid <= #DRIVE 0;
+        write_aborted = 1;
+      end
+    end
+    if (!write_aborted) begin
+      s_axil_bready <= #DRIVE !lite_jitter || $urandom_range(1) == 0;
+      waited = 0;
+      forever begin
+        @(posedge lite_clk);
+        waited++;
+        if (seen_s_axil_bvalid && s_axil_bready && lite_rst_n) begin
+          if (seen_s_axil_bresp != 2'b00) fail($sformatf("AXI4-Lite write to %02h: bresp %0d", request.address, seen_s_axil_bresp));
+          s_axil_bready <= #DRIVE 0;
+          break;
+        end
+        if (!lite_rst_n || waited > 2000) begin
+          if (lite_rst_n) fail($sformatf("AXI4-Lite write to %02h: no response", request.address));
+          s_axil_bready <= #DRIVE 0;
+          write_aborted = 1;
+          break;
+        end
+        s_axil_bready <= #DRIVE 1;
+      end
+    end
+    aborted_by_ticket[-(writes_served + 1)] = write_aborted;
+    writes_served++;
+    -> write_finished;
+  end
+
+  initial forever begin
+    int waited;
+    bit accepted;
+    lite_request_t request;
+    if (read_queue.size() == 0) @(read_posted);
+    request = read_queue.pop_front();
+    if (!request.immediate) @(posedge lite_clk);
+    read_aborted = 0;
+    result_by_ticket[reads_served + 1] = 'x;
+    s_axil_arvalid <= #DRIVE 1;
+    s_axil_araddr <= #DRIVE request.address;
+    waited = 0;
+    accepted = 0;
+    while (!accepted && !read_aborted) begin
+      @(posedge lite_clk);
+      waited++;
+      if (s_axil_arvalid && seen_s_axil_arready) begin
+        lite_read_accepted = cycle;
+        s_axil_arvalid <= #DRIVE 0;
+        accepted = 1;
+      end
+      if (!lite_rst_n || waited > 2000) begin
+        if (lite_rst_n) fail($sformatf("AXI4-Lite read of %02h never accepted", request.address));
+        s_axil_arvalid <= #DRIVE 0;
+        read_aborted = 1;
+      end
+    end
+    if (!read_aborted) begin
+      s_axil_rready <= #DRIVE !lite_jitter || $urandom_range(1) == 0;
+      waited = 0;
+      forever begin
+        @(posedge lite_clk);
+        waited++;
+        if (seen_s_axil_rvalid && s_axil_rready && lite_rst_n) begin
+          if (seen_s_axil_rresp != 2'b00) fail($sformatf("AXI4-Lite read of %02h: rresp %0d", request.address, seen_s_axil_rresp));
+          result_by_ticket[reads_served + 1] = seen_s_axil_rdata;
+          s_axil_rready <= #DRIVE 0;
+          break;
+        end
+        if (!lite_rst_n || waited > 2000) begin
+          if (lite_rst_n) fail($sformatf("AXI4-Lite read of %02h: no response", request.address));
+          s_axil_rready <= #DRIVE 0;
+          read_aborted = 1;
+          break;
+        end
+        s_axil_rready <= #DRIVE 1;
+      end
+    end
+    aborted_by_ticket[reads_served + 1] = read_aborted;
+    reads_served++;
+    -> read_finished;
+  end
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string what = "");
+    logic [31:0] data;
+    lite_read(address, data);
+    if (data !== value) fail($sformatf("register %02h%s reads %08h, expected %08h", address, what, data, value));
+  endtask
+
+  task automatic expect_status_bit(input int position, input bit value, input string what);
+    logic [31:0] data;
+    lite_read(STATUS, data);
+    if (data[position] !== value) fail($sformatf("STATUS[%0d] (%s) reads %0d, expected %0d", position, what, data[position], value));
+  endtask
+
+  // Writes a configuration register unless the bench knows it already holds the value
+  task automatic set_register(input logic [7:0] address, input logic [31:0] value);
+    if (shadow[address[5:2]] !== value) begin
+      lite_write(address, value);
+      shadow[address[5:2]] = value;
+    end
+  endtask
+
+  task automatic forget_registers();
+    for (int i = 0; i < 16; i++) shadow[i] = '0;
+  endtask
+
+  // Frame programming and streaming
+
+  task automatic program_frame(int serial);
+    frame_t f;
+    f = frames[serial];
+    set_register(FRAME_SIZE, {5'b0, 11'(f.height - 1), 5'b0, 11'(f.width - 1)});
+    set_register(FEAT_BASE_LO, f.feat_base[31:0]);
+    set_register(FEAT_BASE_HI, {24'b0, f.feat_base[39:32]});
+    set_register(BFLOW_BASE_LO, f.bflow_base[31:0]);
+    set_register(BFLOW_BASE_HI, {24'b0, f.bflow_base[39:32]});
+    set_register(CONF_BASE_LO, f.conf_base[31:0]);
+    set_register(CONF_BASE_HI, {24'b0, f.conf_base[39:32]});
+    set_register(ALPHA, {16'b0, f.alpha});
+    set_register(BETA, f.beta);
+  endtask
+
+  int last_queued = -1;
+
+  task automatic wait_started(int serial);
+    while (!frame_started.exists(serial)) @(posedge clk);
+  endtask
+
+  // Programs a frame once the previous one has taken its snapshot, then hands it to the source
+  task automatic queue_frame(int serial, int count = -1, bit first_user = 1);
+    if (last_queued >= 0) wait_started(last_queued);
+    program_frame(serial);
+    frame_programmed[serial] = 1;
+    if (count >= 0 && count < frames[serial].pixel_count) frame_partial[serial] = 1;
+    plan.push_back('{serial: serial, count: count < 0 ? frames[serial].pixel_count : count, first_user: first_user});
+    last_queued = serial;
+  endtask
+
+  task automatic wait_quiet();
+    while (plan.size() > 0 || source_busy || expected.size() > 0 || outstanding_bursts > 0
+           || seen_m_axi_refill_arvalid) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic wait_outputs();
+    while (expected.size() > 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic set_enable(bit enable);
+    lite_write(CTRL, {31'b0, enable});
+    shadow[0] = {31'b0, enable};
+  endtask
+
+  function automatic int clamped_prefix(int serial, int count);
+    int total;
+    total = 0;
+    for (int i = 0; i < count; i++) begin
+      if (pixels[frames[serial].first_pixel + i].clamped) total++;
+    end
+    return total;
+  endfunction
+
+  // Flow fields
+
+  logic [31:0] flow_override [int];
+
+  // Fills a registered frame with flows in tile order; flow_override replaces single pixels
+  function automatic void build_frame(int serial, int mode, int jitter_low = 0, int jitter_high = 0);
+    int x;
+    int y;
+    logic [31:0] flow;
+    for (int index = 0; index < frames[serial].width * frames[serial].height; index++) begin
+      tile_order_pixel(frames[serial].width, frames[serial].height, index, x, y);
+      flow = field_flow(frames[serial], mode, x, y, jitter_low, jitter_high);
+      if (flow_override.exists(index)) flow = flow_override[index];
+      add_pixel(serial, x, y, flow);
+    end
+    flow_override.delete();
+  endfunction
+
+  function automatic int pixel_index(int serial, int x, int y);
+    int px;
+    int py;
+    for (int index = 0; index < frames[serial].width * frames[serial].height; index++) begin
+      tile_order_pixel(frames[serial].width, frames[serial].height, index, px, py);
+      if (px == x && py == y) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int smooth_frame(int width, int height, int data_id, int ox, int oy, int slope,
+                                      int jitter_low, int jitter_high);
+    int serial;
+    serial = new_frame(width, height, data_id);
+    frames[serial].smooth_ox = ox;
+    frames[serial].smooth_oy = oy;
+    frames[serial].smooth_kxx = slope;
+    frames[serial].smooth_kyy = slope;
+    build_frame(serial, MODE_SMOOTH, jitter_low, jitter_high);
+    return serial;
+  endfunction
+
+  // Resets
+
+  // rst_n low for exactly the minimum 16 cycles; the source offers probe beats meanwhile and the
+  // next frame, if queued, in the first cycle after the reset ends
+  task automatic clk_reset(int next_serial = -1);
+    if (outstanding_bursts > 0 || expected.size() > 0) begin
+      $display("rst_n at cycle %0d: %0d bursts outstanding, beat %0d of %0d, %0d outputs pending",
+               cycle, outstanding_bursts, head_burst_beat, head_burst_beats, expected.size());
+    end
+    rst_n <= #DRIVE 0;
+    source_probe <= 1;
+    if (source_busy) frame_partial[source_serial] = 1;
+    repeat (15) @(posedge clk);
+    plan.delete();
+    foreach (expected[i]) frame_partial[expected[i].serial] = 1;
+    last_queued = -1;
+    if (next_serial >= 0) begin
+      frame_programmed[next_serial] = 1;
+      plan.push_back('{serial: next_serial, count: frames[next_serial].pixel_count, first_user: 1});
+      last_queued = next_serial;
+    end
+    source_probe <= 0;
+    @(posedge clk);
+    rst_n <= #DRIVE 1;
+    expected.delete();
+    tile_first_use.delete();
+  endtask
+
+  // lite_rst_n low for the minimum four lite_clk edges; returns at the edge where it is released
+  task automatic lite_reset();
+    lite_rst_n <= #DRIVE 0;
+    repeat (4) @(posedge lite_clk);
+    lite_rst_n <= #DRIVE 1;
+    forget_registers();
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int serial;
+    memory_latency = 24;
+    serial = smooth_frame(64, 64, 101, 1024, 1024, -33, 0, 28);
+    set_enable(1);
+    measure_figures = 1;
+    queue_frame(serial);
+    wait_quiet();
+    measure_figures = 0;
+    if (hit_intervals < 500) fail($sformatf("only %0d output intervals on hits", hit_intervals));
+    if (hit_latency_samples < 100) fail($sformatf("only %0d beats measured for hit latency", hit_latency_samples));
+    $display("FIGURE hit_cycles_per_pixel %0.3f", real'(hit_interval_cycles) / real'(hit_intervals > 0 ? hit_intervals : 1));
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (hit_interval_cycles > HIT_CYCLES_PER_PIXEL * hit_intervals) fail($sformatf("hit throughput above %0d cycles per pixel", HIT_CYCLES_PER_PIXEL));
+    if (hit_latency_max > 24) fail("hit latency above 24 cycles");
+  endtask
+
+  task automatic test_misses();
+    int single;
+    int two_tile;
+    int corner;
+    int x;
+    int y;
+    int refill;
+    int bound;
+    int target_x [6] = '{28, 4, 28, 0, 36, 12};
+    int target_y [6] = '{4, 28, 28, 0, 4, 28};
+    longint key;
+    memory_latency = 30;
+
+    // zero flow: the first tile's samples need tile (0,0) alone
+    single = smooth_frame(16, 16, 200, 0, 0, 0, 0, 0);
+
+    // flow (7.5, 0): the first pixel needs tiles (0,0) and (1,0)
+    two_tile = new_frame(24, 16, 201);
+    frames[two_tile].smooth_ox = 480;
+    build_frame(two_tile, MODE_SMOOTH);
+
+    // Pixel 0 misses one tile and pixel 1 four tiles at a corner while pixel 0 waits. Pixels 2
+    // to 4 and 6 to 7 start prefetches, and pixel 5 needs four more tiles behind them. The last
+    // tile samples corners of tiles evicted long before.
+    corner = new_frame(40, 32, 202);
+    flow_override[0] = pack_flow(0, 0);
+    flow_override[1] = pack_flow(928, 992);
+    for (int i = 0; i < 6; i++) flow_override[2 + i] = pack_flow(64 * (target_x[i] - 2 - i), 64 * target_y[i]);
+    flow_override[5] = pack_flow(64 * (31 - 5) + 32, 64 * 15 + 32);
+    flow_override[pixel_index(corner, 32, 24)] = pack_flow(64 * (7 - 32) + 32, 64 * (7 - 24) + 32);
+    flow_override[pixel_index(corner, 34, 24)] = pack_flow(-160, -32);
+    flow_override[pixel_index(corner, 36, 26)] = pack_flow(64 * (15 - 36) + 32, 64 * (7 - 26) + 32);
+    flow_override[pixel_index(corner, 38, 28)] = pack_flow(64 * (23 - 38) + 32, 64 * (15 - 28) + 32);
+    build_frame(corner, MODE_SMOOTH, 0, 20);
+
+    set_enable(1);
+    queue_frame(single);
+    queue_frame(two_tile);
+    queue_frame(corner);
+    wait_quiet();
+
+    // From the first AR of the tile to the first pixel that uses it: memory latency, 138 beats,
+    // eight cycles of unit pacing, three until the slot is valid, one for the stall, 16 stages
+    // from the compare to the output register, and a few for the output FIFO.
+    key = tile_key(single, 0, 0);
+    if (!fill_first_ar.exists(key) || !tile_first_use.exists(key)) begin
+      fail("no refill of tile (0,0) seen for the first frame");
+    end else begin
+      refill = int'(tile_first_use[key] - fill_first_ar[key]);
+      bound = memory_latency + 138 + 34;
+      $display("FIGURE refill_cycles %0d", refill);
+      $display("refill bound: %0d cycles at %0d cycles of memory latency", bound, memory_latency);
+      if (refill > bound) fail($sformatf("refill took %0d cycles, bound %0d", refill, bound));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int first;
+    int second;
+    memory_latency = 40;
+    arready_gap_percent = 20;
+    rvalid_gap_percent = 20;
+    first = smooth_frame(32, 24, 301, 40, -30, 1, -30, 30);
+    second = smooth_frame(24, 16, 302, -100, 60, 0, -60, 60);
+    set_enable(1);
+    tready_percent = 60;
+    queue_frame(first);
+
+    // long windows, one of them starting with a refill so that both freezes overlap
+    for (int i = 0; i < 3; i++) begin
+      longint seen;
+      seen = last_fill_first_ar;
+      repeat (random_between(100, 600)) @(posedge clk);
+      if (i == 1) begin
+        while (last_fill_first_ar == seen && expected.size() > 0) @(posedge clk);
+      end
+      tready_low_until = cycle + random_between(100, 300);
+    end
+    queue_frame(second);
+    source_gap_percent = 30;
+    tready_percent = 50;
+    wait_quiet();
+  endtask
+
+  task automatic test_borders();
+    int frame_a;
+    int frame_b;
+    int strict;
+    int corners;
+    int x;
+    int y;
+    memory_latency = 12;
+
+    frame_a = new_frame(30, 20, 401);
+    frames[frame_a].beta = 32'hFFFF_FFFF;
+    build_frame(frame_a, MODE_BORDER, -30, 30);
+
+    frame_b = new_frame(17, 45, 402);
+    frames[frame_b].smooth_ox = 20;
+    frames[frame_b].smooth_oy = -20;
+    build_frame(frame_b, MODE_BORDER, -30, 30);
+
+    // Whole-pixel sample positions next to tile edges and on the last row and column: every
+    // zero-weight neighbor lies in a tile that no sample needs, or outside the frame.
+    strict = new_frame(24, 16, 403);
+    frames[strict].beta = 32'hFFFF_FFFF;
+    for (int index = 0; index < 24 * 16; index++) begin
+      int px;
+      int py;
+      tile_order_pixel(24, 16, index, x, y);
+      case ({y >= 8, x >= 16, x >= 8})
+        3'b000: begin px = 64 * 7; py = 64 * y; end
+        3'b001: begin px = 64 * x; py = 64 * 7; end
+        3'b011: begin px = 64 * 23 + 64 * x; py = 64 * 7 + 32; end
+        3'b100: begin px = 64 * 7; py = 64 * 15 + 64 * y; end
+        3'b101: begin px = 64 * 40; py = 64 * 40; end
+        default: begin px = -64 * x; py = 64 * y + 16; end
+      endcase
+      flow_override[index] = pack_flow(px - 64 * x, py - 64 * y);
+    end
+    build_frame(strict, MODE_SMOOTH);
+
+    // every pixel far past one of the four corners
+    corners = new_frame(16, 16, 404);
+    frames[corners].beta = 32'hFFFF_FFFF;
+    for (int index = 0; index < 256; index++) begin
+      case (index % 4)
+        0: flow_override[index] = pack_flow(-32768, -32768);
+        1: flow_override[index] = pack_flow(32767, -32768);
+        2: flow_override[index] = pack_flow(-32768, 32767);
+        default: flow_override[index] = pack_flow(32767, 32767);
+      endcase
+    end
+    build_frame(corners, MODE_SMOOTH);
+
+    set_enable(1);
+    queue_frame(frame_a);
+    queue_frame(frame_b);
+    queue_frame(strict);
+    queue_frame(corners);
+    wait_quiet();
+    expect_register(OOF_LAST, frames[corners].clamped_count, " (OOF_LAST)");
+  endtask
+
+  task automatic test_frames();
+    int first;
+    int second;
+    int third;
+    int cut;
+    int after_cut;
+    int frame_n;
+    int frame_n1;
+    int frame_n2;
+    memory_latency = 16;
+    first = smooth_frame(16, 16, 501, 30, 30, 0, -20, 20);
+    second = smooth_frame(16, 16, 502, -30, 20, 0, -20, 20);
+    third = new_frame(24, 16, 503);
+    frames[third].smooth_ox = 70;
+    frames[third].smooth_oy = -70;
+    frames[third].smooth_kxx = 2;
+    frames[third].smooth_kyy = 2;
+    frames[third].alpha = 16'h3000;
+    frames[third].beta = 32'd2000;
+    build_frame(third, MODE_SMOOTH, -40, 40);
+    cut = smooth_frame(16, 16, 504, 0, 0, 0, -30, 30);
+    after_cut = smooth_frame(16, 16, 505, 10, 10, 0, 0, 30);
+
+    set_enable(1);
+    queue_frame(first);
+    queue_frame(second, -1, 0);
+    queue_frame(third);
+    queue_frame(cut, 100);
+    queue_frame(after_cut);
+    wait_quiet();
+
+    // Stale slots of frame N carry the parity of frame N+2 and must miss there
+    frame_n = smooth_frame(32, 32, 510, 0, 0, 0, 0, 0);
+    frame_n1 = smooth_frame(32, 32, 511, -512, 0, 0, 0, 0);
+    frame_n2 = smooth_frame(32, 32, 512, 0, 0, 0, 0, 0);
+    queue_frame(frame_n);
+    queue_frame(frame_n1);
+    queue_frame(frame_n2);
+    wait_quiet();
+  endtask
+
+  task automatic test_axi_errors();
+    int first;
+    int second;
+    int third;
+    memory_latency = 20;
+    first = smooth_frame(16, 16, 601, 20, 20, 0, -20, 20);
+    second = smooth_frame(16, 16, 602, -20, 20, 0, -20, 20);
+    third = smooth_frame(16, 16, 603, 20, -20, 0, -20, 20);
+    expect_register(STATUS, 0, " (STATUS after reset)");
+
+    error_kind = '{KIND_BACKWARD, KIND_FEATURE, KIND_CONFIDENCE, KIND_FEATURE};
+    error_response = '{2'b10, 2'b11, 2'b10, 2'b10};
+    set_enable(1);
+    queue_frame(first);
+    wait_quiet();
+    if (error_kind.size() != 0) fail("not every planned error beat was sent");
+    expect_register(STATUS, 32'h3, " (READ_ERROR and FRAME_DONE)");
+
+    lite_write(STATUS, 32'h0);
+    expect_register(STATUS, 32'h3, " after writing zero");
+    lite_write(STATUS, 32'h1, 4'b1110);
+    expect_register(STATUS, 32'h3, " after a write without byte 0");
+    lite_write(STATUS, 32'h1);
+    expect_register(STATUS, 32'h2, " after clearing READ_ERROR");
+    lite_write(STATUS, 32'h2);
+    expect_register(STATUS, 32'h0, " after clearing FRAME_DONE");
+
+    queue_frame(second);
+    wait_quiet();
+    expect_register(STATUS, 32'h2, " after a frame without errors");
+
+    error_kind = '{KIND_CONFIDENCE};
+    error_response = '{2'b11};
+    queue_frame(third);
+    wait_quiet();
+    expect_register(STATUS, 32'h3, " after a DECERR beat");
+    lite_write(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'h0, " after clearing all");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] masks [10] = '{32'h0000_0001, 32'h07FF_07FF, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FF00,
+                                32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF, 32'h0000_FFFF, 32'hFFFF_FFFF};
+    logic [31:0] model [10];
+    logic [31:0] data;
+    logic [31:0] byte_mask;
+    logic [3:0]  strobe;
+    logic [31:0] read_value;
+    longint      write_cycle;
+    longint      read_cycle;
+    int          first;
+    int          second;
+    int          half;
+    longint      accepted_before;
+
+    // reset values, mapped and unmapped
+    for (int address = 0; address < 256; address += 4) expect_register(8'(address), 0, " at reset");
+
+    // masks of the configuration registers
+    for (int i = 0; i < 10; i++) begin
+      lite_write(8'(4 * i), 32'hFFFF_FFFF);
+      expect_register(8'(4 * i), masks[i], " after writing ones");
+      lite_write(8'(4 * i), 32'h0);
+      expect_register(8'(4 * i), 0, " after writing zero");
+      model[i] = 0;
+    end
+
+    // byte strobes
+    lite_jitter = 1;
+    for (int round = 0; round < 30; round++) begin
+      int i;
+      i = $urandom_range(9);
+      data = $urandom;
+      strobe = 4'($urandom);
+      byte_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      lite_write(8'(4 * i), data, strobe);
+      model[i] = ((model[i] & ~byte_mask) | (data & byte_mask)) & masks[i];
+      expect_register(8'(4 * i), model[i], " after a strobed write");
+    end
+
+    // read-only, status and unmapped offsets take no writes
+    for (int address = 8'h28; address < 256; address += 4) lite_write(8'(address), 32'hFFFF_FFFF);
+    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), model[i], " after writes to other offsets");
+    for (int address = 8'h28; address < 8'h40; address += 4) expect_register(8'(address), 0, " after a write");
+    lite_jitter = 0;
+
+    // A read and a write in the same cycle: the read returns the value before the write
+    lite_write(ALPHA, 32'h1234);
+    fork
+      lite_write(ALPHA, 32'h5678);
+      lite_read(ALPHA, read_value);
+    join
+    write_cycle = lite_write_accepted;
+    read_cycle = lite_read_accepted;
+    if (read_cycle == write_cycle && read_value != 32'h1234) fail($sformatf("same-cycle read of ALPHA gave %08h, expected the old 00001234", read_value));
+    if (read_cycle < write_cycle && read_value != 32'h1234) fail("read ahead of a write saw the new value");
+    if (read_cycle != write_cycle) $display("note: read and write were accepted %0d cycles apart", read_cycle - write_cycle);
+    expect_register(ALPHA, 32'h5678, " after the same-cycle write");
+    fork
+      lite_write(CTRL, 32'h1);
+      lite_read(ALPHA, read_value);
+    join
+    if (read_value != 32'h5678) fail($sformatf("ALPHA read beside a CTRL write gave %08h", read_value));
+    lite_write(CTRL, 32'h0);
+    forget_registers();
+
+    // ENABLE low holds the first beat back
+    first = new_frame(16, 16, 701);
+    frames[first].smooth_ox = 20;
+    build_frame(first, MODE_BORDER, -20, 20);
+    second = new_frame(24, 16, 702);
+    build_frame(second, MODE_BORDER, -20, 20);
+    memory_latency = 10;
+    queue_frame(first);
+    repeat (200) @(posedge clk);
+    if (beats_accepted != 0) fail("a flow beat was taken with CTRL.ENABLE low");
+    source_stop_index = 100;
+    set_enable(1);
+
+    // OOF_COUNT part way into the frame, BUSY while the output is held
+    while (source_index < 100 || expected.size() > 0) @(posedge clk);
+    repeat (40) @(posedge clk);
+    expect_register(OOF_COUNT, clamped_prefix(first, 100), " (OOF_COUNT after 100 samples)");
+    expect_status_bit(3, 0, "BUSY with an empty pipeline");
+    tready_force_low = 1;
+    source_stop_index = 120;
+    repeat (100) @(posedge clk);
+    expect_status_bit(3, 1, "BUSY with the output held");
+
+    // FRAME_DONE only once the last pixel leaves
+    tready_force_low = 0;
+    source_stop_index = frames[first].pixel_count - 1;
+    wait_outputs();
+    repeat (30) @(posedge clk);
+    expect_status_bit(1, 0, "FRAME_DONE before the last pixel");
+    tready_force_low = 1;
+    source_stop_index = -1;
+    repeat (80) @(posedge clk);
+    expect_status_bit(1, 0, "FRAME_DONE with the last pixel held");
+    tready_force_low = 0;
+    wait_quiet();
+    expect_register(STATUS, 32'h2, " after the frame");
+    expect_register(OOF_LAST, frames[first].clamped_count, " (OOF_LAST)");
+    expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT)");
+    lite_write(STATUS, 32'h2, 4'b1110);
+    expect_register(STATUS, 32'h2, " after a W1C without byte 0");
+    lite_write(STATUS, 32'h2);
+    expect_register(STATUS, 32'h0, " after W1C of FRAME_DONE");
+
+    // second frame: the count starts again, ENABLE low pauses the stream
+    half = frames[second].pixel_count / 2;
+    source_stop_index = half;
+    queue_frame(second);
+    while (source_index < half || expected.size() > 0 || source_serial != second) @(posedge clk);
+    repeat (40) @(posedge clk);
+    expect_register(OOF_COUNT, clamped_prefix(second, half), " (OOF_COUNT of the second frame)");
+    expect_register(OOF_LAST, frames[first].clamped_count, " (OOF_LAST during the second frame)");
+    set_enable(0);
+    source_stop_index = -1;
+    repeat (8) @(posedge clk);
+    accepted_before = beats_accepted;
+    repeat (200) @(posedge clk);
+    if (beats_accepted != accepted_before) fail("flow beats taken after CTRL.ENABLE was cleared");
+    set_enable(1);
+    wait_quiet();
+    expect_register(OOF_LAST, frames[second].clamped_count, " (OOF_LAST of the second frame)");
+    expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT)");
+  endtask
+
+  logic [31:0] background_data;
+
+  task automatic test_resets();
+    int frames_list [10];
+    logic [31:0] data;
+    logic [31:0] second_data;
+    longint reset_cycle;
+    longint accepted_before;
+    bit write_taken;
+    logic [31:0] status;
+    memory_latency = 16;
+    for (int i = 0; i < 10; i++) begin
+      frames_list[i] = smooth_frame(i == 0 || i == 4 ? 32 : 16, 16, 801 + i, random_between(-200, 200),
+                                    random_between(-200, 200), 0, -40, 40);
+    end
+    set_enable(1);
+
+    // rst_n alone in the middle of a feature burst, with a read of a clk-domain register
+    queue_frame(frames_list[0]);
+    wait_started(frames_list[0]);
+    program_frame(frames_list[1]);
+    while (fills_completed < 1) @(posedge clk);
+    while (!(m_axi_refill_rvalid && seen_m_axi_refill_rready && head_burst_beats == 16 && head_burst_beat >= 2)) @(posedge clk);
+    repeat (random_between(0, 6)) @(posedge clk);
+    reset_cycle = cycle;
+    fork
+      clk_reset(frames_list[1]);
+      begin
+        repeat (4) @(posedge clk);
+        lite_read(REFILL_COUNT, data);
+        if (cycle <= reset_cycle + 16 && data != 0) fail($sformatf("REFILL_COUNT read during rst_n gave %0d", data));
+      end
+    join
+    wait_quiet();
+    expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT after rst_n)");
+
+    // rst_n alone with the output held and the pipeline full
+    queue_frame(frames_list[2]);
+    wait_started(frames_list[2]);
+    program_frame(frames_list[3]);
+    while (expected.size() == 0 || expected[0].serial != frames_list[2] || expected[0].index < 10) @(posedge clk);
+    tready_force_low = 1;
+    repeat (random_between(60, 120)) @(posedge clk);
+    fork
+      clk_reset(frames_list[3]);
+      begin
+        repeat (16) @(posedge clk);
+        tready_force_low = 0;
+      end
+    join
+    wait_quiet();
+
+    // lite_rst_n alone in mid-frame: the frame finishes with its snapshot once ENABLE is set again
+    queue_frame(frames_list[4]);
+    while (expected.size() == 0 || expected[0].serial != frames_list[4] || expected[0].index < 60) @(posedge clk);
+    fork
+      lite_read(STATUS, background_data);
+    join_none
+    @(posedge clk);
+    lite_reset();
+    lite_read(CTRL, data, 1);
+    if (lite_aborted || data != 0) fail("CTRL not cleared by lite_rst_n");
+    repeat (8) @(posedge clk);
+    accepted_before = beats_accepted;
+    repeat (200) @(posedge clk);
+    if (beats_accepted != accepted_before) fail("flow beats taken after lite_rst_n cleared CTRL.ENABLE");
+    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), 0, " after lite_rst_n");
+    expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT after lite_rst_n)");
+    set_enable(1);
+    wait_quiet();
+    queue_frame(frames_list[5]);
+    wait_quiet();
+
+    // both resets together, with accesses in the first cycle after each
+    queue_frame(frames_list[6]);
+    while (expected.size() == 0 || expected[0].serial != frames_list[6] || expected[0].index < 30) @(posedge clk);
+    @(posedge lite_clk);
+    fork
+      clk_reset(frames_list[7]);
+      begin
+        lite_reset();
+        lite_write(ALPHA, 32'h00AB, 4'hF, 1);
+        expect_register(ALPHA, 32'h00AB, " written in the first cycle after lite_rst_n");
+        shadow[ALPHA[5:2]] = 32'h00AB;
+        program_frame(frames_list[7]);
+        set_enable(1);
+      end
+    join
+    wait_quiet();
+
+    // lite_rst_n in each clk cycle of a STATUS clear and of a counter read, starting two cycles
+    // ahead of the transfer
+    error_kind = '{KIND_FEATURE};
+    error_response = '{2'b10};
+    queue_frame(frames_list[8]);
+    wait_quiet();
+    expect_register(STATUS, 32'h3, " before the lite_rst_n sweep");
+    for (int offset = -2; offset < 14; offset++) begin
+      lite_read(STATUS, status);
+      @(posedge lite_clk);
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge clk);
+          lite_write(STATUS, 32'h2, 4'hF, 1);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge clk);
+          lite_reset();
+          lite_read(CTRL, data, 1);
+          if (lite_aborted || data != 0) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
+        end
+      join
+      write_taken = lite_write_address_done && lite_write_data_done;
+      lite_read(STATUS, data);
+      if (data[0] != 1) fail("READ_ERROR lost over a lite_rst_n");
+      if (status[1] && !write_taken && data[1] != 1) begin
+        fail($sformatf("FRAME_DONE cleared by a write that was never accepted (lite_rst_n %0d cycles in)", offset));
+      end
+      if (offset <= 0) $display("lite_rst_n %0d cycles into a STATUS write: write %0s", offset, write_taken ? "taken" : "not taken");
+    end
+    for (int offset = -2; offset < 10; offset++) begin
+      @(posedge lite_clk);
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge clk);
+          lite_read(REFILL_COUNT, data, 1);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge clk);
+          lite_reset();
+          lite_read(REFILL_COUNT, second_data, 1);
+          if (lite_aborted || second_data != fills_completed) begin
+            fail($sformatf("REFILL_COUNT reads %0d after lite_rst_n, expected %0d", second_data, fills_completed));
+          end
+        end
+      join
+    end
+
+    // rst_n alone in each clk cycle of the same transfers; the lite side keeps working
+    set_enable(1);
+    queue_frame(frames_list[9]);
+    wait_quiet();
+    for (int offset = -2; offset < 14; offset++) begin
+      int count_before;
+      count_before = fills_completed;
+      @(posedge lite_clk);
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge clk);
+          if (offset % 2 == 0) lite_write(STATUS, 32'h1, 4'hF, 1);
+          else lite_read(REFILL_COUNT, data, 1);
+          if (lite_aborted) fail($sformatf("AXI4-Lite transfer lost to rst_n %0d cycles in", offset));
+          if (offset % 2 != 0 && data != count_before && data != 0) begin
+            fail($sformatf("REFILL_COUNT read across rst_n gave %0d, expected %0d or 0", data, count_before));
+          end
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge clk);
+          clk_reset();
+        end
+      join
+      expect_register(STATUS, 0, " after rst_n");
+      expect_register(REFILL_COUNT, 0, " after rst_n");
+    end
+
+    // traffic after all of it
+    frames_list[9] = smooth_frame(16, 16, 811, 100, -100, 0, -40, 40);
+    program_frame(frames_list[9]);
+    clk_reset(frames_list[9]);
+    wait_quiet();
+  endtask
+
+  task automatic test_golden();
+    logic [63:0]  config_words [0:31];
+    logic [31:0]  flow_words [0:4095];
+    logic [523:0] expect_words [0:4095];
+    logic [47:0]  burst_words [0:4095];
+    int serial;
+    int count;
+    int disagreements;
+    int x;
+    int y;
+    pixel_t p;
+    $readmemh("tests/cases/golden_config.hex", config_words);
+    $readmemh("tests/cases/golden_flow.hex", flow_words);
+    $readmemh("tests/cases/golden_expect.hex", expect_words);
+    $readmemh("tests/cases/golden_bursts.hex", burst_words);
+
+    serial = new_frame(int'(config_words[0]), int'(config_words[1]), int'(config_words[7]));
+    frames[serial].feat_base = config_words[2][39:0];
+    frames[serial].bflow_base = config_words[3][39:0];
+    frames[serial].conf_base = config_words[4][39:0];
+    frames[serial].alpha = config_words[5][15:0];
+    frames[serial].beta = config_words[6][31:0];
+    frames[serial].backward_wild = config_words[8][0];
+    frames[serial].smooth_ox = int'($signed(config_words[9][31:0]));
+    frames[serial].smooth_kxx = int'($signed(config_words[10][31:0]));
+    frames[serial].smooth_kxy = int'($signed(config_words[11][31:0]));
+    frames[serial].smooth_oy = int'($signed(config_words[12][31:0]));
+    frames[serial].smooth_kyx = int'($signed(config_words[13][31:0]));
+    frames[serial].smooth_kyy = int'($signed(config_words[14][31:0]));
+    count = int'(config_words[15]);
+    for (int i = 0; i < 14 * int'(config_words[16]); i++) golden_burst_index[{16'b0, burst_words[i]}] = i;
+    golden_bursts_only = 1;
+
+    // The bench's own warp must agree with the model before the model's values replace it
+    disagreements = 0;
+    for (int index = 0; index < count; index++) begin
+      tile_order_pixel(frames[serial].width, frames[serial].height, index, x, y);
+      add_pixel(serial, x, y, flow_words[index]);
+      p = pixels[frames[serial].first_pixel + index];
+      if (p.data != expect_words[index][511:0] || {p.occluded, p.confidence} != expect_words[index][520:512]) begin
+        disagreements++;
+        pixels[frames[serial].first_pixel + index].data = expect_words[index][511:0];
+        pixels[frames[serial].first_pixel + index].occluded = expect_words[index][520];
+        pixels[frames[serial].first_pixel + index].confidence = expect_words[index][519:512];
+      end
+      if (expect_words[index][521] != (index == 0) || expect_words[index][522] != (index == count - 1)) begin
+        fail($sformatf("golden pixel %0d: start or end of frame flag out of place", index));
+      end
+    end
+    if (disagreements != 0) fail($sformatf("the bench's warp disagrees with the model on %0d pixels", disagreements));
+    if (frames[serial].tile_count != int'(config_words[16])) fail("needed tiles differ from the model's");
+    if (frames[serial].clamped_count != int'(config_words[17])) fail("clamped count differs from the model's");
+
+    memory_latency = 18;
+    set_enable(1);
+    queue_frame(serial);
+    wait_quiet();
+    expect_register(OOF_LAST, config_words[17][31:0], " (OOF_LAST of the golden frame)");
+  endtask
+
+  task automatic test_random();
+    int serial [4];
+    int mode;
+    int width;
+    int height;
+    memory_latency = random_between(4, 80);
+    arready_gap_percent = random_between(0, 40);
+    rvalid_gap_percent = random_between(0, 40);
+    tready_percent = random_between(40, 100);
+    source_gap_percent = random_between(0, 30);
+    lite_jitter = 1;
+    $display("random: latency %0d, arready gaps %0d%%, rvalid gaps %0d%%, tready %0d%%, source gaps %0d%%",
+             memory_latency, arready_gap_percent, rvalid_gap_percent, tready_percent, source_gap_percent);
+    for (int i = 0; i < 4; i++) begin
+      width = random_between(16, 34);
+      height = random_between(16, 30);
+      mode = random_between(0, 3);
+      serial[i] = new_frame(width, height, 900 + 16 * seed + i);
+      frames[serial[i]].smooth_ox = random_between(-800, 800);
+      frames[serial[i]].smooth_oy = random_between(-800, 800);
+      frames[serial[i]].smooth_kxx = random_between(-20, 20);
+      frames[serial[i]].smooth_kxy = random_between(-10, 10);
+      frames[serial[i]].smooth_kyx = random_between(-10, 10);
+      frames[serial[i]].smooth_kyy = random_between(-20, 20);
+      frames[serial[i]].alpha = 16'($urandom);
+      frames[serial[i]].beta = $urandom_range(3) == 0 ? $urandom : $urandom_range(20000);
+      frames[serial[i]].backward_wild = mode == MODE_WILD;
+      // bases just below a 4 GiB boundary, one high byte apart so that their windows stay apart
+      if (i == 2) begin
+        frames[serial[i]].feat_base[31:0] = 32'hFFF0_0000 | ($urandom & 32'h000F_F000);
+        frames[serial[i]].bflow_base = {frames[serial[i]].feat_base[39:32] + 8'd1, 32'hFFFF_0000 | ($urandom & 32'h0000_FF00)};
+        frames[serial[i]].conf_base = {frames[serial[i]].feat_base[39:32] + 8'd2, 32'hFFFF_C000 | ($urandom & 32'h0000_3FC0)};
+      end
+      build_frame(serial[i], mode, -100, 100);
+      $display("random: frame %0d is %0dx%0d, mode %0d, %0d tiles, %0d clamped", serial[i], width, height, mode,
+               frames[serial[i]].tile_count, frames[serial[i]].clamped_count);
+    end
+    set_enable(1);
+    for (int i = 0; i < 4; i++) queue_frame(serial[i], -1, i == 0 || $urandom_range(1) == 1);
+    while (plan.size() > 0 || source_busy || expected.size() > 0) begin
+      logic [31:0] data;
+      repeat (random_between(50, 400)) @(posedge clk);
+      lite_read(8'(4 * $urandom_range(13)), data);
+    end
+    wait_quiet();
+  endtask
+
+  // Run
+
+  task automatic final_checks();
+    int serial;
+    if (expected.size() != 0) fail($sformatf("%0d flow beats never came out", expected.size()));
+    if (outstanding_bursts != 0) fail($sformatf("%0d refill bursts never completed", outstanding_bursts));
+    foreach (tile_needed[key]) begin
+      serial = int'(key >> 16);
+      if (frame_started.exists(serial) && !frame_partial.exists(serial) && !tile_requests.exists(key)) begin
+        fail($sformatf("frame %0d: tile (%0d,%0d) was never requested", serial, key & 255, (key >> 8) & 255));
+      end
+    end
+    expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT at the end of the run)");
+  endtask
+
+  task automatic finish_run();
+    $display("%0d frames, %0d pixels checked, %0d mismatches, %0d tile refills, %0d error beats, %0d cycles",
+             frames.size(), outputs_seen, mismatches, fills_completed, error_beats_sent, cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    forget_registers();
+
+    // Both resets at their minimum lengths from the start
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        checks_enabled = 1;
+        repeat (14) @(posedge clk);
+        rst_n <= #DRIVE 1;
+      end
+      begin
+        repeat (1) @(posedge lite_clk);
+        lite_checks_enabled = 1;
+        repeat (3) @(posedge lite_clk);
+        lite_rst_n <= #DRIVE 1;
+      end
+    join
+    repeat (4) @(posedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "backpressure": test_backpressure();
+      "borders": test_borders();
+      "frames": test_frames();
+      "axi_errors": test_axi_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      "golden": test_golden();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
