@@ -1,8 +1,8 @@
 // Flow front end. Accepted beats go through the flow queue, a single-port SRAM that serves the
 // pipeline read, the input write and the lookahead read in that order of priority. The pipeline
-// reads at most every other advancing cycle and turns each entry into a clamped sample position
-// (S4), then neighbor tiles, bank indices and weights (S5). The lookahead reads ahead in free port
-// cycles and offers the needed tiles of its entries to the tile cache.
+// reads at most once every PASSES advancing cycles and turns each entry into a clamped sample
+// position (S4), then neighbor tiles, bank indices and weights (S5). The lookahead reads ahead in
+// free port cycles and offers the needed tiles of its entries to the tile cache.
 module fwu_flow_frontend (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,20 +55,29 @@ module fwu_flow_frontend (
   output logic         pipeline_empty
 );
 
+  localparam int PASSES = fwu_pkg::PASSES;
+
+  // Queue entries that may wait ahead of a new beat. At four passes even one would delay the new
+  // beat's read by the sample spacing and push hits past 24 cycles of latency.
+  localparam logic [8:0] BACKLOG = (PASSES == 2) ? 9'd1 : 9'd0;
+
   logic        in_reset;
   logic        advance;
   logic        accept;
+  logic        opening;
   logic        frame_begin;
 
   logic        ready_q;
   logic        free_q;
-  logic        empty_q;
+  logic        drained_q;
   logic        start_pending_q;
+  logic        s1_opening_q;
   logic        frame_start_q;
   logic        ready_next;
   logic        free_next;
-  logic        empty_next;
+  logic        drained_next;
   logic        start_pending_next;
+  logic        opening_next;
   logic        full_next;
 
   logic        s1_valid;
@@ -80,6 +89,7 @@ module fwu_flow_frontend (
   logic [8:0]  look_ptr;
   logic [8:0]  queue_count;
   logic [8:0]  count_next;
+  logic        spaced;
   logic        pipe_read;
   logic        queue_write;
   logic        look_read;
@@ -93,6 +103,13 @@ module fwu_flow_frontend (
   logic [7:0]  queue_addr;
   logic [31:0] queue_rdata;
 
+  logic [10:0] staged_width_m1;
+  logic [10:0] staged_height_m1;
+  logic [39:12] staged_feat_base;
+  logic [39:8]  staged_bflow_base;
+  logic [39:6]  staged_conf_base;
+  logic [15:0] staged_alpha;
+  logic [31:0] staged_beta;
   logic [10:0] frame_width_m1;
   logic [10:0] frame_height_m1;
   logic        input_last;
@@ -149,6 +166,7 @@ module fwu_flow_frontend (
 
   logic        s1_clk;
   logic        queue_clk;
+  logic        staging_clk;
   logic        snapshot_clk;
   logic        valid_clk;
   logic        s4_clk;
@@ -159,15 +177,20 @@ module fwu_flow_frontend (
   assign in_reset = !rst_n;
   assign advance = !stall;
 
-  // Flow stream handshake. tready comes from registers except for the start-of-frame term: a beat
-  // that opens a frame must wait for an empty pipeline, and only tuser tells us that in time.
-  assign s_axis_flow_tready = port_ready & ready_q & (stall | free_q) & (empty_q | !(s_axis_flow_tvalid & s_axis_flow_tuser));
+  // Flow stream handshake. A beat that opens a frame is taken into S1 and held there, with tready
+  // low, until the queue and the pipeline have drained. Only then is it written and the frame begun.
+  // The configuration of the new frame is staged at the handshake, not at the frame start, because
+  // software may program the next frame as soon as the opening beat has been taken.
+  assign s_axis_flow_tready = port_ready & ready_q & (stall | free_q);
   assign accept = s_axis_flow_tvalid & s_axis_flow_tready;
-  assign frame_begin = accept & (start_pending_q | s_axis_flow_tuser);
+  assign opening = accept & (start_pending_q | s_axis_flow_tuser);
+  assign frame_begin = s1_opening_q & drained_q;
 
-  // Queue port arbitration
-  assign pipe_read = advance & (queue_count != 9'd0) & !read_issued_q;
-  assign queue_write = s1_valid & !pipe_read;
+  // Queue port arbitration. At four passes a read also waits for S4 and S5 to be empty, which puts
+  // samples four advancing cycles apart.
+  assign spaced = (PASSES == 2) | !(s4_valid | s5_valid);
+  assign pipe_read = advance & (queue_count != 9'd0) & !read_issued_q & spaced;
+  assign queue_write = s1_valid & !pipe_read & (!s1_opening_q | drained_q);
   assign look_room = !((look_read_q & l4_valid) | (look_read_q & lookahead_valid) | (l4_valid & lookahead_valid));
   assign look_read = !pipe_read & !queue_write & (look_ptr != write_ptr) & look_room;
   assign commit = read_issued_q & advance;
@@ -197,27 +220,29 @@ module fwu_flow_frontend (
   assign s1_next = accept | (s1_valid & !queue_write);
   assign count_next = queue_count + {8'd0, queue_write} - {8'd0, commit};
   assign full_next = (count_next == 9'd256) | ((count_next == 9'd255) & s1_next);
-  assign free_next = !s1_next & (count_next <= 9'd1);
-  assign empty_next = !s1_valid & (queue_count == 9'd0) & !read_issued_q & !s4_valid & !s5_valid & downstream_empty & !accept;
+  assign free_next = !s1_next & (count_next <= BACKLOG);
+  assign drained_next = (queue_count == 9'd0) & !read_issued_q & !s4_valid & !s5_valid & downstream_empty & !queue_write;
+  assign opening_next = opening | (s1_opening_q & !frame_begin);
 
   always_comb begin
     start_pending_next = start_pending_q;
-    if (frame_begin) begin
+    if (opening) begin
       start_pending_next = 1'b0;
     end else if (accept & input_last) begin
       start_pending_next = 1'b1;
     end
   end
 
-  assign ready_next = cfg_enable & !full_next & (!start_pending_next | empty_next);
+  assign ready_next = cfg_enable & !full_next & !opening_next;
 
   // Control flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       free_q <= 1'b1;
-      empty_q <= 1'b1;
+      drained_q <= 1'b1;
       start_pending_q <= 1'b1;
+      s1_opening_q <= 1'b0;
       frame_start_q <= 1'b0;
       s1_valid <= 1'b0;
       read_issued_q <= 1'b0;
@@ -226,8 +251,9 @@ module fwu_flow_frontend (
     end else begin
       ready_q <= ready_next;
       free_q <= free_next;
-      empty_q <= empty_next;
+      drained_q <= drained_next;
       start_pending_q <= start_pending_next;
+      s1_opening_q <= opening_next;
       frame_start_q <= frame_begin;
       s1_valid <= s1_next;
       read_issued_q <= pipe_read;
@@ -237,7 +263,7 @@ module fwu_flow_frontend (
   end
 
   assign frame_start = frame_start_q;
-  assign pipeline_empty = empty_q;
+  assign pipeline_empty = drained_q & !s1_valid;
 
   // Input register S1
   fwu_clock_gate u_s1_gate (
@@ -273,7 +299,25 @@ module fwu_flow_frontend (
     end
   end
 
-  // Configuration snapshot
+  // Configuration staged at the opening beat
+  fwu_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (opening | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staged_width_m1 <= cfg_width_m1;
+    staged_height_m1 <= cfg_height_m1;
+    staged_feat_base <= cfg_feat_base[39:12];
+    staged_bflow_base <= cfg_bflow_base[39:8];
+    staged_conf_base <= cfg_conf_base[39:6];
+    staged_alpha <= cfg_alpha;
+    staged_beta <= cfg_beta;
+  end
+
+  // Frame snapshot
   fwu_clock_gate u_snapshot_gate (
     .clk         (clk),
     .enable      (frame_begin | in_reset),
@@ -286,27 +330,27 @@ module fwu_flow_frontend (
       frame_width_m1 <= 11'd0;
       frame_height_m1 <= 11'd0;
     end else begin
-      frame_width_m1 <= cfg_width_m1;
-      frame_height_m1 <= cfg_height_m1;
+      frame_width_m1 <= staged_width_m1;
+      frame_height_m1 <= staged_height_m1;
     end
   end
 
   always_ff @(posedge snapshot_clk) begin
-    frame_feat_base[39:12] <= cfg_feat_base[39:12];
-    frame_bflow_base[39:8] <= cfg_bflow_base[39:8];
-    frame_conf_base[39:6] <= cfg_conf_base[39:6];
-    frame_alpha <= cfg_alpha;
-    frame_beta <= cfg_beta;
+    frame_feat_base[39:12] <= staged_feat_base;
+    frame_bflow_base[39:8] <= staged_bflow_base;
+    frame_conf_base[39:6] <= staged_conf_base;
+    frame_alpha <= staged_alpha;
+    frame_beta <= staged_beta;
   end
 
   assign frame_feat_base[11:0] = 12'd0;
   assign frame_bflow_base[7:0] = 8'd0;
   assign frame_conf_base[5:0] = 6'd0;
 
-  // Coordinate counters. A frame's first beat waits for an empty pipeline, so the queue never holds
-  // two frames and the frame markers come from the counters instead of a stored tuser bit.
-  // The input counter holds the next beat's pixel, and a frame's first beat leaves it at (1, 0),
-  // which is right for every legal width. The lookahead counter trails its pointer by a cycle, so
+  // Coordinate counters. A frame's first beat waits in S1 for an empty pipeline, so the queue never
+  // holds two frames and the frame markers come from the counters instead of a stored tuser bit.
+  // The input counter holds the next beat's pixel, and the frame start leaves it at (1, 0), which
+  // is right for every legal width. The lookahead counter trails its pointer by a cycle, so
   // that it still names the entry whose read data is on the queue output.
   fwu_pixel_counter #(
     .RESTART_X (11'd1)
