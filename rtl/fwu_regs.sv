@@ -1,5 +1,5 @@
 // Register block. The AXI4-Lite slave runs on lite_clk and holds the configuration, which the
-// front end snapshots at each frame start. The sticky status bits and the counters run on clk.
+// front end samples at each opening beat. The sticky status bits and the counters run on clk.
 // The decoded read select, the write strobes and the write data are all registered before use, and
 // a read returns the value from before a write accepted in the same cycle.
 module fwu_regs (
