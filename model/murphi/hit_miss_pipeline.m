@@ -187,7 +187,7 @@ begin
   frame_ending := false;
 endstartstate;
 
--- Flow beats. A sample needs one tile, or two neighbors in one tile or in two tiles.
+-- Flow beats
 
 ruleset first: tile_t; second: tile_t; two: boolean do
   rule "flow beat"
@@ -248,7 +248,7 @@ ruleset backpressure: boolean; refill_done: boolean do
     head: slot_t;
     starting: boolean;
   begin
-    -- Frame start with the pipeline empty: toggle parity, free the slots of the new parity
+    -- Frame start
     starting := frame_ending & pipeline_empty();
     if starting then
       for s: slot_t do
@@ -291,7 +291,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       endif;
     endfor;
 
-    -- Registered pins: last cycle's compare and the slot fields from S6 to the last read
+    -- Registered pins
     pinned := s5_used;
     for i: stage_t do
       if i > 0 & stage[i].valid then
@@ -303,7 +303,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       endif;
     endfor;
 
-    -- S6 may move on only with every needed slot valid
+    -- S6 ready
     s6_ready := true;
     if stage[1].valid then
       for n: neighbor_t do
@@ -320,7 +320,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       assert s6_ready "S6 advances with a slot that is not valid";
     endif;
 
-    -- Samples past S6 have every slot valid, and the read stages read their own tile of this frame
+    -- Data checks past S6
     for i: stage_t do
       if i > 1 & stage[i].valid then
         for n: neighbor_t do
@@ -369,7 +369,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       endif;
     endif;
 
-    -- Pick stage: S6 first, then a held S5, then the lookahead, never the request just handled
+    -- Pick stage, oldest first
     undefine next_pick;
     next_pick.valid := false;
     if !starting then
@@ -413,7 +413,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       next_stall := true;
     endif;
 
-    -- Refill of the queue head ends: valid, or free when it was cancelled at a frame start
+    -- Refill of the queue head ends
     if refill_done then
       head := queue[0];
       if slot[head].stale then
@@ -440,7 +440,7 @@ ruleset backpressure: boolean; refill_done: boolean do
       endif;
     endfor;
 
-    -- Advance everything from S4 on
+    -- Advance from S4 on
     if !stall_q then
       if stage[0].valid then
         for n: neighbor_t do

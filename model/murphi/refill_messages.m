@@ -55,6 +55,8 @@ var
   expected: array[flight_t] of request_r;
   expected_count: flight_count_t;
   beat: beat_t;
+  response_burst: burst_t;                      -- burst of the next read data beat, in tile order
+  rready: boolean;                              -- a register at the port
   port: array[flight_t] of request_r;
   port_count: flight_count_t;
 
@@ -113,6 +115,8 @@ begin
   undefine expected;
   expected_count := 0;
   beat := 0;
+  response_burst := 0;
+  rready := false;
   undefine port;
   port_count := 0;
   for k: slice_t do
@@ -198,7 +202,7 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
     read[1] := read1;
     read[2] := read_unit;
 
-    -- Slices: a read has priority, the beat waits one cycle in the buffer
+    -- Slice write buffers
     for k: slice_t do
       if slice_buffer[k].valid & !read[k] then
         land(slice_buffer[k]);
@@ -216,7 +220,7 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
       endif;
     endfor;
 
-    -- Unit: staging buffer writes in cycles without a read; ready is registered
+    -- Unit staging buffer
     unit_ready := !unit_staging.valid;
     if unit_staging.valid & !read[2] then
       land(unit_staging);
@@ -232,7 +236,8 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
       unit_staging := unit_beat;
     endif;
 
-    -- Slot valid once the last feature strobe is old enough and the unit is idle
+    -- The slot turns valid once the unit's staging buffer is empty. Every unit beat of a tile comes before
+    -- its last feature burst, so by then none of them is still waiting.
     if timer = 1 & unit_ready then
       head := queue[0].slot;
       if slot[head].stale then
@@ -253,60 +258,64 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
       timer := timer - 1;
     endif;
 
-    -- R channel: feature beats are always taken, unit beats when the unit is ready
+    -- R channel
     for k: slice_t do
       clear_beat(next_strobe[k]);
     endfor;
     clear_beat(next_unit);
     last_feature := false;
-    if rvalid then
+    if rvalid & rready then
       assert expected_count > 0 "read data with no read outstanding";
+      assert port[0] = expected[0] "read data of another request";
+      assert expected[0].burst = response_burst "read data out of burst order";
       kind_unit := unit_burst(expected[0].burst);
-      if !kind_unit | unit_ready then
-        assert port[0] = expected[0] "read data of another request";
-        request := expected[0];
-        if kind_unit then
-          next_unit.valid := true;
-          next_unit.slot := request.slot;
-          next_unit.fill := request.fill;
-          if request.burst = 0 then
-            next_unit.location := beat;
-            next_unit.writes := 1;
-          else
-            next_unit.location := 2;
-            next_unit.writes := 2;
-          endif;
+      request := expected[0];
+      if kind_unit then
+        next_unit.valid := true;
+        next_unit.slot := request.slot;
+        next_unit.fill := request.fill;
+        if request.burst = 0 then
+          next_unit.location := beat;
+          next_unit.writes := 1;
         else
-          next_strobe[beat].valid := true;
-          next_strobe[beat].slot := request.slot;
-          next_strobe[beat].fill := request.fill;
-          next_strobe[beat].writes := 1;
-          if request.burst = 1 then
-            next_strobe[beat].location := 4 + 2 * beat;
-          else
-            next_strobe[beat].location := 5 + 2 * beat;
-          endif;
-          last_feature := request.burst = BURSTS - 1 & beat = 1;
+          next_unit.location := 2;
+          next_unit.writes := 2;
         endif;
-        if beat + 1 = burst_length(request.burst) then
-          for f: flight_t do
-            if f + 1 < expected_count then
-              expected[f] := expected[f + 1];
-              port[f] := port[f + 1];
-            endif;
-          endfor;
-          undefine expected[expected_count - 1];
-          undefine port[port_count - 1];
-          expected_count := expected_count - 1;
-          port_count := port_count - 1;
-          beat := 0;
+      else
+        next_strobe[beat].valid := true;
+        next_strobe[beat].slot := request.slot;
+        next_strobe[beat].fill := request.fill;
+        next_strobe[beat].writes := 1;
+        if request.burst = 1 then
+          next_strobe[beat].location := 4 + 2 * beat;
         else
-          beat := beat + 1;
+          next_strobe[beat].location := 5 + 2 * beat;
         endif;
+        last_feature := request.burst = BURSTS - 1 & beat = 1;
+      endif;
+      if beat + 1 = burst_length(request.burst) then
+        for f: flight_t do
+          if f + 1 < expected_count then
+            expected[f] := expected[f + 1];
+            port[f] := port[f + 1];
+          endif;
+        endfor;
+        undefine expected[expected_count - 1];
+        undefine port[port_count - 1];
+        expected_count := expected_count - 1;
+        port_count := port_count - 1;
+        beat := 0;
+        if response_burst = BURSTS - 1 then
+          response_burst := 0;
+        else
+          response_burst := response_burst + 1;
+        endif;
+      else
+        beat := beat + 1;
       endif;
     endif;
 
-    -- AR channel: bursts in order, at most OUTSTANDING in flight
+    -- AR channel
     next_entry := QUEUE;
     for e: entry_t do
       if next_entry = QUEUE & e < queued then
@@ -336,6 +345,7 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
     elsif unit_taken then
       clear_beat(unit_beat);
     endif;
+    rready := !(unit_beat.valid & unit_burst(response_burst));
     if last_feature then
       assert timer = 0 "valid timer restarted while running";
       timer := VALID_DELAY;

@@ -1,0 +1,511 @@
+Chivilcoy-FWU specification
+===========================
+
+Chivilcoy-FWU warps the previous frame's 64-channel INT8 feature map along per-pixel forward flow and masks the
+pixels that a forward-backward check finds occluded, before temporal fusion in our video perception NPU. The NPU
+carries two instances, one per camera group. For each pixel of the current frame we take its flow f, sample the
+previous features bilinearly at the pixel position plus f, sample the previous frame's backward flow b at the
+same place, and flag the pixel occluded when \|f+b\|^2 exceeds a programmable fraction of \|f\|^2+\|b\|^2 plus an
+offset. The block is built in ASAP7 and closed at 943 ps (1.06 GHz) at SS (0.63 V, 100 C) with 5% OCV, and for
+hold also at FF. On hits it takes one pixel every 16/LANES cycles, four with the four interpolation lanes per
+slice chosen after trial synthesis, and a pixel leaves at most 24 cycles after its flow beat was taken.
+
+For example, a pixel at (100, 37) with flow (+3.25, -1.5) samples the previous frame at (103.25, 35.5). Its four
+neighbors lie in tiles (12,4) and (13,4), which must be in the tile cache. If both are, the pixel costs four
+cycles of the pipeline. If one is not, the pipeline freezes for about 150 cycles while the tile is fetched.
+
+Everything seen at the ports and registers, including the exact arithmetic and the memory layout, is in the
+interface specification (Chivilcoy-FWU interface specification). This page covers how the block is built.
+
+Levels
+------
+
+================= ====== ============================================ ===================== ========= =======
+Level             Placed Contents                                     SRAMs                 Estimate  Ceiling
+================= ====== ============================================ ===================== ========= =======
+fwu_top           once   flow front end, tile-cache controller,       1 x 256x32            10,000    20,000
+                         output, AXI4-Lite registers                  (flow queue)
+fwu_warp_slice    4x     16 channels: four bank SRAMs, rotation,      4 x 256x128           22,000    44,000
+                         LANES = 4 interpolation lanes
+fwu_consistency   once   backward-flow and confidence sampling,       5 x 256x32            20,000    40,000
+                         occlusion compare
+================= ====== ============================================ ===================== ========= =======
+
+That is 118,000 cells and 22 macros. The macros are the kit's fakeram_256x128 (16.72 x 84 um) and
+fakeram7_256x32 (8.36 x 42 um), behind ``fwu_sram_256x128`` and ``fwu_sram_256x32``. Clock gates sit behind
+``fwu_clock_gate``. The two partitions are hardened once each and the slice is placed four times, so neither
+takes a parameter override. ``LANES`` was planned at 8 and set to 4 after the trial synthesis, which mapped a
+slice to 18,972 cells at four lanes against 32,690 at eight, nearest the 22,000 estimate. A pixel then takes
+16/LANES = 4 cycles on hits. LANES stays within 4 to 8, because every pixel costs one write and one read of the
+single-port flow queue.
+
+Pipeline
+--------
+
+Every register from S4 to the output register advances in lockstep while ``stall_q`` is 0 and holds while it is
+1. A stage register Sk is loaded at the end of advancing cycle k.
+
+===== ================= ==========================================================================
+Cycle Where             What
+===== ================= ==========================================================================
+1     top front end     beat taken into S1
+2     top               flow queue write
+3     top               flow queue read
+4     top               sample position and clamp, S4
+5     top               tiles of the needed neighbors, bank addresses, weights, S5
+6     tile cache        compare S5 with all 16 slots, hit or miss into ``stall_q``, slot fields to S6
+7     top               broadcast register S7 drives the consistency unit
+8     consistency unit  input register S8
+9     consistency unit  SRAM read (ce = S8 valid and not ``stall``)
+10    consistency unit  read-data register (ungated clock)
+11-19 consistency unit  interpolate b, squares, alpha product, compare; result register at the end of 19
+7-11  top               slice bundle delay; S11 drives the slices
+12    slice             input register S12
+13    slice             SRAM read (ce = S12 valid and not ``stall``)
+14    slice             read-data register (ungated clock)
+15-19 slice             lanes, four passes of 4 channels; result register at the end of 19
+20    top               receive register (all five partitions)
+21    top               mask occluded pixels
+22    top               output register, then the output FIFO
+===== ================= ==========================================================================
+
+The FIFO head drives ``m_axis_warp`` one cycle after the output register, so a hit leaves 23 cycles after its
+beat was taken, one under the specification's 24. The consistency unit is the longest branch, 11 cycles from its
+input register to its result register, against 7 in a slice. We delay the slices' 87-bit sample bundle by four
+stages rather than their 512 bits of results, which costs 348 flops instead of 2,048.
+
+Samples are at least 16/LANES stages apart everywhere, four at LANES = 4, because the lanes take one pass of
+LANES channels per cycle. The front end reads the queue for a new sample only while S4 and S5 are empty, which
+puts samples four advancing cycles apart. At the planned eight lanes they would be two apart, the closest the
+single-port flow queue allows, since it spends one port cycle on the write and one on the read of each pixel.
+
+An SRAM is read once per sample: its ce is the read stage's valid bit in an advancing cycle. The read-data
+register runs on the ungated clock and loads in the cycle after a real read, whatever the stall. Every frozen
+cycle is therefore free for refill writes, and a frozen sample never re-reads. In a slice, the first lane pass
+takes channels 0 to 3 from the read-data register and, in the same advancing cycle, copies channels 4 to 15 into
+a holding register on the pipeline's gated clock. The later passes read the holding register, and S14 keeps the
+weights through them. Without it, a freeze between the passes lets the next sample's read overwrite the channels
+of the later passes.
+
+Flow queue
+~~~~~~~~~~
+
+The flow queue is one 256x32 macro with a single port, so each cycle serves one access, in this priority: the
+pipeline read (a sample into S4), the input write (a taken beat), then the lookahead read. At the hit rate a
+pixel takes two of its four port cycles. A beat is taken only while the queue is empty or the pipeline is
+frozen, and after a freeze ``tready`` stays low until the backlog has drained. A waiting entry would delay a new
+beat's read by the sample spacing and push a hit past 24 cycles. (At eight lanes one waiting entry is allowed,
+since the spacing is two.) In steady state a hit always sees the three-cycle queue path, and the lookahead gets
+the two free port cycles of every pixel.
+
+The 256 entries are sized for the lookahead and for one miss. A one-tile freeze lasts about 150 cycles, so at
+one beat a cycle it builds a backlog of about 150 beats, which fits. A corner sample with four missing tiles
+freezes for about 600 cycles and fills the queue, and ``tready`` then falls until the backlog drains. The
+lookahead can look up to 256 beats ahead, four output tiles, which with about two new input tiles per output
+tile is twice the four tiles that prefetch may hold in the refill queue.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output FIFO has two entries, and its almost-full flag is the second entry being taken. ``stall_q`` follows the
+flag one cycle later. The output register pushes at most once every four cycles, since samples are four stages
+apart, so no push can arrive between the flag and the freeze. With ``tready`` high the head drains every cycle and
+the second entry is never used, so an unblocked stream never stalls.
+
+Tile cache
+----------
+
+The cache has 16 slots, fully associative with true LRU. A slot holds one 8x8 tile of all three maps: 16 pixels
+of 16 channels in each of the four bank SRAMs of every slice, the backward flow in the consistency unit's four
+banks and the confidence in its fifth macro. Bank b of a slice holds the pixels with {y[0], x[0]} = b, so one
+read of each bank at its own address returns a 2x2 neighborhood, and the rotation stage puts the four words in
+neighbor order. The backward-flow banks are split the same way. The confidence macro holds four pixels a word.
+
+Slots and tags
+~~~~~~~~~~~~~~
+
+A slot is free, filling, valid, or discarded (a fill cancelled at a frame start, still running). A tag is 17
+bits: the frame parity, ``tile_y`` and ``tile_x``. A tile is *present* when a filling or valid slot carries its
+tag with the current parity. It *hits* only when that slot is valid. Discarded slots match nothing.
+
+The compare in cycle 6 checks the needed neighbors of S5 (up to four tiles) against all 16 slots. A neighbor
+with zero weight is left out of the compare, the pins and the refills, and its bank reads whatever its address
+selects. This covers samples clamped to the last column or row, so every needed neighbor lies inside the frame.
+
+LRU and victims
+~~~~~~~~~~~~~~~
+
+A slot becomes the most recently used when it is allocated and when a sample leaves the compare stage using it.
+A freed slot becomes the least recently used. A victim is the least recently used slot that is neither pinned
+nor filling nor discarded. Free slots come first, then valid slots of the other parity, then valid slots of the
+current parity. The plain LRU order already gives this order, because slots are touched only with the current
+parity.
+
+Pins
+~~~~
+
+A slot is pinned from the compare that uses it until the sample leaves S12, the slices' input register whose
+read is the last. The window from the compare (S5) to S12 spans eight stages. With samples two stages apart
+(eight lanes) at most four samples lie in it, each pinning at most four slots: 16 slots, exactly the cache. At
+four lanes the samples are four apart, so at most two lie in the window and pin eight slots. A sample that
+misses can therefore always find its slots once the running fills end. The slice bundle delay must not grow: two
+more stages would let five samples pin 20 slots, and the pipeline model with its window lengthened the same way
+reaches a freeze that can never end.
+
+For timing, the victim choice sees only registered pins: the compare matches of the previous cycle and the slot
+fields of S6 to S12. A sample that has just entered S5 is not in them yet, so nothing is allocated in a cycle in
+which S5 holds a sample that arrived in that cycle.
+
+Allocation
+~~~~~~~~~~
+
+A sample that misses moves on to S6 (``stall_q`` rises one cycle after the compare), carrying a slot field and an
+allocated bit for each neighbor. During the freeze the controller allocates one missing tile a cycle in two
+steps. It picks a tile in one cycle, oldest first: a neighbor of S6 without a slot, then an absent neighbor of a
+sample held in S5 (during an output back-pressure freeze), then the lookahead request, never the request being
+allocated in that cycle. In the next cycle it compares the picked tile again with every tag, including the slot
+allocated in the cycle before. If the tile is present it takes that slot. Otherwise it takes the victim, pushes
+the tile into the refill queue and marks the slot filling. Two neighbors in one tile, or a demand miss and a
+prefetch of one tile, thus end up in one slot.
+
+The freeze ends when the sample at the compare stage hits, every sample from S6 to S12 has all its slots valid
+and the output FIFO is not almost full. ``stall_q`` falls one cycle after that. The compare stage keeps
+evaluating during a freeze.
+
+Refill queue
+~~~~~~~~~~~~
+
+The refill queue holds eight tiles in allocation order, each from its allocation until its slot turns valid
+(or free). A demand miss may take any free entry. Prefetch may allocate only while more than four entries are
+free, and drops its request when it cannot. So prefetch holds at most four entries. At most one sample at a time
+has demand misses (S6, or a held S5, never both because samples are two stages apart), and its entries end
+before it moves on, so demand holds at most four. A demand miss therefore never finds the queue full in A0. The
+A1 status bit watches exactly that condition, so it reads 0 in correct operation and flags a fault or a change
+of this sizing.
+
+Lookahead and prefetch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lookahead pointer reads the flow queue in the port cycles that the pipeline and the input leave free, which
+are the freezes without input and the drains. It computes the tiles of that sample like the front end and
+offers them to the cache as one request, allocated like a demand miss but with the prefetch limit. A present
+tile is skipped, and a request that finds four or fewer free queue entries, or no victim, is dropped. The
+lookahead never reads past the last beat of the frame that the pipeline is reading.
+
+Frame start
+~~~~~~~~~~~
+
+The first beat of a frame is taken at once, and the configuration registers are staged in its handshake
+cycle, because software may program the next frame as soon as that beat has been taken. The beat then waits in
+S1, with ``tready`` low, until the queue and the pipeline (S1 to the output register) are empty. In that cycle
+(``frame_start``):
+
+- the staged configuration becomes the frame's snapshot and the frame parity toggles;
+- every slot whose tag carries the new parity is two frames old. A valid one is freed, and a filling one becomes
+  discarded: it matches nothing, cannot be a victim, and turns free when its fill ends;
+- the lookahead request is cleared, and nothing is picked or allocated.
+
+One parity bit is enough only because of the second rule. Without it, a 32 x 32 frame N fills all 16 slots,
+frame N+1 with flow of -8 pixels uses only 12 tiles, and frame N+2 hits the four slots left from frame N, whose
+parity matches again, and warps features two frames old.
+
+Refill
+~~~~~~
+
+A tile is 4,096 bytes of features, 256 of backward flow and 64 of confidence, 138 beats of 32 bytes, read as 14
+bursts in the order given in the interface specification, section Refill reads. Feature beat k goes to slice
+k[1:0], so each slice receives a beat every fourth beat. It writes the beat's two pixels into two banks in one
+cycle. A read has priority, and the beat waits in a one-entry buffer for a cycle without a read. Reads never
+come in two consecutive cycles, so the beat lands within two cycles.
+
+The consistency unit takes ten beats per tile through a one-beat staging buffer: a backward-flow beat is two
+writes (one 2x2 quad into all four banks each), a confidence beat eight writes into the fifth macro. Its
+``refill_ready`` is a register, high when the staging buffer is empty. The top keeps one unit beat in its own
+register, and ``rready`` is a register that drops when the next beat is a unit beat and that register is full.
+Each B burst costs one idle cycle on R for that reason, and no other unit beat stalls R: the unit's bursts are
+placed under the feature bursts, and a confidence beat's eight writes (16 cycles at most with a read every other
+cycle) end before the next confidence beat, which follows 16 feature beats later and waits in the top's register
+if needed.
+
+A slot turns valid three cycles after the slices' strobe of its last feature beat, once the unit's
+``refill_ready`` is high. Every unit beat of a tile comes before its last feature burst, so by then the unit has
+written them all. The refill model shows that two cycles would do, so three leave one cycle of margin.
+
+The refill time from the first AR to the slot turning valid is at most L + 145 cycles, L being the read
+latency from an AR to its first beat: 138 beats, four idle cycles, the strobe register and the three cycles of
+the valid rule. The requirement's 150 cycles corresponds to L of about 5. Eight outstanding bursts keep R busy
+as long as L is at most about 54 cycles. A burst's AR goes out when the burst eight before it ends, and the
+seven bursts in between carry at least 54 beats (B2 to C1, when F5 waits for F1).
+
+Models
+~~~~~~
+
+The refill messages and the hit/miss pipeline were model checked in Murphi before the RTL, with ``make model``
+(rumur, two threads). Both models are cycle by cycle and at reduced size. A message that a state does not
+expect is an error, and both check ownership (never two slots with one tag, a pinned slot never evicted), data
+(a read sees a valid slot holding its own tile of its own frame, and a slot turns valid only with all its writes
+landed), order (bursts and beats in request order, fills in queue order) and progress (from every state the
+freeze can end, the frame can start and the refill queue can drain).
+
+=================== ======================================================= ========== ======= ===========
+Model               Size                                                    States     Time    Result
+=================== ======================================================= ========== ======= ===========
+refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     1 s     no error
+                    a tile of 4 bursts and 7 beats
+hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,347,967  174 s   no error
+                    2-entry refill queue, prefetch only into an empty queue
+=================== ======================================================= ========== ======= ===========
+
+The pipeline model lets samples come as close as two stages, so it covers both four and eight lanes. Every
+cover point was reached: a refill write waiting behind a read, a unit beat waiting for the staging
+buffer, bursts of two tiles in flight, a fill cancelled at a frame start still running, a sample waiting on a
+filling slot, and a demand miss finding the refill queue full. The last one cannot happen in the design (see
+Refill queue) but can in the model's smaller queue, so the waiting path is checked.
+
+Each rule below was decided with the models. With the rule taken out the model finds the failure named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Decision
+     - Failure found without it
+   * - Slots of the new parity are freed at a frame start.
+     - A tile prefetched two frames earlier hits with the same parity and is read (read of a tile filled for an earlier frame).
+   * - A fill cancelled at a frame start keeps its slot (discarded) until it ends.
+     - The slot is allocated again while its old fill is queued, so one slot is queued twice and the old fill marks the new tile valid.
+   * - The picked tile is compared again when it is allocated.
+     - Two neighbors in one tile, or a prefetch after a demand miss of the same tile, fill two slots with one tag.
+   * - No allocation in a cycle in which S5 holds a sample that arrived in that cycle.
+     - A prefetch takes the least recently used slot that the arriving sample hits, and the sample moves on with a slot being refilled with another tile.
+   * - The compare matches of a held S5 stay pinned.
+     - When a back-pressure freeze ends, a prefetch takes the slot of the held sample's resident tile.
+   * - Pins last to S12 and the window stays at eight stages.
+     - With a longer window the samples in it pin every slot and the freeze never ends.
+   * - The NoC's refill port is reset with ``rst_n``.
+     - After a reset an old read's beats arrive with no read outstanding, or land in a new tile.
+   * - The slot turns valid no earlier than two cycles after the last feature strobe, and only with ``refill_ready`` high.
+     - A slice write lands in a slot that is already valid, or the slot turns valid with unit writes missing.
+   * - ``rready`` drops when the top's unit register is full and the next beat is a unit beat.
+     - The unit register overflows.
+
+The models leave out:
+
+- the real sizes (16 slots, 8 queue entries, 8 bursts in flight, 14 bursts and 138 beats per tile), scaled down
+  to the smallest size at which requests still collide;
+- burst lengths, addresses and data values (a beat carries the identity of its fill instead), and ``rresp``,
+  which changes no message;
+- the lookahead's source, taken as any tile of the running frame at any time, and the tile coordinates, taken
+  as five symmetric tiles with any pair per sample;
+- the time a fill takes, which in the pipeline model may end in any cycle;
+- the second compare of an allocation, taken against the slot table itself rather than the pick cycle's match
+  corrected by the last allocation;
+- the lane passes and the slices' holding register;
+- the reset pipeline, taken as one atomic reset of the top, the partitions and the NoC port, and AXI4-Lite.
+
+Partitions
+----------
+
+Both partitions register their ``rst_n`` input once more and take ``stall`` straight from the top's ``stall_q``
+register, which drives their clock-gate enables and SRAM read enables within one cycle. Their pins are on their
+north edges, facing the spine.
+
+================= ================================================================= ===============================
+Group             Signals                                                           Width
+================= ================================================================= ===============================
+sample bundle     valid, bank addresses {slot, idx} per bank, rotation {y0[0],       87 (slice), 178 (unit)
+                  x0[0]}, four 13-bit weights; the unit also gets f, the
+                  confidence address and byte, the clamp flag, ALPHA and BETA
+results           slice: 128-bit channel data; unit: occluded, confidence            128, 9
+refill, slice     strobe, slot, pixel pair, 256-bit data (no back-pressure)          266
+refill, unit      valid, ready, kind, slot, beat, 256-bit data                       266
+A0 hook, unit     ``oof_strobe``: the clamp OR of a sample, two stages before the    1
+                  compare register
+================= ================================================================= ===============================
+
+The partitions' latencies are exact in advancing cycles: 11 from the unit's input register to its result
+register, 7 in the slice, so the top's receive register takes all five results at the end of cycle 20.
+
+Clocks
+------
+
+``clk`` is the core clock (943 ps). ``lite_clk`` (1,886 ps) comes on its own port, divided from the core clock
+outside the block, with its rising edges on every other rising edge of ``clk``. The two are synchronous and
+have no synchronizers between them. The ``lite_clk`` tree is built to the insertion delay of the ``clk``
+registers that it exchanges data with, within 40 ps at every corner, and a project script reports that skew.
+Paths between the clocks keep at least 60 ps of hold slack at FF in A0, because the A1 change crosses them with
+spare cells only.
+
+Clock gating is explicit. Every pipeline stage and register bank is clocked through ``fwu_clock_gate``
+(ICGx1), whose test enable is ``scan_en``. A gate's enable is forced high while its domain's reset is asserted,
+so the synchronous reset reaches gated registers.
+
+Resets
+------
+
+``rst_n`` and ``lite_rst_n`` are active low and synchronous, each released by the NPU's reset controller on its
+own clock. All flops reset synchronously, because the kit's scan flops have no asynchronous reset. The top
+registers ``rst_n`` twice (port register and distribution register) and each partition once more, so a
+partition sees ``rst_n`` three cycles late. ``lite_rst_n`` is registered twice in the top.
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles. Three of them carry it to the partitions, and one more
+clears every stage. The rest covers the NoC's refill port, which is reset from the same ``rst_n`` and must have
+dropped every outstanding read before the block can issue a new AR. ``lite_rst_n`` must stay low for at least
+4 ``lite_clk`` cycles, twice its two-stage pipeline.
+
+A reset of one domain alone behaves as the interface specification, section Resets, describes. Inside, an
+``rst_n`` alone also drops a STATUS clear that is crossing from ``lite_clk`` (the bits are being reset anyway),
+and a ``lite_rst_n`` alone leaves the snapshot of the running frame untouched. No port takes a transfer while
+the logic behind it is in reset.
+
+Modes and scan
+--------------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1 by case
+analysis. Every flop is a scan flop, inserted by the flow. Chains never mix clocks and hold at most 500 flops
+each. The RTL of every level declares ``scan_en``, ``scan_in`` and ``scan_out``, and the top connects the
+partitions' chains to its own ports.
+
+================= ================================== ================ ==========================
+Level             Chains                             Flop capacity    Top ports
+================= ================================== ================ ==========================
+fwu_top           15 on ``clk``, 1 on ``lite_clk``   7,500 and 500    [14:0], [15]
+fwu_warp_slice    6                                  3,000            [21:16] ... [39:34]
+fwu_consistency   5                                  2,500            [44:40]
+================= ================================== ================ ==========================
+
+The chain counts leave room over the flop counts that the first synthesis reports, most of the top's being in
+its 512-bit output stages. A 500-flop chain shifts in 5 us.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1. The partitions stand in one row along the south, and the top's own
+logic runs as a spine along the north edge over the whole width. All partition pins are on their north edges, so
+the broadcast, the refill data and the results run in the spine and never in the channels. The first estimate
+is 355 x 222 um and is redone from the first synthesis.
+
+Utilization is standard-cell area over the core area less the macros. We take 0.13 um^2 per cell on average
+(an estimate until the first synthesis).
+
+================================= ================ =================================================================
+Region (west to east)             Size             Derivation
+================================= ================ =================================================================
+slices 0 to 3                     64 x 171 um each two columns of two 256x128 macros (2 x 84 um = 168 um high,
+                                                   2 x 16.72 um wide) around a central logic column; 10,944 um^2
+                                                   less 5,618 um^2 of macros at 54% gives 2,876 um^2, 22,000 cells
+consistency unit                  51 x 126 um      five 256x32 macros in columns of three and two (3 x 42 um =
+                                                   126 um); 6,426 um^2 less 1,756 um^2 at 56% gives 2,615 um^2,
+                                                   20,000 cells
+keep-out, southeast corner        44 x 44 um       a fifth of the die height (222 / 5); unit height plus keep-out
+                                                   equals the row height (126 + 44 = 170 of 171)
+channels                          5 um (max 12)    four, plain, between the partitions
+spine, north                      355 x 49 um      about 1,050 wires cross its middle (refill data to slices and
+                                                   unit, slice results, both bundles) against about 1,780 tracks
+                                                   on M4 and M6 in 49 um, 59% used
+================================= ================ =================================================================
+
+The row is 4 x 64 + 51 + 4 x 5 = 327 um wide, and 1.6:1 on 171 + 49 + 2 um of height gives 355 um. The
+remaining 28 um stay at the two ends of the row as margin for the slices to grow after synthesis.
+
+In the spine the refill interface sits at the west end by its pins. The front end and the cache controller sit
+in the middle under the flow pins, with the flow queue macro and the registers near the AXI4-Lite pins. The
+output unit is at the east end. In a slice the four banks stand in two columns of two with their read ports
+facing the central logic column. The lower macros are mirrored, so the read ports of a column meet at its
+middle, where the rotation stage sits. The keep-out holds no cells and no routing or power below M6.
+
+============================== =======================================================================
+Edge                           Pins
+============================== =======================================================================
+west                           refill AXI4 (AR and R)
+north                          flow stream, AXI4-Lite, clocks, resets, scan
+east, above the keep-out       warped output stream (525 pins on 178 um of edge)
+============================== =======================================================================
+
+Partitions route M1 to M6 with M6 as their pin layer, and the top routes M1 to M7. M8 and M9 carry power.
+
+Power grid
+----------
+
+Partition grids are M1/M2 rails with M5 and M6 straps, and the partitions are fed at their M6 pins. The top's
+M7 straps reach those pins, and its M8/M9 mesh is fed from the NPU's bumps. We assume one VDD and one VSS bump
+every 80 um in x and y, the two grids offset by 40 um, and place the top's supply sources there.
+
+The static drop of 3% per rail is split into 2% for the top (bumps to the partition pins) and 1% inside a
+partition (its pins to the rails), since the drops add. Macro power is taken as 5 mW per 256x128 and 2 mW per
+256x32: 20 mW per slice, 10 mW in the unit and 2 mW in the top, 92 mW in all. A slice's macros alone draw about
+30 mA from pins on its north edge, so the M5/M6 straps must spread that down a 171 um tall partition.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget
+   * - stall (``stall_q`` to partition clock-gate enables and SRAM ce)
+     - 35% of the period (330 ps) in the top, 65% (613 ps) in the partition, counted to the ICG clock pins
+   * - broadcast and results
+     - a register at both ends of the spine, a full cycle for up to 300 um
+   * - SRAM read data to read-data register
+     - 218 ps at typical plus a 10% derate, 240 ps, leaves about 650 ps for wire and rotation (estimate on the typical-only SRAM model)
+   * - SRAM inputs
+     - about 50 ps of hold at every corner (estimate on the same model)
+   * - flow stream ports
+     - 360 ps external, every port registered at the boundary
+   * - output stream ports
+     - 380 ps external
+   * - refill ports
+     - 470 ps external
+   * - AXI4-Lite ports
+     - 940 ps external on ``lite_clk``
+
+The stall path is the first timing risk. ``stall_q`` sits in the middle of the spine, about 180 um from the
+farthest partition pin, and its endpoints are ICG enable pins whose clock arrives ahead of the flops by the gate's
+own delay (about 56 ps). Counting the split to the flops would leave a partition about 260 ps for a path that needs
+about 330 ps, so the split is counted to the ICG clock pins. Since the gate clock pins lead the registers by about
+56 ps, each partition's SDC sets 274 ps (330 less 56) of input delay on ``stall``, counted like every port budget
+from the registers' mean clock arrival. Each partition keeps its stall-driven clock gates few and near its north
+edge, and the path is checked flat at SS across the hierarchy.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Port budgets are external delays counted from the mean
+clock arrival at the port registers. SLVT cells stay at or below 32% of the cells at each level.
+
+Spares and the A1 respin
+------------------------
+
+Every level carries spare groups of about 2% of its cell area, each a few gates and two scan flops, with every
+cell within 25 um of a group. A square grid of groups at 35 um pitch meets the distance (35 / sqrt(2) < 25), so
+a slice needs about 10 groups, the unit 8 and the spine 22. In a slice that leaves about 5.8 um^2 per group.
+Spare flops are clocked by their level's ungated ``clk``, stitched into the chains, with their inputs tied.
+
+A1 is metal-only: nothing changes below M1, no cell is added or moved, and the clock tree is frozen. Each
+change uses at most 30 spare gates. A0 leaves what A1 needs as flop outputs with stable names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change
+     - A1
+     - What A0 provides
+   * - out of frame is occluded (consistency unit)
+     - the clamp OR is carried the last two stages through the two spare flops of one group, each behind a spare mux selected by the partition's ``stall``, and ORed into the occlusion result
+     - ``oof_strobe`` two stages before the compare register; at least 100 ps of SS setup slack on the compare-result endpoint; a spare group with a low-threshold OR within 5 um of it
+   * - refill queue full sticky bit (top)
+     - a sticky bit on a spare flop on ``clk``, set from the two flags, cleared by the STATUS write, ORed into read-data bit 2
+     - ``demand_miss_waiting`` and ``refill_queue_full`` as registers; the register block's registered read select, write strobes and write data; STATUS[2] reserved
+
+An A1 trial ECO on an early routed A0 consistency database measures the cost of the first change in gates and
+setup slack before A0 is released.
+
+Hand-off
+--------
+
+We deliver A0 and A1, each as GDS with LEF and Liberty abstracts for the NPU top, the netlist, SPEF and an SDC
+per mode, all built by ``make``, and an XOR of the two revisions below M1, which must be empty. The job is done
+when both revisions give SIGNOFF PASS at every level with the project's own scripts passing (scan shift through
+every chain, the four-state reset simulation, flat timing across the hierarchy, the clock-skew report and the
+targets that the sign-off command does not measure), and that XOR is empty.
