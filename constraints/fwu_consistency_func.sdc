@@ -1,0 +1,63 @@
+# Consistency unit, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan enable
+# Functional operation holds scan_en low, and sign-off times the mode so. The flow leaves it free, so that
+# its hold repair also sees the shift paths, whose setup belongs to the shift mode.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its delays get twice the cells' derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Stall
+# stall_q reaches the partition in 274 ps, so the clock gates and SRAM enables that it drives get 65% of
+# the period up to the gate clock pins, which run about 56 ps ahead of the registers.
+set_input_delay {*}$outside -max 274 [get_ports stall]
+set_input_delay {*}$outside -min 0 [get_ports stall]
+
+# Sample bundle, configuration and reset, from registers in the top across the spine
+set bundle [get_ports {rst_n sample_* cfg_*}]
+set_input_delay {*}$outside -max 566 $bundle
+set_input_delay {*}$outside -min 0 $bundle
+
+# Refill writes, from registers in the tile cache
+set refill [get_ports {refill_valid refill_kind refill_slot* refill_beat* refill_data*}]
+set_input_delay {*}$outside -max 566 $refill
+set_input_delay {*}$outside -min 0 $refill
+set_output_delay {*}$outside -max 566 [get_ports refill_ready]
+set_output_delay {*}$outside -min 0 [get_ports refill_ready]
+
+# Results and out-of-frame strobe, to registers of the top
+set results [get_ports {result_* oof_strobe}]
+set_output_delay {*}$outside -max 566 $results
+set_output_delay {*}$outside -min 0 $results
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 566 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 566 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
