@@ -433,7 +433,13 @@ module fwu_tile_cache (
     end else if (s6_update) begin
       s6_allocated_q[s6_update_neighbor] <= 1'b1;
       s6_used_q <= s6_used_q | (rematch_hit ? rematch_match : victim);
-      s6_slot[4*s6_update_neighbor +: 4] <= s6_update_index;
+      // A constant slice per neighbor, because Verilator misreads the negative-start part-select
+      // that Yosys writes for a variable one, and the mutation runs simulate that netlist.
+      for (int n = 0; n < 4; n++) begin
+        if (s6_update_neighbor == 2'(n)) begin
+          s6_slot[4*n +: 4] <= s6_update_index;
+        end
+      end
     end
   end
 

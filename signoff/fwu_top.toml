@@ -42,7 +42,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis swaps in scan flops with their scan inputs tied low, and the chains are stitched after placement"
 
-# The clock gate's latch must keep its simulation order against the gated flops
-[[mutants.keep]]
-module = "fwu_clock_gate"
-reason = "a latch-based clock gate; as a Yosys netlist its output edge falls behind the data of flops on the free clock"

@@ -1,0 +1,141 @@
+# Chivilcoy-FWU top floorplan
+source [file join [file dirname [info script]] .. lib setup.tcl]
+read_netlist
+read_constraints
+
+# Partitions and the flow queue
+set slices [macro_instances fwu_warp_slice]
+set unit [lindex [macro_instances fwu_consistency] 0]
+set queue [lindex [macro_instances fakeram7_256x32] 0]
+if {[llength $slices] != 4 || $unit eq "" || $queue eq ""} {
+  error "expected four warp slices, one consistency unit and the flow queue SRAM"
+}
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
+set unit_width [microns [[$unit getMaster] getWidth]]
+set unit_height [microns [[$unit getMaster] getHeight]]
+
+# Outline
+# The partitions stand in one row along the south with plain channels between them, and the die is 1.6 times
+# as wide as it is high. The consistency unit stands on the keep-out, whose side is a fifth of the height.
+set channel 5.0
+set aspect 1.6
+set row_height 0.27
+set site_width 0.054
+set die_width [expr {ceil((4 * ($slice_width + $channel) + $unit_width + 2 * $channel) / $site_width) * $site_width}]
+set die_height [expr {ceil($die_width / $aspect / $row_height) * $row_height}]
+set keepout [expr {$die_height / 5}]
+set core_width [expr {$die_width - 1.08}]
+set core_height [expr {$die_height - 1.08}]
+die_and_core $core_width $core_height
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Partition row
+# Origins sit on a multiple of three M7 pitches, so that every other north pin of a partition is on an M7 track.
+set grid 0.192
+set index 0
+foreach slice $slices {
+  set x [expr {round(($channel + $index * ($slice_width + $channel)) / $grid) * $grid}]
+  place_macro -macro_name [$slice getName] -location [list $x [expr {round($channel / $grid) * $grid}]] -orientation R0 -exact
+  $slice setPlacementStatus FIRM
+  puts [format "%s at %.3f, slice %d" [$slice getName] $x $index]
+  incr index
+}
+set unit_x [expr {floor(($die_width - $channel - $unit_width) / $grid) * $grid}]
+set unit_y [expr {ceil(($keepout + $channel) / $grid) * $grid}]
+place_macro -macro_name [$unit getName] -location [list $unit_x $unit_y] -orientation R0 -exact
+$unit setPlacementStatus FIRM
+set row_top [expr {max($channel + $slice_height, $unit_y + $unit_height)}]
+puts [format "die %.3f x %.3f um, keep-out %.3f um, partition row up to %.3f um" $die_width $die_height $keepout $row_top]
+
+# Spine
+# The top's own logic has rows only above the partition row, so the channels stay plain and the keep-out holds
+# no cell. The spine is lower than the flow queue is tall, so the queue lies turned by 90 degrees along the north
+# edge, just east of the middle, with its pins facing the front end below it.
+set spine_bottom [expr {$row_top + $channel}]
+foreach row [[block] getRows] {
+  if {[microns [[$row getBBox] yMin]] < $spine_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+set queue_height [microns [[$queue getMaster] getWidth]]
+set spine_top [microns [[[block] getCoreArea] yMax]]
+if {$spine_top - $spine_bottom < 3 * $queue_height} {
+  error [format "spine of %.1f um is too low for the flow queue" [expr {$spine_top - $spine_bottom}]]
+}
+set queue_x [expr {round(($die_width / 2 + 4.0) / $grid) * $grid}]
+set queue_y [expr {floor(($spine_top - $queue_height - 1.0) / $row_height) * $row_height}]
+$queue setOrient R90
+$queue setLocation [dbu $queue_x] [dbu $queue_y]
+$queue setPlacementStatus FIRM
+puts [format "%s at %.3f %.3f R90" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
+
+# Keep-out
+# The monitor's square takes the southeast corner: no cell, and no routing or power below M6.
+set keepout_box [list [expr {$die_width - $keepout}] 0 $die_width $keepout]
+create_blockage -region $keepout_box
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+    {*}[lmap value $keepout_box {dbu $value}]
+}
+
+# Pins
+# Scan ports of each partition sit above it, the flow stream, clocks and registers in the middle under which the
+# front end lies, refill on the west and the output stream on the east, both from the top of the spine down.
+set north_pitch 0.192
+proc north_group {groups center} {
+  global north_pitch
+  lassign [ports_of $groups] names
+  set first [expr {0.016 + $north_pitch * round(($center - [llength $names] * $north_pitch / 2) / $north_pitch)}]
+  place_edge_pins north M5 $first $north_pitch $names
+}
+# A partition's scan pins sit over its west end, clear of the middle group that lies over slice 2.
+set index 0
+foreach slice $slices {
+  set low [expr {16 + 6 * $index}]
+  set high [expr {$low + 5}]
+  north_group [list [list scan_in $low $high] [list scan_out $low $high]] [expr {[microns [[$slice getBBox] xMin]] + 4.0}]
+  incr index
+}
+north_group {{scan_in 40 44} {scan_out 40 44}} [expr {[microns [[$unit getBBox] xMin]] + 4.0}]
+north_group {
+  {scan_in 0 15} {scan_out 0 15} {scan_en} {rst_n} {clk}
+  {s_axis_flow_*}
+  {lite_clk} {lite_rst_n} {s_axil_*}
+} [expr {$die_width / 2}]
+
+# Side pins alternate between M4 and M6, one pin every two M4 tracks in all. The output stream is wider than
+# the spine is high, so it runs on down the east edge beside the consistency unit.
+proc side_group {edge groups top} {
+  lassign [ports_of $groups] names
+  set pitch 0.192
+  set first [expr {0.012 + 0.048 * floor(($top - [llength $names] * $pitch / 2) / 0.048)}]
+  set even {}
+  set odd {}
+  foreach name $names {
+    if {[llength $even] == [llength $odd]} {
+      lappend even $name
+    } else {
+      lappend odd $name
+    }
+  }
+  place_edge_pins $edge M4 $first $pitch $even
+  place_edge_pins $edge M6 [expr {$first + $pitch / 2}] $pitch $odd
+}
+side_group west {{m_axi_refill_ar*} {m_axi_refill_r*}} [expr {$spine_top - 0.5}]
+side_group east {{m_axis_warp_*}} [expr {$spine_top - 0.5}]
+
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "pin [$bterm getName] has no place"
+  }
+}
+
+# Taps and endcaps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+source [file join [file dirname [info script]] power.tcl]
+
+save_stage 2_floorplan

@@ -1,0 +1,31 @@
+Runs
+====
+
+Placement runs at SS with ideal clocks, after repair and detailed placement. Slack is given twice. The full
+figures take the functional constraints as written, where the SE paths from scan_en cannot meet their 566 ps
+input budget (see scan_enable_budget.rst). The functional figures leave the paths from scan_en out. Utilization
+is standard-cell area over the core less the macros, which at the top includes the channels and the keep-out.
+Routing overflow is from a trial global route that is not kept. Nothing has been routed in detail yet.
+
+===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
+level            netlist         WNS (ps)  TNS (ps)    func WNS (ps)  func TNS (ps)  hold FF (ps)  overflow  cells (um2)  util. (%)  record
+===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
+fwu_warp_slice   first, 32,688   -200.2    -317,228    -90.4          -1,241         -7.1          not run   4,457.4      57.2       scan_enable_budget.rst
+fwu_warp_slice   first, 32,688   -1,240.3  -1,649,315  +7.1           0              -7.1          not run   4,449.0      57.1       scan_enable_budget.rst, slice_scan_chains.rst
+fwu_consistency  first, 34,296   -118.3    -70,857     -118.3         -10,769        -6.3          not run   4,338.5      58.2       scan_enable_budget.rst
+fwu_consistency  first, 34,296   -497.2    -331,794    -81.2          -4,019         -6.3          not run   4,394.1      58.9       scan_enable_budget.rst
+fwu_warp_slice   second, 18,972  -929.1    -770,880    -20.5          -66            -7.3          not run   2,696.1      58.6       top_ports_in_placement.rst
+fwu_consistency  second, 22,758  -895.0    -571,786    +87.0          0              -6.6          not run   3,311.9      57.8       top_ports_in_placement.rst
+fwu_top          second, 17,120  -2,098.7  -2,700,682  -95.3          -309           -9.7          not run   4,029.0      19.4       top_ports_in_placement.rst, top_spine.rst
+fwu_warp_slice   second, 18,972  -1,072.8  -903,123    +5.5           0              -7.1          0         2,672.3      58.1
+fwu_consistency  third, 22,758   -843.1    -603,541    +80.5          0              -9.4          0         3,291.5      57.5
+fwu_top          third, 17,197   -1,915.3  -4,115,030  +15.5          0              -6.7          0         3,579.3      17.2
+===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
+
+The netlist column counts the standard cells of the synthesized netlist where the count was taken, and the
+cells column gives the placed standard-cell area. The last three
+rows are the current databases, made by ``make place LEVEL=fwu_top``. Hold is shown for reference only, since
+hold repair follows the clock trees.
+
+Pictures of the placed levels: fwu_warp_slice_place.png, fwu_consistency_place.png and fwu_top_place.png,
+written by ``make place-record LEVEL=...``.
