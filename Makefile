@@ -77,7 +77,7 @@ ci:
 	test $$failed -eq 0
 
 ci-design:
-	signoff run signoff/fwu_top.toml --only lock,design,bench --out build/ci/design
+	signoff run signoff/fwu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/design
 
 ci-synth-%:
 	$(MAKE) --no-print-directory synth LEVEL=$*
