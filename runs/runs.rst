@@ -29,3 +29,13 @@ hold repair follows the clock trees.
 
 Pictures of the placed levels: fwu_warp_slice_place.png, fwu_consistency_place.png and fwu_top_place.png,
 written by ``make place-record LEVEL=...``.
+
+Spare groups of the current databases (``build/<level>/reports/3_place.metrics``):
+
+===============  ======  ===================  ===========================
+level            groups  share of cell area   farthest cell from a group
+===============  ======  ===================  ===========================
+fwu_warp_slice   41      2.17%                13.3 um
+fwu_consistency  52      2.24%                12.3 um
+fwu_top          55      2.17%                20.3 um
+===============  ======  ===================  ===========================

@@ -19,18 +19,19 @@ Figures come from the runs named in the last column. Timing is after placement a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | setup WNS after placement: slice +5.5 ps, consistency unit +80.5 ps, top +13.8 ps | runs/runs.rst, current databases |
+| clock | 943 ps at SS, 5% OCV | setup WNS after placement: slice +5.5 ps, consistency unit +80.5 ps, top +15.5 ps (paths from scan_en, timed in shift, left out) | runs/runs.rst, `make place` |
 | hit throughput | 16/LANES cycles a pixel; locked goal 2.0 (LANES = 8) | 4.0 (LANES = 4), open | bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload` |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,843 synthesized: 18,972 a slice, 22,758 unit, 17,197 top | `make synth-all` |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,843 synthesized: 18,972 a slice, 22,758 unit, 17,197 top | runs/first_synthesis.rst |
 | SRAM macros | 22 | 22 | design |
 | SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 23.4% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | 58.1% slice, 57.5% unit after placement | runs/runs.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | see runs/runs.rst and `make check-floorplan` | `make place` |
-| coverage | 90% lines and branches | passed | `signoff run --only coverage` |
+| coverage | 90% lines and branches | passed | `make ci` (signoff coverage) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 | `make ci` (signoff mutants) |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | 2.17% slice (13.3 um), 2.24% unit (12.3 um), 2.17% top (20.3 um) | runs/runs.rst |
 | routing, IR drop, DRC, LVS, hold | sign-off limits | not run yet | |
 
-LANES was set to 4 after the first synthesis: four lanes bring the slice nearest its 22,000-cell estimate
+LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its 22,000-cell estimate
 (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits. The locked
 throughput goal of 2.0 assumes eight lanes and is listed as open in signoff/pending.
 
