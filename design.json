@@ -58,6 +58,7 @@
       "+test=registers",
       "+test=resets",
       "+test=golden",
+      "+test=occlusion",
       "+test=random +seed=1"
     ]
   },

@@ -225,6 +225,8 @@ module fwu_tb;
   bit      presenting_probe = 0;
   int      source_stop_index = -1;
   int      source_gap_percent = 0;
+  int      beat_spacing[int];
+  longint  source_last_accept = 0;
   longint  beats_accepted = 0;
 
   int      tready_percent = 100;
@@ -312,6 +314,7 @@ module fwu_tb;
         e.last = source_index == frames[source_serial].pixel_count - 1;
         e.accepted = cycle;
         expected.push_back(e);
+        source_last_accept = cycle;
         beats_accepted++;
         if (source_index == 0) frame_started[source_serial] = 1;
         source_index++;
@@ -389,7 +392,9 @@ module fwu_tb;
         source_count = next.count;
         source_first_user = next.first_user;
       end
+      // A beat with an entry in beat_spacing is taken that many cycles after the one before it
       if (source_busy && (source_stop_index < 0 || source_index < source_stop_index)
+          && (!beat_spacing.exists(source_index) || cycle - source_last_accept >= beat_spacing[source_index] - 1)
           && $urandom_range(99) >= source_gap_percent) begin
         s_axis_flow_tvalid <= #DRIVE 1;
         s_axis_flow_tdata <= #DRIVE pixels[frames[source_serial].first_pixel + source_index].flow;
@@ -824,6 +829,8 @@ module fwu_tb;
     queue_frame(corner);
     wait_quiet();
 
+    lookahead_lower_tile();
+
     // From the first AR of the tile to the first pixel that uses it: memory latency, 138 beats,
     // eight cycles of unit pacing, three until the slot is valid, one for the stall, 16 stages
     // from the compare to the output register, and a few for the output FIFO.
@@ -836,6 +843,36 @@ module fwu_tb;
       $display("FIGURE refill_cycles %0d", refill);
       $display("refill bound: %0d cycles at %0d cycles of memory latency", bound, memory_latency);
       if (refill > bound) fail($sformatf("refill took %0d cycles, bound %0d", refill, bound));
+    end
+  endtask
+
+  // Pixel 1 samples the last row of tile (0,0) with a fractional y, so it also needs tile (0,1).
+  // The source stops after four beats, and the lookahead reads pixel 1 while pixel 0 waits for
+  // tile (0,0). Tile (0,1) then follows in the refill queue, and with eight bursts outstanding its
+  // first burst is requested before the last beat of tile (0,0) arrives.
+  task automatic lookahead_lower_tile();
+    int lower;
+    int x;
+    int y;
+    longint first_key;
+    longint lower_key;
+    lower = new_frame(32, 32, 203);
+    tile_order_pixel(32, 32, 1, x, y);
+    flow_override[1] = pack_flow(64 * (2 - x) + 16, 64 * (7 - y) + 32);
+    build_frame(lower, MODE_SMOOTH);
+
+    source_stop_index = 4;
+    queue_frame(lower);
+    first_key = tile_key(lower, 0, 0);
+    lower_key = tile_key(lower, 0, 1);
+    while (!fill_last_beat.exists(first_key)) @(posedge clk);
+    source_stop_index = -1;
+    wait_quiet();
+    if (!fill_first_ar.exists(lower_key)) begin
+      fail("tile (0,1) of the lookahead frame was never requested");
+    end else if (fill_first_ar[lower_key] > fill_last_beat[first_key]) begin
+      fail($sformatf("tile (0,1) first requested at cycle %0d, after tile (0,0) had arrived at cycle %0d",
+                     fill_first_ar[lower_key], fill_last_beat[first_key]));
     end
   endtask
 
@@ -864,6 +901,65 @@ module fwu_tb;
     queue_frame(second);
     source_gap_percent = 30;
     tready_percent = 50;
+    wait_quiet();
+    held_compare();
+  endtask
+
+  // Back-pressure that freezes the pipeline in the cycle a sample reaches the compare stage. The
+  // sample stays in S5 and misses, so its tile must be allocated during the freeze, or the freeze
+  // never ends. In each trial two hits fill the output FIFO, and the third beat follows the second
+  // by 16 to 22 cycles. At 19 the push of the second hit stalls the pipeline just as the third
+  // sample enters S5.
+  task automatic held_compare();
+    int held;
+    int x;
+    int y;
+    int tile_x [7] = '{1, 2, 3, 0, 1, 2, 3};
+    int tile_y [7] = '{0, 0, 0, 1, 1, 1, 1};
+
+    // Pixel 0 loads tile (0,0), the hits sample it, and each trial's last beat needs a new tile
+    held = new_frame(32, 16, 303);
+    for (int index = 0; index < 22; index++) begin
+      int trial;
+      int target_x;
+      int target_y;
+      trial = (index - 1) / 3;
+      target_x = 3;
+      target_y = 3;
+      if (index > 0 && (index - 1) % 3 == 2) begin
+        target_x = 8 * tile_x[trial] + 3;
+        target_y = 8 * tile_y[trial] + 4;
+      end
+      tile_order_pixel(32, 16, index, x, y);
+      flow_override[index] = pack_flow(64 * (target_x - x) + 16, 64 * (target_y - y) + 32);
+    end
+    build_frame(held, MODE_SMOOTH, -20, 20);
+
+    memory_latency = 20;
+    arready_gap_percent = 0;
+    rvalid_gap_percent = 0;
+    source_gap_percent = 0;
+    tready_percent = 100;
+    source_stop_index = 1;
+    queue_frame(held);
+    while (source_serial != held || source_index < 1 || expected.size() > 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    for (int trial = 0; trial < 7; trial++) begin
+      int first;
+      first = 1 + 3 * trial;
+      beat_spacing[first + 1] = 8;
+      beat_spacing[first + 2] = 16 + trial;
+      tready_force_low = 1;
+      source_stop_index = first + 3;
+      while (source_index < first + 3) @(posedge clk);
+      repeat (40) @(posedge clk);
+      tready_force_low = 0;
+      while (expected.size() > 0) @(posedge clk);
+      repeat (20) @(posedge clk);
+    end
+    beat_spacing.delete();
+    source_stop_index = -1;
     wait_quiet();
   endtask
 
@@ -925,6 +1021,101 @@ module fwu_tb;
     queue_frame(corners);
     wait_quiet();
     expect_register(OOF_LAST, frames[corners].clamped_count, " (OOF_LAST)");
+  endtask
+
+  // fb - threshold of a flow over a zero backward map, where fb and ff are both |f|^2
+  function automatic longint threshold_margin(int serial, longint fx, longint fy);
+    longint norm;
+    norm = fx * fx + fy * fy;
+    return norm - (((longint'(frames[serial].alpha) * norm) >>> 16) + longint'(frames[serial].beta));
+  endfunction
+
+  // A flow whose margin comes nearest the target over a few draws of one component from a range.
+  // The margin grows with |f|, so a bisection finds the other component.
+  function automatic logic [31:0] boundary_flow(int serial, int major_low, int major_high, int target);
+    int     major;
+    int     minor;
+    int     high;
+    int     middle;
+    int     best_major;
+    int     best_minor;
+    longint error;
+    longint best_error;
+    best_error = -1;
+    for (int attempt = 0; attempt < 64 && best_error != 0; attempt++) begin
+      major = random_between(major_low, major_high);
+      minor = 0;
+      high = 32767;
+      while (minor < high) begin
+        middle = (minor + high) / 2;
+        if (threshold_margin(serial, major, middle) >= target) high = middle;
+        else minor = middle + 1;
+      end
+      for (int candidate = minor - 1; candidate <= minor; candidate++) begin
+        if (candidate >= 0) begin
+          error = threshold_margin(serial, major, candidate) - target;
+          if (error < 0) error = -error;
+          if (best_error < 0 || error < best_error) begin
+            best_error = error;
+            best_major = major;
+            best_minor = candidate;
+          end
+        end
+      end
+    end
+    if ($urandom_range(1) == 1) best_major = -best_major;
+    if ($urandom_range(1) == 1) best_minor = -best_minor;
+    return $urandom_range(1) == 1 ? pack_flow(best_major, best_minor) : pack_flow(best_minor, best_major);
+  endfunction
+
+  // Occlusion at the compare boundary. Each frame has a zero backward map, and BETA puts the
+  // threshold at |f|^2 for flows of one magnitude. The pixels take flows of about that magnitude
+  // whose fb lies a few units above or below the threshold, so a wrong bit anywhere in
+  // ALPHA * ff changes the occlusion of some of them. The first frame has flow components of
+  // 16,384 and more, so that the upper bits of the squares are exercised.
+  task automatic test_occlusion();
+    logic [15:0] alphas [6] = '{16'hFFFA, 16'hFFFB, 16'h5A5A, 16'h8003, 16'hA5A7, 16'h0001};
+    int          magnitudes [6] = '{36000, 4096, 1024, 16384, 43000, 64};
+    int          major_floor [6] = '{16384, 0, 0, 4096, 0, 0};
+    int          serial [6];
+    memory_latency = 20;
+    for (int i = 0; i < 6; i++) begin
+      longint norm;
+      int major_low;
+      int major_high;
+      int near;
+      int occluded;
+      norm = longint'(magnitudes[i]) * magnitudes[i];
+      serial[i] = new_frame(16, 16, 1001 + i);
+      frames[serial[i]].backward_zero = 1;
+      frames[serial[i]].alpha = alphas[i];
+      frames[serial[i]].beta = 32'(norm - ((longint'(alphas[i]) * norm) >>> 16));
+      major_low = major_floor[i];
+      if (norm > 32767 * 32767 && major_low * major_low < norm - 32767 * 32767) begin
+        major_low = int'($ceil($sqrt(real'(norm - 32767 * 32767))));
+      end
+      major_high = magnitudes[i] < 32767 ? magnitudes[i] : 32767;
+      for (int index = 0; index < 256; index++) begin
+        flow_override[index] = boundary_flow(serial[i], major_low, major_high, index % 7 - 3);
+      end
+      build_frame(serial[i], MODE_SMOOTH);
+      near = 0;
+      occluded = 0;
+      for (int index = 0; index < 256; index++) begin
+        pixel_t p;
+        longint margin;
+        p = pixels[frames[serial[i]].first_pixel + index];
+        margin = threshold_margin(serial[i], $signed(p.flow[15:0]), $signed(p.flow[31:16]));
+        if (margin >= -3 && margin <= 3) near++;
+        if (p.occluded) occluded++;
+      end
+      $display("occlusion: ALPHA %04h BETA %0d, %0d of 256 pixels within 3 of the threshold, %0d occluded",
+               alphas[i], frames[serial[i]].beta, near, occluded);
+      if (occluded == 0 || occluded == 256) fail($sformatf("occlusion frame %0d does not straddle the threshold", i));
+    end
+    set_enable(1);
+    for (int i = 0; i < 6; i++) queue_frame(serial[i]);
+    wait_quiet();
   endtask
 
   task automatic test_frames();
@@ -1471,6 +1662,7 @@ module fwu_tb;
       "registers": test_registers();
       "resets": test_resets();
       "golden": test_golden();
+      "occlusion": test_occlusion();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -262,7 +262,10 @@ module fwu_tb_memory
       if (rvalid && seen_rready) begin
         beat_in_burst++;
         if (beat_in_burst == bursts[0].beats) begin
-          if (bursts[0].order == 13) fills_completed++;
+          if (bursts[0].order == 13) begin
+            fills_completed++;
+            fill_last_beat[tile_key(bursts[0].serial, bursts[0].tile_x, bursts[0].tile_y)] = cycle;
+          end
           void'(bursts.pop_front());
           outstanding_bursts--;
           beat_in_burst = 0;

@@ -18,6 +18,7 @@ package fwu_tb_pkg;
     logic [31:0] beta;
     int          data_id;
     bit          backward_wild;
+    bit          backward_zero;
     int          smooth_ox;
     int          smooth_kxx;
     int          smooth_kxy;
@@ -50,6 +51,7 @@ package fwu_tb_pkg;
   // Tiles each frame needs, and the bursts the bench has seen for them
   bit     tile_needed[longint];
   int     tile_requests[longint];
+  longint fill_last_beat[longint];
 
   // Memory knobs
   int     memory_latency = 20;
@@ -127,6 +129,7 @@ package fwu_tb_pkg;
     logic [31:0] hashed;
     int noise;
     int value;
+    if (f.backward_zero) return 0;
     hashed = content_hash(f.data_id, KIND_BACKWARD, x, y, component);
     if (f.backward_wild) begin
       return int'($signed(hashed[15:0]));
@@ -367,6 +370,7 @@ package fwu_tb_pkg;
     f.height = height;
     f.data_id = data_id;
     f.backward_wild = 0;
+    f.backward_zero = 0;
     f.smooth_ox = 0;
     f.smooth_kxx = 0;
     f.smooth_kxy = 0;
