@@ -27,7 +27,7 @@ Figures come from the runs named in the last column. Timing is after placement a
 | SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 23.4% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | 58.1% slice, 57.5% unit after placement | runs/runs.rst |
 | coverage | 90% lines and branches | passed | `make ci` (signoff coverage) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 | `make ci` (signoff mutants) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | runs/mutants.rst |
 | spare cells | about 2% of cell area, every cell within 25 um of a group | 2.17% slice (13.3 um), 2.24% unit (12.3 um), 2.17% top (20.3 um) | runs/runs.rst |
 | routing, IR drop, DRC, LVS, hold | sign-off limits | not run yet | |
 
@@ -74,7 +74,7 @@ floorplan and scan targets.
 ## Status
 
 Closed: the specification and review table, the Murphi models, the RTL of every unit at full size, the
-testbench with eleven runs, synthesis and placement at every level on the designed floorplan.
+testbench with twelve runs, synthesis and placement at every level on the designed floorplan.
 
 Open: clock trees, routing, GDS, abstracts from routed partitions, full sign-off runs, flat timing across the
 levels, the clock-skew and four-state reset scripts, and the A1 respin. signoff/pending lists each open item.
