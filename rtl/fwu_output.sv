@@ -162,10 +162,20 @@ module fwu_output (
   always_ff @(posedge head_clk) begin
     if (tail_valid) begin
       head_data_n <= ~tail_data;
+    end else begin
+      head_data_n <= s22_data_n;
+    end
+  end
+
+  // Sideband reset, so that tuser and tlast are known from reset on
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_user_n <= '1;
+      head_last_n <= 1'b1;
+    end else if (tail_valid) begin
       head_user_n <= ~tail_user;
       head_last_n <= !tail_last;
     end else begin
-      head_data_n <= s22_data_n;
       head_user_n <= s22_user_n;
       head_last_n <= s22_last_n;
     end
