@@ -59,10 +59,11 @@ early: $(EARLY_INPUT)
 CI_STEPS := ci-design \
 	ci-synth-fwu_warp_slice ci-synth-fwu_consistency ci-synth-fwu_top \
 	ci-early-fwu_consistency ci-early-fwu_top \
-	ci-place-fwu_warp_slice ci-floorplan-check ci-placed-checks ci-early-fwu_warp_slice
+	ci-place-fwu_warp_slice ci-floorplan-check ci-placed-checks ci-early-fwu_warp_slice \
+	ci-check-reset ci-check-scan
 
 # Make skips pattern rules for phony targets, so only the fixed steps are declared.
-.PHONY: ci ci-design ci-floorplan-check ci-placed-checks
+.PHONY: ci ci-design ci-floorplan-check ci-placed-checks ci-check-reset ci-check-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -91,6 +92,12 @@ ci-place-%:
 ci-floorplan-check:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=fwu_warp_slice
 
+ci-check-reset:
+	$(MAKE) --no-print-directory check-reset
+
+ci-check-scan: build/fwu_warp_slice/3_place.odb
+	$(MAKE) --no-print-directory check-scan LEVEL=fwu_warp_slice
+
 ci-placed-checks: build/fwu_warp_slice/3_place.odb
 	CI_DB=$< openroad -no_init -exit -threads $(THREADS) scripts/ci_checks.tcl > build/fwu_warp_slice/ci_checks.log 2>&1 \
 	  || (grep -E '^(PASS|FAIL)' build/fwu_warp_slice/ci_checks.log; false)
@@ -102,3 +109,5 @@ clean:
 
 -include flow/place.mk
 -include model/model.mk
+-include flow/route.mk
+-include flow/checks.mk
