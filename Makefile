@@ -111,3 +111,4 @@ clean:
 -include model/model.mk
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/timing.mk
