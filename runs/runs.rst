@@ -39,3 +39,23 @@ fwu_warp_slice   41      2.17%                13.3 um
 fwu_consistency  52      2.24%                12.3 um
 fwu_top          55      2.17%                20.3 um
 ===============  ======  ===================  ===========================
+
+Layout runs
+-----------
+
+The layout rows carry the slack of each stage with propagated clocks: after the tree and at global routing on
+estimated parasitics, and for the final stage the figures of sign-off on the routed database. WNS and TNS are
+the functional figures at SS (paths from scan_en left out at the earlier stages), and hold is the worst at
+FF. DRC counts the detailed router's markers. Area is the standard-cell area without fill, taps and macros.
+The record is partition_routing.rst.
+
+===============  =======================  ========  ========  ============  ========  ======  ===========
+level            stage                    WNS (ps)  TNS (ps)  hold FF (ps)  overflow  DRC     cells (um2)
+===============  =======================  ========  ========  ============  ========  ======  ===========
+fwu_warp_slice   clock tree               +1.0      0         -6.9                            2,849.4
+fwu_warp_slice   global route             +5.0      0         -7.7          0                 2,858.3
+fwu_warp_slice   detailed route, stopped                                              18,481  2,858.3
+fwu_consistency  clock tree               +11.8     0         +4.3                            3,442.1
+fwu_consistency  global route             -19.8     -19.8     +6.0          0                 3,446.4
+fwu_consistency  final, GDS               -32.5     -32.5     -4.1          0         1       3,446.4
+===============  =======================  ========  ========  ============  ========  ======  ===========

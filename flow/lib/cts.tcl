@@ -1,0 +1,65 @@
+# Clock tree and post-tree repair of a partition
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout.tcl]
+open_stage 3_place
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Clock wires
+# The tree is routed on M4 to M6, and the platform's estimate of 51 ohm/um would make it look twice as slow
+# as M5 (19 ohm/um), so the tree builder sizes against M5.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder puts macro clock pins on a tree of their own, which reaches them far ahead of the
+# registers and makes hold at their inputs expensive. They are taken off the clock before the tree is built
+# and hung on the register tree after it.
+set sram_clock_pins {}
+foreach macro [macro_instances] {
+  set pin [$macro findITerm clk]
+  lappend sram_clock_pins [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# Tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+foreach entry $sram_clock_pins {
+  lassign $entry pin root
+  set leaf [nearest_leaf_net $root $pin]
+  $pin connect $leaf
+  puts "clock: [[$pin getInst] getName] on [$leaf getName]"
+}
+repair_clock_nets
+
+# Propagated constraints
+# The port budgets count from the mean register arrival, which the SDC measures only once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+detailed_placement
+
+# Repair
+# As in placement, setup repair leaves out the scan_en paths, which belong to shift. Hold repair sees them.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_hold 6
+detailed_placement
+
+# Legalizing the hold cells at the SRAM edges moves their neighbours, so setup is repaired once more,
+# keeping every buffer.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
+global_connect
+
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+stage_reports 4_cts

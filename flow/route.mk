@@ -1,0 +1,71 @@
+# Clock tree, routing and finishing of the partitions, included by the top Makefile
+
+LAYOUT_LIB := flow/lib/setup.tcl flow/lib/layout.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# A level's own script if it has one, else the common one
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
+
+.PHONY: cts global-route route final views
+.PRECIOUS: build/%/4_cts.inputs build/%/5_1_grt.inputs build/%/5_route.inputs build/%/6_final.inputs \
+	build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.def
+
+cts: build/$(LEVEL)/4_cts.odb
+
+global-route: build/$(LEVEL)/5_1_grt.odb
+
+route: build/$(LEVEL)/5_route.odb
+
+final: build/$(LEVEL)/6_final.gds
+
+views: $(foreach corner,ss tt ff,build/$(LEVEL)/6_abstract/$(LEVEL)_$(corner).lib)
+
+# Clock tree
+build/%/4_cts.inputs: build/%/3_place.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,cts) FORCE
+	$(input_list)
+
+build/%/4_cts.odb: build/%/4_cts.inputs
+	$(call openroad,$*,$(call stage_script,$*,cts),4_cts)
+
+# Global routing, which stops the flow unless detailed routing can start
+build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,global_route) FORCE
+	$(input_list)
+
+build/%/5_1_grt.odb: build/%/5_1_grt.inputs
+	$(call openroad,$*,$(call stage_script,$*,global_route),5_1_grt)
+
+# Detailed routing
+build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,route) FORCE
+	$(input_list)
+
+build/%/5_route.odb: build/%/5_route.inputs
+	$(call openroad,$*,$(call stage_script,$*,route),5_route)
+
+# Fill, final database and DEF
+build/%/6_final.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE
+	$(input_list)
+
+build/%/6_final.odb build/%/6_final.def &: build/%/6_final.inputs
+	$(call openroad,$*,flow/lib/finish.tcl,6_final)
+
+# GDS
+# KLayout finds the LEFs of a .lyt relative to the DEF, so the copy made here names them from the DEF's folder.
+build/%/6_final.gds: build/%/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$*/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=build/$*/6_final.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
+	  || (tail -20 build/$*/logs/6_gds.log; false)
+	@if grep -qi 'warn.*via\|error' build/$*/logs/6_gds.log; then grep -i 'warn.*via\|error' build/$*/logs/6_gds.log | head; false; fi
+
+# Views of the routed partition, each corner in a session of its own
+define routed_views
+build/$(1)/6_abstract/$(1)_$(2).lib: build/$(1)/6_final.odb constraints/$(1)_func.sdc flow/lib/views.tcl
+	$$(call openroad,$(1),flow/lib/views.tcl,6_abstract_$(2),FLOW_CORNERS=$(2))
+endef
+$(foreach partition,$(PARTITIONS),$(foreach corner,ss tt ff,$(eval $(call routed_views,$(partition),$(corner)))))
