@@ -1638,14 +1638,15 @@ module fwu_tb;
     // Both resets at their minimum lengths from the start
     fork
       begin
+        // Checks start just after an edge has sampled the reset, never on values from before it
         repeat (2) @(posedge clk);
-        checks_enabled = 1;
+        checks_enabled <= #DRIVE 1;
         repeat (14) @(posedge clk);
         rst_n <= #DRIVE 1;
       end
       begin
         repeat (1) @(posedge lite_clk);
-        lite_checks_enabled = 1;
+        lite_checks_enabled <= #DRIVE 1;
         repeat (3) @(posedge lite_clk);
         lite_rst_n <= #DRIVE 1;
       end
