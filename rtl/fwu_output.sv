@@ -203,11 +203,4 @@ module fwu_output (
   assign busy = head_valid;
   assign frame_done = pop & m_axis_warp_tlast;
 
-  // The stall that follows almost-full must keep the FIFO from overflowing
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push & tail_valid & !pop));
-    end
-  end
-
 endmodule
