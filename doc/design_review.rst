@@ -46,13 +46,13 @@ registers, resets, golden, random) and the project's own runs named in the table
      - A1's spare OR in front of the occlusion register costs 26 to 47 ps at SS plus a detour of up to 50 um, against 40 ps of slack. Carrying the flag 11 stages would take 23 spare cells.
      - A0 carries the clamp OR to two stages before the compare register, so A1 needs one spare group (two flops, two muxes, one OR). A0 keeps 100 ps of SS setup slack on that endpoint and places a spare group with a low-threshold OR within 5 um of it.
      - A1 trial ECO
-     - not run yet
+     - not run yet (the compare-result register has about 740 ps of SS slack at synthesis)
    * - DR-6
      - high
      - The stall's partition share of 45% is counted from the registers' clock, but its endpoints are clock-gate enables clocked about 56 ps earlier. After uncertainty, setup and derate about 260 ps remain for a path that needs about 330 ps.
      - The split is counted to the ICG clock pins: 35% for the top, 65% for the partition. Stall-driven clock gates are few and near each partition's north edge.
      - flat-timing (stall path)
-     - not run yet
+     - first flat run, top placed only and parasitics estimated: the stall path meets in every partition (62 to 172 ps), but the ICG clock pins lead by about 135 ps and the top's share is over 274 ps for three partitions
    * - DR-7
      - medium
      - A 1,920-pixel frame with flow past the right edge clamps to x = 1919.0. Its x0+1 neighbor (tile column 240) does not exist but is compared and refilled, and at 2,048 pixels column 256 wraps to 0 in the 8-bit tag field.
@@ -70,7 +70,7 @@ registers, resets, golden, random) and the project's own runs named in the table
      - ``clk`` and ``lite_clk`` have separate trees: the top's ``clk`` registers sit at about 250 ps of insertion, ``lite_clk``'s at 60 to 90 ps, and no skew budget exists, though A1 crosses both ways with spare cells only.
      - The ``lite_clk`` tree is built to the insertion delay of the ``clk`` registers it talks to, within 40 ps at every corner. A0 keeps 60 ps of hold slack at FF on paths between the clocks.
      - clock-skew script, resets
-     - not run yet
+     - open: the top has no clock tree, so the skew script fails; clk to lite_clk hold is 34.7 ps against 60 ps on ideal top clocks
    * - DR-10
      - high
      - One parity bit cannot tell frame N from frame N+2. Frame N fills all 16 slots, frame N+1 with flow of -8 pixels uses only 12 tiles and never evicts the other four, and the last tile row of frame N+2 hits those four with matching parity.

@@ -9,9 +9,9 @@ port.
 
 ![Placed top level: the spine along the north, four warp slices and the consistency unit along the south, the keep-out at the southeast corner](runs/fwu_top_place.png)
 
-The design is not signed off. It has been synthesized and placed at every level, and the testbench passes on
-the RTL. Clock trees, routing, GDS and the sign-off runs of the layout are the next work, listed in
-signoff/pending.
+The design is not signed off. Every level is synthesized and placed, and the testbench passes on the RTL. The
+consistency unit is routed to a GDS, and its first whole sign-off run fails on the items in signoff/pending. The
+warp slice has reached global routing, and the top has no clock tree yet.
 
 ## Targets and results
 
@@ -29,7 +29,10 @@ Figures come from the runs named in the last column. Timing is after placement a
 | coverage | 90% lines and branches | passed | `make ci` (signoff coverage) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | runs/mutants.rst |
 | spare cells | about 2% of cell area, every cell within 25 um of a group | 2.17% slice (13.3 um), 2.24% unit (12.3 um), 2.17% top (20.3 um) | runs/runs.rst |
-| routing, IR drop, DRC, LVS, hold | sign-off limits | not run yet | |
+| routing, DRC, LVS | no marker | consistency unit: 1 M4 spacing marker, DRC and LVS pass; slice: detailed route stopped at 18,481 markers; top: not routed | runs/partition_routing.rst |
+| setup and hold after routing | 0 ps at SS and FF | consistency unit: -32.5 ps setup, -4.1 ps hold (one endpoint each) | sign-off run of fwu_consistency |
+| stall path, flat (DR-6) | met at SS | 62 to 172 ps of slack in the five partitions, top placed only (estimate) | runs/flat_timing.rst |
+| IR drop, power | 2% top, 1% partition | not run yet | |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its 22,000-cell estimate
 (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits. The locked
@@ -69,6 +72,9 @@ floorplan and scan targets.
 | `make place LEVEL=fwu_warp_slice` | floorplan, power grid, placement, spares and scan chains |
 | `make check-floorplan LEVEL=...` | the floorplan and scan targets on the placed database |
 | `make early LEVEL=...` | `signoff run --early` on the level |
+| `make cts`, `make route`, `make final LEVEL=...` | clock tree, routing, fill and GDS of a partition |
+| `make check-reset`, `make check-scan LEVEL=...`, `make check-slvt` | four-state reset check, scan shift, SLVT share |
+| `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion delay |
 | `make model` | the Murphi models (outside CI, about three minutes) |
 
 ## Status
@@ -76,5 +82,7 @@ floorplan and scan targets.
 Closed: the specification and review table, the Murphi models, the RTL of every unit at full size, the
 testbench with twelve runs, synthesis and placement at every level on the designed floorplan.
 
-Open: clock trees, routing, GDS, abstracts from routed partitions, full sign-off runs, flat timing across the
-levels, the clock-skew and four-state reset scripts, and the A1 respin. signoff/pending lists each open item.
+Open: routing of the slice and the top, the top's clock tree (the lite_clk skew script has nothing to measure
+yet), whole sign-off runs of the slice and the top, `make signoff`, RTL freeze and the A1 respin. signoff/pending
+lists each open item. The placed top gives a die of 337.77 x 211.14 um (71,318 um2, 1.6:1), which is the outline
+proposed for the die-area goal once RTL freeze is declared.
