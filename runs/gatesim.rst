@@ -13,5 +13,5 @@ the output FIFO's overflow assertion at time 0, where the module's registered re
     [0] %Error: fwu_output.sv:209: Assertion failed in fwu_tb.dut.u_output: 'assert' failed.
 
 The assertion was removed, since the testbench's check of every output pixel already catches a lost or repeated
-pixel. ``signoff run signoff/fwu_consistency.toml --only gatesim`` then passed all 20 items (ten runs on each
-netlist). The other levels have not been simulated at gate level yet.
+pixel. ``signoff run signoff/fwu_consistency.toml --only gatesim`` then passed all 20 of its items, on the
+synthesized and the final netlist. The other levels have not been simulated at gate level yet.
