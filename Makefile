@@ -112,3 +112,4 @@ clean:
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/timing.mk
+-include flow/signoff.mk

@@ -28,9 +28,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# Every input comes from a register of the top, whose clock-to-output alone is over 22 ps at FF. The top
+# holds each input at least 40 ps past the mean register clock, so the hold cells sit in the top's spine
+# and not under this partition's crowded north edge. Flat timing checks the split.
+set earliest 40
 set inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $earliest $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -422,14 +422,19 @@ north                          flow stream, AXI4-Lite, clocks, resets, scan
 east, above the keep-out       warped output stream (525 pins on 178 um of edge)
 ============================== =======================================================================
 
-Partitions route M1 to M6 with M6 as their pin layer, and the top routes M1 to M7. M8 and M9 carry power.
+Partitions route M1 to M6 and the top routes M1 to M7. M8 and M9 carry power. A partition's signal pins are
+on M5, which runs across its north edge, and its supply pins on M6. The router found no access point on
+signal pins drawn on M6, a horizontal layer, at the 0.096 um pitch that the slice needs (see the routing
+record of the partitions in runs/).
 
 Power grid
 ----------
 
 Partition grids are M1/M2 rails with M5 and M6 straps, and the partitions are fed at their M6 pins. The top's
 M7 straps reach those pins, and its M8/M9 mesh is fed from the NPU's bumps. We assume one VDD and one VSS bump
-every 80 um in x and y, the two grids offset by 40 um, and place the top's supply sources there.
+every 80 um in x and y, the two grids offset by 40 um, and place the top's supply sources there. Each source
+sits on the M9 strap of its net nearest to the bump (at most 11 um away), and ``make bump-sources`` writes them
+to the top's sign-off configuration.
 
 The static drop of 3% per rail is split into 2% for the top (bumps to the partition pins) and 1% inside a
 partition (its pins to the rails), since the drops add. Macro power is taken as 5 mW per 256x128 and 2 mW per
@@ -471,7 +476,13 @@ from the registers' mean clock arrival. Each partition keeps its stall-driven cl
 edge, and the path is checked flat at SS across the hierarchy.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Port budgets are external delays counted from the mean
-clock arrival at the port registers. SLVT cells stay at or below 32% of the cells at each level.
+clock arrival at the port registers.
+
+Hold across a partition's edge is split too. Every partition input comes from a register of the top, so each
+partition counts on its inputs changing no earlier than 40 ps after its mean register clock at FF. The top's own
+hold repair must deliver that, since the partitions' timing views carry the hold need on their input pins. In this
+way the hold cells sit in the spine, where rows are sparse, and not under a partition's north edge, which the input
+registers and the SRAM write paths already fill. The flat timing check covers the split. SLVT cells stay at or below 32% of the cells at each level.
 
 Spares and the A1 respin
 ------------------------

@@ -17,3 +17,8 @@ check-slvt:
 	$(if $(SLVT_FILES),SLVT_FILES="$(SLVT_FILES)") openroad -no_init -exit -threads 1 scripts/slvt_share.tcl \
 	  > build/checks/slvt_share.log 2>&1 || (grep -E '^(PASS|FAIL|slvt_share|Error)' build/checks/slvt_share.log; false)
 	@grep -E '^(PASS|FAIL|slvt_share)' build/checks/slvt_share.log
+
+# Supply sources of the top at the assumed bumps, for its sign-off configuration
+.PHONY: bump-sources
+bump-sources: build/fwu_top/2_floorplan.odb scripts/bump_sources.tcl
+	openroad -no_init -exit scripts/bump_sources.tcl

@@ -4,7 +4,7 @@ FLOW_THREADS ?= $(THREADS)
 FLOORPLAN_LIB := flow/lib/setup.tcl
 PLACE_LIB := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan.tcl
 PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach view,.lef _ss.lib _tt.lib _ff.lib,\
-	build/$(partition)/abstract/$(partition)$(view)))
+	build/$(partition)/6_abstract/$(partition)$(view)))
 
 # A stage reruns only when the content of one of its inputs changed. Its input list holds their checksums
 # and is rewritten only when they differ, so its time stamp moves only then.

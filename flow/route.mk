@@ -10,15 +10,18 @@ STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 # A level's own script if it has one, else the common one
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/lib/$(2).tcl)
 
-.PHONY: cts global-route route final views
-.PRECIOUS: build/%/4_cts.inputs build/%/5_1_grt.inputs build/%/5_route.inputs build/%/6_final.inputs \
-	build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/6_final.odb build/%/6_final.def
+.PHONY: cts global-route route eco final views
+.PRECIOUS: build/%/4_cts.inputs build/%/5_1_grt.inputs build/%/5_route.inputs build/%/5_2_eco.inputs \
+	build/%/6_final.inputs build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_2_eco.odb \
+	build/%/6_final.odb build/%/6_final.def
 
 cts: build/$(LEVEL)/4_cts.odb
 
 global-route: build/$(LEVEL)/5_1_grt.odb
 
 route: build/$(LEVEL)/5_route.odb
+
+eco: build/$(LEVEL)/5_2_eco.odb
 
 final: build/$(LEVEL)/6_final.gds
 
@@ -45,8 +48,15 @@ build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB)
 build/%/5_route.odb: build/%/5_route.inputs
 	$(call openroad,$*,$(call stage_script,$*,route),5_route)
 
+# Timing ECO on extracted parasitics
+build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/eco.tcl FORCE
+	$(input_list)
+
+build/%/5_2_eco.odb: build/%/5_2_eco.inputs
+	$(call openroad,$*,flow/lib/eco.tcl,5_2_eco)
+
 # Fill, final database and DEF
-build/%/6_final.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE
+build/%/6_final.inputs: build/%/5_2_eco.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE
 	$(input_list)
 
 build/%/6_final.odb build/%/6_final.def &: build/%/6_final.inputs
@@ -65,7 +75,8 @@ build/%/6_final.gds: build/%/6_final.def
 
 # Views of the routed partition, each corner in a session of its own
 define routed_views
-build/$(1)/6_abstract/$(1)_$(2).lib: build/$(1)/6_final.odb constraints/$(1)_func.sdc flow/lib/views.tcl
+build/$(1)/6_abstract/$(1)_$(2).lib $(if $(filter ss,$(2)),build/$(1)/6_abstract/$(1).lef) &: build/$(1)/6_final.odb \
+		constraints/$(1)_func.sdc flow/lib/views.tcl
 	$$(call openroad,$(1),flow/lib/views.tcl,6_abstract_$(2),FLOW_CORNERS=$(2))
 endef
 $(foreach partition,$(PARTITIONS),$(foreach corner,ss tt ff,$(eval $(call routed_views,$(partition),$(corner)))))

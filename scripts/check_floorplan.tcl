@@ -107,8 +107,10 @@ foreach bterm [$block getBTerms] {
       }
       set edge [pin_edge $box]
       if {$level ne "fwu_top"} {
+        # Partition signal pins are drawn on M5, which runs across the north edge, so the router reaches
+        # them at their pitch. The supply pins stay on M6.
         set expected north
-        set ok [expr {$edge eq "north" && $layer eq "M6"}]
+        set ok [expr {$edge eq "north" && $layer eq "M5"}]
       } else {
         switch -glob $name {
           m_axi_refill_* { set expected west }

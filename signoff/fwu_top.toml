@@ -1,4 +1,4 @@
-include = "signoff/fwu_top.limits.toml"
+include = ["signoff/fwu_top.limits.toml", "signoff/fwu_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -26,15 +26,15 @@ model = ["models/fakeram_256x128.sv"]
 # Hardened partitions
 [[macro]]
 name = "fwu_warp_slice"
-lef = "build/fwu_warp_slice/abstract/fwu_warp_slice.lef"
+lef = "build/fwu_warp_slice/6_abstract/fwu_warp_slice.lef"
 gds = "build/fwu_warp_slice/6_final.gds"
-lib = { slow = "build/fwu_warp_slice/abstract/fwu_warp_slice_ss.lib", typical = "build/fwu_warp_slice/abstract/fwu_warp_slice_tt.lib", fast = "build/fwu_warp_slice/abstract/fwu_warp_slice_ff.lib" }
+lib = { slow = "build/fwu_warp_slice/6_abstract/fwu_warp_slice_ss.lib", typical = "build/fwu_warp_slice/6_abstract/fwu_warp_slice_tt.lib", fast = "build/fwu_warp_slice/6_abstract/fwu_warp_slice_ff.lib" }
 
 [[macro]]
 name = "fwu_consistency"
-lef = "build/fwu_consistency/abstract/fwu_consistency.lef"
+lef = "build/fwu_consistency/6_abstract/fwu_consistency.lef"
 gds = "build/fwu_consistency/6_final.gds"
-lib = { slow = "build/fwu_consistency/abstract/fwu_consistency_ss.lib", typical = "build/fwu_consistency/abstract/fwu_consistency_tt.lib", fast = "build/fwu_consistency/abstract/fwu_consistency_ff.lib" }
+lib = { slow = "build/fwu_consistency/6_abstract/fwu_consistency_ss.lib", typical = "build/fwu_consistency/6_abstract/fwu_consistency_tt.lib", fast = "build/fwu_consistency/6_abstract/fwu_consistency_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

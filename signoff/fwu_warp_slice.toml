@@ -18,17 +18,18 @@ sdc = ["constraints/fwu_warp_slice_shift.sdc"]
 # stall_q of the top reaches the partition 274 ps after the mean clock arrival, which leaves 65% of the period
 # to the clock pins of the stall-driven gates. Every other port meets a register of the top across the spine,
 # and the top's side takes 60% of the period.
+# The top holds every input at least 40 ps past the mean register clock, so the hold cells sit in its spine.
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.274]
+input_ns = [0.04, 0.274]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.566]
+input_ns = [0.04, 0.566]
 output_ns = [0.0, 0.566]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
@@ -36,7 +37,7 @@ load_ff = 8
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.4, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8

@@ -73,7 +73,7 @@ if {[llength $rest]} {
 set pin_pitch 0.096
 set die_width [expr {$core_width + 2 * $margin}]
 set first [expr {0.016 + $pin_pitch * round(($die_width - [llength $pins] * $pin_pitch) / 2 / $pin_pitch)}]
-place_edge_pins north M6 $first $pin_pitch $pins
+place_edge_pins north M5 $first $pin_pitch $pins
 
 # Taps and endcaps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

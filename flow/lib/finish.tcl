@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout.tcl]
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_2_eco
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each
@@ -23,9 +23,14 @@ write_verilog $build/6_final.v
 # Reports on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_constraints
 set violations 0
-if {[file exists $build/reports/5_route_drc.rpt]} {
-  set file [open $build/reports/5_route_drc.rpt]
+set drc $build/reports/5_2_eco_drc.rpt
+if {![file exists $drc]} {
+  set drc $build/reports/5_route_drc.rpt
+}
+if {[file exists $drc]} {
+  set file [open $drc]
   set violations [regexp -all -line {^violation type:} [read $file]]
   close $file
 }

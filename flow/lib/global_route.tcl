@@ -13,8 +13,7 @@ if {![info exists route_adjustment]} {
 set_global_routing_layer_adjustment M2-M6 $route_adjustment
 set congestion $build/reports/5_congestion.rpt
 
-# Pins and global route
-pins_on_m5
+# Global route
 pin_access
 global_route -congestion_report_file $congestion -verbose
 

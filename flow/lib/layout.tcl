@@ -99,38 +99,3 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
-
-# Signal pins on M5
-# The floorplan draws each pin as an upright 0.032 x 0.256 um bar on M6, which is a horizontal layer whose
-# wires must run on track, so the detailed router finds no access point on it (DRT-0074). Stubs on an M6 track
-# can't be drawn either, because at the pins' pitch of 0.096 um the layer's minimum area and end-of-line
-# keep-out leave no legal length. Each pin is therefore moved to M5, which runs upright, at the same size and
-# on the M5 track nearest its old centre (at most 0.024 um away).
-proc pins_on_m5 {} {
-  set block [block]
-  set tech [[ord::get_db] getTech]
-  set old_layer [$tech findLayer M6]
-  set new_layer [$tech findLayer M5]
-  set grid [$block findTrackGrid $new_layer]
-  set pattern [$grid getGridPatternX 0]
-  set origin [lindex $pattern 0]
-  set pitch [lindex $pattern 2]
-  set half_width [expr {[$new_layer getWidth] / 2}]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] ne $old_layer || [$box getDX] >= [$box getDY]} continue
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set x [expr {$origin + round(double($x - $origin) / $pitch) * $pitch}]
-        set y_min [$box yMin]
-        set y_max [$box yMax]
-        odb::dbBox_destroy $box
-        odb::dbBox_create $bpin $new_layer [expr {$x - $half_width}] $y_min [expr {$x + $half_width}] $y_max
-        incr count
-      }
-    }
-  }
-  puts "pins: $count moved to M5"
-}

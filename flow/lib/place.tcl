@@ -21,6 +21,12 @@ insert_spare_groups 0.022 25.0 $clock_net $scan_enable_net
 insert_spare_groups_at $spare_anchors $clock_net $scan_enable_net
 set chains [stitch_scan_chains $scan_chains 500]
 
+# Port buffers
+# Each switching port gets a buffer of its own, after stitching, so that the scan ports get one too. The
+# spares and the chains were drawn in the database, so the parasitics are estimated again first.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -8,8 +8,10 @@ file mkdir $build/reports
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# Partitions are hardened blocks at the top, each with an abstract and one Liberty view per corner
+# Partitions are hardened blocks at the top, each with an abstract and one Liberty view per corner. The top
+# takes the views of the routed partitions, or those written at another stage for early work.
 set partitions {fwu_warp_slice fwu_consistency}
+set partition_views [expr {[info exists ::env(FLOW_PARTITION_VIEWS)] ? $::env(FLOW_PARTITION_VIEWS) : "6_abstract"}]
 
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,7 +23,7 @@ foreach macro {fakeram_256x128 fakeram7_256x32} {
 }
 if {$level eq "fwu_top"} {
   foreach partition $partitions {
-    read_lef [file dirname $build]/$partition/abstract/$partition.lef
+    read_lef $root/build/$partition/$partition_views/$partition.lef
   }
 }
 
@@ -61,7 +63,7 @@ foreach corner $corners {
   }
   if {$level eq "fwu_top"} {
     foreach partition $partitions {
-      read_liberty -corner $corner [file dirname $build]/$partition/abstract/${partition}_$corner.lib
+      read_liberty -corner $corner $root/build/$partition/$partition_views/${partition}_$corner.lib
     }
   }
 }
@@ -241,6 +243,25 @@ proc ports_of {groups} {
   return [list $ordered $rest]
 }
 
+# Pin centre moved onto the nearest track of its layer, across the edge
+proc on_layer_track {layer edge location} {
+  set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$grid eq "NULL"} {
+    return $location
+  }
+  lassign $location x y
+  if {$edge in {north south}} {
+    if {[$grid getNumGridPatternsX] == 0} { return $location }
+    lassign [$grid getGridPatternX 0] origin count step
+    set x [microns [expr {$origin + round(([dbu $x] - $origin) / double($step)) * $step}]]
+  } else {
+    if {[$grid getNumGridPatternsY] == 0} { return $location }
+    lassign [$grid getGridPatternY 0] origin count step
+    set y [microns [expr {$origin + round(([dbu $y] - $origin) / double($step)) * $step}]]
+  }
+  return [list $x $y]
+}
+
 # Pins in the given order along one edge, the first centred at offset um from the edge's low end
 proc place_edge_pins {edge layer offset pitch names} {
   set die [[block] getDieArea]
@@ -254,6 +275,7 @@ proc place_edge_pins {edge layer offset pitch names} {
       east  { set location [list [expr {[microns [$die xMax]] - $depth / 2}] [expr {[microns [$die yMin]] + $position}]] }
       west  { set location [list [expr {[microns [$die xMin]] + $depth / 2}] [expr {[microns [$die yMin]] + $position}]] }
     }
+    set location [on_layer_track $layer $edge $location]
     set size [expr {$edge in {north south} ? [list $layer_width $depth] : [list $depth $layer_width]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
     set position [expr {$position + $pitch}]

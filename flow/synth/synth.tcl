@@ -106,6 +106,22 @@ source $::env(SYNTH_SCAN_SCRIPT)
 hilomap -singleton -locell TIELOx1_ASAP7_75t_R L
 opt_clean -purge
 
+# A flop that drives an output port would carry the port's name, and the SPEF reader then takes the port
+# net's nodes for pins of that instance. Such flops get a _reg suffix, after mapping, so that ABC sees the
+# same netlist as without it.
+set ports {}
+foreach entry [tee -q -s result.string select -list o:*] {
+  lappend ports [lindex [split $entry /] end]
+}
+yosys cd $top
+foreach entry [tee -q -s result.string select -list t:SDF* t:DFF*] {
+  set cell [lindex [split $entry /] end]
+  if {[regexp {^(.*?)(\[\d+\])?$} $cell -> base bit] && $base in $ports} {
+    yosys rename "\\$cell" "\\${base}_reg$bit"
+  }
+}
+yosys cd ..
+
 # Checks and reports
 tee -o $reports/check.txt check -assert -mapped
 set stat_args {}
