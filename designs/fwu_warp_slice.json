@@ -61,6 +61,7 @@
       "+test=registers",
       "+test=resets",
       "+test=golden",
+      "+test=occlusion",
       "+test=random +seed=1"
     ]
   },

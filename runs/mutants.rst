@@ -1,6 +1,14 @@
 Mutants
 =======
 
+Each level's sign-off configuration draws 30 mutants over all of its modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. The top draws over the whole design. The partitions draw inside their
+own instance in the bench, ``dut.u_consistency`` for the consistency unit and ``dut.u_slice0`` for the warp
+slice, and run the same bench as the top.
+
+Top level
+---------
+
 The first mutation run (``signoff run signoff/fwu_top.toml --only mutants``) could not start, because run
 ``test=workload`` failed on the RTL as Yosys reads it, though it passed on the RTL itself::
 
@@ -33,9 +41,104 @@ drain before a frame begins takes at least 23. A probe over every run and random
 pending at a frame start (the closest was 13 cycles before). We found no port-level test for it, and it stays
 listed here as a survivor.
 
-==========================  ===============  =============
-run                         all modules      control logic
-==========================  ===============  =============
-first, after the fix        27 of 30         16 of 20
-with the directed tests     30 of 30         19 of 20
-==========================  ===============  =============
+The top's draw was run again with the rounding frames described below. It still catches 30 of 30 and 19 of 20,
+and the same prefetch mutant is the one survivor (now numbered 98).
+
+Consistency unit
+----------------
+
+The unit's first run caught 20 of 30, below the bar, and all 20 control mutants::
+
+    fail all: 66.667 % (at least 85), 20 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The partitions' run lists lacked ``test=occlusion``, which the top has run since its directed tests were added.
+Four survivors move the threshold by a few units (\|f\|^2, \|b\|^2, or the sum before the shift by 16), so they show
+only on a pixel whose fb lies that close to its threshold. The occlusion run is built from such pixels, and with
+it added to both partitions' lists it catches all four.
+
+Four more sit in the interpolation of the y component of b. Each changes the interpolation sum by 8 to 256 before
+the shift by 12, so b changes by one unit only when the sum lies that close to a rounding step, and the
+occlusion bit then changes only when fb is within about 2\|f+b\| of the threshold. No run had a pixel that met both
+conditions. The occlusion run now ends with six rounding frames of 16 x 16. For each pixel the bench searches the
+flows within 48/64 of a pixel of its own position for one whose interpolation sum lies at a rounding step and whose
+occlusion changes when b is one unit off, either in f + b, in \|b\|^2 or in both. The component, the direction of
+the error, the path and the low bits of ax and ay rotate over the pixels, because the low bits of the weights
+decide which partial products carry the error. Three of the frames use a backward map of -2 to 1 with ALPHA near
+1, where fb - threshold is about 2 f.b, so almost every pixel finds a flow. The bench prints how many did::
+
+    rounding: ALPHA ffff BETA 0, 255 of 256 pixels at a rounding step, 37 of them exactly
+
+Draw 1 is the hardest. It takes 8 from the sum only for some residues of the lower weights and parities of the
+neighbor values, about one random sample in 14, and the rounding frames fail it on 13 pixels. The flow search
+makes the occlusion run the longest, at 3.8 s in the bench check, and all eleven runs take 5.5 s together.
+
+=====  ====================================================================  ====================================
+draw   mutant                                                                caught by
+=====  ====================================================================  ====================================
+0      bit 4 of an operand of \|f\|^2 stuck at 1 (threshold base)            occlusion (added to the unit's runs)
+16     bit 6 of \|f\|^2 stuck at 0 (threshold base)                          occlusion
+25     bit 8 of the sum vector of ALPHA x ff + BETA x 2^16 stuck at 0        occlusion
+29     bit 4 of a carry in the bx^2 tree stuck at 1                          occlusion
+1      a full-adder input, bit 3, of the y sum f + b stuck at 0              occlusion, rounding frames
+2      bit 6 of a Booth multiple of neighbor 2 (y interpolation) stuck at 1  occlusion, rounding frames
+13     bit 4 of a carry in the y interpolation of b inverted                 occlusion, rounding frames
+15     a full-adder input, bit 4, of the y interpolation stuck at 0          occlusion, rounding frames
+9      clock of the refill staging buffer's gate inverted                    survives
+24     reset term of the pipeline clock enable stuck at 0                    survives
+=====  ====================================================================  ====================================
+
+Draw 9 loads the staging buffer at the falling edge of the cycle that takes a beat instead of the rising edge
+that ends it. A beat is taken only while the buffer is empty, because ``refill_ready`` is the inverse of
+``staged``, so nothing reads the buffer in that cycle, and its inputs are registers of the top that hold through
+the cycle. Draw 24 stops forcing the pipeline clock on during reset. The unit's reset register and the top's
+``stall_q`` both load from the top's reset distribution register, which clears ``stall_q``, so ``stall`` is low
+in every cycle in which the unit is in reset. A proof on the unit alone leaves ``stall`` free and cannot see this.
+
+We checked both with probes outside the repository. With each of the two mutants on, the unit's four outputs
+matched the unmutated unit in every cycle of all eleven runs. On the RTL, no cycle had ``stall`` high while the
+unit was in reset (336 such cycles in ``test=resets``), and no beat was taken while the buffer held one.
+
+Warp slice
+----------
+
+The slice's draw had not been run before. It passed both bars at once, and adding ``test=occlusion`` changed
+nothing. All four survivors are in the slice's refill buffer.
+
+=====  ==============================================  =========
+draw   mutant                                          caught by
+=====  ==============================================  =========
+3      clock of the refill buffer's gate inverted      survives
+29     ``pending`` inverted                            survives
+97     the beat term that sets ``pending`` stuck at 1  survives
+105    ``pending`` stuck at 1 in the write condition   survives
+=====  ==============================================  =========
+
+A slice receives every fourth feature beat and writes each within two cycles, so a beat never arrives while one
+is pending. Draw 3 therefore loads the buffer half a cycle early in a cycle that never reads it. Draws 29, 97 and
+105 write the buffer again in cycles without a read. The buffer then holds the last beat, which has already been
+written, so the word does not change. Only between a reset and the first beat does it hold other data (what the
+top drove during the reset), and that lands in a slot that is refilled before any read. Draw 29 also lands
+some beats one cycle later, still well before any sample can read the slot.
+
+A probe on bank 0 of slice 0 recorded every read and every write that changed a word. With each of the three
+mutants the reads were the same in cycle, address and data over all eleven runs. In ``test=workload`` the bank
+took 1,016, 1,257 and 1,272 writes against 256, and one or two more changed a word, at address 0 before the first
+fill (up to 46 more in ``test=resets``, after each reset). A probe on the RTL saw no beat arrive while one was
+pending in any of the four slices.
+
+Counts
+------
+
+================  ======================================  ===========  =============
+level             run                                     all modules  control logic
+================  ======================================  ===========  =============
+top               first, after the fix                    27 of 30     16 of 20
+top               with the directed tests                 30 of 30     19 of 20
+top               with the rounding frames                30 of 30     19 of 20
+consistency unit  first                                   20 of 30     20 of 20
+consistency unit  with occlusion and the rounding frames  28 of 30     20 of 20
+warp slice        first                                   28 of 30     18 of 20
+warp slice        with occlusion and the rounding frames  28 of 30     18 of 20
+================  ======================================  ===========  =============
+
+The unit's row in the pending list now covers nothing, and its sign-off fails on that until the row is removed.

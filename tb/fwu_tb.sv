@@ -1116,6 +1116,147 @@ module fwu_tb;
     set_enable(1);
     for (int i = 0; i < 6; i++) queue_frame(serial[i]);
     wait_quiet();
+    rounding_frames();
+  endtask
+
+  function automatic bit occlusion_of(int serial, longint fx, longint fy, longint bx, longint by,
+                                      longint sx, longint sy);
+    longint threshold;
+    threshold = ((longint'({48'b0, frames[serial].alpha}) * (fx * fx + fy * fy + bx * bx + by * by)) >>> 16)
+              + longint'({32'b0, frames[serial].beta});
+    return sx * sx + sy * sy > threshold;
+  endfunction
+
+  // A flow that samples within ROUNDING_RANGE (in 1/64 pixel) of its own pixel and puts the
+  // interpolation sum of b at a rounding step, so that the smallest error there changes the pixel's
+  // occlusion. The target gives the component of b (bit 0 set for y), the direction of the error
+  // (bit 1 set for up) and whether the error reaches f + b, |b|^2 or both (target / 4). The
+  // fraction class fixes the low bits of ax and ay, which set the low bits of the weights (0 any,
+  // 1 both odd, 2 ax odd and ay 2 modulo 4, 3 the reverse). Ties are broken at random. Returns the
+  // smallest error that the flow detects, or 4096 when no flow was found.
+  localparam int ROUNDING_RANGE = 48;
+
+  function automatic int rounding_flow(int serial, int x, int y, int target, int fraction_class,
+                                      output logic [31:0] flow);
+    int     values [2][3][3];
+    int     component;
+    bit     up;
+    int     path;
+    int     best;
+    int     px;
+    int     py;
+    int     row;
+    int     column;
+    int     ax;
+    int     ay;
+    int     weight [4];
+    longint total [2];
+    longint remainder;
+    longint back [2];
+    longint sum [2];
+    int     distance;
+    int     ties;
+    bit     occluded;
+    component = target % 2;
+    up = (target / 2) % 2;
+    path = target / 4;
+    best = 4096;
+    ties = 0;
+    flow = pack_flow(0, 0);
+
+    // backward flow of the 3x3 pixels around (x, y)
+    for (int c = 0; c < 2; c++) begin
+      for (int dy = 0; dy < 3; dy++) begin
+        for (int dx = 0; dx < 3; dx++) values[c][dy][dx] = backward(frames[serial], x + dx - 1, y + dy - 1, c);
+      end
+    end
+
+    for (int fy = -ROUNDING_RANGE; fy <= ROUNDING_RANGE; fy++) begin
+      py = 64 * y + fy;
+      if (py < 0 || py > 64 * (frames[serial].height - 1)) continue;
+      row = (py >> 6) - y + 1;
+      ay = py & 63;
+      for (int fx = -ROUNDING_RANGE; fx <= ROUNDING_RANGE; fx++) begin
+        px = 64 * x + fx;
+        if (px < 0 || px > 64 * (frames[serial].width - 1)) continue;
+        column = (px >> 6) - x + 1;
+        ax = px & 63;
+        case (fraction_class)
+          1: if (ax % 2 == 0 || ay % 2 == 0) continue;
+          2: if (ax % 2 == 0 || ay % 4 != 2) continue;
+          3: if (ax % 4 != 2 || ay % 2 == 0) continue;
+          default: ;
+        endcase
+        weight[0] = (64 - ax) * (64 - ay);
+        weight[1] = ax * (64 - ay);
+        weight[2] = (64 - ax) * ay;
+        weight[3] = ax * ay;
+        total[component] = longint'(weight[0]) * values[component][row][column]
+                         + longint'(weight[1]) * values[component][row][column + 1]
+                         + longint'(weight[2]) * values[component][row + 1][column]
+                         + longint'(weight[3]) * values[component][row + 1][column + 1] + 2048;
+        remainder = total[component] & 4095;
+        distance = up ? int'(4096 - remainder) : int'(remainder + 1);
+        if (distance > best) continue;
+
+        // the other component, and the outcome with b off by one in the chosen place
+        total[1 - component] = longint'(weight[0]) * values[1 - component][row][column]
+                             + longint'(weight[1]) * values[1 - component][row][column + 1]
+                             + longint'(weight[2]) * values[1 - component][row + 1][column]
+                             + longint'(weight[3]) * values[1 - component][row + 1][column + 1] + 2048;
+        for (int c = 0; c < 2; c++) begin
+          back[c] = total[c] >>> 12;
+          sum[c] = back[c] + (c == 0 ? fx : fy);
+        end
+        occluded = occlusion_of(serial, fx, fy, back[0], back[1], sum[0], sum[1]);
+        if (path != 1) sum[component] += up ? 1 : -1;
+        if (path != 0) back[component] += up ? 1 : -1;
+        if (occlusion_of(serial, fx, fy, back[0], back[1], sum[0], sum[1]) != occluded) begin
+          ties = distance < best ? 1 : ties + 1;
+          best = distance;
+          if ($urandom_range(ties - 1) == 0) flow = pack_flow(fx, fy);
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // Occlusion at the rounding of the backward flow. Every pixel takes a flow from rounding_flow, and
+  // the targets and fraction classes rotate over the pixels. With backward maps of -2 to 1 and ALPHA
+  // near 1, fb - threshold stays within a few units of |f|, so most pixels find a flow. The maps
+  // with the usual noise serve the errors that reach only |b|^2.
+  task automatic rounding_frames();
+    logic [15:0] alphas [6] = '{16'hFFFF, 16'hC000, 16'hFFFF, 16'hFFFF, 16'hFFF0, 16'h4000};
+    logic [31:0] betas [6] = '{32'd1, 32'd300, 32'd1, 32'd0, 32'd3, 32'd600};
+    bit          small_noise [6] = '{0, 0, 1, 1, 1, 0};
+    int          serial [6];
+    int          x;
+    int          y;
+    logic [31:0] flow;
+    for (int i = 0; i < 6; i++) begin
+      int found;
+      int exact;
+      serial[i] = new_frame(16, 16, 1101 + i);
+      frames[serial[i]].alpha = alphas[i];
+      frames[serial[i]].beta = betas[i];
+      frames[serial[i]].backward_small = small_noise[i];
+      found = 0;
+      exact = 0;
+      for (int index = 0; index < 256; index++) begin
+        int distance;
+        tile_order_pixel(16, 16, index, x, y);
+        distance = rounding_flow(serial[i], x, y, index % 12, (index / 12) % 4, flow);
+        if (distance < 4096) found++;
+        if (distance == 1) exact++;
+        flow_override[index] = flow;
+      end
+      build_frame(serial[i], MODE_SMOOTH);
+      $display("rounding: ALPHA %04h BETA %0d, %0d of 256 pixels at a rounding step, %0d of them exactly",
+               alphas[i], betas[i], found, exact);
+      if (found < 128) fail($sformatf("rounding frame %0d: only %0d pixels at a rounding step", i, found));
+    end
+    for (int i = 0; i < 6; i++) queue_frame(serial[i]);
+    wait_quiet();
   endtask
 
   task automatic test_frames();

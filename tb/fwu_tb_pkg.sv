@@ -19,6 +19,7 @@ package fwu_tb_pkg;
     int          data_id;
     bit          backward_wild;
     bit          backward_zero;
+    bit          backward_small;
     int          smooth_ox;
     int          smooth_kxx;
     int          smooth_kxy;
@@ -131,6 +132,7 @@ package fwu_tb_pkg;
     int value;
     if (f.backward_zero) return 0;
     hashed = content_hash(f.data_id, KIND_BACKWARD, x, y, component);
+    if (f.backward_small) return int'(hashed[1:0]) - 2;
     if (f.backward_wild) begin
       return int'($signed(hashed[15:0]));
     end
@@ -371,6 +373,7 @@ package fwu_tb_pkg;
     f.data_id = data_id;
     f.backward_wild = 0;
     f.backward_zero = 0;
+    f.backward_small = 0;
     f.smooth_ox = 0;
     f.smooth_kxx = 0;
     f.smooth_kxy = 0;
