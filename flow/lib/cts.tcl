@@ -25,12 +25,26 @@ foreach macro [macro_instances] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 
+# Each SRAM clock pin gets a buffer of its own, placed at the pin. Hung straight on the tree net, the pin's
+# 25 fF at the end of a long wire put the slice's SRAMs 100 ps behind the registers at SS (40 ps at FF), which
+# cost about a thousand hold cells on the SRAM inputs.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clock_pins {
   lassign $entry pin root
   set leaf [nearest_leaf_net $root $pin]
-  $pin connect $leaf
-  puts "clock: [[$pin getInst] getName] on [$leaf getName]"
+  set buffer [odb::dbInst_create [block] $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create [block] sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$pin getInst] getName] on [$leaf getName] through [$buffer getName]"
+  incr index
 }
+global_connect
 repair_clock_nets
 
 # Propagated constraints

@@ -7,6 +7,9 @@ set top_layer [expr {$level eq "fwu_top" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file delete -force $build/reports/5_2_eco_drc.rpt
 
+# The routed database is saved as it is first, because extraction drops the router's patches.
+save_stage 5_2_eco
+
 # Extracted parasitics
 # The SDC is read again after extraction, so that the port budgets count from the routed tree.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -73,8 +76,8 @@ if {$enabled && $misses} {
     }
   }
   detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+  save_stage 5_2_eco
 }
-save_stage 5_2_eco
 
 # Reports
 if {[llength $changed]} {
