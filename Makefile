@@ -35,7 +35,7 @@ build/%/1_synth.v: $$(call synth_rtl,$$*) $$(call design_json,$$*) $(SYNTH_SCRIP
 	SYNTH_SCAN_SCRIPT=flow/scan/scan_swap.tcl \
 	yosys -q -l build/$*/synth/yosys.log -c flow/synth/synth.tcl
 	SYNTH_TOP=$* SYNTH_OUT=build/$* SYNTH_SDC=constraints/$*_func.sdc \
-	SYNTH_VIEWS="$(if $(filter fwu_top,$*),$(wildcard $(foreach partition,$(PARTITIONS),build/$(partition)/abstract/$(partition)_ss.lib)))" \
+	SYNTH_VIEWS="" \
 	sta -no_splash -exit flow/synth/flavours.tcl > build/$*/synth/flavours.log
 	cp constraints/$*_func.sdc build/$*/1_synth.sdc
 	@cat build/$*/synth/flavours.txt

@@ -48,20 +48,6 @@ build/fwu_top/3_place.inputs: $(PARTITION_VIEWS)
 build/%/3_place.odb: build/%/3_place.inputs
 	$(call openroad,$*,flow/$*/place.tcl,3_place)
 
-# Partition views for the top, each corner in a session of its own
-define partition_views
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib &: build/$(1)/3_place.odb constraints/$(1)_func.sdc \
-		flow/lib/abstract.tcl
-	$$(call openroad,$(1),flow/lib/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
-
-build/$(1)/abstract/$(1)_tt.lib: build/$(1)/3_place.odb constraints/$(1)_func.sdc flow/lib/abstract.tcl
-	$$(call openroad,$(1),flow/lib/abstract.tcl,abstract_tt,FLOW_CORNERS=tt)
-
-build/$(1)/abstract/$(1)_ff.lib: build/$(1)/3_place.odb constraints/$(1)_func.sdc flow/lib/abstract.tcl
-	$$(call openroad,$(1),flow/lib/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
-endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
-
 # Layout picture
 build/%/3_place.png: build/%/3_place.odb flow/lib/layout_image.py
 	$(call openroad,$*,flow/lib/write_def.tcl,3_place_def,FLOW_STAGE=3_place)
