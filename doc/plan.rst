@@ -408,6 +408,13 @@ spine, north                      355 x 49 um      about 1,050 wires cross its m
 The row is 4 x 64 + 51 + 4 x 5 = 327 um wide, and 1.6:1 on 171 + 49 + 2 um of height gives 355 um. The
 remaining 28 um stay at the two ends of the row as margin for the slices to grow after synthesis.
 
+The outline as built follows from the synthesized partitions. The slices are 61.8 x 169.3 um and the unit
+60.4 x 127.2 um, so the row with 5 um channels is 337.77 um wide. The flow queue (8.36 x 42 um) must stand
+upright in the spine, because turned by 90 degrees its M4 pins give the router no access point. The spine
+must therefore be at least 43 um high, the keep-out and the unit on it rise with the die, and the die comes to
+337.77 x 226.80 um (76,606 um^2), 1.49:1 rather than 1.6:1. Channels widened to the 12 um limit reach only
+1.56:1, for a fifth more die area, so we keep 5 um channels.
+
 In the spine the refill interface sits at the west end by its pins. The front end and the cache controller sit
 in the middle under the flow pins, with the flow queue macro and the registers near the AXI4-Lite pins. The
 output unit is at the east end. In a slice the four banks stand in two columns of two with their read ports

@@ -16,14 +16,29 @@ set unit_width [microns [[$unit getMaster] getWidth]]
 set unit_height [microns [[$unit getMaster] getHeight]]
 
 # Outline
-# The partitions stand in one row along the south with plain channels between them, and the die is 1.6 times
-# as wide as it is high. The consistency unit stands on the keep-out, whose side is a fifth of the height.
-set channel 5.0
-set aspect 1.6
+# The partitions stand in one row along the south with plain channels of 5 um between them. The consistency
+# unit stands on the keep-out, whose side is a fifth of the height. The flow queue must stand upright in the
+# spine, because its M4 pins turned by 90 degrees give the router no access, so the die is as high as the spine
+# needs to hold it with a row to spare at each end. That gives 1.49:1 rather than 1.6:1. Channels of 12 um would
+# reach only 1.56:1, since the keep-out and the unit rise with the height, for a fifth more die area.
 set row_height 0.27
 set site_width 0.054
-set die_width [expr {ceil((4 * ($slice_width + $channel) + $unit_width + 2 * $channel) / $site_width) * $site_width}]
-set die_height [expr {ceil($die_width / $aspect / $row_height) * $row_height}]
+set grid 0.192
+set queue_length [microns [[$queue getMaster] getHeight]]
+proc outline {channel} {
+  global slice_width slice_height unit_width unit_height site_width row_height grid queue_length
+  set width [expr {ceil((4 * ($slice_width + $channel) + $unit_width + 2 * $channel) / $site_width) * $site_width}]
+  set height [expr {ceil(($channel + $slice_height + $channel + $queue_length) / $row_height) * $row_height}]
+  while 1 {
+    set unit_top [expr {ceil(($height / 5 + $channel) / $grid) * $grid + $unit_height}]
+    set spine [expr {$height - 0.54 - max($channel + $slice_height, $unit_top) - $channel}]
+    if {$spine >= $queue_length + 2 * $row_height + 1.0} break
+    set height [expr {$height + $row_height}]
+  }
+  return [list $width $height]
+}
+set channel 5.0
+lassign [outline $channel] die_width die_height
 set keepout [expr {$die_height / 5}]
 set core_width [expr {$die_width - 1.08}]
 set core_height [expr {$die_height - 1.08}]
@@ -33,7 +48,6 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Partition row
 # Origins sit on a multiple of three M7 pitches, so that every other north pin of a partition is on an M7 track.
-set grid 0.192
 set index 0
 foreach slice $slices {
   set x [expr {round(($channel + $index * ($slice_width + $channel)) / $grid) * $grid}]
@@ -51,25 +65,25 @@ puts [format "die %.3f x %.3f um, keep-out %.3f um, partition row up to %.3f um"
 
 # Spine
 # The top's own logic has rows only above the partition row, so the channels stay plain and the keep-out holds
-# no cell. The spine is lower than the flow queue is tall, so the queue lies turned by 90 degrees along the north
-# edge, just east of the middle, with its pins facing the front end below it.
+# no cell.
 set spine_bottom [expr {$row_top + $channel}]
 foreach row [[block] getRows] {
   if {[microns [[$row getBBox] yMin]] < $spine_bottom} {
     odb::dbRow_destroy $row
   }
 }
-set queue_height [microns [[$queue getMaster] getWidth]]
 set spine_top [microns [[[block] getCoreArea] yMax]]
-if {$spine_top - $spine_bottom < 3 * $queue_height} {
+# Upright, the queue takes M2 and M4 out of the spine over its width. The placement's trial route overflowed
+# by 604 with the queue in the middle, where the refill data, the bundles and the results all cross, and by
+# none with it over the consistency unit, which the slices' results alone pass.
+set queue_x [expr {round(($unit_x + 17.7) / $grid) * $grid}]
+set queue_y [expr {floor(($spine_top - $queue_length - $row_height - 0.5) / $row_height) * $row_height}]
+if {$queue_y < $spine_bottom + $row_height} {
   error [format "spine of %.1f um is too low for the flow queue" [expr {$spine_top - $spine_bottom}]]
 }
-set queue_x [expr {round(($die_width / 2 + 4.0) / $grid) * $grid}]
-set queue_y [expr {floor(($spine_top - $queue_height - 1.0) / $row_height) * $row_height}]
-$queue setOrient R90
-$queue setLocation [dbu $queue_x] [dbu $queue_y]
+place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0 -exact
 $queue setPlacementStatus FIRM
-puts [format "%s at %.3f %.3f R90" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
+puts [format "%s at %.3f %.3f R0" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
 
 # Keep-out
 # The monitor's square takes the southeast corner: no cell, and no routing or power below M6.

@@ -27,11 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells {fwu_warp_slice fwu_consistency}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# The flow queue lies turned, so its M4 supply bars run north-south. Short M6 straps across it take them up to M7.
+# The flow queue's M4 supply bars run east-west, so short M5 straps across it take them up to the core's M6.
 define_pdn_grid -name queue -macro -cells fakeram7_256x32 -halo {2 2 2 2}
-add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.8
-add_pdn_connect -grid queue -layers {M4 M6}
-add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.8
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
 
 pdngen
 

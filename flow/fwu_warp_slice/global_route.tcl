@@ -1,6 +1,8 @@
 # Warp slice global routing
 # Every signal enters at the north edge and runs down a logic column 26 um wide, so M3 carries most of the
-# demand. With the platform's 25% reserve on every layer the router did not converge; without it, the
-# route needs no more than the tracks, and M3 stays at 70%.
+# demand. With the platform's 25% reserve on every layer the global route did not converge. With none, it
+# fitted, but the detailed router stalled near 8,000 markers, most of them M2 and M3 end-of-line and short
+# markers at the cells' pins. A reserve on M2 and M3 alone pushes the long wires up to M4 and M5.
 set route_adjustment 0.0
+set route_layer_adjustments {M2 0.3 M3 0.2}
 source [file join [file dirname [info script]] .. lib global_route.tcl]

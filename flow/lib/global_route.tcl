@@ -11,6 +11,11 @@ if {![info exists route_adjustment]} {
   set route_adjustment 0.25
 }
 set_global_routing_layer_adjustment M2-M6 $route_adjustment
+if {[info exists route_layer_adjustments]} {
+  dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 set congestion $build/reports/5_congestion.rpt
 
 # Global route

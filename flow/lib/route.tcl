@@ -13,7 +13,13 @@ if {[check_antennas -report_file $build/reports/5_1_antennas.rpt]} {
 }
 
 # Detailed route
-detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log -verbose 1
+# FLOW_ROUTE_END_ITER stops the router after that many passes, markers or not, for a first pass on time.
+set route_args {}
+if {[info exists ::env(FLOW_ROUTE_END_ITER)]} {
+  set route_args [list -droute_end_iter $::env(FLOW_ROUTE_END_ITER)]
+}
+detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log -verbose 1 \
+  {*}$route_args
 if {[check_antennas -report_file $build/reports/5_route_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
