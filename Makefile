@@ -113,3 +113,4 @@ clean:
 -include flow/checks.mk
 -include flow/timing.mk
 -include flow/signoff.mk
+-include flow/eco.mk

@@ -45,8 +45,8 @@ registers, resets, golden, random) and the project's own runs named in the table
      - high
      - A1's spare OR in front of the occlusion register costs 26 to 47 ps at SS plus a detour of up to 50 um, against 40 ps of slack. Carrying the flag 11 stages would take 23 spare cells.
      - A0 carries the clamp OR to two stages before the compare register, so A1 needs one spare group (two flops, two muxes, one OR). A0 keeps 100 ps of SS setup slack on that endpoint and places a spare group with a low-threshold OR within 5 um of it.
-     - A1 trial ECO
-     - not run yet (the compare-result register has about 740 ps of SS slack at synthesis)
+     - A1 trial ECO (``make eco-trial``, runs/a1_trial_eco.rst) and the compare-slack check (``make check-compare``)
+     - trial run on the first-pass routed unit: five spare cells of the group 0.59 um from the register, no cell added or moved, the endpoint at +617.2 ps (A0 +627.0), stall paths 10.8 ps slower. One spare flop lines the flag up with its sample, not two, because ``oof_strobe`` is loaded two cycles before ``result_occluded``; the plan's count of two is open
    * - DR-6
      - high
      - The stall's partition share of 45% is counted from the registers' clock, but its endpoints are clock-gate enables clocked about 56 ps earlier. After uncertainty, setup and derate about 260 ps remain for a path that needs about 330 ps.

@@ -2,7 +2,7 @@
 
 SIGNOFF_DIR := build/signoff-full
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CHECKS := check-reset check-slvt flat-timing clock-skew \
+SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level))
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks signoff-levels
