@@ -34,6 +34,10 @@ build/%/4_cts.inputs: build/%/3_place.odb constraints/%_func.sdc $(LAYOUT_LIB) $
 build/%/4_cts.odb: build/%/4_cts.inputs
 	$(call openroad,$*,$(call stage_script,$*,cts),4_cts)
 
+# The top's stages read the partitions' views
+build/fwu_top/4_cts.inputs build/fwu_top/5_1_grt.inputs build/fwu_top/5_route.inputs build/fwu_top/6_final.inputs: \
+	$(PARTITION_VIEWS)
+
 # Global routing, which stops the flow unless detailed routing can start
 build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,global_route) FORCE
 	$(input_list)
@@ -72,6 +76,19 @@ build/%/6_final.gds: build/%/6_final.def
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
 	  || (tail -20 build/$*/logs/6_gds.log; false)
 	@if grep -qi 'warn.*via\|error' build/$*/logs/6_gds.log; then grep -i 'warn.*via\|error' build/$*/logs/6_gds.log | head; false; fi
+
+# The top's GDS takes in the partitions' own, whose abstracts the DEF reader needs as well
+TOP_STREAM_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_abstract/$(partition).lef)
+TOP_STREAM_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+
+build/fwu_top/6_final.gds: build/fwu_top/6_final.def $(TOP_STREAM_LEFS) $(TOP_STREAM_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/fwu_top/6_final.lyt --lef-files $(STREAM_LEFS) $(TOP_STREAM_LEFS) --reference-dir build/fwu_top
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fwu_top -rd in_def=build/fwu_top/6_final.def \
+	  -rd in_files="$(STREAM_GDS) $(TOP_STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=build/fwu_top/6_final.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/fwu_top/logs/6_gds.log 2>&1 \
+	  || (tail -20 build/fwu_top/logs/6_gds.log; false)
+	@if grep -qi 'warn.*via\|error' build/fwu_top/logs/6_gds.log; then grep -i 'warn.*via\|error' build/fwu_top/logs/6_gds.log | head; false; fi
 
 # Views of the routed partition, each corner in a session of its own
 define routed_views

@@ -73,10 +73,11 @@ foreach row [[block] getRows] {
   }
 }
 set spine_top [microns [[[block] getCoreArea] yMax]]
-# Upright, the queue takes M2 and M4 out of the spine over its width. The placement's trial route overflowed
-# by 604 with the queue in the middle, where the refill data, the bundles and the results all cross, and by
-# none with it over the consistency unit, which the slices' results alone pass.
-set queue_x [expr {round(($unit_x + 17.7) / $grid) * $grid}]
+# Upright, the queue takes M2 and M4 out of the spine over its width, so it stands at the east end, past
+# which no spine traffic runs. In the middle of the spine the placement's trial route overflowed by 604, and
+# over the consistency unit the global route still overflowed by 279, all within 20 um of the queue, where the
+# results and the output stream pass.
+set queue_x [expr {floor(($die_width - 0.54 - [microns [[$queue getMaster] getWidth]] - 0.5) / $grid) * $grid}]
 set queue_y [expr {floor(($spine_top - $queue_length - $row_height - 0.5) / $row_height) * $row_height}]
 if {$queue_y < $spine_bottom + $row_height} {
   error [format "spine of %.1f um is too low for the flow queue" [expr {$spine_top - $spine_bottom}]]
@@ -119,8 +120,9 @@ north_group {
   {lite_clk} {lite_rst_n} {s_axil_*}
 } [expr {$die_width / 2}]
 
-# Side pins alternate between M4 and M6, one pin every two M4 tracks in all. The output stream is wider than
-# the spine is high, so it runs on down the east edge beside the consistency unit.
+# Side pins alternate between M4 and M6, one pin every two M4 tracks in all. The output stream leaves on the
+# east edge beside the consistency unit, below the spine, so that the flow queue at the spine's east end
+# stands in front of no pin.
 proc side_group {edge groups top} {
   lassign [ports_of $groups] names
   set pitch 0.192
@@ -138,7 +140,7 @@ proc side_group {edge groups top} {
   place_edge_pins $edge M6 [expr {$first + $pitch / 2}] $pitch $odd
 }
 side_group west {{m_axi_refill_ar*} {m_axi_refill_r*}} [expr {$spine_top - 0.5}]
-side_group east {{m_axis_warp_*}} [expr {$spine_top - 0.5}]
+side_group east {{m_axis_warp_*}} [expr {$spine_bottom - 0.5}]
 
 foreach bterm [[block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {

@@ -99,3 +99,34 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
+
+# Hold repair as repair_hold, with the hold uncertainty between each pair of clocks in crossings raised to
+# the given value for the repair and taken off after it
+proc repair_hold_across {margin crossings uncertainty} {
+  foreach {from to} $crossings {
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+  }
+  repair_hold $margin
+  foreach {from to} $crossings {
+    unset_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# Box of the top's keep-out, in dbu, from its routing blockages in the southeast corner of the die. It stops
+# the flow if a layer below M6 has lost its blockage.
+proc keepout_box {} {
+  set die [[block] getDieArea]
+  set found {}
+  foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+      dict set found [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    if {![dict exists $found $layer]} {
+      error "the keep-out has no routing blockage on $layer"
+    }
+  }
+  return [dict get $found M1]
+}

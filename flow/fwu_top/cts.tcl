@@ -1,0 +1,380 @@
+# Chivilcoy-FWU top clock trees and post-tree repair
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source [file join [file dirname [info script]] .. lib layout.tcl]
+open_stage 3_place
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set scenes {ss ff}
+# First guess of a buffer stage's delay, before one is measured
+set first_stage [dict create ss 15.0 ff 8.0]
+
+# Rising clock arrival at a pin in ps, midway between early and late, as a dict by scene
+proc clock_arrival {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    error "no $clock arrival at $pin"
+  }
+  return [dict map {scene seconds} [dict get $found $clock] {sta::time_sta_ui $seconds}]
+}
+
+proc mean_arrival {pins clock} {
+  global scenes
+  sta::worst_slack -max
+  set sums {}
+  foreach pin $pins {
+    dict for {scene time} [clock_arrival $pin $clock] {
+      if {[dict exists $sums $scene]} {
+        set time [expr {[dict get $sums $scene] + $time}]
+      }
+      dict set sums $scene $time
+    }
+  }
+  return [dict map {scene sum} $sums {expr {$sum / [llength $pins]}}]
+}
+
+# A buffer placed at x y (um) that takes over the given loads of a net, whose new net it returns
+proc clock_buffer {name net loads x y} {
+  global buffer_master
+  set inst [odb::dbInst_create [block] $buffer_master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create [block] ${name}_clk]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Insertion delay of a partition at a corner
+# The timing model records the shortest and longest rising clock path to the partition's registers, and we
+# take the middle, which is within 10 ps of their mean on the routed partitions. A model written from a
+# placed partition has an ideal clock: its registers are timed at the pin, so its insertion delay is zero.
+proc partition_insertion {partition corner} {
+  global root partition_views
+  set file [open $root/build/$partition/$partition_views/${partition}_$corner.lib]
+  set text [read $file]
+  close $file
+  foreach bound {min max} {
+    if {![regexp "timing_type\\s*:\\s*${bound}_clock_tree_path\\s*;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.eE+\]+)\"" \
+          $text -> delay($bound)]} {
+      error "no $bound clock tree path in the $corner model of $partition"
+    }
+  }
+  if {$delay(min) == 0} {
+    puts "clock: the $corner model of $partition has an ideal clock, taken as zero insertion delay"
+    return 0.0
+  }
+  return [expr {($delay(min) + $delay(max)) / 2}]
+}
+
+# Clock pins of the top's registers that drive a partition's inputs or take its outputs
+proc exchange_registers {inst} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in {clk scan_en}} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set cells [get_fanin -to $inputs -startpoints_only -only_cells -flat]
+  lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+  set pins {}
+  foreach cell $cells {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      dict set pins [get_full_name $cell]/CLK 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Clock pins of registers on one clock that exchange data with registers on the other, as two lists
+proc crossing_registers {clock other} {
+  set own {}
+  set partners {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set data [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+    set linked [get_fanout -from $outputs -endpoints_only -only_cells -flat]
+    lappend linked {*}[get_fanin -to $data -startpoints_only -only_cells -flat]
+    foreach partner $linked {
+      if {![string match SDF* [get_property $partner ref_name]]} continue
+      set clocks [get_property [get_pins [get_full_name $partner]/CLK] clocks]
+      if {[lsearch -exact [lmap entry $clocks {get_name $entry}] $other] >= 0} {
+        dict set own [get_full_name $cell]/CLK 1
+        dict set partners [get_full_name $partner]/CLK 1
+      }
+    }
+  }
+  return [list [dict keys $own] [dict keys $partners]]
+}
+
+# Gap in ps per scene, and whether one more stage of the given delays brings it nearer zero
+proc wants_stage {gap stage} {
+  set steps 0.0
+  dict for {scene value} $gap {
+    set steps [expr {$steps + $value / max([dict get $stage $scene], 1.0)}]
+  }
+  return [expr {$steps / [dict size $gap] >= 0.5}]
+}
+
+proc format_scenes {values} {
+  set text {}
+  dict for {scene value} $values {
+    lappend text [format "%s %.1f" $scene $value]
+  }
+  return [join $text ", "]
+}
+
+# Macro and partition clock pins
+# The tree builder would put the flow queue SRAM and the partitions on a macro tree of their own, with
+# latencies it estimates at one corner. They are taken off the clock before the tree is built. The SRAM is
+# hung on the register tree after it, and each partition gets a branch timed to its own insertion delay.
+set sram_clock_pins {}
+set partition_pins {}
+foreach macro [macro_instances] {
+  set pin [$macro findITerm clk]
+  if {[[$macro getMaster] getName] in $partitions} {
+    lappend partition_pins $pin
+  } else {
+    lappend sram_clock_pins [list $pin [$pin getNet]]
+  }
+  $pin disconnect
+}
+
+# Register trees
+# Leaf clusters of 30 um at most, as in the partitions
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
+
+foreach entry $sram_clock_pins {
+  lassign $entry pin clock_root
+  set leaf [nearest_leaf_net $clock_root $pin]
+  $pin connect $leaf
+  puts "clock: [[$pin getInst] getName] on [$leaf getName]"
+}
+repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition branches
+# Each partition pin gets a chain of buffers from the clock port, at most 80 um apart, down the middle of the
+# spine and along its bottom row. Then the pin must see the clock a partition's insertion delay ahead of the
+# top's registers that exchange data with it.
+set clock_net [[port clk] getNet]
+set register_roots [input_loads $clock_net]
+lassign [box_center_um [[lindex [[port clk] getBPins] 0] getBBox]] port_x port_y
+set spine_bottom 1e9
+foreach row [[block] getRows] {
+  set spine_bottom [expr {min($spine_bottom, [microns [[$row getBBox] yMin]])}]
+}
+set lane_y [expr {$spine_bottom + 0.5}]
+set start_y [expr {$port_y - 2.0}]
+set spacing 80.0
+
+set branch_ends {}
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  lassign [box_center_um [$pin getBBox]] pin_x pin_y
+  set length [expr {abs($pin_x - $port_x) + $start_y - $lane_y}]
+  set stages [expr {max(1, int(ceil($length / $spacing)))}]
+  set step [expr {$length / $stages}]
+  set net $clock_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    # Position along the path, from the port down to the lane and then along it
+    set travel [expr {$stage * $step}]
+    set drop [expr {$start_y - $lane_y}]
+    if {$travel <= $drop} {
+      set x $port_x
+      set y [expr {$start_y - $travel}]
+    } else {
+      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($travel - $drop)}]
+      set y $lane_y
+    }
+    set net [clock_buffer clk_${name}_$stage $net {} $x $y]
+  }
+  $pin connect $net
+  dict set branch_ends $name [list $net $stages $pin_x $lane_y]
+}
+estimate_parasitics -placement
+
+set targets {}
+set insertion {}
+foreach pin $partition_pins {
+  set inst [$pin getInst]
+  set name [$inst getName]
+  set partition [[$inst getMaster] getName]
+  foreach scene $scenes {
+    dict set insertion $name $scene [partition_insertion $partition $scene]
+  }
+  dict set targets $name [exchange_registers $inst]
+}
+
+# Gap per partition and scene: how much later its pin should see the clock than it does
+proc partition_gaps {names} {
+  global targets insertion
+  set gaps {}
+  foreach name $names {
+    set registers [mean_arrival [dict get $targets $name] clk]
+    set arrival [clock_arrival $name/clk clk]
+    dict set gaps $name [dict map {scene time} $arrival {
+      expr {[dict get $registers $scene] - [dict get $insertion $name $scene] - $time}
+    }]
+  }
+  return $gaps
+}
+
+# Register tree delay
+# Where a partition's insertion delay exceeds what its shortest branch leaves, the top's register trees
+# start later, by a stage at a time at their roots.
+set root_stages 0
+set stage_delay $first_stage
+while 1 {
+  set gaps [partition_gaps [dict keys $targets]]
+  set worst {}
+  dict for {name gap} $gaps {
+    dict for {scene value} $gap {
+      if {![dict exists $worst $scene] || $value < [dict get $worst $scene]} {
+        dict set worst $scene $value
+      }
+    }
+  }
+  puts "clock: earliest partition gap [format_scenes $worst]"
+  if {![wants_stage [dict map {scene value} $worst {expr {-$value}}] $stage_delay] || $root_stages >= 16} break
+  lassign [box_center_um [[[lindex $register_roots 0] getInst] getBBox]] x y
+  clock_buffer clk_root_delay_$root_stages $clock_net $register_roots $x $y
+  set register_roots [list [[[block] findInst clk_root_delay_$root_stages] findITerm A]]
+  incr root_stages
+  estimate_parasitics -placement
+}
+
+# Branch delay
+# Stages are added at the pin end of each branch while they bring its gap nearer zero at both corners.
+dict for {name end} $branch_ends {
+  lassign $end net stages x y
+  set added 0
+  while 1 {
+    set gap [dict get [partition_gaps $name] $name]
+    if {$added == 0} {
+      set stage_delay $first_stage
+    }
+    if {![wants_stage $gap $stage_delay] || $added >= 16} break
+    set net [clock_buffer clk_${name}_[expr {$stages + $added}] $net [input_loads $net] $x $y]
+    incr added
+    estimate_parasitics -placement
+    set after [dict get [partition_gaps $name] $name]
+    set stage_delay [dict map {scene value} $gap {expr {$value - [dict get $after $scene]}}]
+  }
+  puts "clock: $name branch of [expr {$stages + $added}] stages, gap [format_scenes [dict get [partition_gaps $name] $name]]"
+}
+
+# lite_clk tree delay
+# lite_clk has a tree of its own, far smaller than that of clk. Stages at its root bring its registers to
+# the insertion delay of the clk registers they exchange data with.
+lassign [crossing_registers lite_clk clk] lite_pins core_pins
+set lite_net [[port lite_clk] getNet]
+set lite_stages 0
+set stage_delay $first_stage
+set core [mean_arrival $core_pins clk]
+while 1 {
+  set lite [mean_arrival $lite_pins lite_clk]
+  set gap [dict map {scene value} $core {expr {$value - [dict get $lite $scene]}}]
+  puts "clock: lite_clk registers [format_scenes $lite], their clk partners [format_scenes $core]"
+  if {![wants_stage $gap $stage_delay] || $lite_stages >= 24} break
+  set loads [input_loads $lite_net]
+  lassign [box_center_um [[[lindex $loads 0] getInst] getBBox]] x y
+  clock_buffer lite_clk_root_delay_$lite_stages $lite_net $loads $x $y
+  incr lite_stages
+  estimate_parasitics -placement
+  set after_lite [mean_arrival $lite_pins lite_clk]
+  set stage_delay [dict map {scene value} $after_lite {expr {max(1.0, $value - [dict get $lite $scene])}}]
+}
+
+# Placement of the new buffers
+detailed_placement
+
+# Propagated constraints
+# The port budgets count from the mean register arrival, which the SDC measures only once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Repair
+# As in placement, setup repair leaves out the scan_en paths, which belong to shift. Hold repair sees them.
+set_false_path -setup -from [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Hold between the clocks keeps 60 ps at FF, the margin that the spare-cell change across them needs. The
+# repair sees it as 60 ps more hold uncertainty between the two clocks.
+set delay_cells_before [llength [get_cells -quiet -hierarchical -filter "ref_name =~ HB*"]]
+repair_hold_across 6 {clk lite_clk lite_clk clk} 68
+detailed_placement
+
+# Legalizing the hold cells moves their neighbours, so setup is repaired once more, keeping every buffer.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
+global_connect
+
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+set report [open $build/reports/4_cts.clock.rpt w]
+set figures {}
+set core_mean [mean_arrival [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pin}] clk]
+puts $report "clk registers: [format_scenes $core_mean]"
+dict for {name registers} $targets {
+  set top [mean_arrival $registers clk]
+  set arrival [clock_arrival $name/clk clk]
+  set offset [dict map {scene time} $arrival {
+    expr {$time + [dict get $insertion $name $scene] - [dict get $top $scene]}
+  }]
+  puts $report "$name: pin [format_scenes $arrival], insertion [format_scenes [dict get $insertion $name]],\
+ registers against the top's [format_scenes $offset]"
+  dict for {scene value} $offset {
+    if {![dict exists $figures partition_offset_${scene}_ps] || abs($value) > abs([dict get $figures partition_offset_${scene}_ps])} {
+      dict set figures partition_offset_${scene}_ps [format %.1f $value]
+    }
+  }
+}
+set lite [mean_arrival $lite_pins lite_clk]
+set core [mean_arrival $core_pins clk]
+puts $report "lite_clk registers [format_scenes $lite], their clk partners [format_scenes $core]"
+foreach scene $scenes {
+  dict set figures clk_insertion_${scene}_ps [format %.1f [dict get $core_mean $scene]]
+  dict set figures lite_skew_${scene}_ps [format %.1f [expr {[dict get $lite $scene] - [dict get $core $scene]}]]
+}
+close $report
+dict set figures hold_delay_cells [expr {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ HB*"]] - $delay_cells_before}]
+dict set figures root_delay_stages $root_stages
+dict set figures lite_delay_stages $lite_stages
+foreach {from to} {clk lite_clk lite_clk clk} {
+  set path [lindex [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff] 0]
+  dict set figures hold_${from}_to_${to}_ff_ps [format %.1f [get_property $path slack]]
+}
+stage_reports 4_cts $figures
