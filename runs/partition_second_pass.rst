@@ -76,3 +76,35 @@ guide while the old wires were still in place, reached 656,122 markers after its
 (exit 139). The ECO stage (``flow/lib/eco.tcl``, ``make eco``) therefore only reports timing on extracted
 parasitics by default. With ``FLOW_ECO=1`` it repairs, removes every signal wire and routes again from the
 guides, which costs a whole detailed route. That variant has not been run.
+
+Results
+-------
+
+The consistency unit routed to a GDS with one router marker, the same M4 spacing marker beside
+``g_flow_bank[1]`` as in the first pass. Its sign-off run (``build/signoff-full/fwu_consistency``) is OPEN on
+that marker and on the missing run record, and every other check passes: setup +41.2 ps and hold +1.1 ps
+(extracted, SS and FF), IR drop 0.56%, 30.1 mW at TT, clock slew 38.2 ps, DRC and LVS. The first sign-off run of
+this pass also failed routing, DRC and LVS. The timing stage had saved the database after extraction, which
+drops the router's patches (6,812 M2 minimum-area markers), and ``make views`` had rebuilt the database without
+rebuilding the GDS. Both are fixed, and the second run gave the figures above.
+
+The slice's detailed route with the M2 and M3 reserve ran with the passes capped at ten
+(``FLOW_ROUTE_END_ITER=10``) on a copy of its global-route database::
+
+    pass        0       1      2      3      4      5      6      7      8      9
+    markers  13,235  6,187  6,149  4,309  4,051  3,932  3,809  3,680  3,525  3,257
+
+The run then hit its two-hour time limit during the last pass, before the database was written, so the slice
+has no routed database from this pass. The flat timing check, the slice's sign-off run and the top's routing
+wait for it.
+
+===============  ===============  ========  ============  ========  ======  ===========
+level            stage            WNS (ps)  hold FF (ps)  overflow  DRC     cells (um2)
+===============  ===============  ========  ============  ========  ======  ===========
+fwu_consistency  clock tree       +10.7     +5.2                            
+fwu_consistency  global route     +23.1     +6.2          0                 
+fwu_consistency  final, sign-off  +41.2     +1.1          0         1       3,382.1
+fwu_warp_slice   clock tree       +11.1     +4.7                            
+fwu_warp_slice   global route     +3.1      +4.6          0                 
+fwu_warp_slice   detailed route                                     3,257   
+===============  ===============  ========  ============  ========  ======  ===========

@@ -47,7 +47,7 @@ The layout rows carry the slack of each stage with propagated clocks: after the 
 estimated parasitics, and for the final stage the figures of sign-off on the routed database. WNS and TNS are
 the functional figures at SS (paths from scan_en left out at the earlier stages), and hold is the worst at
 FF. DRC counts the detailed router's markers. Area is the standard-cell area without fill, taps and macros.
-The record is partition_routing.rst.
+The record is partition_routing.rst, and partition_second_pass.rst for the second pass.
 
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 level            stage                    WNS (ps)  TNS (ps)  hold FF (ps)  overflow  DRC     cells (um2)

@@ -7,7 +7,7 @@ lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef"]
 build = os.path.dirname(os.path.dirname(os.path.abspath(def_file)))
 for partition in ("fwu_warp_slice", "fwu_consistency"):
-    abstract = os.path.join(build, partition, "abstract", partition + ".lef")
+    abstract = os.path.join(build, partition, "6_abstract", partition + ".lef")
     if os.path.exists(abstract):
         lefs.append(abstract)
 

@@ -7,36 +7,47 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Placed top level: the spine along the north, four warp slices and the consistency unit along the south, the keep-out at the southeast corner](runs/fwu_top_place.png)
+![Routed consistency unit: five 256x32 SRAMs, two on the west and three on the east of the logic, pins on the north edge](runs/fwu_consistency_final.png)
 
-The design is not signed off. Every level is synthesized and placed, and the testbench passes on the RTL. The
-consistency unit is routed to a GDS, and its first whole sign-off run fails on the items in signoff/pending. The
-warp slice has reached global routing, and the top has no clock tree yet.
+The design is not signed off. The consistency unit is routed to a GDS and its sign-off run is OPEN on one M4
+spacing marker. The warp slice reached detailed routing, where the router was at 3,257 markers after ten passes when the run hit its time limit, so it has no routed database yet. The top has its clock tree, but its global route still overflows at the east end
+of the spine, so it has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Timing is after placement at SS with ideal clocks.
+Figures come from the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | setup WNS after placement: slice +5.5 ps, consistency unit +80.5 ps, top +15.5 ps (paths from scan_en, timed in shift, left out) | runs/runs.rst, `make place` |
+| clock | 943 ps at SS, 5% OCV | consistency unit: +41.2 ps setup, +1.1 ps hold (sign-off, extracted); slice at global route: +3.1 ps (flow, estimated); top after the tree: -47.5 ps (refill port input to two clock-gate enables) | build/signoff-full/fwu_consistency, runs/top_layout.rst |
 | hit throughput | 16/LANES cycles a pixel; locked goal 2.0 (LANES = 8) | 4.0 (LANES = 4), open | bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload` |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,843 synthesized: 18,972 a slice, 22,758 unit, 17,197 top | runs/first_synthesis.rst |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,855 synthesized: 18,972 a slice, 22,758 unit, 17,209 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
-| SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 23.4% top (synthesis) | `make synth-all` |
-| utilization | 54% slice, 56% unit at the start | 58.1% slice, 57.5% unit after placement | runs/runs.rst |
+| SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 6.4% top (synthesis) | `make synth-all` |
+| utilization | 54% slice, 56% unit at the start | 58.3% slice, 58.7% unit after placement, 59.1% unit routed | runs/runs.rst, `make check-floorplan` |
 | coverage | 90% lines and branches | passed | `make ci` (signoff coverage) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | 2.17% slice (13.3 um), 2.24% unit (12.3 um), 2.17% top (20.3 um) | runs/runs.rst |
-| routing, DRC, LVS | no marker | consistency unit: 1 M4 spacing marker, DRC and LVS pass; slice: detailed route stopped at 18,481 markers; top: not routed | runs/partition_routing.rst |
-| setup and hold after routing | 0 ps at SS and FF | consistency unit: -32.5 ps setup, -4.1 ps hold (one endpoint each) | sign-off run of fwu_consistency |
-| stall path, flat (DR-6) | met at SS | 62 to 172 ps of slack in the five partitions, top placed only (estimate) | runs/flat_timing.rst |
-| IR drop, power | 2% top, 1% partition | not run yet | |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30, unit 28 of 30, slice 28 of 30 | runs/mutants.rst |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um) and top 2.17% placed | `make check-floorplan` |
+| routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 3,257 router markers after ten passes, not finished; top: not routed | runs/partition_second_pass.rst |
+| IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW at TT | sign-off run of fwu_consistency |
+| lite_clk skew (DR-9) | within 40 ps at every corner | top alone after the tree: 2.7 ps SS, 7.1 ps FF; flat check not run | runs/top_layout.rst |
+| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +627.0 ps; trial A1 ECO +617.2 ps | runs/a1_trial_eco.rst |
 
-LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its 22,000-cell estimate
-(18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits. The locked
-throughput goal of 2.0 assumes eight lanes and is listed as open in signoff/pending.
+LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
+22,000-cell estimate (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits.
+The locked throughput goal of 2.0 assumes eight lanes and is listed as open in signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at commit c9911e3 (rtl/ unchanged since 0b24194). The layout runs of this pass
+called for no RTL change that the layout could not make. The refill port's setup miss after the top's tree is
+to be closed in the tree (the two data clock gates see the clock too early), and the A1 plan's count of two
+spare flops is to be settled against the one flop that the A0 pipeline needs (runs/a1_trial_eco.rst).
+
+The die outline that the specified utilization and floorplan give is 337.77 x 226.80 um (76,606 um2, 1.49:1).
+It is higher than 1.6:1 because the flow queue SRAM must stand upright in the spine (doc/plan.rst, section
+Floorplan), and it is the outline proposed for the die-area goal.
 
 ## Layout of the repository
 
@@ -48,41 +59,46 @@ throughput goal of 2.0 assumes eight lanes and is listed as open in signoff/pend
 | model/ | reference model (Python), generator of the golden case, Murphi models |
 | tests/cases/ | test inputs that the project writes itself |
 | constraints/ | SDC by level and mode (func, shift) |
-| flow/ | synthesis, scan, floorplan, power grid and placement scripts per level |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
-| scripts/ | the project's own checks (floorplan and scan targets) |
+| flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts per level |
+| eco/ | the trial A1 ECO on the routed consistency unit |
+| signoff/ | sign-off configurations, the locked limits, the top's bump sources and the pending list |
+| scripts/ | the project's own checks |
 | doc/ | specification (plan.rst), interface specification, design review |
 | runs/ | runs table, run records and layout pictures |
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the installed `signoff` command, which the project needs
-and does not contain. `make model` needs Debian's rumur package.
+The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the installed `signoff` command, which the
+project needs and does not contain; only its SIGNOFF PASS counts as signed off. `make model` needs Debian's
+rumur package.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and mutants under
 `signoff`, synthesizes every level with early sign-off, places the warp slice and checks it against the
-floorplan and scan targets.
+floorplan and scan targets, and runs the four-state reset check and the scan shift through the slice's chains.
 
 | command | what it does |
 |---|---|
 | `make synth LEVEL=fwu_warp_slice` | synthesis with scan flops and clock gates |
-| `make place LEVEL=fwu_warp_slice` | floorplan, power grid, placement, spares and scan chains |
-| `make check-floorplan LEVEL=...` | the floorplan and scan targets on the placed database |
-| `make early LEVEL=...` | `signoff run --early` on the level |
-| `make cts`, `make route`, `make final LEVEL=...` | clock tree, routing, fill and GDS of a partition |
-| `make check-reset`, `make check-scan LEVEL=...`, `make check-slvt` | four-state reset check, scan shift, SLVT share |
-| `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion delay |
+| `make place LEVEL=...` | floorplan, power grid, placement, spares, scan chains and port buffers |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final LEVEL=...` | clock tree, routing, timing on extracted parasitics, fill and GDS |
+| `make views LEVEL=...` | a routed partition's LEF and Liberty, one corner a session, for the top |
+| `make signoff` | every level from its sources to GDS, `signoff run` of each, the project's checks, a verdict table |
+| `make check-floorplan LEVEL=...`, `make check-scan LEVEL=...` | floorplan, spare and scan targets; scan shift through every chain |
+| `make check-reset`, `make check-slvt`, `make check-compare` | four-state reset check, SLVT share, the A1 reserve of the compare endpoint |
+| `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
+| `make eco-trial` | the trial A1 ECO on the routed consistency unit |
+| `make bump-sources` | the top's supply sources at the assumed bumps |
 | `make model` | the Murphi models (outside CI, about three minutes) |
 
 ## Status
 
 Closed: the specification and review table, the Murphi models, the RTL of every unit at full size, the
-testbench with twelve runs, synthesis and placement at every level on the designed floorplan.
+testbench with twelve runs, synthesis and placement at every level, the consistency unit to GDS with a sign-off
+run that is OPEN on one marker.
 
-Open: routing of the slice and the top, the top's clock tree (the lite_clk skew script has nothing to measure
-yet), whole sign-off runs of the slice and the top, `make signoff`, RTL freeze and the A1 respin. signoff/pending
-lists each open item. The placed top gives a die of 337.77 x 211.14 um (71,318 um2, 1.6:1), which is the outline
-proposed for the die-area goal once RTL freeze is declared.
+Open (signoff/pending lists each item): the slice's remaining router markers, the top's global route, detailed
+route, GDS and sign-off run, flat timing and the flat lite_clk skew check on routed data, and a whole run of
+`make signoff` from a clean checkout (the target exists; its sign-off and check steps ran on the unit only, and no whole run has been made).
