@@ -39,14 +39,16 @@ build/fwu_top/4_cts.inputs build/fwu_top/5_1_grt.inputs build/fwu_top/5_route.in
 	$(PARTITION_VIEWS)
 
 # Global routing, which stops the flow unless detailed routing can start
-build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,global_route) FORCE
+build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,global_route) \
+	flow/lib/global_route.tcl FORCE
 	$(input_list)
 
 build/%/5_1_grt.odb: build/%/5_1_grt.inputs
 	$(call openroad,$*,$(call stage_script,$*,global_route),5_1_grt)
 
 # Detailed routing
-build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,route) FORCE
+build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,route) \
+	flow/lib/route.tcl FORCE
 	$(input_list)
 
 build/%/5_route.odb: build/%/5_route.inputs

@@ -147,31 +147,79 @@ proc format_scenes {values} {
 
 # Macro and partition clock pins
 # The tree builder would put the flow queue SRAM and the partitions on a macro tree of their own, with
-# latencies it estimates at one corner. They are taken off the clock before the tree is built. The SRAM is
-# hung on the register tree after it, and each partition gets a branch timed to its own insertion delay.
-set sram_clock_pins {}
+# latencies it estimates at one corner. They are taken off the clock before the tree is built, and each gets
+# a branch timed to its own insertion delay. The queue's insertion delay is a lead of its own: hung on the
+# nearest leaf net, it saw the clock 60 to 90 ps after the front-end registers that take its read data, which
+# then missed by up to 63.5 ps at SS, while its inputs kept 254 ps of setup and needed hold cells. Its branch
+# makes it see the clock 80 ps (SS) and 45 ps (FF) ahead of the registers it exchanges data with.
+set macro_lead {fakeram7_256x32 {ss 80.0 ff 45.0}}
 set partition_pins {}
 foreach macro [macro_instances] {
   set pin [$macro findITerm clk]
-  if {[[$macro getMaster] getName] in $partitions} {
-    lappend partition_pins $pin
-  } else {
-    lappend sram_clock_pins [list $pin [$pin getNet]]
+  if {[[$macro getMaster] getName] ni $partitions && ![dict exists $macro_lead [[$macro getMaster] getName]]} {
+    error "no clock lead for the macro [$macro getName]"
   }
+  lappend partition_pins $pin
   $pin disconnect
 }
+
+# Refill clock gates
+# The refill data gates each clock about 260 registers spread over 115 um of the spine, so the tree builder
+# hangs them near its root, about 190 ps ahead of the registers, and m_axi_refill_rvalid, which enables them,
+# missed the gates by up to 68 ps at SS after the tree (the top with the flow queue at the west end). Each
+# gate is cloned so that one clocks at most 24 registers that stand together, and hangs near the leaves.
+proc clone_clock_gate {name group_size} {
+  set gate [[block] findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set loads {}
+  foreach iterm [input_loads [[$gate findITerm GCLK] getNet]] {
+    lappend loads [list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $members {
+      lassign [box_center_um [[$iterm getInst] getBBox]] member_x member_y
+      set x [expr {$x + $member_x / [llength $members]}]
+      set y [expr {$y + $member_y / [llength $members]}]
+    }
+    if {$group == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create [block] [$gate getMaster] ${name}_clone_$group]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create [block] ${name}_gclk_$group]
+      [$clone findITerm GCLK] connect $gated
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    $clone setLocation [dbu $x] [dbu $y]
+    $clone setPlacementStatus PLACED
+  }
+  puts "clock: $name in $groups gates"
+}
+foreach gate {u_slice_data_gate u_unit_data_gate} {
+  clone_clock_gate u_tile_cache.u_refill_port.$gate.u_icg 24
+}
+global_connect
+detailed_placement
 
 # Register trees
 # Leaf clusters of 30 um at most, as in the partitions
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 
-foreach entry $sram_clock_pins {
-  lassign $entry pin clock_root
-  set leaf [nearest_leaf_net $clock_root $pin]
-  $pin connect $leaf
-  puts "clock: [[$pin getInst] getName] on [$leaf getName]"
-}
+global_connect
 repair_clock_nets
 
 set_propagated_clock [all_clocks]
@@ -225,7 +273,11 @@ foreach pin $partition_pins {
   set name [$inst getName]
   set partition [[$inst getMaster] getName]
   foreach scene $scenes {
-    dict set insertion $name $scene [partition_insertion $partition $scene]
+    if {[dict exists $macro_lead $partition]} {
+      dict set insertion $name $scene [dict get $macro_lead $partition $scene]
+    } else {
+      dict set insertion $name $scene [partition_insertion $partition $scene]
+    }
   }
   dict set targets $name [exchange_registers $inst]
 }

@@ -73,18 +73,21 @@ foreach row [[block] getRows] {
   }
 }
 set spine_top [microns [[[block] getCoreArea] yMax]]
-# Upright, the queue takes M2 and M4 out of the spine over its width, so it stands at the east end, past
-# which no spine traffic runs. In the middle of the spine the placement's trial route overflowed by 604, and
-# over the consistency unit the global route still overflowed by 279, all within 20 um of the queue, where the
-# results and the output stream pass.
-set queue_x [expr {floor(($die_width - 0.54 - [microns [[$queue getMaster] getWidth]] - 0.5) / $grid) * $grid}]
+# Upright, the queue takes M1 to M4 out of the spine over its width, so only M6 crosses it east-west. It stands
+# at the west end, where the least traffic passes: west of slice 0 only the refill interface lies, and its
+# 316 pins cross the queue on M6 after a corridor in which the M4 pins climb. At the east end the output
+# stream's 525 pins had to leave beside the consistency unit through a 5 um margin (global route overflow 271
+# there); in the middle the placement's trial route overflowed by 604, and over the unit the global route by
+# 279, all within 20 um of the queue, where results and the output stream pass. Mirrored, its pins face east.
+set corridor 6.0
+set queue_x [expr {ceil((0.54 + $corridor) / $grid) * $grid}]
 set queue_y [expr {floor(($spine_top - $queue_length - $row_height - 0.5) / $row_height) * $row_height}]
 if {$queue_y < $spine_bottom + $row_height} {
   error [format "spine of %.1f um is too low for the flow queue" [expr {$spine_top - $spine_bottom}]]
 }
-place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0 -exact
+place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation MY -exact
 $queue setPlacementStatus FIRM
-puts [format "%s at %.3f %.3f R0" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
+puts [format "%s at %.3f %.3f MY" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
 
 # Keep-out
 # The monitor's square takes the southeast corner: no cell, and no routing or power below M6.
@@ -95,9 +98,16 @@ foreach layer {M1 M2 M3 M4 M5} {
     {*}[lmap value $keepout_box {dbu $value}]
 }
 
+# Taps and endcaps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+source [file join [file dirname [info script]] power.tcl]
+
 # Pins
 # Scan ports of each partition sit above it, the flow stream, clocks and registers in the middle under which the
-# front end lies, refill on the west and the output stream on the east, both from the top of the spine down.
+# front end lies, refill on the west and the output stream on the east, both centred on the spine. They are
+# placed after the power grid, so that the side pins can keep off the M6 straps.
 set north_pitch 0.192
 proc north_group {groups center} {
   global north_pitch
@@ -120,27 +130,64 @@ north_group {
   {lite_clk} {lite_rst_n} {s_axil_*}
 } [expr {$die_width / 2}]
 
-# Side pins alternate between M4 and M6, one pin every two M4 tracks in all. The output stream leaves on the
-# east edge beside the consistency unit, below the spine, so that the flow queue at the spine's east end
-# stands in front of no pin.
-proc side_group {edge groups top} {
-  lassign [ports_of $groups] names
-  set pitch 0.192
-  set first [expr {0.012 + 0.048 * floor(($top - [llength $names] * $pitch / 2) / 0.048)}]
-  set even {}
-  set odd {}
-  foreach name $names {
-    if {[llength $even] == [llength $odd]} {
-      lappend even $name
-    } else {
-      lappend odd $name
+# Side pins alternate between M4 and M6, two tracks apart on each layer, centred on the spine, and an M6 pin
+# never lands on an M6 supply strap. The refill pins stand in front of the flow queue's corridor, the output
+# pins at the spine's east end above the consistency unit.
+proc strap_spans {layer} {
+  set spans {}
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  foreach net {VDD VSS} {
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $tech_layer} continue
+        lappend spans [list [microns [$shape yMin]] [microns [$shape yMax]]]
+      }
     }
   }
-  place_edge_pins $edge M4 $first $pitch $even
-  place_edge_pins $edge M6 [expr {$first + $pitch / 2}] $pitch $odd
+  return $spans
 }
-side_group west {{m_axi_refill_ar*} {m_axi_refill_r*}} [expr {$spine_top - 0.5}]
-side_group east {{m_axis_warp_*}} [expr {$spine_bottom - 0.5}]
+proc side_positions {layer center pitch count spans} {
+  set width [microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+  set clear [expr {$width / 2 + 0.1}]
+  set first [lindex [on_layer_track $layer west [list 0 [expr {$center - $count * $pitch / 2}]]] 1]
+  set positions {}
+  set y $first
+  while {[llength $positions] < $count} {
+    set free 1
+    foreach span $spans {
+      lassign $span low high
+      if {$y + $clear > $low && $y - $clear < $high} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend positions $y
+    }
+    set y [expr {$y + $pitch}]
+  }
+  return $positions
+}
+proc side_group {edge groups center} {
+  lassign [ports_of $groups] names
+  set layers {M4 {0.096 {}} M6 {0.128 {}}}
+  dict set layers M6 [list 0.128 [strap_spans M6]]
+  set lists {M4 {} M6 {}}
+  set index 0
+  foreach name $names {
+    dict lappend lists [expr {$index % 2 ? "M6" : "M4"}] $name
+    incr index
+  }
+  dict for {layer list} $lists {
+    lassign [dict get $layers $layer] pitch spans
+    foreach name $list y [side_positions $layer $center $pitch [llength $list] $spans] {
+      place_edge_pins $edge $layer $y 0 [list $name]
+    }
+  }
+}
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+side_group west {{m_axi_refill_ar*} {m_axi_refill_r*}} $spine_middle
+side_group east {{m_axis_warp_*}} $spine_middle
 
 foreach bterm [[block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
@@ -148,10 +195,5 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
-# Taps and endcaps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2
-
-source [file join [file dirname [info script]] power.tcl]
 
 save_stage 2_floorplan

@@ -8,8 +8,11 @@ keepout_box
 # Layers
 # Signals run up to M7, under the M8/M9 mesh, and the clock stays on M4 to M7, against which the tree was sized.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# A fifth of each layer is held back for the detailed router. With a quarter, the first global route fitted
+# at 20% use, but the incremental route after repair overflowed by one track in three gcells of the refill
+# logic near (212, 197), where the tool asked for 22%.
 if {![info exists route_adjustment]} {
-  set route_adjustment 0.25
+  set route_adjustment 0.20
 }
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
 set congestion $build/reports/5_congestion.rpt

@@ -14,7 +14,13 @@ if {[check_antennas -report_file $build/reports/5_1_antennas.rpt]} {
 }
 
 # Detailed route
-detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log -verbose 1
+# The marker report is written after every pass (5_route_drc.rpt-<pass>). The router stops after 10 passes for
+# the first full pass: pass 0 alone took 15 minutes at 8 threads and left 10,154 markers, so the markers left
+# after pass 10 are listed in the pending file. FLOW_ROUTE_END_ITER overrides the count for a trial.
+set route_end_iter [expr {[info exists ::env(FLOW_ROUTE_END_ITER)] ? $::env(FLOW_ROUTE_END_ITER) : 10}]
+set route_args [list -drc_report_iter_step 1 -droute_end_iter $route_end_iter]
+detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log -verbose 1 \
+  {*}$route_args
 if {[check_antennas -report_file $build/reports/5_route_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1

@@ -13,10 +13,15 @@ if {[check_antennas -report_file $build/reports/5_1_antennas.rpt]} {
 }
 
 # Detailed route
-# FLOW_ROUTE_END_ITER stops the router after that many passes, markers or not, for a first pass on time.
-set route_args {}
+# A level's route script may set route_end_iter to stop the router after that many passes, markers or not, for
+# a first pass on time; FLOW_ROUTE_END_ITER overrides it for a trial. The marker report is written after every
+# pass (5_route_drc.rpt-<pass>), so a long run shows where its markers are before it ends.
+set route_args [list -drc_report_iter_step 1]
 if {[info exists ::env(FLOW_ROUTE_END_ITER)]} {
-  set route_args [list -droute_end_iter $::env(FLOW_ROUTE_END_ITER)]
+  set route_end_iter $::env(FLOW_ROUTE_END_ITER)
+}
+if {[info exists route_end_iter]} {
+  lappend route_args -droute_end_iter $route_end_iter
 }
 detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log -verbose 1 \
   {*}$route_args
