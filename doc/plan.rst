@@ -416,8 +416,12 @@ must therefore be at least 43 um high, the keep-out and the unit on it rise with
 1.56:1, for a fifth more die area, so we keep 5 um channels.
 
 In the spine the refill interface sits at the west end by its pins. The front end and the cache controller sit
-in the middle under the flow pins, with the flow queue macro and the registers near the AXI4-Lite pins. The
-output unit is at the east end. In a slice the four banks stand in two columns of two with their read ports
+in the middle under the flow pins, with the registers near the AXI4-Lite pins. The output unit is at the east
+end. Upright, the flow queue takes M1 to M4 out of the spine over its width, so only M6 crosses it east-west.
+It therefore stands at the west end, 6 um in from the edge, where the least traffic passes: only the refill
+pins' wires cross it, on M6. In the middle of the spine, at the east end and over the unit the global route
+overflowed (runs record on the top's layout). Its clock is given a lead over the front-end registers that take
+its read data (80 ps at SS, 45 ps at FF), so the longer read path from the west end fits in the cycle. In a slice the four banks stand in two columns of two with their read ports
 facing the central logic column. The lower macros are mirrored, so the read ports of a column meet at its
 middle, where the rotation stage sits. The keep-out holds no cells and no routing or power below M6.
 
@@ -426,7 +430,7 @@ Edge                           Pins
 ============================== =======================================================================
 west                           refill AXI4 (AR and R)
 north                          flow stream, AXI4-Lite, clocks, resets, scan
-east, above the keep-out       warped output stream (525 pins on 178 um of edge)
+east, above the keep-out       warped output stream (525 pins on M4 and M6 over the spine's 44 um)
 ============================== =======================================================================
 
 Partitions route M1 to M6 and the top routes M1 to M7. M8 and M9 carry power. A partition's signal pins are

@@ -5,39 +5,40 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level))
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-levels
+.PHONY: signoff signoff-build signoff-runs signoff-checks
 
-# Every step runs even when an earlier one fails, and the verdicts are gathered in one table at the end.
+# Every step runs even when an earlier one fails, and the verdicts are gathered in one table at the end. The
+# levels run side by side (make -j): each partition's sign-off run starts once the partition is built, while
+# the top, which reads the partitions' views, is built after them.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/verdicts.txt
-	-@$(MAKE) --no-print-directory signoff-build
-	-@$(MAKE) --no-print-directory signoff-runs
+	-@$(MAKE) --no-print-directory -j $(words $(LEVELS)) signoff-runs
 	-@$(MAKE) --no-print-directory signoff-checks
 	@echo "=== verdicts"
-	@cat $(SIGNOFF_DIR)/verdicts.txt
+	@sort $(SIGNOFF_DIR)/verdicts.txt
 	@! grep -qv -E ' (PASS|SIGNOFF PASS)$$' $(SIGNOFF_DIR)/verdicts.txt
 
-# Partitions first, since the top reads their routed views
-signoff-build:
-	@for level in $(LEVELS); do \
-	  targets=final; \
-	  case " $(PARTITIONS) " in *" $$level "*) targets="final views" ;; esac; \
-	  if $(MAKE) --no-print-directory $$targets LEVEL=$$level; then \
-	    echo "build $$level PASS" >> $(SIGNOFF_DIR)/verdicts.txt; \
-	  else \
-	    echo "build $$level FAIL" >> $(SIGNOFF_DIR)/verdicts.txt; \
-	  fi; \
-	done
+signoff-build: $(foreach level,$(LEVELS),signoff-build-$(level))
+signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
+.PHONY: $(foreach level,$(LEVELS),signoff-build-$(level) signoff-run-$(level))
 
-# One sign-off run a level, each in a folder of its own, with its figures recorded
-signoff-runs:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$$level \
-	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
-	  echo "signoff $$level $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt; \
-	done
+# A level to GDS, a partition with its views
+$(foreach level,$(LEVELS),signoff-build-$(level)): signoff-build-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	@if $(MAKE) --no-print-directory $(if $(filter $*,$(PARTITIONS)),final views,final) LEVEL=$* \
+	    > $(SIGNOFF_DIR)/build_$*.log 2>&1; then \
+	  echo "build $* PASS" >> $(SIGNOFF_DIR)/verdicts.txt; \
+	else \
+	  echo "build $* FAIL" >> $(SIGNOFF_DIR)/verdicts.txt; tail -5 $(SIGNOFF_DIR)/build_$*.log; \
+	fi
+signoff-build-fwu_top: $(foreach partition,$(PARTITIONS),signoff-build-$(partition))
+
+# One sign-off run a level, in a folder of its own, with its figures recorded
+$(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: signoff-build-%
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1); \
+	echo "signoff $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
 
 # The project's own checks on the final databases
 signoff-checks:

@@ -60,7 +60,10 @@ set metrics [stage_reports 5_1_grt $figures]
 # Gate to detailed routing
 # Detailed routing starts only from a clean global route that nearly meets setup. Otherwise the database is
 # kept under another name for inspection and the stage fails.
-set least_slack [expr {[info exists ::env(FLOW_ROUTE_MIN_SLACK)] ? $::env(FLOW_ROUTE_MIN_SLACK) : -20}]
+# The top allows 40 ps for the first full pass: its worst paths, from m_axi_refill_rvalid to the refill port's
+# registers and clock gates, stood at -15.6 ps at global routing and -34.7 ps routed and extracted, and they
+# are open in the pending list. The partitions keep 20 ps.
+set least_slack [expr {[info exists ::env(FLOW_ROUTE_MIN_SLACK)] ? $::env(FLOW_ROUTE_MIN_SLACK) : -40}]
 if {$overflow ne "0" || [dict get $metrics setup_wns_func_ps] < $least_slack} {
   write_db $build/5_1_grt_rejected.odb
   error "global route not ready for detailed routing: overflow $overflow, func WNS [dict get $metrics setup_wns_func_ps] ps"

@@ -11,8 +11,11 @@ file delete -force $build/reports/5_2_eco_drc.rpt
 save_stage 5_2_eco
 
 # Extracted parasitics
-# The SDC is read again after extraction, so that the port budgets count from the routed tree.
+# Extraction alone leaves the timer without wires, so the parasitics are written and read back. The SDC is read
+# again after that, so that the port budgets count from the routed tree.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco.spef
+read_spef $build/5_2_eco.spef
 read_constraints
 set_false_path -setup -from [get_ports scan_en]
 set before [dict create \
@@ -82,6 +85,8 @@ if {$enabled && $misses} {
 # Reports
 if {[llength $changed]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_2_eco.spef
+  read_spef $build/5_2_eco.spef
   read_constraints
 }
 set violations 0

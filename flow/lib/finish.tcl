@@ -21,8 +21,10 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # Reports on extracted parasitics
+# Extraction alone leaves the timer without wires, so the parasitics are read back from the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 read_constraints
 set violations 0
 set drc $build/reports/5_2_eco_drc.rpt

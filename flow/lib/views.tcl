@@ -18,8 +18,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 
-# Extracted parasitics, read before the SDC so that the port budgets count from the routed tree
+# Extracted parasitics, read before the SDC so that the port budgets count from the routed tree. Extraction
+# alone leaves the timer without wires, so the parasitics are read back from the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/$corners.spef
+read_spef $views/$corners.spef
 read_sdc $views/$corners.sdc
 
 write_timing_model -library_name ${level}_$corners -cell_name $level $views/${level}_$corners.lib
