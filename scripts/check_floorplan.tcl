@@ -349,6 +349,39 @@ proc reaches_port {net port {depth 0}} {
 }
 
 source [file join [file dirname [info script]] .. flow lib scan.tcl]
+
+# The clock port of a register. The stitcher's own trace stops after 16 cells, which is enough before the tree
+# but not after it: the top's lite_clk registers sit behind 11 delay stages and the tree's own levels. The
+# trace starts again at each stopping point, up to 128 cells.
+proc chain_clock {iterm} {
+  for {set round 0} {$round < 8} {incr round} {
+    set port [clock_port $iterm]
+    if {$port ne ""} {
+      return $port
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set iterm [$driver findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$driver findITerm A]
+      }
+      if {$iterm eq "NULL"} {
+        return ""
+      }
+      set net [$iterm getNet]
+    }
+  }
+  return ""
+}
 set stitched {}
 set faults {}
 set lengths {}
@@ -370,7 +403,7 @@ dict for {clock bits} [dict get $target chains] {
         break
       }
       dict set stitched [$flop getName] 1
-      dict set clocks [clock_port [$flop findITerm CLK]] 1
+      dict set clocks [chain_clock [$flop findITerm CLK]] 1
       incr length
       set net [[$flop findITerm QN] getNet]
     }
