@@ -36,7 +36,7 @@ signoff-build-fwu_top: $(foreach partition,$(PARTITIONS),signoff-build-$(partiti
 
 # One sign-off run a level, in a folder of its own, with its figures recorded
 $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: signoff-build-%
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1 || true; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1); \
 	echo "signoff $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
 
