@@ -5,7 +5,7 @@ Placement runs at SS with ideal clocks, after repair and detailed placement. Sla
 figures take the functional constraints as written, where the SE paths from scan_en cannot meet their 566 ps
 input budget (see scan_enable_budget.rst). The functional figures leave the paths from scan_en out. Utilization
 is standard-cell area over the core less the macros, which at the top includes the channels and the keep-out.
-Routing overflow is from a trial global route that is not kept. Nothing has been routed in detail yet.
+Routing overflow is from a trial global route that is not kept.
 
 ===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
 level            netlist         WNS (ps)  TNS (ps)    func WNS (ps)  func TNS (ps)  hold FF (ps)  overflow  cells (um2)  util. (%)  record
@@ -58,4 +58,21 @@ fwu_warp_slice   detailed route, stopped                                        
 fwu_consistency  clock tree               +11.8     0         +4.3                            3,442.1
 fwu_consistency  global route             -19.8     -19.8     +6.0          0                 3,446.4
 fwu_consistency  final, GDS               -32.5     -32.5     -4.1          0         1       3,446.4
+fwu_warp_slice   clock tree (2nd)         +11.1     0         +1.8                            2,807.1
+fwu_warp_slice   global route (2nd)       +3.1      0         +4.7          0                 2,797.9
+fwu_warp_slice   final, 12 passes         -34.1     -831.6    -0.5                    2,152   2,807.1
+fwu_consistency  clock tree (2nd)         +10.7     0         +5.2                            3,378.9
+fwu_consistency  global route (2nd)       +23.1     0         +6.2          0                 3,382.1
+fwu_consistency  final, GDS (2nd)         +41.4     0         -1.6                    1       3,382.1
+fwu_top          clock tree (T3)          -44.2     -659.8    +3.5                            3,963.6
+fwu_top          global route (T3)        -15.6     -28.3     +2.5          0                 4,007.4
+fwu_top          final (T3)               -34.7     -398.8    -10.2                   0       4,007.4
+fwu_top          clock tree (T4)          -25.4     -239.5    +3.2                            3,965.2
+fwu_top          global route (T4)        -11.3     -11.3     +3.0          0                 4,010.6
 ===============  =======================  ========  ========  ============  ========  ======  ===========
+
+Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
+and the unit's (2nd) final row before its rerun were timed without wires (see first_full_pass.rst, section
+Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF back. T3 is the top against the
+slice's global-route views, T4 the top that ``make signoff`` built again on the routed views. The sign-off
+figures of the final databases are in runs/signoff.csv and in the README.

@@ -9,9 +9,11 @@ port.
 
 ![Routed consistency unit: five 256x32 SRAMs, two on the west and three on the east of the logic, pins on the north edge](runs/fwu_consistency_final.png)
 
-The design is not signed off. The consistency unit is routed to a GDS and its sign-off run is OPEN on one M4
-spacing marker. The warp slice reached detailed routing, where the router was at 3,257 markers after ten passes when the run hit its time limit, so it has no routed database yet. The top has its clock tree, but its global route still overflows at the east end
-of the spine, so it has no routed database, GDS or sign-off run yet.
+The design is not signed off. Every level is routed to a GDS and has a whole sign-off run from `make signoff`
+(build/signoff-full). The consistency unit is OPEN on one M4 spacing marker. The warp slice is OPEN: its detailed
+route stops after 12 passes with 2,152 router markers at the top of its logic column, which leave shorts, DRC
+and LVS misses there, a setup miss of 34.1 ps and clock slew of 62.3 ps. The top's verdict and open items are in
+the table below and in signoff/pending.
 
 ## Targets and results
 
