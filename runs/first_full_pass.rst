@@ -153,3 +153,55 @@ global route, func WNS / TNS       -15.6 / -28.3   -11.3 / -11.3
 global route, hold FF              +2.5            +3.0
 hold clk <-> lite_clk (FF)         68.0 / 66.1     74.5 / 65.9
 =================================  ==============  ==============
+
+Its detailed route took 64 minutes at 6 threads and ended with no marker::
+
+    pass      0      1      2    3  4  5  6
+    markers   9,257  1,180  662  8  3  3  0
+
+Routed and extracted (SPEF read back), the top stands at func -39.9 ps and TNS -186.5 ps at SS, and hold
+-12.9 ps at FF (+12.8 ps at SS). The setup misses are the refill port's again: ``u_done_gate`` enable -39.9
+ps, the unit's refill data registers (``unit_refill_data[2]`` -21.0 ps) and the cloned unit data gates
+(-8.4 ps), all on paths from ``m_axi_refill_rvalid``, and one front-end path (``u_frontend.s5_weight[24]``,
+-15.6 ps). The hold misses are inputs of the consistency unit (``u_sample_pipe.s7_flow_n[4]`` to
+``u_consistency``, -12.9 ps at FF). The ECO stage's repair (FLOW_ECO=1) was not run on it.
+
+Make signoff
+------------
+
+``make signoff THREADS=6`` ran once on this pass's build (build/signoff-full/verdicts.txt). The partitions'
+stages were current, so it rebuilt only the top, from its floorplan (T4 above), and ran the levels' sign-off
+runs side by side. An earlier start stopped on the slice's failing run, because the recipe ran under ``-e``; the
+recipe now goes on past a failing run. Verdicts::
+
+    build fwu_consistency PASS
+    build fwu_warp_slice PASS
+    signoff fwu_consistency SIGNOFF OPEN (26 passed; open: routing)
+    signoff fwu_warp_slice SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, clocks)
+    build fwu_top PASS
+    (signoff fwu_top: no verdict, the run was killed)
+    check check-reset PASS          check check-slvt PASS          check check-compare PASS
+    check flat-timing FAIL          check clock-skew PASS
+    check check-floorplan-fwu_warp_slice PASS    check check-scan-fwu_warp_slice PASS
+    check check-floorplan-fwu_consistency PASS   check check-scan-fwu_consistency PASS
+    check check-floorplan-fwu_top FAIL           check check-scan-fwu_top PASS
+
+The top's sign-off run was killed by the kernel's out-of-memory killer::
+
+    Out of memory: Killed process 1799 (python3) total-vm:54459172kB, anon-rss:47460576kB
+
+Before that, 24 checks had finished: lock, design, size, equiv, bench, crossings, grid, placement, coverage,
+parasitics, power, corners, routing, macros, gatesim, exceptions, constrained, sdc and rtl passed; structure,
+electrical, slack, ir and clocks failed (build/signoff-full/fwu_top.log). drc, lvs, mutants, levels and record
+had not finished. Structure failed on 18 constant outputs and 4 unread inputs that the interface specification
+fixes (burst size, type, length bits and alignment, OKAY responses, word addresses); they are now listed under
+``[[allow]]`` in signoff/fwu_top.toml, and ``signoff run --only structure`` then passed 7 of 7. The other four
+are listed in signoff/pending with their figures. A rerun at ``-j 2`` was started and had not finished when
+this pass ended.
+
+Flat timing on the routed levels (``make flat-timing``): setup -40.8 ps at SS on 344 endpoints, hold -10.2 ps
+at FF on 26 endpoints; the stall paths to every partition's clock gates keep 74.3 ps (u_slice0) to 191.4 ps
+(u_consistency), with the top's share 229.7 to 323.5 ps, and the paths between clk and lite_clk keep at least
+65.3 ps of hold at FF. ``make clock-skew``: lite_clk registers within 18.4 ps (SS), 14.6 ps (TT) and 14.0 ps (FF)
+of their clk partners. The floorplan check fails on the top's spares only: the refill port buffers in the
+corridor west of the flow queue stand 28.3 um from the nearest group.

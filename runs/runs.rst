@@ -69,6 +69,7 @@ fwu_top          global route (T3)        -15.6     -28.3     +2.5          0   
 fwu_top          final (T3)               -34.7     -398.8    -10.2                   0       4,007.4
 fwu_top          clock tree (T4)          -25.4     -239.5    +3.2                            3,965.2
 fwu_top          global route (T4)        -11.3     -11.3     +3.0          0                 4,010.6
+fwu_top          final, GDS (T4)          -39.9     -186.5    -12.9                   0       4,010.6
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass

@@ -1,0 +1,33 @@
+name,figure,value
+fwu_consistency,bench_cycles,19327
+fwu_consistency,bench_hit_cycles_per_pixel,4
+fwu_consistency,bench_hit_latency_cycles,23
+fwu_consistency,bench_refill_cycles,194
+fwu_consistency,cell_area_um2,3382.06
+fwu_consistency,core_area_um2,7482.94
+fwu_consistency,die_area_um2,7684.37
+fwu_consistency,excepted_endpoints,0
+fwu_consistency,exceptions,2
+fwu_consistency,hold_slack_ns,0.001056
+fwu_consistency,period_ns,0.943
+fwu_consistency,power_mw,30.061
+fwu_consistency,setup_slack_ns,0.041227
+fwu_consistency,synth_cells,22758
+fwu_consistency,timed_endpoints,9000
+fwu_consistency,wire_length_um,111056
+fwu_warp_slice,bench_cycles,19327
+fwu_warp_slice,bench_hit_cycles_per_pixel,4
+fwu_warp_slice,bench_hit_latency_cycles,23
+fwu_warp_slice,bench_refill_cycles,194
+fwu_warp_slice,cell_area_um2,2807.07
+fwu_warp_slice,core_area_um2,10218.8
+fwu_warp_slice,die_area_um2,10467.2
+fwu_warp_slice,excepted_endpoints,0
+fwu_warp_slice,exceptions,2
+fwu_warp_slice,hold_slack_ns,0.001114
+fwu_warp_slice,period_ns,0.943
+fwu_warp_slice,power_mw,41.2874
+fwu_warp_slice,setup_slack_ns,-0.034052
+fwu_warp_slice,synth_cells,18972
+fwu_warp_slice,timed_endpoints,9700
+fwu_warp_slice,wire_length_um,196141
