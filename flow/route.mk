@@ -65,8 +65,12 @@ build/%/5_2_eco.odb: build/%/5_2_eco.inputs
 build/%/6_final.inputs: build/%/5_2_eco.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE
 	$(input_list)
 
-build/%/6_final.odb build/%/6_final.def &: build/%/6_final.inputs
+# The DEF is written with the database. As a grouped target the pair was remade on every run that asked for
+# both the GDS and the views, so the DEF has a rule of its own without a recipe.
+build/%/6_final.odb: build/%/6_final.inputs
 	$(call openroad,$*,flow/lib/finish.tcl,6_final)
+
+build/%/6_final.def: build/%/6_final.odb ;
 
 # GDS
 # KLayout finds the LEFs of a .lyt relative to the DEF, so the copy made here names them from the DEF's folder.

@@ -9,7 +9,7 @@ SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
 
 # Every step runs even when an earlier one fails, and the verdicts are gathered in one table at the end. The
 # levels run side by side (make -j): each partition's sign-off run starts once the partition is built, while
-# the top, which reads the partitions' views, is built after them.
+# the top, which reads the partitions' views, is built after them and judged after their runs.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/verdicts.txt
@@ -33,6 +33,10 @@ $(foreach level,$(LEVELS),signoff-build-$(level)): signoff-build-%:
 	  echo "build $* FAIL" >> $(SIGNOFF_DIR)/verdicts.txt; tail -5 $(SIGNOFF_DIR)/build_$*.log; \
 	fi
 signoff-build-fwu_top: $(foreach partition,$(PARTITIONS),signoff-build-$(partition))
+
+# The top's check of its levels reads each partition's own run of the same GDS, so the top's run starts once
+# theirs have ended.
+signoff-run-fwu_top: $(foreach partition,$(PARTITIONS),signoff-run-$(partition))
 
 # One sign-off run a level, in a folder of its own, with its figures recorded
 $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: signoff-build-%
