@@ -442,10 +442,12 @@ Power grid
 ----------
 
 Partition grids are M1/M2 rails with M5 and M6 straps, and the partitions are fed at their M6 pins. The top's
-M7 straps reach those pins, and its M8/M9 mesh is fed from the NPU's bumps. We assume one VDD and one VSS bump
-every 80 um in x and y, the two grids offset by 40 um, and place the top's supply sources there. Each source
-sits on the M9 strap of its net nearest to the bump (at most 11 um away), and ``make bump-sources`` writes them
-to the top's sign-off configuration.
+M7 straps reach those pins, and its M8/M9 mesh is fed from the NPU's bumps. M8 and M9 are thin in this kit
+(0.4 ohm a square, at most 2 um wide), so the mesh is dense: 2 um straps of each net every 5.4 um. We assume one
+VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um, with VSS bumps on the die's west and
+south edges as well, since the NPU's array runs on past the block. Each bump lands on a 20 um pad, which feeds
+every M9 strap of its net under it. ``make bump-sources`` writes feed points every 2 um along those straps, inside
+the pad and the die, to the top's sign-off configuration.
 
 The static drop of 3% per rail is split into 2% for the top (bumps to the partition pins) and 1% inside a
 partition (its pins to the rails), since the drops add. Macro power is taken as 5 mW per 256x128 and 2 mW per

@@ -222,6 +222,68 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
 global_connect
 repair_clock_nets
 
+# Wide leaves
+# Behind a clock gate whose registers are spread along the spine, the tree builder left single leaf nets up to
+# 122 um long (the output stream's s21_data registers), whose clock slew reached 141 ps at TT against 60 ps.
+# Such a leaf's buffer is cloned, one copy for each 40 um of registers along x, all driven from the same net,
+# so that the stage count and the delay to the registers stay as built.
+proc split_wide_leaves {span} {
+  set split 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [input_loads $net] {
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set loads {}
+        break
+      }
+      lappend loads [list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm]
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -real -index 0 $loads]
+    set width [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+    if {$width <= $span} continue
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set groups [expr {int(ceil($width / $span))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+      if {![llength $members]} continue
+      set x 0.0
+      set y 0.0
+      foreach iterm $members {
+        lassign [box_center_um [[$iterm getInst] getBBox]] member_x member_y
+        set x [expr {$x + $member_x / [llength $members]}]
+        set y [expr {$y + $member_y / [llength $members]}]
+      }
+      if {$group == 0} {
+        set copy $buffer
+      } else {
+        set copy [odb::dbInst_create [block] [$buffer getMaster] [$buffer getName]_split_$group]
+        [$copy findITerm A] connect $input
+        set output [odb::dbNet_create [block] [$net getName]_split_$group]
+        $output setSigType CLOCK
+        [$copy findITerm Y] connect $output
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      $copy setLocation [dbu $x] [dbu $y]
+      $copy setPlacementStatus PLACED
+    }
+    puts [format "clock: leaf %s of %.0f um in %d" [$net getName] $width $groups]
+    incr split
+  }
+  return $split
+}
+puts "clock: [split_wide_leaves 40.0] wide leaves split"
+global_connect
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -22,20 +22,23 @@ pin_access
 global_route -congestion_report_file $congestion -verbose
 
 # Repair on global-route parasitics
+# Slew is repaired to a quarter below the limit, because detailed routing took 101 placement buffers of the
+# first pass from under 320 ps to up to 408 ps at SS. Hold is repaired to 12 ps, since the consistency unit's
+# sample inputs lost 11 ps between global routing and the extracted routes.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold_across 6 {clk lite_clk lite_clk clk} 68
+repair_hold_across 12 {clk lite_clk lite_clk clk} 68
 
 # Slew and setup are repaired on the new routes of the hold cells, up to three times, keeping every buffer.
 for {set round 0} {$round < 3} {incr round} {
-  repair_design
+  repair_design -slew_margin 25
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
