@@ -70,10 +70,14 @@ fwu_top          final (T3)               -34.7     -398.8    -10.2             
 fwu_top          clock tree (T4)          -25.4     -239.5    +3.2                            3,965.2
 fwu_top          global route (T4)        -11.3     -11.3     +3.0          0                 4,010.6
 fwu_top          final, GDS (T4)          -39.9     -186.5    -12.9                   0       4,010.6
+fwu_top          clock tree (T5)          -58.2     -719.9    +4.3                            3,974.0
+fwu_top          global route (T5)        -23.5     -216.8    +10.0         0                 4,111.3
+fwu_top          final, GDS (T5)          -52.8     -1,046.5  -6.5                    0       4,111.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
 and the unit's (2nd) final row before its rerun were timed without wires (see first_full_pass.rst, section
 Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF back. T3 is the top against the
-slice's global-route views, T4 the top that ``make signoff`` built again on the routed views. The sign-off
+slice's global-route views, T4 the top that ``make signoff`` built again on the routed views, and T5 the top
+with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). The sign-off
 figures of the final databases are in runs/signoff.csv and in the README.

@@ -15,6 +15,22 @@ fwu_consistency,setup_slack_ns,0.041227
 fwu_consistency,synth_cells,22758
 fwu_consistency,timed_endpoints,9000
 fwu_consistency,wire_length_um,111056
+fwu_top,bench_cycles,19327
+fwu_top,bench_hit_cycles_per_pixel,4
+fwu_top,bench_hit_latency_cycles,23
+fwu_top,bench_refill_cycles,194
+fwu_top,cell_area_um2,4111.28
+fwu_top,core_area_um2,75997.7
+fwu_top,die_area_um2,76606.2
+fwu_top,excepted_endpoints,0
+fwu_top,exceptions,2
+fwu_top,hold_slack_ns,0.001856
+fwu_top,period_ns,0.943
+fwu_top,power_mw,210.415
+fwu_top,setup_slack_ns,-0.055433
+fwu_top,synth_cells,17209
+fwu_top,timed_endpoints,28852
+fwu_top,wire_length_um,447466
 fwu_warp_slice,bench_cycles,19327
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23

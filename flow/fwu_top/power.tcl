@@ -9,9 +9,9 @@ set_voltage_domain -power VDD -ground VSS
 # M1/M2 rails and M5/M6 straps serve the spine's rows. M7 straps cross every partition and pick up its M6 supply
 # pins, and the M8/M9 mesh above takes the supply from the bumps. The cut pitches keep the V6 and V8 arrays
 # within the deck's spacing rules.
-# M8 and M9 are as thin as M7 in this kit (0.4 ohm a square) and no wider than 2 um, so the mesh is dense. At a
-# 21.6 um pitch of 1.6 um straps, a bump's current spread through a few straps, and the top's drop reached
-# 14.7% on VDD and 32.3% on VSS; at a 5.4 um pitch of 2 um straps it was 2.0% and 2.4% on the same layout.
+# M8 and M9 are as thin as M7 in this kit (0.4 ohm a square) and no wider than 2 um, so the mesh is dense. With
+# 1.6 um straps every 21.6 um, a bump's current spread through a few straps, and the top's drop reached 14.7%
+# on VDD and 32.3% on VSS; with 2 um straps every 5.4 um it was 2.0% and 2.3%.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -9,14 +9,18 @@ port.
 
 ![Routed consistency unit: five 256x32 SRAMs, two on the west and three on the east of the logic, pins on the north edge](runs/fwu_consistency_final.png)
 
-The design is not signed off. Every level is routed to a GDS, and `make signoff` ran once on this pass's
-build (build/signoff-full; runs/first_full_pass.rst, section Make signoff). The consistency unit is OPEN on one
-M4 spacing marker. The warp slice is OPEN: its detailed route stops after 12 passes with 2,152 router markers at
-the top of its logic column, which leave shorts, DRC and LVS misses there, a setup miss of 34.1 ps and clock
-slew of 62.3 ps. The top routed with no router marker, but its sign-off run was killed by the out-of-memory
-killer (47 GB at -j 6) after 24 of its checks had finished; those show setup -39.8 ps and hold -5.2 ps, slew,
-clock skew and slew at the output registers, and a static IR drop of 14.7% (VDD) and 32.3% (VSS). A rerun at
--j 2 had not finished when this pass ended. signoff/pending lists every open item with its figure.
+The design is not signed off. Every level is routed to a GDS, and each has a completed sign-off run in both
+modes (build/signoff-full, from `make signoff-runs`). The consistency unit is OPEN on one M4 spacing marker. The
+warp slice is OPEN: its detailed route stops after 12 passes with 2,152 router markers at the top of its logic
+column, which leave shorts, DRC and LVS misses there, a setup miss of 34.1 ps and clock slew of 62.3 ps. The
+top (T5, runs/top_third_pass.rst) routed with no router marker; its run shows the slice's DRC and LVS misses
+through the slice's layout, setup -55.4 ps on the refill port's inputs, two buffers 5 ps over the slew limit,
+clock slew and port skew at a few registers, and a static drop of 2.03% (VDD) and 2.28% (VSS) against 2% at one
+spot of clock buffers. signoff/pending lists every
+open item with its figure.
+
+The top's sign-off run needs about 67 GB at its peak, most of it in the `signoff` process while it prepares the
+DRC windows. On a 48 GB machine give it swap (70 GB served here); without it the kernel kills the run.
 
 ## Targets and results
 
@@ -24,7 +28,7 @@ Figures come from the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top -39.8 ps setup (refill port, 22 endpoints), -5.2 ps hold (15 endpoints) | build/signoff-full (make signoff), runs/first_full_pass.rst |
+| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
 | hit throughput | 16/LANES cycles a pixel; locked goal 2.0 (LANES = 8) | 4.0 (LANES = 4), open | bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload` |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,855 synthesized: 18,972 a slice, 22,758 unit, 17,209 top | `make synth-all` |
@@ -33,10 +37,10 @@ Figures come from the runs named in the last column.
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
 | coverage | 90% lines and branches | 100% lines and branches at each level | build/signoff-full (signoff coverage) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30, unit 28 of 30, slice 28 of 30 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um, placed); top 1.90% and 28.3 um routed: the refill port buffers west of the flow queue are out of reach (open) | `make check-floorplan` |
-| routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top: no router marker; its DRC and LVS had not finished when its sign-off run was killed (see below) | build/signoff-full, runs/first_full_pass.rst |
-| IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW; slice 0.80%, 41.3 mW (TT); top 14.7% VDD and 32.3% VSS (open) | build/signoff-full |
-| lite_clk skew (DR-9) | within 40 ps at every corner | top after its tree (T4): 6.3 ps SS, 5.4 ps FF; flat check on the routed levels: at most 18.4 ps (SS), 14.6 ps (TT), 14.0 ps (FF) | runs/first_full_pass.rst, `make clock-skew` (build/signoff-full) |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um, placed); top T5 routed 1.92% (23.8 um) | `make check-floorplan` (build/signoff-full) |
+| routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top T5: no router marker, 71 DRC markers and 5 LVS shorts, all from the slice's crowded area seen through its layout | build/signoff-full, runs/top_third_pass.rst |
+| IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW; slice 0.80%, 41.3 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/top_third_pass.rst |
+| lite_clk skew (DR-9) | within 40 ps at every corner | flat check on the routed levels with the top T5: at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF) | runs/top_third_pass.rst, `make clock-skew` (build/signoff-full) |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +627.0 ps; trial A1 ECO +617.2 ps | runs/a1_trial_eco.rst |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
@@ -101,10 +105,12 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 ## Status
 
 Closed: the specification and review table, the Murphi models, the RTL of every unit at full size, the
-testbench with twelve runs, synthesis, placement, clock trees and routing to GDS at every level, sign-off runs of the
-partitions (both OPEN), the clk and lite_clk skew check (PASS) and the project checks on the final databases.
+testbench with twelve runs, synthesis, placement, clock trees and routing to GDS at every level, a completed
+sign-off run of every level (all OPEN), the clk and lite_clk skew check, and the project checks on the final
+databases, of which the floorplan, spare and scan checks pass at every level.
 
-Open (signoff/pending lists each item): the slice's remaining router markers and what they cause, the top's
-timing, slew, clock and IR misses and a whole sign-off run of the top that completes, the top's spare reach,
-flat timing (setup -40.8 ps, hold -10.2 ps), and a run of `make signoff` from a clean checkout: the run made
-here rebuilt the top from its floorplan and reused the partitions' routed stages, whose inputs were unchanged.
+Open (signoff/pending lists each item): the slice's remaining router markers and the DRC and LVS misses they
+cause at both levels, the top's refill port timing (setup -55.4 ps), two buffers over the slew limit, clock
+slew and port skew at a few registers, the IR spot at the flow queue's clock buffers, flat timing (setup
+-48.3 ps, hold -4.2 ps, one crossing path 2.5 ps under its hold margin), and a run of `make signoff` from a
+clean checkout: the runs here reused the partitions' routed stages, whose inputs were unchanged.
