@@ -103,9 +103,10 @@ the common ECO script reruns the partitions' last stages.
 Sign-off of T5
 --------------
 
-T5 was built with 8 threads from commit b8e6648. A later commit changes only a comment in the top's power
-script, but since the stages are keyed to the content of their scripts, ``make`` builds the top again from
-its floorplan after it.
+T5 was built with 8 threads from commit b8e6648. Later commits change only a comment in the top's power
+script and fold the tree script's repeated centroid code into one procedure (tried on the T3 tree, where it
+split 29 leaves), but since the stages are keyed to the content of their scripts, ``make`` builds the top
+again from its floorplan after them.
 
 ``make signoff-runs`` judged the three levels. The partitions were not rebuilt, but their final stage had run
 again: as a grouped target, the database and DEF of that stage were remade on every call of ``make`` that

@@ -163,6 +163,18 @@ foreach macro [macro_instances] {
   $pin disconnect
 }
 
+# Mean position in um of the instances of some pins
+proc center_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [box_center_um [[$iterm getInst] getBBox]] member_x member_y
+    set x [expr {$x + $member_x / [llength $iterms]}]
+    set y [expr {$y + $member_y / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
 # Refill clock gates
 # The refill data gates each clock about 260 registers spread over 115 um of the spine, so the tree builder
 # hangs them near its root, about 190 ps ahead of the registers, and m_axi_refill_rvalid, which enables them,
@@ -182,13 +194,7 @@ proc clone_clock_gate {name group_size} {
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
-    set x 0.0
-    set y 0.0
-    foreach iterm $members {
-      lassign [box_center_um [[$iterm getInst] getBBox]] member_x member_y
-      set x [expr {$x + $member_x / [llength $members]}]
-      set y [expr {$y + $member_y / [llength $members]}]
-    }
+    lassign [center_of $members] x y
     if {$group == 0} {
       set clone $gate
     } else {
@@ -252,13 +258,7 @@ proc split_wide_leaves {span} {
     for {set group 0} {$group < $groups} {incr group} {
       set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
       if {![llength $members]} continue
-      set x 0.0
-      set y 0.0
-      foreach iterm $members {
-        lassign [box_center_um [[$iterm getInst] getBBox]] member_x member_y
-        set x [expr {$x + $member_x / [llength $members]}]
-        set y [expr {$y + $member_y / [llength $members]}]
-      }
+      lassign [center_of $members] x y
       if {$group == 0} {
         set copy $buffer
       } else {
