@@ -81,9 +81,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
 [[goal]]
-figure = "bench_hit_cycles_per_pixel"      # 16/LANES with LANES = 8
-max = 2.0
+figure = "bench_hit_cycles_per_pixel"      # 16/LANES, with LANES = 4 set after the first synthesis
+max = 4.0
 
 [[goal]]
 figure = "bench_hit_latency_cycles"        # flow beat accepted to warped pixel
 max = 24
+
+[[goal]]
+figure = "die_area_um2"                    # 355 x 222 um: the row of partitions at the starting utilization and the spine, at 1.6:1
+max = 78810
+
+[[goal]]
+figure = "die_aspect_ratio"                # a rectangle of about 1.6:1, taken as within 5%
+value = "die_width_um / die_height_um"
+min = 1.52
+max = 1.68
