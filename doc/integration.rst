@@ -1,0 +1,122 @@
+Chivilcoy-FWU integration notes
+===============================
+
+Chivilcoy-FWU is delivered as one hardened block, ``fwu_top``, for the NPU's top level in ASAP7. It holds four
+placed copies of the warp slice and one consistency unit as hardened partitions, 22 SRAM macros and its own
+spine of logic. This page gives what the NPU top needs to place, connect, time and power the block. The ports
+and registers are in the interface specification (Chivilcoy-FWU interface specification) and the internal
+design in the specification (Chivilcoy-FWU specification).
+
+Figures marked T5 come from the top's fifth layout and its sign-off run (the runs record of the top's third
+pass). They will be replaced by the release figures.
+
+Outline and pins
+----------------
+
+The outline, the partition row and the keep-out are given in the specification, section Floorplan. The block
+is a rectangle with the partitions in one row along the south edge and the top's logic along the north edge.
+
+============================== =======================================================================
+Edge                           Pins
+============================== =======================================================================
+west                           refill AXI4 read port (AR and R channels)
+north                          flow stream, AXI4-Lite, clocks, resets, scan
+east, above the keep-out       warped output stream
+south                          none
+============================== =======================================================================
+
+Pins on the north edge are on M5, and the side pins alternate between M4 and M6. The block routes signals on
+M1 to M7 and carries power on M8 and M9, which are its top layers.
+
+The southeast corner holds a square keep-out, a fifth of the outline height on a side, for the NPU's process
+and thermal monitor. The block places no cell there and draws no routing or power below M6 in it. The NPU may
+place its monitor there and route it on M1 to M5. The block's M6 and M7 wires and its M8/M9 mesh may cross
+the square, so the NPU must not route over it on those layers without checking the block's abstract.
+
+Clocks
+------
+
+``clk`` runs at 943 ps (1.06 GHz). ``lite_clk`` runs at 1,886 ps and must be divided from ``clk`` outside the
+block, with its rising edges on every other rising edge of ``clk`` at the block's pins. The two are timed as
+synchronous and the block has no synchronizer between them, so any phase error between the two at the pins
+comes straight out of the 60 ps of hold slack that the crossing paths keep at FF.
+
+The block's trees were built to these insertion delays, from the clock pin to the mean of the registers:
+
+========= ============== ==============
+Corner    clk            lite_clk
+========= ============== ==============
+SS        400.5 ps       401.1 ps
+TT        298.7 ps       297.1 ps
+FF        243.6 ps       239.0 ps
+========= ============== ==============
+
+These are T5 figures from the sign-off run's clock report. The NPU's clock tree should deliver both clocks to
+the pins with the same latency, within the skew that its own budget allows.
+
+Resets
+------
+
+``rst_n`` (active low, sampled on ``clk``) must be held for at least 16 ``clk`` cycles and ``lite_rst_n``
+(sampled on ``lite_clk``) for at least 4 ``lite_clk`` cycles. Both are synchronous inside the block and may be
+asserted in either order or together. The NoC's refill port must be reset from the same ``rst_n`` and drop
+every outstanding read, because the block forgets its reads at reset and would take a late beat as the data
+of a new tile.
+
+Port budgets and boundary
+-------------------------
+
+Each interface is constrained against the mean clock arrival at its registers, so the NPU sees the budget as
+time outside the block from its own launching or capturing register, counted at the block's clock pin.
+
+================================= ================ ================================================
+Interface                         Clock            Time outside the block (max, min)
+================================= ================ ================================================
+flow stream (in and ``tready``)   clk              360 ps, 0
+warped output stream              clk              380 ps, 0
+refill read port                  clk              470 ps, 0
+AXI4-Lite                         lite_clk         940 ps, 0
+``rst_n``, scan (clk chains)      clk              472 ps, 0
+``lite_rst_n``, scan chain 15     lite_clk         943 ps, 0
+================================= ================ ================================================
+
+Every input is assumed to be driven by a BUFx4 of the kit's regular-Vt library, and every output to drive 8 fF.
+A stronger load or a longer wire outside the block comes out of the budgets above.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its M8/M9 mesh is fed from the NPU's bumps, and the
+static drop was judged with one VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um,
+with VSS bumps also on the west and south edges (specification, section Power grid). This is a requirement on
+the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T5
+drop was 2.03% on VDD and 2.28% on VSS at the worst point, against the block's share of 2% of the 3% per rail.
+
+Power at the workload (the testbench's sustained run at TT) was 210.4 mW in T5, of which 200.2 mW is the SRAM
+macros' as their views give it. The macros are the kit's example memories with typical views only, so the
+figure is an estimate.
+
+Scan
+----
+
+The block has 45 scan chains (``scan_in`` and ``scan_out``, ordered as the interface specification lists them)
+and one shift enable, ``scan_en``. Chain 15 shifts on ``lite_clk`` and every other chain on ``clk``. In shift
+mode ``scan_en`` is 1, both clocks run at 10 ns or slower, and every clock gate is open. A chain holds at most
+500 flops, so a full load takes 500 shift cycles. Chains invert, because the kit's scan flop has only an
+inverted output, so a pattern tool must read the block's netlist rather than assume non-inverting chains.
+
+Revisions
+---------
+
+A0 and A1 share every cell and every layer below M1. A1 changes only metal and the connections of spare
+cells: an out-of-frame sample is flagged occluded, and ``STATUS[2]`` reports a demand miss that found the refill
+queue full (interface specification, section Revisions). Software can tell the two apart at run time by that
+bit's behaviour only, because the register map has no revision field. A write of 1 to ``STATUS[2]`` does
+nothing in A0, and the bit reads 0 there.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the views of both revisions under ``build/handoff``: the GDS, the LEF abstract, Liberty
+timing views at SS, TT and FF, the netlist, SPEF for each corner and the SDC of each mode (func and shift) of
+the top, with the partitions' own views beside them. None of them is kept in the repository.
