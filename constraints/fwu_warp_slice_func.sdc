@@ -47,7 +47,7 @@ set bundle [get_ports {rst_n sample_valid sample_addr* sample_rotate* sample_wei
 set_input_delay {*}$outside -max 566 $bundle
 set_input_delay {*}$outside -min $earliest $bundle
 
-# Refill writes, from registers in the tile cache
+# Refill writes, from the tile cache and the split register above the slice, through its select
 set refill [get_ports {refill_valid refill_slot* refill_pair* refill_data*}]
 set_input_delay {*}$outside -max 566 $refill
 set_input_delay {*}$outside -min $earliest $refill

@@ -38,6 +38,7 @@
       "rtl/fwu_slice_refill.sv",
       "rtl/fwu_sram_256x128.sv",
       "rtl/fwu_warp_slice.sv",
+      "rtl/fwu_refill_split.sv",
       "rtl/fwu_top.sv",
       "tb/fwu_tb_pkg.sv",
       "tb/fwu_tb_memory.sv",

@@ -38,6 +38,7 @@
       "rtl/fwu_refill_port.sv",
       "rtl/fwu_slot_lru.sv",
       "rtl/fwu_tile_cache.sv",
+      "rtl/fwu_refill_split.sv",
       "rtl/fwu_top.sv",
       "tb/fwu_tb_pkg.sv",
       "tb/fwu_tb_memory.sv",

@@ -1,7 +1,7 @@
 // Refill queue and AXI4 read master. Each queued tile is fetched as 14 bursts in the order
 // B0 F0 B1 F1 B2 F2 B3 F3 C0 F4 C1 F5 F6 F7, with at most eight bursts outstanding. Feature
 // beats go straight to the slices and the other beats to the consistency unit through a
-// one-beat register. A tile completes three cycles after its last feature beat, once the unit
+// one-beat register. A tile completes four cycles after its last feature beat, once the unit
 // has taken all of its beats.
 module fwu_refill_port (
   input  logic         clk,
@@ -346,6 +346,8 @@ module fwu_refill_port (
     .gated_clk   (done_clk)
   );
 
+  // The slices' last write lands in the completion cycle at the latest: the strobe, the odd pixel,
+  // the buffered beat and one more cycle behind a read.
   always_ff @(posedge done_clk) begin
     if (!rst_n) begin
       done_pending_q <= 1'b0;
@@ -353,7 +355,7 @@ module fwu_refill_port (
       done_slot_q <= '0;
     end else if (tile_end) begin
       done_pending_q <= 1'b1;
-      done_delay_q <= 2'd2;
+      done_delay_q <= 2'd3;
       done_slot_q <= response_slot;
     end else if (complete_valid) begin
       done_pending_q <= 1'b0;

@@ -115,7 +115,8 @@ module fwu_top (
   logic [3:0]   slice_refill_valid;
   logic [3:0]   slice_refill_slot;
   logic [4:0]   slice_refill_pair;
-  logic [255:0] slice_refill_data;
+  logic [255:0] slice_refill_beat;
+  logic [3:0][127:0] slice_refill_data;
   logic         unit_refill_valid;
   logic         unit_refill_ready;
   logic         unit_refill_kind;
@@ -238,7 +239,7 @@ module fwu_top (
     .slice_refill_valid   (slice_refill_valid),
     .slice_refill_slot    (slice_refill_slot),
     .slice_refill_pair    (slice_refill_pair),
-    .slice_refill_data    (slice_refill_data),
+    .slice_refill_data    (slice_refill_beat),
     .unit_refill_valid    (unit_refill_valid),
     .unit_refill_ready    (unit_refill_ready),
     .unit_refill_kind     (unit_refill_kind),
@@ -294,6 +295,45 @@ module fwu_top (
     .empty            (pipe_empty)
   );
 
+  // Refill data of each slice, placed above it
+  // A slice takes a feature beat in two halves, the even pixel in the strobe cycle and the odd pixel in
+  // the next, so each slice has its own 128-bit bus.
+  fwu_refill_split u_refill_split0 (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .refill_valid (slice_refill_valid[0]),
+    .beat_data    (slice_refill_beat),
+    .refill_data  (slice_refill_data[0])
+  );
+
+  fwu_refill_split u_refill_split1 (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .refill_valid (slice_refill_valid[1]),
+    .beat_data    (slice_refill_beat),
+    .refill_data  (slice_refill_data[1])
+  );
+
+  fwu_refill_split u_refill_split2 (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .refill_valid (slice_refill_valid[2]),
+    .beat_data    (slice_refill_beat),
+    .refill_data  (slice_refill_data[2])
+  );
+
+  fwu_refill_split u_refill_split3 (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .refill_valid (slice_refill_valid[3]),
+    .beat_data    (slice_refill_beat),
+    .refill_data  (slice_refill_data[3])
+  );
+
   // Warp slices, slice s for channels 16s to 16s+15
   fwu_warp_slice u_slice0 (
     .clk           (clk),
@@ -309,7 +349,7 @@ module fwu_top (
     .refill_valid  (slice_refill_valid[0]),
     .refill_slot   (slice_refill_slot),
     .refill_pair   (slice_refill_pair),
-    .refill_data   (slice_refill_data),
+    .refill_data   (slice_refill_data[0]),
     .result_data   (slice_result[127:0])
   );
 
@@ -327,7 +367,7 @@ module fwu_top (
     .refill_valid  (slice_refill_valid[1]),
     .refill_slot   (slice_refill_slot),
     .refill_pair   (slice_refill_pair),
-    .refill_data   (slice_refill_data),
+    .refill_data   (slice_refill_data[1]),
     .result_data   (slice_result[255:128])
   );
 
@@ -345,7 +385,7 @@ module fwu_top (
     .refill_valid  (slice_refill_valid[2]),
     .refill_slot   (slice_refill_slot),
     .refill_pair   (slice_refill_pair),
-    .refill_data   (slice_refill_data),
+    .refill_data   (slice_refill_data[2]),
     .result_data   (slice_result[383:256])
   );
 
@@ -363,7 +403,7 @@ module fwu_top (
     .refill_valid  (slice_refill_valid[3]),
     .refill_slot   (slice_refill_slot),
     .refill_pair   (slice_refill_pair),
-    .refill_data   (slice_refill_data),
+    .refill_data   (slice_refill_data[3]),
     .result_data   (slice_result[511:384])
   );
 

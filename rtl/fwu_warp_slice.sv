@@ -20,7 +20,7 @@ module fwu_warp_slice #(
   input  logic         refill_valid,
   input  logic [3:0]   refill_slot,
   input  logic [4:0]   refill_pair,
-  input  logic [255:0] refill_data,
+  input  logic [127:0] refill_data,
   output logic [127:0] result_data
 );
 

@@ -44,15 +44,14 @@ foreach {index x y orientation} [list \
 }
 
 # Pins
-# Everything enters from the spine on the north edge. Refill data for even pixels lands over the west banks,
-# for odd pixels over the east banks, and the sample bundle and the results sit over the logic column.
+# Everything enters from the spine on the north edge. Refill data, which carries the even and then the odd
+# pixel of a beat, lands over the west banks, and the sample bundle and the results sit over the logic column.
 lassign [ports_of {
   {refill_data 0 127}
   {refill_valid} {refill_slot} {refill_pair}
   {sample_valid} {sample_rotate} {sample_addr} {sample_weight}
   {stall} {clk} {rst_n} {scan_en} {scan_in} {scan_out}
   {result_data}
-  {refill_data 128 255}
 }] pins rest
 if {[llength $rest]} {
   error "[llength $rest] pins without a place on the north edge, such as [lindex $rest 0]"

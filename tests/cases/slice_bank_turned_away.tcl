@@ -10,7 +10,7 @@ $bank setPlacementStatus PLACED
 $bank setOrient MY
 $bank setPlacementStatus FIRM
 
-set pin [lindex [[port refill_data 200] getBPins] 0]
+set pin [lindex [[port refill_data 100] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 set x [$box xMin]
