@@ -298,7 +298,7 @@ Where requests meet
    * - Case
      - Outcome
    * - A partition read and a refill write on one SRAM bank in one cycle
-     - The read goes first and the write waits in a one-beat buffer. Slices land it within two cycles.
+     - The read goes first and the write waits in the slice's beat buffer. A slice lands a beat two or three cycles after its strobe, at the latest in the cycle in which its tile completes.
    * - A STATUS write of 1 in the cycle its sticky bit is set
      - The set wins: the bit reads 1 afterwards, so the event is never lost.
    * - AXI4-Lite read and write of one register in one cycle
@@ -326,7 +326,7 @@ Figure                                            Value
 ================================================= ===================================================
 Cycles per pixel on hits                          16/LANES, so 4 with LANES = 4
 Hit latency, input handshake to output ``tvalid`` at most 24 cycles (23 in the pipeline's count)
-Refill of one tile, first AR to use               about L + 145 cycles, L the read latency in cycles
+Refill of one tile, first AR to use               about L + 146 cycles, L the read latency in cycles
 ================================================= ===================================================
 
 The hit figures hold in steady state, with every needed tile resident and ``m_axis_warp_tready`` high. A miss

@@ -214,9 +214,30 @@ Refill
 
 A tile is 4,096 bytes of features, 256 of backward flow and 64 of confidence, 138 beats of 32 bytes, read as 14
 bursts in the order given in the interface specification, section Refill reads. Feature beat k goes to slice
-k[1:0], so each slice receives a beat every fourth beat. It writes the beat's two pixels into two banks in one
-cycle. A read has priority, and the beat waits in a one-entry buffer for a cycle without a read. Reads never
-come in two consecutive cycles, so the beat lands within two cycles.
+k[1:0], so each slice receives a beat at most every fourth cycle. A beat holds 16 channels of two pixels, and a
+slice takes it as two 128-bit bank words in consecutive cycles, even pixel first. The top's beat register drives
+the even pixel in the strobe cycle. A register of the slice's own in the spine above it keeps the odd pixel and
+drives it in the next cycle, because the beat register may take the next slice's beat at the same edge.
+
+The slice collects both words in its beat buffer and writes them into two banks in one cycle. A read has
+priority, and the beat waits for a cycle without a read. Reads never come in two consecutive cycles, so the
+beat lands two or three cycles after its strobe. For a beat strobed to a slice in cycle A:
+
+===== ================================================= ==================================================
+Cycle Top                                               Slice
+===== ================================================= ==================================================
+A     strobe, slot, pair, even pixel from the beat      even pixel, slot and pair into the beat buffer
+      register; the odd pixel into the slice's register
+A+1   odd pixel from the slice's register               odd pixel into the beat buffer
+A+2                                                     bank write, unless a sample read takes the banks
+A+3   tile completion, if this was its last beat        bank write after a read in A+2
+A+4   the slot is valid; the slice's next strobe at the even pixel into the emptied buffer
+      earliest
+===== ================================================= ==================================================
+
+The slice's data port was 256 bits until the slice's detailed route failed where its 497 north pins enter the
+logic column (run record First full pass: the top routed, the slice's route capped, section Detailed routes with
+a pass cap). Halving it leaves 369 pins and costs one cycle of every refill.
 
 The consistency unit takes ten beats per tile through a one-beat staging buffer: a backward-flow beat is two
 writes (one 2x2 quad into all four banks each), a confidence beat eight writes into the fifth macro. Its
@@ -227,13 +248,15 @@ placed under the feature bursts, and a confidence beat's eight writes (16 cycles
 cycle) end before the next confidence beat, which follows 16 feature beats later and waits in the top's register
 if needed.
 
-A slot turns valid three cycles after the slices' strobe of its last feature beat, once the unit's
+A slot turns valid four cycles after the slices' strobe of its last feature beat, once the unit's
 ``refill_ready`` is high. Every unit beat of a tile comes before its last feature burst, so by then the unit has
-written them all. The refill model shows that two cycles would do, so three leave one cycle of margin.
+written them all. The refill port completes the tile in cycle A+3 of the table above, the cycle of the latest
+slice write, so the rule has no cycle of margin. With one cycle less the refill model finds a slice write
+landing in a valid slot.
 
-The refill time from the first AR to the slot turning valid is at most L + 145 cycles, L being the read
-latency from an AR to its first beat: 138 beats, four idle cycles, the strobe register and the three cycles of
-the valid rule. The requirement's 150 cycles corresponds to L of about 5. Eight outstanding bursts keep R busy
+The refill time from the first AR to the slot turning valid is at most L + 146 cycles, L being the read
+latency from an AR to its first beat: 138 beats, four idle cycles, the strobe register and the four cycles of
+the valid rule. The requirement's 150 cycles corresponds to L of about 4. Eight outstanding bursts keep R busy
 as long as L is at most about 54 cycles. A burst's AR goes out when the burst eight before it ends, and the
 seven bursts in between carry at least 54 beats (B2 to C1, when F5 waits for F1).
 
@@ -250,11 +273,15 @@ freeze can end, the frame can start and the refill queue can drain).
 =================== ======================================================= ========== ======= ===========
 Model               Size                                                    States     Time    Result
 =================== ======================================================= ========== ======= ===========
-refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     1 s     no error
+refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   43,723     3 s     no error
                     a tile of 4 bursts and 7 beats
 hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,347,967  174 s   no error
                     2-entry refill queue, prefetch only into an empty queue
 =================== ======================================================= ========== ======= ===========
+
+The refill model carries each slice beat through the strobe, the odd-pixel cycle and the beat buffer, as the
+slice does. With two slices a slice's beats can come three cycles apart, closer than the four of the design,
+and the model checks that a strobe never overwrites the even pixel of a write still waiting behind a read.
 
 The pipeline model lets samples come as close as two stages, so it covers both four and eight lanes. Every
 cover point was reached: a refill write waiting behind a read, a unit beat waiting for the staging
@@ -284,7 +311,7 @@ Each rule below was decided with the models. With the rule taken out the model f
      - With a longer window the samples in it pin every slot and the freeze never ends.
    * - The NoC's refill port is reset with ``rst_n``.
      - After a reset an old read's beats arrive with no read outstanding, or land in a new tile.
-   * - The slot turns valid no earlier than two cycles after the last feature strobe, and only with ``refill_ready`` high.
+   * - The slot turns valid no earlier than four cycles after the last feature strobe, and only with ``refill_ready`` high.
      - A slice write lands in a slot that is already valid, or the slot turns valid with unit writes missing.
    * - ``rready`` drops when the top's unit register is full and the next beat is a unit beat.
      - The unit register overflows.
@@ -317,7 +344,8 @@ sample bundle     valid, bank addresses {slot, idx} per bank, rotation {y0[0],  
                   x0[0]}, four 13-bit weights; the unit also gets f, the
                   confidence address and byte, the clamp flag, ALPHA and BETA
 results           slice: 128-bit channel data; unit: occluded, confidence            128, 9
-refill, slice     strobe, slot, pixel pair, 256-bit data (no back-pressure)          266
+refill, slice     strobe, slot, pixel pair, 128-bit data, even pixel in the strobe   138
+                  cycle and odd pixel in the next (no back-pressure)
 refill, unit      valid, ready, kind, slot, beat, 256-bit data                       266
 A0 hook, unit     ``oof_strobe``: the clamp OR of a sample, two stages before the    1
                   compare register
@@ -325,6 +353,11 @@ A0 hook, unit     ``oof_strobe``: the clamp OR of a sample, two stages before th
 
 The partitions' latencies are exact in advancing cycles: 11 from the unit's input register to its result
 register, 7 in the slice, so the top's receive register takes all five results at the end of cycle 20.
+
+The four slices share the refill slot and pair, and each has its own strobe. Each slice also has its own refill
+data bus, driven by a split of the top's (``u_refill_split0`` to ``u_refill_split3``) that holds the odd pixel and
+selects between it and the beat register. A split is placed in the spine above its slice, so only the 256-bit beat
+runs along the spine and each slice's 128 data wires drop straight to its pins.
 
 Clocks
 ------

@@ -5,7 +5,7 @@ const
   QUEUE: 2;
   OUTSTANDING: 2;         -- bursts in flight on the read port
   BURSTS: 4;              -- per tile: backward flow, features, confidence, features
-  VALID_DELAY: 3;         -- cycles from the last feature strobe to the slot turning valid
+  VALID_DELAY: 4;         -- cycles from the last feature strobe to the slot turning valid
 
 type
   slot_t: scalarset(SLOTS);
@@ -32,6 +32,7 @@ type
     fill: boolean;
     location: location_t;
     writes: 1..2;
+    held: boolean;        -- slice buffer only: a read held the write back
   end;
 
   slot_r: record
@@ -60,7 +61,8 @@ var
   port: array[flight_t] of request_r;
   port_count: flight_count_t;
 
-  slice_strobe: array[slice_t] of beat_r;       -- tile-cache output register, one cycle
+  slice_strobe: array[slice_t] of beat_r;       -- tile-cache output register, one cycle; even pixel
+  slice_odd: array[slice_t] of beat_r;          -- odd pixel, one cycle after the strobe
   slice_buffer: array[slice_t] of beat_r;
   unit_beat: beat_r;                            -- tile-cache output register, held until taken
   unit_staging: beat_r;
@@ -121,6 +123,7 @@ begin
   port_count := 0;
   for k: slice_t do
     clear_beat(slice_strobe[k]);
+    clear_beat(slice_odd[k]);
     clear_beat(slice_buffer[k]);
   endfor;
   clear_beat(unit_beat);
@@ -203,21 +206,24 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
     read[2] := read_unit;
 
     -- Slice write buffers
+    -- A slice takes the even pixel with the strobe and the odd pixel in the next cycle, and writes the
+    -- buffered beat from the cycle after that in the first cycle without a read.
     for k: slice_t do
       if slice_buffer[k].valid & !read[k] then
         land(slice_buffer[k]);
         clear_beat(slice_buffer[k]);
-        if slice_strobe[k].valid then
-          slice_buffer[k] := slice_strobe[k];
-        endif;
-      elsif slice_strobe[k].valid then
-        if read[k] then
-          assert !slice_buffer[k].valid "slice write buffer overflow";
-          slice_buffer[k] := slice_strobe[k];
-        else
-          land(slice_strobe[k]);
-        endif;
+      elsif slice_buffer[k].valid then
+        slice_buffer[k].held := true;
       endif;
+      if slice_strobe[k].valid then
+        assert !slice_buffer[k].valid "even pixel of a waiting slice write overwritten";
+      endif;
+      if slice_odd[k].valid then
+        assert !slice_buffer[k].valid "slice write buffer overflow";
+        slice_buffer[k] := slice_odd[k];
+        slice_buffer[k].held := false;
+      endif;
+      slice_odd[k] := slice_strobe[k];
     endfor;
 
     -- Unit staging buffer
@@ -377,7 +383,7 @@ liveness "refill queue drains" queued = 0;
 
 -- Collisions reached
 
-cover "refill write waits behind a read" exists k: slice_t do slice_buffer[k].valid endexists;
+cover "refill write waits behind a read" exists k: slice_t do slice_buffer[k].valid & slice_buffer[k].held endexists;
 cover "unit beat waits for the staging buffer" unit_beat.valid & unit_staging.valid;
 cover "bursts of two tiles in flight" expected_count = 2 & expected[0].slot != expected[1].slot;
 cover "cancelled fill still running" exists s: slot_t do slot[s].state = FILLING & slot[s].stale endexists;

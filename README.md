@@ -31,11 +31,11 @@ Figures come from the runs named in the last column.
 | clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload` |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,855 synthesized: 18,972 a slice, 22,758 unit, 17,209 top | `make synth-all` |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,951 synthesized: 18,613 a slice, 22,758 unit, 19,741 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
-| SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 6.4% top (synthesis) | `make synth-all` |
+| SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
-| coverage | 90% lines and branches | 100% lines and branches at each level | build/signoff-full (signoff coverage) |
+| coverage | 90% lines and branches | top 100% lines, 99.5% branches (one else of the tile cache's S6 update); partitions 100% lines and branches | `make ci-design`; build/signoff-full (signoff coverage) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30, unit 28 of 30, slice 28 of 30 | runs/mutants.rst |
 | spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um, placed); top T5 routed 1.92% (23.8 um) | `make check-floorplan` (build/signoff-full) |
 | routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top T5: no router marker, 71 DRC markers and 5 LVS shorts, all from the slice's crowded area seen through its layout | build/signoff-full, runs/top_third_pass.rst |
@@ -49,10 +49,19 @@ which the throughput goal now allows.
 
 ## RTL freeze
 
-The RTL is frozen at commit c9911e3 (rtl/ unchanged since 0b24194). The layout runs of this pass
-called for no RTL change that the layout could not make. The refill port's setup miss after the top's tree is
-to be closed in the tree (the two data clock gates see the clock too early), and the A1 plan's count of two
-spare flops is to be settled against the one flop that the A0 pipeline needs (runs/a1_trial_eco.rst).
+The RTL was frozen at commit c9911e3 (rtl/ unchanged from 0b24194 to that commit). The refill port's setup miss
+after the top's tree is to be closed in the tree (the two data clock gates see the clock too early), and the A1
+plan's count of two spare flops is to be settled against the one flop that the A0 pipeline needs
+(runs/a1_trial_eco.rst).
+
+One RTL change came after the freeze, and its reason is the slice's route. The warp slice's refill data port is
+128 bits wide instead of 256, because the slice's detailed route cannot finish where the wires of its 497 north
+pins enter the logic column (run record First full pass: the top routed, the slice's route capped, section
+Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
+from a register of its own in the spine above it, which leaves it 369 pins. Its last refill write can land a cycle
+later, so a slot turns valid one cycle later and a refill takes one cycle more. Hit latency and throughput are
+unchanged. The layout figures above come from the RTL before this change. Since then the slice has been
+synthesized and placed, and the top synthesized (Chivilcoy-FWU specification, section Refill).
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
