@@ -126,6 +126,23 @@ took 1,016, 1,257 and 1,272 writes against 256, and one or two more changed a wo
 fill (up to 46 more in ``test=resets``, after each reset). A probe on the RTL saw no beat arrive while one was
 pending in any of the four slices.
 
+With the 128-bit refill port the slice collects a beat over two cycles, and its draw was run again
+(``signoff run signoff/fwu_warp_slice.toml --only design,bench,coverage,mutants``). It catches 30 of 30 and
+18 of 20, and both survivors are again extra buffer writes.
+
+=====  ===============================================  =========
+draw   mutant                                           caught by
+=====  ===============================================  =========
+99     the odd-pixel term that sets ``pending`` stuck   survives
+       at 1
+107    ``pending`` stuck at 1 in the write condition    survives
+=====  ===============================================  =========
+
+Both write the buffer in every cycle without a read. Between a strobe and the odd pixel that write carries the
+new even pixel and the old odd one, at the new beat's address, and the full beat overwrites it one or two cycles
+later. The slot is still filling then, so no read sees the mixed word, and every other extra write repeats a
+word already written. No test at the ports can tell these mutants from the design. They were not probed.
+
 Counts
 ------
 
@@ -139,6 +156,8 @@ consistency unit  first                                   20 of 30     20 of 20
 consistency unit  with occlusion and the rounding frames  28 of 30     20 of 20
 warp slice        first                                   28 of 30     18 of 20
 warp slice        with occlusion and the rounding frames  28 of 30     18 of 20
+top               128-bit slice refill port               30 of 30     19 of 20
+warp slice        128-bit slice refill port               30 of 30     18 of 20
 ================  ======================================  ===========  =============
 
 The unit's row in the pending list now covers nothing, and its sign-off fails on that until the row is removed.

@@ -36,7 +36,7 @@ Figures come from the runs named in the last column.
 | SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
 | coverage | 90% lines and branches | top 100% lines, 99.5% branches (one else of the tile cache's S6 update); partitions 100% lines and branches | `make ci-design`; build/signoff-full (signoff coverage) |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30, unit 28 of 30, slice 28 of 30 | runs/mutants.rst |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | runs/mutants.rst |
 | spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um, placed); top T5 routed 1.92% (23.8 um) | `make check-floorplan` (build/signoff-full) |
 | routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top T5: no router marker, 71 DRC markers and 5 LVS shorts, all from the slice's crowded area seen through its layout | build/signoff-full, runs/top_third_pass.rst |
 | IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW; slice 0.80%, 41.3 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/top_third_pass.rst |
@@ -60,8 +60,9 @@ pins enter the logic column (run record First full pass: the top routed, the sli
 Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
 from a register of its own in the spine above it, which leaves it 369 pins. Its last refill write can land a cycle
 later, so a slot turns valid one cycle later and a refill takes one cycle more. Hit latency and throughput are
-unchanged. The layout figures above come from the RTL before this change. Since then the slice has been
-synthesized and placed, and the top synthesized (Chivilcoy-FWU specification, section Refill).
+unchanged. The layout figures above come from the RTL before this change. Since then every level has been
+synthesized, the slice placed and checked, and `make ci` passes. Nothing has been routed with the new port
+(Chivilcoy-FWU specification, section Refill).
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
