@@ -102,7 +102,8 @@ The 256 entries are sized for the lookahead and for one miss. A one-tile freeze 
 one beat a cycle it builds a backlog of about 150 beats, which fits. A corner sample with four missing tiles
 freezes for about 600 cycles and fills the queue, and ``tready`` then falls until the backlog drains. The
 lookahead can look up to 256 beats ahead, four output tiles, which with about two new input tiles per output
-tile is twice the four tiles that prefetch may hold in the refill queue.
+tile is twice the four tiles that prefetch may hold in the refill queue at the reset value of its reserve
+(section Refill queue).
 
 Output FIFO
 ~~~~~~~~~~~
@@ -176,12 +177,43 @@ Refill queue
 ~~~~~~~~~~~~
 
 The refill queue holds eight tiles in allocation order, each from its allocation until its slot turns valid
-(or free). A demand miss may take any free entry. Prefetch may allocate only while more than four entries are
-free, and drops its request when it cannot. So prefetch holds at most four entries. At most one sample at a time
-has demand misses (S6, or a held S5, never both because samples are two stages apart), and its entries end
-before it moves on, so demand holds at most four. A demand miss therefore never finds the queue full in A0. The
-A1 status bit watches exactly that condition, so it reads 0 in correct operation and flags a fault or a change
-of this sizing.
+(or free). A demand miss may take any free entry. Prefetch may allocate only while more than
+``PREFETCH_RESERVE`` entries are free (CTRL[6:4], 0 to 7, reset value 4), and drops its request when it
+cannot. At 7, prefetch allocates only into an empty queue. The reserve is staged with the rest of the frame's
+configuration (section Frame start), so a whole frame runs with one value.
+
+At the reset value prefetch holds at most four entries. At most one sample at a time has demand misses (S6, or a
+held S5, never both because samples are at least two stages apart), and its entries end before it moves on, so
+demand holds at most four and a demand miss never finds the queue full. The A1 status bit then reads 0. Below 4,
+prefetch can take entries that a later demand miss needs. For example, with a reserve of 0 the lookahead may
+hold all eight entries when a sample misses a tile that the lookahead has not reached, and that miss finds the
+queue full.
+
+A demand miss that finds all eight entries taken waits, and the pipeline stays frozen. The controller picks the
+tile again every second cycle (every cycle, in turn, when two or more tiles of the sample wait), and the first
+attempt after a fill ends takes the freed entry. While a demand miss is pending, in S6 or in a held S5, the
+lookahead request is not picked (section Allocation), so prefetch allocates nothing and demand cannot starve.
+The request is kept, not dropped, and once the sample's tiles are all allocated it is picked again and the
+reserve decides. A prefetch picked in the cycle in which the missing sample is first compared, before the miss
+is known, is still allocated in the next cycle, ahead of the demand miss. With a reserve of 0 it may take the
+last free entry, and the demand miss then waits for the next one. An entry that frees while a demand miss waits
+always goes to demand.
+
+Two registers of the controller carry the condition to A1 (section Spares and the A1 respin). Synthesis keeps
+both under these names in the top's netlist.
+
+=================== ===========================================================================================
+Register            Value
+=================== ===========================================================================================
+refill_queue_full   1 in every cycle in which all eight entries are taken
+demand_miss_waiting 1 from the cycle after a demand miss finds all eight entries taken through the cycle of the
+                    next demand allocation
+=================== ===========================================================================================
+
+The reserve is a change to A0 after RTL freeze. With the fixed limit of four, the condition that A1's status bit
+reports could not occur, so A1's change could not be tested at the ports. The reset value keeps the sizing
+above. Software can let prefetch take more of the queue where the refill latency is long, and a value below 4
+makes the full-queue wait reachable and testable at the ports in A0.
 
 Lookahead and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,16 +221,18 @@ Lookahead and prefetch
 The lookahead pointer reads the flow queue in the port cycles that the pipeline and the input leave free, which
 are the freezes without input and the drains. It computes the tiles of that sample like the front end and
 offers them to the cache as one request, allocated like a demand miss but with the prefetch limit. A present
-tile is skipped, and a request that finds four or fewer free queue entries, or no victim, is dropped. The
-lookahead never reads past the last beat of the frame that the pipeline is reading.
+tile is skipped. A tile that finds ``PREFETCH_RESERVE`` or fewer free queue entries, or no victim, in its
+allocation cycle is dropped with the rest of the request. While a demand miss is pending the request waits
+unpicked and is not dropped. The lookahead never reads past the last beat of the frame that the pipeline is
+reading.
 
 Frame start
 ~~~~~~~~~~~
 
-The first beat of a frame is taken at once, and the configuration registers are staged in its handshake
-cycle, because software may program the next frame as soon as that beat has been taken. The beat then waits in
-S1, with ``tready`` low, until the queue and the pipeline (S1 to the output register) are empty. In that cycle
-(``frame_start``):
+The first beat of a frame is taken at once, and the configuration (``FRAME_SIZE``, the three bases, ``ALPHA``,
+``BETA`` and ``PREFETCH_RESERVE``) is staged in its handshake cycle, because software may program the next
+frame as soon as that beat has been taken. The beat then waits in S1, with ``tready`` low, until the queue and
+the pipeline (S1 to the output register) are empty. In that cycle (``frame_start``):
 
 - the staged configuration becomes the frame's snapshot and the frame parity toggles;
 - every slot whose tag carries the new parity is two frames old. A valid one is freed, and a filling one becomes
@@ -259,8 +293,8 @@ hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,34
 The pipeline model lets samples come as close as two stages, so it covers both four and eight lanes. Every
 cover point was reached: a refill write waiting behind a read, a unit beat waiting for the staging
 buffer, bursts of two tiles in flight, a fill cancelled at a frame start still running, a sample waiting on a
-filling slot, and a demand miss finding the refill queue full. The last one cannot happen in the design (see
-Refill queue) but can in the model's smaller queue, so the waiting path is checked.
+filling slot, and a demand miss finding the refill queue full. The last one happens in the design only with a
+reserve below 4 (see Refill queue).
 
 Each rule below was decided with the models. With the rule taken out the model finds the failure named.
 
@@ -519,8 +553,8 @@ change uses at most 30 spare gates. A0 leaves what A1 needs as flop outputs with
      - the clamp OR is carried the last two stages through the two spare flops of one group, each behind a spare mux selected by the partition's ``stall``, and ORed into the occlusion result
      - ``oof_strobe`` two stages before the compare register; at least 100 ps of SS setup slack on the compare-result endpoint; a spare group with a low-threshold OR within 5 um of it
    * - refill queue full sticky bit (top)
-     - a sticky bit on a spare flop on ``clk``, set from the two flags, cleared by the STATUS write, ORed into read-data bit 2
-     - ``demand_miss_waiting`` and ``refill_queue_full`` as registers; the register block's registered read select, write strobes and write data; STATUS[2] reserved
+     - a sticky bit on a spare flop on ``clk``, set while ``demand_miss_waiting`` is 1, cleared by the STATUS write, ORed into read-data bit 2
+     - ``demand_miss_waiting`` and ``refill_queue_full`` as registers kept by name (section Refill queue); the register block's registered read select, write strobes and write data; STATUS[2] reserved
 
 An A1 trial ECO on an early routed A0 consistency database measures the cost of the first change in gates and
 setup slack before A0 is released.
