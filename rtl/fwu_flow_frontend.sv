@@ -23,6 +23,7 @@ module fwu_flow_frontend (
   input  logic [39:0]  cfg_conf_base,
   input  logic [15:0]  cfg_alpha,
   input  logic [31:0]  cfg_beta,
+  input  logic [2:0]   cfg_prefetch_reserve,
 
   output logic         frame_start,
   output logic [39:0]  frame_feat_base,
@@ -30,6 +31,7 @@ module fwu_flow_frontend (
   output logic [39:0]  frame_conf_base,
   output logic [15:0]  frame_alpha,
   output logic [31:0]  frame_beta,
+  output logic [2:0]   frame_prefetch_reserve,
 
   output logic         s5_valid,
   output logic         s5_first,
@@ -110,6 +112,7 @@ module fwu_flow_frontend (
   logic [39:6]  staged_conf_base;
   logic [15:0] staged_alpha;
   logic [31:0] staged_beta;
+  logic [2:0]  staged_prefetch_reserve;
   logic [10:0] frame_width_m1;
   logic [10:0] frame_height_m1;
   logic        input_last;
@@ -315,6 +318,7 @@ module fwu_flow_frontend (
     staged_conf_base <= cfg_conf_base[39:6];
     staged_alpha <= cfg_alpha;
     staged_beta <= cfg_beta;
+    staged_prefetch_reserve <= cfg_prefetch_reserve;
   end
 
   // Frame snapshot
@@ -341,6 +345,7 @@ module fwu_flow_frontend (
     frame_conf_base[39:6] <= staged_conf_base;
     frame_alpha <= staged_alpha;
     frame_beta <= staged_beta;
+    frame_prefetch_reserve <= staged_prefetch_reserve;
   end
 
   assign frame_feat_base[11:0] = 12'd0;

@@ -29,6 +29,7 @@ module fwu_regs (
   output logic [1:0]   s_axil_rresp,
 
   output logic         cfg_enable,
+  output logic [2:0]   cfg_prefetch_reserve,
   output logic [10:0]  cfg_width_m1,
   output logic [10:0]  cfg_height_m1,
   output logic [39:0]  cfg_feat_base,
@@ -64,8 +65,11 @@ module fwu_regs (
     32'h0000_00FF,
     32'hFFFF_F000,
     32'h07FF_07FF,
-    32'h0000_0001
+    32'h0000_0071
   };
+
+  // Reset values of the read-write registers, nonzero only in PREFETCH_RESERVE
+  localparam logic [319:0] RESET = 320'h40;
 
   logic                lite_in_reset;
   logic                lite_ready;
@@ -186,7 +190,7 @@ module fwu_regs (
 
         always_ff @(posedge lane_clk) begin
           if (!lite_rst_n) begin
-            lane_q <= 8'd0;
+            lane_q <= RESET[32*r + 8*k +: 8];
           end else begin
             lane_q <= write_data_q[8*k +: 8] & MASK[32*r + 8*k +: 8];
           end
@@ -200,6 +204,7 @@ module fwu_regs (
   end
 
   assign cfg_enable = config_value[0][0];
+  assign cfg_prefetch_reserve = config_value[0][6:4];
   assign cfg_width_m1 = config_value[1][10:0];
   assign cfg_height_m1 = config_value[1][26:16];
   assign cfg_feat_base = {config_value[3][7:0], config_value[2]};

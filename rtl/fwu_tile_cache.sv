@@ -11,6 +11,7 @@ module fwu_tile_cache (
   input  logic [39:0]  cfg_bflow_base,
   input  logic [39:0]  cfg_conf_base,
   input  logic         frame_start,
+  input  logic [2:0]   prefetch_reserve,
   input  logic         s5_valid,
   input  logic [31:0]  s5_tile_x,
   input  logic [31:0]  s5_tile_y,
@@ -296,7 +297,7 @@ module fwu_tile_cache (
   logic        demand;
   logic        demand_new;
   logic        demand_allocate;
-  logic        prefetch_room_q;
+  logic        prefetch_room;
   logic        prefetch;
   logic        prefetch_new;
   logic        prefetch_allocate;
@@ -319,8 +320,8 @@ module fwu_tile_cache (
   assign demand_allocate = demand_new & !refill_queue_full & victim_ok;
   assign prefetch = pick_lookahead_q & |(lookahead_pending_q & pick_neighbor_q) & !frame_start;
   assign prefetch_new = prefetch & !rematch_hit;
-  assign prefetch_allocate = prefetch_new & prefetch_room_q & victim_ok;
-  assign prefetch_drop = prefetch_new & !(prefetch_room_q & victim_exists);
+  assign prefetch_allocate = prefetch_new & prefetch_room & victim_ok;
+  assign prefetch_drop = prefetch_new & !(prefetch_room & victim_exists);
   assign prefetch_done = prefetch & (rematch_hit | prefetch_allocate);
 
   assign allocate = demand_allocate | prefetch_allocate;
@@ -505,16 +506,21 @@ module fwu_tile_cache (
       s5_held_q <= stall_q;
       s5_used_q <= s5_used;
       s5_absent_q <= s5_absent & ~(pick_neighbor_q & {4{demand_allocate & pick_s5_q}}) & {4{stall_q}};
-      demand_miss_waiting <= demand_new & refill_queue_full;
+      demand_miss_waiting <= (demand_new & refill_queue_full) | (demand_miss_waiting & !demand_allocate);
     end
   end
 
   // refill queue occupancy
+  // Prefetch has room while more than prefetch_reserve entries are free, that is while the count
+  // plus the reserve stays below eight.
   logic [3:0] queue_count_q;
   logic [3:0] queue_count_d;
+  logic [3:0] prefetch_limit;
   logic       occupancy_clk;
 
   assign queue_count_d = queue_count_q + 4'(allocate) - 4'(complete_valid);
+  assign prefetch_limit = queue_count_q + {1'b0, prefetch_reserve};
+  assign prefetch_room = !prefetch_limit[3];
 
   fwu_clock_gate u_occupancy_gate (
     .clk         (clk),
@@ -527,11 +533,9 @@ module fwu_tile_cache (
     if (!rst_n) begin
       queue_count_q <= '0;
       refill_queue_full <= 1'b0;
-      prefetch_room_q <= 1'b1;
     end else begin
       queue_count_q <= queue_count_d;
       refill_queue_full <= queue_count_d[3];
-      prefetch_room_q <= queue_count_d < 4'd4;
     end
   end
 

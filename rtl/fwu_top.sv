@@ -59,6 +59,7 @@ module fwu_top (
 
   // Configuration, live and per frame
   logic         cfg_enable;
+  logic [2:0]   cfg_prefetch_reserve;
   logic [10:0]  cfg_width_m1;
   logic [10:0]  cfg_height_m1;
   logic [39:0]  cfg_feat_base;
@@ -72,6 +73,7 @@ module fwu_top (
   logic [39:0]  frame_conf_base;
   logic [15:0]  frame_alpha;
   logic [31:0]  frame_beta;
+  logic [2:0]   frame_prefetch_reserve;
 
   // Compare stage and lookahead
   logic         s5_valid;
@@ -142,8 +144,11 @@ module fwu_top (
   logic         frame_done;
   logic         read_error;
   logic         tile_refilled;
-  logic         demand_miss_waiting;
   logic         refill_queue_full;
+
+  // The A1 status bit taps this register with spare cells. It has no load in A0, so it is
+  // marked to keep synthesis from removing it.
+  (* keep *) logic demand_miss_waiting;
 
   assign scan_out[15:0] = 16'd0;
 
@@ -159,49 +164,51 @@ module fwu_top (
   );
 
   fwu_flow_frontend u_frontend (
-    .clk                (clk),
-    .rst_n              (rst_q),
-    .port_ready         (rst_port_q),
-    .scan_en            (scan_en),
-    .stall              (stall_q),
-    .s_axis_flow_tvalid (s_axis_flow_tvalid),
-    .s_axis_flow_tready (s_axis_flow_tready),
-    .s_axis_flow_tdata  (s_axis_flow_tdata),
-    .s_axis_flow_tuser  (s_axis_flow_tuser),
-    .cfg_enable         (cfg_enable),
-    .cfg_width_m1       (cfg_width_m1),
-    .cfg_height_m1      (cfg_height_m1),
-    .cfg_feat_base      (cfg_feat_base),
-    .cfg_bflow_base     (cfg_bflow_base),
-    .cfg_conf_base      (cfg_conf_base),
-    .cfg_alpha          (cfg_alpha),
-    .cfg_beta           (cfg_beta),
-    .frame_start        (frame_start),
-    .frame_feat_base    (frame_feat_base),
-    .frame_bflow_base   (frame_bflow_base),
-    .frame_conf_base    (frame_conf_base),
-    .frame_alpha        (frame_alpha),
-    .frame_beta         (frame_beta),
-    .s5_valid           (s5_valid),
-    .s5_first           (s5_first),
-    .s5_last            (s5_last),
-    .s5_tile_x          (s5_tile_x),
-    .s5_tile_y          (s5_tile_y),
-    .s5_need            (s5_need),
-    .s5_index           (s5_index),
-    .s5_rotate          (s5_rotate),
-    .s5_weight          (s5_weight),
-    .s5_flow            (s5_flow),
-    .s5_nearest         (s5_nearest),
-    .s5_nearest_pixel   (s5_nearest_pixel),
-    .s5_clamped         (s5_clamped),
-    .lookahead_valid    (lookahead_valid),
-    .lookahead_ready    (lookahead_ready),
-    .lookahead_tile_x   (lookahead_tile_x),
-    .lookahead_tile_y   (lookahead_tile_y),
-    .lookahead_need     (lookahead_need),
-    .downstream_empty   (pipe_empty & output_empty),
-    .pipeline_empty     (pipeline_empty)
+    .clk                    (clk),
+    .rst_n                  (rst_q),
+    .port_ready             (rst_port_q),
+    .scan_en                (scan_en),
+    .stall                  (stall_q),
+    .s_axis_flow_tvalid     (s_axis_flow_tvalid),
+    .s_axis_flow_tready     (s_axis_flow_tready),
+    .s_axis_flow_tdata      (s_axis_flow_tdata),
+    .s_axis_flow_tuser      (s_axis_flow_tuser),
+    .cfg_enable             (cfg_enable),
+    .cfg_width_m1           (cfg_width_m1),
+    .cfg_height_m1          (cfg_height_m1),
+    .cfg_feat_base          (cfg_feat_base),
+    .cfg_bflow_base         (cfg_bflow_base),
+    .cfg_conf_base          (cfg_conf_base),
+    .cfg_alpha              (cfg_alpha),
+    .cfg_beta               (cfg_beta),
+    .cfg_prefetch_reserve   (cfg_prefetch_reserve),
+    .frame_start            (frame_start),
+    .frame_feat_base        (frame_feat_base),
+    .frame_bflow_base       (frame_bflow_base),
+    .frame_conf_base        (frame_conf_base),
+    .frame_alpha            (frame_alpha),
+    .frame_beta             (frame_beta),
+    .frame_prefetch_reserve (frame_prefetch_reserve),
+    .s5_valid               (s5_valid),
+    .s5_first               (s5_first),
+    .s5_last                (s5_last),
+    .s5_tile_x              (s5_tile_x),
+    .s5_tile_y              (s5_tile_y),
+    .s5_need                (s5_need),
+    .s5_index               (s5_index),
+    .s5_rotate              (s5_rotate),
+    .s5_weight              (s5_weight),
+    .s5_flow                (s5_flow),
+    .s5_nearest             (s5_nearest),
+    .s5_nearest_pixel       (s5_nearest_pixel),
+    .s5_clamped             (s5_clamped),
+    .lookahead_valid        (lookahead_valid),
+    .lookahead_ready        (lookahead_ready),
+    .lookahead_tile_x       (lookahead_tile_x),
+    .lookahead_tile_y       (lookahead_tile_y),
+    .lookahead_need         (lookahead_need),
+    .downstream_empty       (pipe_empty & output_empty),
+    .pipeline_empty         (pipeline_empty)
   );
 
   fwu_tile_cache u_tile_cache (
@@ -212,6 +219,7 @@ module fwu_top (
     .cfg_bflow_base       (frame_bflow_base),
     .cfg_conf_base        (frame_conf_base),
     .frame_start          (frame_start),
+    .prefetch_reserve     (frame_prefetch_reserve),
     .s5_valid             (s5_valid),
     .s5_tile_x            (s5_tile_x),
     .s5_tile_y            (s5_tile_y),
@@ -419,47 +427,48 @@ module fwu_top (
   );
 
   fwu_regs u_regs (
-    .lite_clk        (lite_clk),
-    .lite_rst_n      (lite_rst_q),
-    .lite_port_ready (lite_rst_port_q),
-    .clk             (clk),
-    .rst_n           (rst_q),
-    .scan_en         (scan_en),
-    .s_axil_awvalid  (s_axil_awvalid),
-    .s_axil_awready  (s_axil_awready),
-    .s_axil_awaddr   (s_axil_awaddr),
-    .s_axil_wvalid   (s_axil_wvalid),
-    .s_axil_wready   (s_axil_wready),
-    .s_axil_wdata    (s_axil_wdata),
-    .s_axil_wstrb    (s_axil_wstrb),
-    .s_axil_bvalid   (s_axil_bvalid),
-    .s_axil_bready   (s_axil_bready),
-    .s_axil_bresp    (s_axil_bresp),
-    .s_axil_arvalid  (s_axil_arvalid),
-    .s_axil_arready  (s_axil_arready),
-    .s_axil_araddr   (s_axil_araddr),
-    .s_axil_rvalid   (s_axil_rvalid),
-    .s_axil_rready   (s_axil_rready),
-    .s_axil_rdata    (s_axil_rdata),
-    .s_axil_rresp    (s_axil_rresp),
-    .cfg_enable      (cfg_enable),
-    .cfg_width_m1    (cfg_width_m1),
-    .cfg_height_m1   (cfg_height_m1),
-    .cfg_feat_base   (cfg_feat_base),
-    .cfg_bflow_base  (cfg_bflow_base),
-    .cfg_conf_base   (cfg_conf_base),
-    .cfg_alpha       (cfg_alpha),
-    .cfg_beta        (cfg_beta),
-    .stall           (stall_q),
-    .oof_strobe      (oof_strobe),
-    .count_valid     (count_valid),
-    .count_first     (count_first),
-    .count_last      (count_last),
-    .read_error      (read_error),
-    .tile_refilled   (tile_refilled),
-    .frame_done      (frame_done),
-    .pipeline_empty  (pipeline_empty),
-    .output_busy     (output_busy)
+    .lite_clk             (lite_clk),
+    .lite_rst_n           (lite_rst_q),
+    .lite_port_ready      (lite_rst_port_q),
+    .clk                  (clk),
+    .rst_n                (rst_q),
+    .scan_en              (scan_en),
+    .s_axil_awvalid       (s_axil_awvalid),
+    .s_axil_awready       (s_axil_awready),
+    .s_axil_awaddr        (s_axil_awaddr),
+    .s_axil_wvalid        (s_axil_wvalid),
+    .s_axil_wready        (s_axil_wready),
+    .s_axil_wdata         (s_axil_wdata),
+    .s_axil_wstrb         (s_axil_wstrb),
+    .s_axil_bvalid        (s_axil_bvalid),
+    .s_axil_bready        (s_axil_bready),
+    .s_axil_bresp         (s_axil_bresp),
+    .s_axil_arvalid       (s_axil_arvalid),
+    .s_axil_arready       (s_axil_arready),
+    .s_axil_araddr        (s_axil_araddr),
+    .s_axil_rvalid        (s_axil_rvalid),
+    .s_axil_rready        (s_axil_rready),
+    .s_axil_rdata         (s_axil_rdata),
+    .s_axil_rresp         (s_axil_rresp),
+    .cfg_enable           (cfg_enable),
+    .cfg_prefetch_reserve (cfg_prefetch_reserve),
+    .cfg_width_m1         (cfg_width_m1),
+    .cfg_height_m1        (cfg_height_m1),
+    .cfg_feat_base        (cfg_feat_base),
+    .cfg_bflow_base       (cfg_bflow_base),
+    .cfg_conf_base        (cfg_conf_base),
+    .cfg_alpha            (cfg_alpha),
+    .cfg_beta             (cfg_beta),
+    .stall                (stall_q),
+    .oof_strobe           (oof_strobe),
+    .count_valid          (count_valid),
+    .count_first          (count_first),
+    .count_last           (count_last),
+    .read_error           (read_error),
+    .tile_refilled        (tile_refilled),
+    .frame_done           (frame_done),
+    .pipeline_empty       (pipeline_empty),
+    .output_busy          (output_busy)
   );
 
 endmodule
