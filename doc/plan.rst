@@ -200,7 +200,8 @@ last free entry, and the demand miss then waits for the next one. An entry that 
 always goes to demand.
 
 Two registers of the controller carry the condition to A1 (section Spares and the A1 respin). Synthesis keeps
-both under these names in the top's netlist.
+both under these names in the top's netlist. ``demand_miss_waiting`` has no load in A0, so it carries a keep
+attribute.
 
 =================== ===========================================================================================
 Register            Value
@@ -284,17 +285,21 @@ freeze can end, the frame can start and the refill queue can drain).
 =================== ======================================================= ========== ======= ===========
 Model               Size                                                    States     Time    Result
 =================== ======================================================= ========== ======= ===========
-refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     1 s     no error
+refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     2 s     no error
                     a tile of 4 bursts and 7 beats
-hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,347,967  174 s   no error
-                    2-entry refill queue, prefetch only into an empty queue
+hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,849,557  256 s   no error
+                    2-entry refill queue, prefetch reserve 0
 =================== ======================================================= ========== ======= ===========
 
-The pipeline model lets samples come as close as two stages, so it covers both four and eight lanes. Every
-cover point was reached: a refill write waiting behind a read, a unit beat waiting for the staging
-buffer, bursts of two tiles in flight, a fill cancelled at a frame start still running, a sample waiting on a
-filling slot, and a demand miss finding the refill queue full. The last one happens in the design only with a
-reserve below 4 (see Refill queue).
+The figures are from ``make model`` with the reserve rule of section Refill queue in place. The pipeline model
+lets samples come as close as two stages, so it covers both four and eight lanes. Its reserve of 0 lets
+prefetch fill the queue, and the model asserts that no prefetch is allocated while a demand miss waits. The
+progress check on the freeze then shows that a waiting demand miss always gets an entry. Every cover point was
+reached: a refill write waiting behind a read, a unit beat waiting for the staging buffer, bursts of two tiles
+in flight, a fill cancelled at a frame start still running, a sample waiting on a filling slot, a demand miss
+waiting on a full refill queue, an entry freeing while it waits, and a lookahead request pending while it
+waits. A demand miss waits in the design only with a reserve below 4 (see Refill queue). At 256 s the pipeline
+model is near the five-minute limit.
 
 Each rule below was decided with the models. With the rule taken out the model finds the failure named.
 
@@ -312,6 +317,8 @@ Each rule below was decided with the models. With the rule taken out the model f
      - Two neighbors in one tile, or a prefetch after a demand miss of the same tile, fill two slots with one tag.
    * - No allocation in a cycle in which S5 holds a sample that arrived in that cycle.
      - A prefetch takes the least recently used slot that the arriving sample hits, and the sample moves on with a slot being refilled with another tile.
+   * - While a demand miss is pending in S6, neither a held S5 nor the lookahead is picked, also in the cycle in which that miss is being allocated.
+     - A lookahead request picked beside a demand miss that finds the queue full takes the entry that frees next (prefetch allocated while a demand miss waits).
    * - The compare matches of a held S5 stay pinned.
      - When a back-pressure freeze ends, a prefetch takes the slot of the held sample's resident tile.
    * - Pins last to S12 and the window stays at eight stages.
@@ -335,6 +342,7 @@ The models leave out:
 - the second compare of an allocation, taken against the slot table itself rather than the pick cycle's match
   corrected by the last allocation;
 - the lane passes and the slices' holding register;
+- ``PREFETCH_RESERVE`` as a register, fixed at 0, the value at which prefetch may fill the queue;
 - the reset pipeline, taken as one atomic reset of the top, the partitions and the NoC port, and AXI4-Lite.
 
 Partitions

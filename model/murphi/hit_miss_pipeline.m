@@ -7,7 +7,7 @@ const
   UNIT_READ: 2;
   SLICE_READ: 3;
   QUEUE: 2;
-  PREFETCH_FREE: 1;       -- prefetch only while more than this many queue entries are free
+  PREFETCH_RESERVE: 0;    -- prefetch only while more than this many queue entries are free
 
 type
   slot_t: scalarset(SLOTS);
@@ -61,6 +61,7 @@ var
   s5_used: slot_mask_t;                -- compare matches of the last cycle
   s5_held: boolean;                    -- S5 holds the sample it held last cycle
   stall_q: boolean;
+  demand_waiting: boolean;             -- a demand miss found the refill queue full
   frame_ending: boolean;               -- last beat of the frame taken, wait for an empty pipeline
 
 -- Helpers
@@ -184,6 +185,7 @@ begin
   endfor;
   s5_held := false;
   stall_q := false;
+  demand_waiting := false;
   frame_ending := false;
 endstartstate;
 
@@ -247,6 +249,8 @@ ruleset backpressure: boolean; refill_done: boolean do
     next_stall: boolean;
     head: slot_t;
     starting: boolean;
+    s6_pending: boolean;
+    s5_pending: boolean;
   begin
     -- Frame start
     starting := frame_ending & pipeline_empty();
@@ -336,6 +340,12 @@ ruleset backpressure: boolean; refill_done: boolean do
       endif;
     endfor;
 
+    -- Demand misses of this cycle, before its allocation
+    s6_pending := stage[1].valid &
+      exists n: neighbor_t do stage[1].neighbor[n].needed & !stage[1].neighbor[n].placed endexists;
+    s5_pending := stall_q & stage[0].valid &
+      exists n: neighbor_t do stage[0].neighbor[n].needed & !match[n] endexists;
+
     -- Allocation stage: compare the picked tile again, then take a victim.
     -- Nothing is allocated while S5 holds a sample that is not yet in the pins.
     s5_new := stage[0].valid & !s5_held;
@@ -350,11 +360,18 @@ ruleset backpressure: boolean; refill_done: boolean do
         endif;
       endfor;
       if pick.source = FROM_LOOKAHEAD then
-        may_allocate := QUEUE - queued > PREFETCH_FREE;
+        may_allocate := QUEUE - queued > PREFETCH_RESERVE;
       else
         may_allocate := queued < QUEUE;
+        if !found & !may_allocate then
+          demand_waiting := true;
+        endif;
       endif;
       if !found & may_allocate & victim_found & !s5_new then
+        assert pick.source != FROM_LOOKAHEAD | !demand_waiting "prefetch allocated while a demand miss waits";
+        if pick.source != FROM_LOOKAHEAD then
+          demand_waiting := false;
+        endif;
         allocate(victim, pick.tile);
         found := true;
         where := victim;
@@ -384,7 +401,7 @@ ruleset backpressure: boolean; refill_done: boolean do
           endif;
         endfor;
       endif;
-      if stall_q & stage[0].valid then
+      if stall_q & stage[0].valid & !s6_pending then
         for n: neighbor_t do
           if !next_pick.valid & stage[0].neighbor[n].needed & !match[n] &
              !(pick.valid & pick.source = FROM_S5 & pick.neighbor = n) then
@@ -395,7 +412,8 @@ ruleset backpressure: boolean; refill_done: boolean do
           endif;
         endfor;
       endif;
-      if !next_pick.valid & lookahead_valid & !(pick.valid & pick.source = FROM_LOOKAHEAD) then
+      if !next_pick.valid & !s6_pending & !s5_pending & lookahead_valid &
+         !(pick.valid & pick.source = FROM_LOOKAHEAD) then
         next_pick.valid := true;
         next_pick.source := FROM_LOOKAHEAD;
         next_pick.neighbor := 0;
@@ -506,9 +524,14 @@ invariant "samples closer than two stages"
 liveness "freeze ends" !stall_q;
 liveness "frame starts" !frame_ending;
 
-cover "demand miss finds the refill queue full"
-  stall_q & queued = QUEUE & stage[1].valid &
-  exists n: neighbor_t do stage[1].neighbor[n].needed & !stage[1].neighbor[n].placed endexists;
+cover "demand miss waits on a full refill queue"
+  demand_waiting & queued = QUEUE;
+
+cover "entry freed while a demand miss waits"
+  demand_waiting & queued < QUEUE;
+
+cover "prefetch request pending while a demand miss waits"
+  demand_waiting & lookahead_valid;
 
 cover "sample waits on a slot that is still filling"
   stage[1].valid &
@@ -518,3 +541,6 @@ cover "sample waits on a slot that is still filling"
 
 cover "fill cancelled at a frame start still running"
   exists s: slot_t do slot[s].state = FILLING & slot[s].stale endexists;
+
+invariant "demand miss waits outside a freeze"
+  demand_waiting -> stall_q;
