@@ -29,11 +29,11 @@ Figures come from the runs named in the last column.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
-| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, run again with the prefetch reserve |
-| hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, run again with the prefetch reserve |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,895 synthesized: 18,972 a slice, 22,758 unit, 17,249 top | `make synth-all`, the top again with the prefetch reserve |
+| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
+| hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 115,895 synthesized: 18,972 a slice, 22,758 unit, 17,249 top | `make synth-all`, the top in runs/refill_queue_reserve.rst |
 | SRAM macros | 22 | 22 | design |
-| SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 23.9% top (synthesis) | `make synth-all`, the top again with the prefetch reserve |
+| SLVT share | at most 32% at each level | 23.6% slice, 18.9% unit, 23.9% top (synthesis) | `make synth-all`, the top in runs/refill_queue_reserve.rst |
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
 | coverage | 90% lines and branches | 100% lines and branches at each level | build/signoff-full (signoff coverage) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30, unit 28 of 30, slice 28 of 30 | runs/mutants.rst |
@@ -58,7 +58,8 @@ One RTL change was made after freeze, in the tile cache, the front end and the r
 limit of the refill queue became the field CTRL[6:4] (PREFETCH_RESERVE, reset value 4), and a demand miss that
 finds the queue full waits while prefetch allocates nothing. With the fixed limit a demand miss could never
 find the queue full, so the A1 status bit that reports that condition could never be set or tested at the
-ports (Chivilcoy-FWU specification, section Refill queue).
+ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off run above were
+built from the netlist before this change and are still to be redone (runs/refill_queue_reserve.rst).
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
