@@ -285,7 +285,7 @@ freeze can end, the frame can start and the refill queue can drain).
 =================== ======================================================= ========== ======= ===========
 Model               Size                                                    States     Time    Result
 =================== ======================================================= ========== ======= ===========
-refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     2 s     no error
+refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   24,139     1 s     no error
                     a tile of 4 bursts and 7 beats
 hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,849,557  256 s   no error
                     2-entry refill queue, prefetch reserve 0
