@@ -29,8 +29,8 @@ Figures come from the runs named in the last column.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
-| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload` |
-| hit latency | at most 24 cycles | 23 cycles | bench `+test=workload` |
+| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
+| hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,951 synthesized: 18,613 a slice, 22,758 unit, 19,741 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
 | SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
@@ -54,7 +54,7 @@ after the top's tree is to be closed in the tree (the two data clock gates see t
 plan's count of two spare flops is to be settled against the one flop that the A0 pipeline needs
 (runs/a1_trial_eco.rst).
 
-One RTL change came after the freeze, and its reason is the slice's route. The warp slice's refill data port is
+Two RTL changes came after the freeze. The first one's reason is the slice's route. The warp slice's refill data port is
 128 bits wide instead of 256, because the slice's detailed route cannot finish where the wires of its 497 north
 pins enter the logic column (run record First full pass: the top routed, the slice's route capped, section
 Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
@@ -64,9 +64,16 @@ unchanged. The layout figures above come from the RTL before this change. Since 
 synthesized, the slice placed and checked, and `make ci` passes. Nothing has been routed with the new port
 (Chivilcoy-FWU specification, section Refill).
 
+The second one is in the tile cache, the front end and the register block: the prefetch
+limit of the refill queue became the field CTRL[6:4] (PREFETCH_RESERVE, reset value 4), and a demand miss that
+finds the queue full waits while prefetch allocates nothing. With the fixed limit a demand miss could never
+find the queue full, so the A1 status bit that reports that condition could never be set or tested at the
+ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off run above were
+built from the netlist before this change and are still to be redone (runs/refill_queue_reserve.rst).
+
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
-(doc/plan.rst, section Floorplan), so the aspect goal is open.
+(Chivilcoy-FWU specification, section Floorplan), so the aspect goal is open.
 
 ## Layout of the repository
 
@@ -110,7 +117,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
 | `make eco-trial` | the trial A1 ECO on the routed consistency unit |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
-| `make model` | the Murphi models (outside CI, about three minutes) |
+| `make model` | the Murphi models (outside CI, about four and a half minutes) |
 
 ## Status
 
