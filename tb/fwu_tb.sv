@@ -25,6 +25,8 @@ module fwu_tb;
   // after the edge in simulation, so inputs driven exactly on the edge would race them.
   localparam real DRIVE = 0.05;
 
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0040;
+
   localparam longint MAX_CYCLES = 150000;
   localparam int STALL_LIMIT = 5000;
 
@@ -629,15 +631,25 @@ module fwu_tb;
     end
   endtask
 
+  // Unknown shadows make the next set_register write, whatever the register holds
   task automatic forget_registers();
-    for (int i = 0; i < 16; i++) shadow[i] = '0;
+    for (int i = 0; i < 16; i++) shadow[i] = 'x;
   endtask
 
   // Frame programming and streaming
 
+  bit enable_setting = 0;
+  int reserve_setting = 4;
+
+  function automatic logic [31:0] ctrl_value();
+    return {25'b0, 3'(reserve_setting), 3'b0, enable_setting};
+  endfunction
+
   task automatic program_frame(int serial);
     frame_t f;
     f = frames[serial];
+    reserve_setting = f.reserve;
+    set_register(CTRL, ctrl_value());
     set_register(FRAME_SIZE, {5'b0, 11'(f.height - 1), 5'b0, 11'(f.width - 1)});
     set_register(FEAT_BASE_LO, f.feat_base[31:0]);
     set_register(FEAT_BASE_HI, {24'b0, f.feat_base[39:32]});
@@ -679,8 +691,9 @@ module fwu_tb;
   endtask
 
   task automatic set_enable(bit enable);
-    lite_write(CTRL, {31'b0, enable});
-    shadow[0] = {31'b0, enable};
+    enable_setting = enable;
+    lite_write(CTRL, ctrl_value());
+    shadow[0] = ctrl_value();
   endtask
 
   function automatic int clamped_prefix(int serial, int count);
@@ -765,6 +778,7 @@ module fwu_tb;
     lite_rst_n <= #DRIVE 0;
     repeat (4) @(posedge lite_clk);
     lite_rst_n <= #DRIVE 1;
+    enable_setting = 0;
     forget_registers();
   endtask
 
@@ -1341,7 +1355,7 @@ module fwu_tb;
   endtask
 
   task automatic test_registers();
-    logic [31:0] masks [10] = '{32'h0000_0001, 32'h07FF_07FF, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FF00,
+    logic [31:0] masks [10] = '{32'h0000_0071, 32'h07FF_07FF, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FF00,
                                 32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF, 32'h0000_FFFF, 32'hFFFF_FFFF};
     logic [31:0] model [10];
     logic [31:0] data;
@@ -1356,7 +1370,7 @@ module fwu_tb;
     longint      accepted_before;
 
     // reset values, mapped and unmapped
-    for (int address = 0; address < 256; address += 4) expect_register(8'(address), 0, " at reset");
+    for (int address = 0; address < 256; address += 4) expect_register(8'(address), address == 0 ? CTRL_RESET : 0, " at reset");
 
     // masks of the configuration registers
     for (int i = 0; i < 10; i++) begin
@@ -1530,12 +1544,12 @@ module fwu_tb;
     @(posedge clk);
     lite_reset();
     lite_read(CTRL, data, 1);
-    if (lite_aborted || data != 0) fail("CTRL not cleared by lite_rst_n");
+    if (lite_aborted || data != CTRL_RESET) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
     repeat (8) @(posedge clk);
     accepted_before = beats_accepted;
     repeat (200) @(posedge clk);
     if (beats_accepted != accepted_before) fail("flow beats taken after lite_rst_n cleared CTRL.ENABLE");
-    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), 0, " after lite_rst_n");
+    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), i == 0 ? CTRL_RESET : 0, " after lite_rst_n");
     expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT after lite_rst_n)");
     set_enable(1);
     wait_quiet();
@@ -1578,7 +1592,7 @@ module fwu_tb;
           repeat (offset > 0 ? offset : 0) @(posedge clk);
           lite_reset();
           lite_read(CTRL, data, 1);
-          if (lite_aborted || data != 0) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
+          if (lite_aborted || data != CTRL_RESET) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
         end
       join
       write_taken = lite_write_address_done && lite_write_data_done;

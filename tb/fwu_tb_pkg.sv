@@ -16,6 +16,7 @@ package fwu_tb_pkg;
     logic [39:0] conf_base;
     logic [15:0] alpha;
     logic [31:0] beta;
+    int          reserve;
     int          data_id;
     bit          backward_wild;
     bit          backward_zero;
@@ -382,6 +383,7 @@ package fwu_tb_pkg;
     f.smooth_kyy = 0;
     f.alpha = 16'h8000;
     f.beta = 32'd8192;
+    f.reserve = 4;
 
     // Each frame owns four values of the high address byte, which leaves room for carries
     f.feat_base = {8'(4 * (serial + 1)), 32'h0000_0000} + {8'h0, 2'b00, 30'($urandom) & 30'h3FFF_F000};
