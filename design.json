@@ -59,6 +59,7 @@
       "+test=resets",
       "+test=golden",
       "+test=occlusion",
+      "+test=refill_queue",
       "+test=random +seed=1"
     ]
   },

@@ -217,6 +217,8 @@ module fwu_tb;
   bit      frame_started[int];
   bit      frame_partial[int];
   longint  tile_first_use[longint];
+  longint  accept_cycle[int];
+  longint  output_cycle[int];
 
   bit      source_busy = 0;
   int      source_serial = -1;
@@ -268,6 +270,7 @@ module fwu_tb;
     logic [9:0] user;
     int wrong_channels;
     p = pixels[frames[e.serial].first_pixel + e.index];
+    output_cycle[frames[e.serial].first_pixel + e.index] = cycle;
     user = {e.first, p.occluded, p.confidence};
     if (seen_m_axis_warp_tdata !== p.data || seen_m_axis_warp_tuser !== user || seen_m_axis_warp_tlast !== e.last) begin
       mismatches++;
@@ -316,6 +319,7 @@ module fwu_tb;
         e.last = source_index == frames[source_serial].pixel_count - 1;
         e.accepted = cycle;
         expected.push_back(e);
+        accept_cycle[frames[source_serial].first_pixel + source_index] = cycle;
         source_last_accept = cycle;
         beats_accepted++;
         if (source_index == 0) frame_started[source_serial] = 1;
@@ -640,6 +644,7 @@ module fwu_tb;
 
   bit enable_setting = 0;
   int reserve_setting = 4;
+  bit reserve_lowered = 0;
 
   function automatic logic [31:0] ctrl_value();
     return {25'b0, 3'(reserve_setting), 3'b0, enable_setting};
@@ -649,6 +654,7 @@ module fwu_tb;
     frame_t f;
     f = frames[serial];
     reserve_setting = f.reserve;
+    if (f.reserve < 4) reserve_lowered = 1;
     set_register(CTRL, ctrl_value());
     set_register(FRAME_SIZE, {5'b0, 11'(f.height - 1), 5'b0, 11'(f.width - 1)});
     set_register(FEAT_BASE_LO, f.feat_base[31:0]);
@@ -1762,6 +1768,172 @@ module fwu_tb;
     wait_quiet();
   endtask
 
+  // Refill queue
+
+  localparam int QUEUE_HITS = 16;
+  localparam int QUEUE_SAMPLE = 16 + QUEUE_HITS;
+  localparam int QUEUE_WAIT_LIMIT = 20000;
+
+  // Integer flow from a pixel to the middle of a tile, so that the sample needs that tile alone
+  function automatic logic [31:0] flow_to_tile(int serial, int index, int tile_x, int tile_y);
+    int x;
+    int y;
+    tile_order_pixel(frames[serial].width, frames[serial].height, index, x, y);
+    return pack_flow(64 * (8 * tile_x + 3 - x), 64 * (8 * tile_y + 3 - y));
+  endfunction
+
+  function automatic string tile_name(longint key);
+    return $sformatf("(%0d,%0d)", key & 255, (key >> 8) & 255);
+  endfunction
+
+  // Cycle of the last beat of the first fill of a tile requested after a given cycle
+  function automatic longint fill_end(longint key, longint after);
+    foreach (fill_end_key[i]) begin
+      if (fill_end_key[i] == key && fill_end_cycle[i] > after) return fill_end_cycle[i];
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_first_request(longint key, longint deadline, string what);
+    while (!fill_first_ar.exists(key) && cycle < deadline) @(posedge clk);
+    if (!fill_first_ar.exists(key)) fail($sformatf("%s: tile %s never requested", what, tile_name(key)));
+  endtask
+
+  // One 64 x 32 frame in four steps. Pixels 0 to 15 load sixteen tiles, one miss each, so every slot is
+  // valid and tile (0,0) is the least recently used. The output is then held while the source offers
+  // 16 hits on tile (7,1), the sample that needs (0,0) again, and twelve samples with a new tile each
+  // (row 2, then (0..3,3)). With the input done, the lookahead skips the hits and the resident (0,0)
+  // and prefetches new tiles until no more than the reserve are free, evicting (0,0) first. Once the
+  // output runs again, the sample that needs (0,0) misses with all prefetches still queued, since the
+  // memory latency keeps the first of them out for longer than the 16 hits take. Four more samples
+  // with new tiles are offered at that point, so a lookahead request exists while the miss waits.
+  task automatic full_queue_frame(int data_id, int reserve, bit restore_reserve);
+    int     serial;
+    int     prefetched;
+    int     first_start;
+    int     refetch;
+    int     sample;
+    longint resident_key;
+    longint first_key;
+    longint first_end;
+    longint refetch_end;
+    longint deadline;
+    longint cover_full;
+    longint cover_waits;
+    string  order;
+    logic [31:0] data;
+
+    serial = new_frame(64, 32, data_id);
+    frames[serial].reserve = reserve;
+    for (int i = 0; i < 16; i++) flow_override[i] = flow_to_tile(serial, i, i % 8, i / 8);
+    for (int i = 16; i < QUEUE_SAMPLE; i++) flow_override[i] = flow_to_tile(serial, i, 7, 1);
+    flow_override[QUEUE_SAMPLE] = flow_to_tile(serial, QUEUE_SAMPLE, 0, 0);
+    for (int j = 0; j < 16; j++) flow_override[QUEUE_SAMPLE + 1 + j] = flow_to_tile(serial, QUEUE_SAMPLE + 1 + j, j % 8, 2 + j / 8);
+    build_frame(serial, MODE_SMOOTH, 0, 40);
+    sample = frames[serial].first_pixel + QUEUE_SAMPLE;
+    resident_key = tile_key(serial, 0, 0);
+    first_key = tile_key(serial, 0, 2);
+    prefetched = 8 - reserve;
+    cover_full = queue_full_cycles;
+    cover_waits = demand_wait_events;
+
+    // resident set
+    source_stop_index = 16;
+    queue_frame(serial);
+    wait_started(serial);
+    if (restore_reserve) begin
+      reserve_setting = 4;
+      set_register(CTRL, ctrl_value());
+    end
+    while (source_serial != serial || source_index < 16 || expected.size() > 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_start = fill_start_key.size();
+
+    // hits and new tiles behind held output
+    tready_force_low = 1;
+    source_stop_index = QUEUE_SAMPLE + 13;
+    deadline = cycle + QUEUE_WAIT_LIMIT;
+    wait_first_request(first_key, deadline, "prefetch behind held output");
+    repeat (64) @(posedge clk);
+    if (source_index < QUEUE_SAMPLE + 13) fail($sformatf("only %0d beats taken while the output was held", source_index));
+    tready_force_low = 0;
+
+    // the miss on (0,0), then a lookahead request while it waits
+    while (!output_cycle.exists(sample - 5) && cycle < deadline) @(posedge clk);
+    source_stop_index = QUEUE_SAMPLE + 17;
+    while (fill_start_key.size() < first_start + prefetched + 1 && cycle < deadline) @(posedge clk);
+    source_stop_index = -1;
+    wait_quiet();
+
+    // Order of the first requests after the resident set: the prefetches, then the demand miss.
+    // Reads follow allocation, and no prefetch is allocated while a demand miss waits.
+    order = "";
+    for (int i = first_start; i < fill_start_key.size() && i < first_start + prefetched + 4; i++) order = {order, " ", tile_name(fill_start_key[i])};
+    $display("reserve %0d: tiles requested after the resident set:%s", reserve, order);
+    refetch = -1;
+    for (int i = 0; i <= prefetched; i++) begin
+      longint key;
+      key = i < prefetched ? tile_key(serial, i % 8, 2 + i / 8) : resident_key;
+      if (first_start + i >= fill_start_key.size() || fill_start_key[first_start + i] != key) begin
+        fail($sformatf("reserve %0d: request %0d after the resident set is not tile %s", reserve, i + 1, tile_name(key)));
+        break;
+      end
+      if (i == prefetched) refetch = first_start + i;
+    end
+
+    // The miss reached the compare stage while the first prefetch was still being read: the pixel five
+    // ahead of it left the output a few cycles before that sample was compared.
+    first_end = fill_end_key.size() > 0 && fill_first_ar.exists(first_key) ? fill_end(first_key, fill_first_ar[first_key]) : -1;
+    if (!output_cycle.exists(sample - 5) || first_end < 0) begin
+      fail($sformatf("reserve %0d: no output before the miss, or tile (0,2) never filled", reserve));
+    end else begin
+      $display("reserve %0d: pixel %0d out at cycle %0d, last beat of tile (0,2) at cycle %0d", reserve,
+               QUEUE_SAMPLE - 5, output_cycle[sample - 5], first_end);
+      if (output_cycle[sample - 5] + 8 >= first_end) begin
+        fail($sformatf("reserve %0d: tile (0,2) arrived before the miss on (0,0) was compared", reserve));
+      end
+    end
+
+    // The pipeline holds from the miss until (0,0) is back, so the pixels behind the output register wait
+    if (refetch >= 0) begin
+      refetch_end = fill_end(resident_key, fill_start_cycle[refetch]);
+      $display("reserve %0d: tile (0,0) requested again at cycle %0d, last beat at cycle %0d", reserve,
+               fill_start_cycle[refetch], refetch_end);
+      for (int i = sample - 3; i <= sample; i++) begin
+        if (output_cycle[i] <= refetch_end) begin
+          fail($sformatf("reserve %0d: pixel %0d left before tile (0,0) was back", reserve, i - frames[serial].first_pixel));
+        end
+      end
+
+      // A full queue: the miss takes the first entry to free, and beats are taken while it waits
+      if (reserve == 0) begin
+        if (fill_start_cycle[refetch] <= first_end) fail("tile (0,0) requested before an entry was free");
+        if (accept_cycle[sample + 13] >= first_end) begin
+          fail($sformatf("pixel %0d taken at cycle %0d, not while the miss waited", QUEUE_SAMPLE + 13, accept_cycle[sample + 13]));
+        end
+      end
+    end
+
+    // STATUS[2] is reserved in A0
+    lite_read(STATUS, data);
+    if (data[2] !== 1'b0) fail($sformatf("STATUS reads %08h: bit 2 is reserved in A0", data));
+
+    if (internal_cover) begin
+      $display("reserve %0d: refill_queue_full %0d cycles, demand_miss_waiting %0d times", reserve,
+               queue_full_cycles - cover_full, demand_wait_events - cover_waits);
+      if (reserve == 0 && demand_wait_events == cover_waits) fail("reserve 0: no demand miss found the queue full");
+      if (reserve >= 4 && demand_wait_events != cover_waits) fail($sformatf("reserve %0d: a demand miss found the queue full", reserve));
+    end
+  endtask
+
+  task automatic test_refill_queue();
+    memory_latency = 140;
+    set_enable(1);
+    full_queue_frame(1201, 4, 0);
+    full_queue_frame(1202, 0, 1);
+    full_queue_frame(1203, 4, 0);
+  endtask
+
   // Run
 
   task automatic final_checks();
@@ -1775,6 +1947,11 @@ module fwu_tb;
       end
     end
     expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT at the end of the run)");
+    if (internal_cover) begin
+      $display("COVER refill_queue_full %0d cycles, demand_miss_waiting %0d cycles in %0d waits",
+               queue_full_cycles, demand_wait_cycles, demand_wait_events);
+      if (!reserve_lowered && demand_wait_cycles != 0) fail("a demand miss found the queue full with the reserve at 4 or more");
+    end
   endtask
 
   task automatic finish_run();
@@ -1820,6 +1997,7 @@ module fwu_tb;
       "golden": test_golden();
       "occlusion": test_occlusion();
       "random": test_random();
+      "refill_queue": test_refill_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

@@ -167,6 +167,8 @@ module fwu_tb_memory
                                       address, tile_x, tile_y));
         fills.push_back('{key: key, next_order: 1});
         if (!fill_first_ar.exists(key)) fill_first_ar[key] = cycle;
+        fill_start_key.push_back(key);
+        fill_start_cycle.push_back(cycle);
         last_fill_first_ar = cycle;
         if (tile_requests.exists(key)) tile_requests[key]++;
         else tile_requests[key] = 1;
@@ -265,6 +267,8 @@ module fwu_tb_memory
           if (bursts[0].order == 13) begin
             fills_completed++;
             fill_last_beat[tile_key(bursts[0].serial, bursts[0].tile_x, bursts[0].tile_y)] = cycle;
+            fill_end_key.push_back(tile_key(bursts[0].serial, bursts[0].tile_x, bursts[0].tile_y));
+            fill_end_cycle.push_back(cycle);
           end
           void'(bursts.pop_front());
           outstanding_bursts--;

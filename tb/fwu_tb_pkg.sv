@@ -69,12 +69,22 @@ package fwu_tb_pkg;
   int     fills_completed = 0;
   longint last_fill_first_ar = 0;
   longint fill_first_ar[longint];
+  longint fill_start_key[$];
+  longint fill_start_cycle[$];
+  longint fill_end_key[$];
+  longint fill_end_cycle[$];
   int     error_beats_sent = 0;
   int     head_burst_beats = 0;
   int     head_burst_beat = 0;
 
   longint cycle = 0;
   int     error_count = 0;
+
+  // Refill-queue flags of the cache controller, counted only when fwu_tb_queue_cover is built in
+  bit     internal_cover = 0;
+  longint queue_full_cycles = 0;
+  longint demand_wait_cycles = 0;
+  int     demand_wait_events = 0;
 
   function automatic void fail(string message);
     error_count++;
