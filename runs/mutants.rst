@@ -32,17 +32,54 @@ draw   mutant                                                      caught by
 93     demand allocation of the compare-stage sample in a freeze    backpressure (held sample)
 102    the hold of a newly arrived compare-stage sample             backpressure
 108    reset of that hold                                           backpressure
-99     ``!frame_start`` stuck at 1 in the prefetch condition        survives
+99     ``!frame_start`` stuck at 1 in the prefetch condition        equivalent (below)
 =====  ==========================================================  ======================================
-
-The survivor only matters if a prefetch is picked in the cycle that a frame begins. The lookahead never reads
-past the running frame's last beat, and it clears its last request within about 19 advancing cycles, while the
-drain before a frame begins takes at least 23. A probe over every run and random seeds 1 to 12 never saw a request
-pending at a frame start (the closest was 13 cycles before). We found no port-level test for it, and it stays
-listed here as a survivor.
 
 The top's draw was run again with the rounding frames described below. It still catches 30 of 30 and 19 of 20,
 and the same prefetch mutant is the one survivor (now numbered 98).
+
+After the refill-queue reserve went into the RTL, the bench gained ``test=refill_queue``, and the run
+``signoff run signoff/fwu_top.toml --only lock,design,bench,coverage,mutants`` passed every part it ran::
+
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 121 s
+    PASS  mutants      2 of 2 items passed, 398 s
+            note: survivor 98 (control): rtl/fwu_tile_cache.sv:321: '!frame_start' stuck at 1, in the logic of u_tile_cache.prefetch
+
+Coverage is 100% of 796 lines and of 178 branches. The draw catches 30 of 30 and 19 of 20, with draw 95 set
+aside by rule (a slice bank's ce stuck at 1, which changes only the RAM's idle pins).
+
+The prefetch survivor
+~~~~~~~~~~~~~~~~~~~~~
+
+Draw 98 removes ``!frame_start`` from ``prefetch``, so a lookahead tile picked in the cycle before a frame start
+would still be allocated in the frame start cycle. No port-level test can kill it, because no lookahead request
+is pending in the cycle before a frame start. The mutation tool's own proof gives up after its minute on the whole
+top, so we give the argument here. Let e be the frame's last sample, a the cycle in which the pipeline commits it
+into S4, and a_k the k-th advancing cycle after a.
+
+#. No request is made after a. The lookahead reads only between its pointer and the write pointer, its pointer
+   never falls behind the read pointer, and the next frame's first beat is written only in the cycle of
+   ``frame_begin``. ``look_room`` keeps at most two requests in the front end's lookahead stages, so at most three
+   exist after a, counting the one pending in the cache, each with at most four neighbors.
+#. From a_3 + 1 on nothing holds the pick. e leaves S6 at the end of a_3, so ``s6_pending`` and ``s5_absent_q``
+   are zero from then on. With S5 empty, ``victim_ok`` equals ``victim_exists``, so every prefetch ends in the
+   cycle after its pick as present, allocated or dropped.
+#. A request then takes one pick per neighbor, one a cycle, and the next request becomes pending two cycles after
+   the last of them is resolved. Three requests of four neighbors make their last pick by a_3 + 16 at the latest, and the
+   pending request is empty from a_3 + 18 on.
+#. ``frame_start`` is the registered ``frame_begin``, which needs ``drained_q``, which in turn needs S4 to S22
+   empty one cycle earlier. e leaves S22 at the end of a_19, and a_19 is at least a_3 + 16, so the cycle before
+   a frame start is at least a_3 + 18.
+
+So ``pick_lookahead`` is 0 in the cycle before every frame start, ``pick_lookahead_q`` is 0 in the frame start
+cycle, and ``prefetch`` is 0 there with or without the term. The first frame after ``rst_n`` starts with the
+request cleared by the reset. The margin is two cycles, so the argument must be redone if the lookahead gains a
+stage, a request can carry more neighbors, or the pipeline from S6 to the output register gets shorter.
+
+A probe outside the repository agrees with these bounds. Over the twelve runs and random seeds 1 to 12, every
+frame started at least 19 cycles after the last cycle with S6 occupied, and the last lookahead pick came at
+most 10 cycles after it. The closest pick to a frame start was 9 cycles before it, in ``test=occlusion``.
 
 Consistency unit
 ----------------
@@ -135,6 +172,7 @@ level             run                                     all modules  control l
 top               first, after the fix                    27 of 30     16 of 20
 top               with the directed tests                 30 of 30     19 of 20
 top               with the rounding frames                30 of 30     19 of 20
+top               with the refill queue run               30 of 30     19 of 20
 consistency unit  first                                   20 of 30     20 of 20
 consistency unit  with occlusion and the rounding frames  28 of 30     20 of 20
 warp slice        first                                   28 of 30     18 of 20
