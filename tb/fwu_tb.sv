@@ -1773,6 +1773,7 @@ module fwu_tb;
   localparam int QUEUE_HITS = 16;
   localparam int QUEUE_SAMPLE = 16 + QUEUE_HITS;
   localparam int QUEUE_WAIT_LIMIT = 20000;
+  localparam int QUEUE_LATENCY = 140;
 
   // Integer flow from a pixel to the middle of a tile, so that the sample needs that tile alone
   function automatic logic [31:0] flow_to_tile(int serial, int index, int tile_x, int tile_y);
@@ -1838,6 +1839,7 @@ module fwu_tb;
     cover_waits = demand_wait_events;
 
     // resident set
+    memory_latency = QUEUE_LATENCY;
     source_stop_index = 16;
     queue_frame(serial);
     wait_started(serial);
@@ -1862,6 +1864,7 @@ module fwu_tb;
     while (!output_cycle.exists(sample - 5) && cycle < deadline) @(posedge clk);
     source_stop_index = QUEUE_SAMPLE + 17;
     while (fill_start_key.size() < first_start + prefetched + 1 && cycle < deadline) @(posedge clk);
+    memory_latency = 24;
     source_stop_index = -1;
     wait_quiet();
 
@@ -1927,11 +1930,12 @@ module fwu_tb;
   endtask
 
   task automatic test_refill_queue();
-    memory_latency = 140;
     set_enable(1);
     full_queue_frame(1201, 4, 0);
     full_queue_frame(1202, 0, 1);
     full_queue_frame(1203, 4, 0);
+    full_queue_frame(1204, 7, 0);
+    full_queue_frame(1205, 2, 0);
   endtask
 
   // Run
