@@ -41,9 +41,9 @@ and the same prefetch mutant is the one survivor (now numbered 98).
 After the refill-queue reserve went into the RTL, the bench gained ``test=refill_queue``, and the run
 ``signoff run signoff/fwu_top.toml --only lock,design,bench,coverage,mutants`` passed every part it ran::
 
-    PASS  bench        16 of 16 items passed, 90 s
-    PASS  coverage     3 of 3 items passed, 121 s
-    PASS  mutants      2 of 2 items passed, 398 s
+    PASS  bench        16 of 16 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 105 s
+    PASS  mutants      2 of 2 items passed, 388 s
             note: survivor 98 (control): rtl/fwu_tile_cache.sv:321: '!frame_start' stuck at 1, in the logic of u_tile_cache.prefetch
 
 Coverage is 100% of 796 lines and of 178 branches. The draw catches 30 of 30 and 19 of 20, with draw 95 set
