@@ -16,6 +16,7 @@ package fwu_tb_pkg;
     logic [39:0] conf_base;
     logic [15:0] alpha;
     logic [31:0] beta;
+    int          reserve;
     int          data_id;
     bit          backward_wild;
     bit          backward_zero;
@@ -68,12 +69,22 @@ package fwu_tb_pkg;
   int     fills_completed = 0;
   longint last_fill_first_ar = 0;
   longint fill_first_ar[longint];
+  longint fill_start_key[$];
+  longint fill_start_cycle[$];
+  longint fill_end_key[$];
+  longint fill_end_cycle[$];
   int     error_beats_sent = 0;
   int     head_burst_beats = 0;
   int     head_burst_beat = 0;
 
   longint cycle = 0;
   int     error_count = 0;
+
+  // Refill-queue flags of the cache controller, counted only when fwu_tb_queue_cover is built in
+  bit     internal_cover = 0;
+  longint queue_full_cycles = 0;
+  longint demand_wait_cycles = 0;
+  int     demand_wait_events = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -382,6 +393,7 @@ package fwu_tb_pkg;
     f.smooth_kyy = 0;
     f.alpha = 16'h8000;
     f.beta = 32'd8192;
+    f.reserve = 4;
 
     // Each frame owns four values of the high address byte, which leaves room for carries
     f.feat_base = {8'(4 * (serial + 1)), 32'h0000_0000} + {8'h0, 2'b00, 30'($urandom) & 30'h3FFF_F000};
