@@ -122,9 +122,10 @@ The block counts coordinates itself. A beat with ``tuser`` = 1 starts a new fram
 after the last pixel of a frame, whatever its ``tuser``. A ``tuser`` = 1 in the middle of a frame abandons the
 rest of that frame: its pixels already taken are still warped and sent, the last of them without ``tlast``.
 The first beat of a frame is taken at once, and ``FRAME_SIZE``, the three bases, ``ALPHA``, ``BETA`` and
-``CTRL.PREFETCH_RESERVE`` are sampled in that handshake cycle. The whole frame uses these values. The beat then
-waits inside the block, with ``tready`` low, until every earlier pixel has left the output register. Software may change the registers at any
-time, and a change takes effect with the next first beat taken after it.
+``PREFETCH.RESERVE`` are sampled in that handshake cycle. The whole frame uses these values. The beat then
+waits inside the block, with ``tready`` low, until every earlier pixel has left the output register. Software
+may change the registers at any time, and a change takes effect with the next first beat taken after it. Enabling
+the block with a write of 0x1 to CTRL leaves the reserve as it was.
 
 The output marks the frame's first pixel with ``tuser[9]`` = 1 and its last with ``tlast`` = 1.
 
@@ -238,8 +239,6 @@ read 0.
 Offset  Register      Bits       Access Reset Meaning
 ======= ============= ========== ====== ===== ==============================================================
 0x00    CTRL          [0]        RW     0     ENABLE: accept flow beats
-\                     [6:4]      RW     4     PREFETCH_RESERVE: prefetch allocates only while more than this many
-                                              of the eight refill-queue entries are free (0 to 7)
 0x04    FRAME_SIZE    [10:0]     RW     0     WIDTH_M1: frame width - 1 (15 to 2047)
 \                     [26:16]    RW     0     HEIGHT_M1: frame height - 1 (15 to 2047)
 0x08    FEAT_BASE_LO  [31:12]    RW     0     FEAT_BASE[31:12]; bits [11:0] read 0
@@ -257,10 +256,12 @@ Offset  Register      Bits       Access Reset Meaning
 0x2C    OOF_COUNT     [21:0]     RO     0     out-of-frame samples of the running frame
 0x30    OOF_LAST      [21:0]     RO     0     OOF_COUNT of the last completed frame
 0x34    REFILL_COUNT  [31:0]     RO     0     tiles refilled since ``rst_n`` (demand and prefetch), wraps
+0x38    PREFETCH      [2:0]      RW     4     RESERVE: prefetch allocates only while more than this many of the
+                                              eight refill-queue entries are free (0 to 7)
 ======= ============= ========== ====== ===== ==============================================================
 
-The configuration registers (0x00 to 0x24) belong to the ``lite_clk`` domain. STATUS and the three counters are
-kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once. ``OOF_COUNT`` restarts from 0 with
+The configuration registers (0x00 to 0x24, and PREFETCH at 0x38) belong to the ``lite_clk`` domain. STATUS and
+the three counters are kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once. ``OOF_COUNT`` restarts from 0 with
 the first sample of each frame, and ``OOF_LAST`` takes its final value when the frame's last sample has been
 counted, before that pixel leaves the block. ``REFILL_COUNT`` counts tiles whose slot turned valid, so a fill
 that was cancelled at a frame start does not count.
@@ -313,11 +314,11 @@ Where requests meet
      - Exactly one slot is allocated. The later of the two finds the tile already present (filling or valid) and uses that slot.
    * - Two needed neighbors of one sample in one tile
      - One slot, one refill.
-   * - A demand miss when all eight refill-queue entries are taken (possible only with ``PREFETCH_RESERVE`` below 4)
+   * - A demand miss when all eight refill-queue entries are taken (possible only with ``PREFETCH.RESERVE`` below 4)
      - The pipeline stays frozen and the miss waits. The first entry to free goes to it, and no prefetch is allocated until the miss has its entry. Its reads follow the queued tiles in allocation order.
    * - A lookahead request while a demand miss waits
-     - The request waits and is not dropped. Once the missing sample's tiles are all allocated, its tiles are allocated while more than ``PREFETCH_RESERVE`` entries are free, and the rest of the request is dropped at the first tile that finds ``PREFETCH_RESERVE`` or fewer free.
-   * - A prefetch chosen in the cycle in which a missing sample is first compared, with one refill-queue entry free (``PREFETCH_RESERVE`` = 0)
+     - The request waits and is not dropped. Once the missing sample's tiles are all allocated, its tiles are allocated while more than ``PREFETCH.RESERVE`` entries are free, and the rest of the request is dropped at the first tile that finds ``PREFETCH.RESERVE`` or fewer free.
+   * - A prefetch chosen in the cycle in which a missing sample is first compared, with one refill-queue entry free (``PREFETCH.RESERVE`` = 0)
      - The prefetch is allocated first and takes the entry, one cycle before the demand miss tries. The demand miss then waits for the next entry.
    * - A refill beat with ``rresp`` other than OKAY
      - READ_ERROR is set, the data is used as received.
@@ -349,5 +350,5 @@ Revision A1 differs from A0 in two places only:
 - An out-of-frame sample is flagged occluded: the occlusion bit becomes ``(fb > threshold) | clamped``, with
   all the consequences above (zero features, confidence 0).
 - ``STATUS[2]`` becomes REFILL_QUEUE_FULL (W1C): set when a demand miss finds all eight refill-queue entries
-  taken. The set wins over a clearing write in the same cycle. With ``PREFETCH_RESERVE`` at 4 or more this never
+  taken. The set wins over a clearing write in the same cycle. With ``PREFETCH.RESERVE`` at 4 or more this never
   happens, so the bit reads 0. Below 4 a frame can set it (see Where requests meet).

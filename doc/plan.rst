@@ -178,9 +178,9 @@ Refill queue
 
 The refill queue holds eight tiles in allocation order, each from its allocation until its slot turns valid
 (or free). A demand miss may take any free entry. Prefetch may allocate only while more than
-``PREFETCH_RESERVE`` entries are free (CTRL[6:4], 0 to 7, reset value 4), and drops its request when it
-cannot. At 7, prefetch allocates only into an empty queue. The reserve is staged with the rest of the frame's
-configuration (section Frame start), so a whole frame runs with one value.
+``PREFETCH.RESERVE`` entries are free (0 to 7, reset value 4), and drops its request when it cannot. At 7,
+prefetch allocates only into an empty queue. The reserve is staged with the rest of the frame's configuration
+(section Frame start), so a whole frame runs with one value.
 
 At the reset value prefetch holds at most four entries. At most one sample at a time has demand misses (S6, or a
 held S5, never both because samples are at least two stages apart), and its entries end before it moves on, so
@@ -214,7 +214,9 @@ demand_miss_waiting 1 from the cycle after a demand miss finds all eight entries
 The reserve is a change to A0 after RTL freeze. With the fixed limit of four, the condition that A1's status bit
 reports could not occur, so A1's change could not be tested at the ports. The reset value keeps the sizing
 above. Software can let prefetch take more of the queue where the refill latency is long, and a value below 4
-makes the full-queue wait reachable and testable at the ports in A0.
+makes the full-queue wait reachable and testable at the ports in A0. The reserve has a register of its own
+(PREFETCH at 0x38, in the ``lite_clk`` domain with the other configuration registers), so that the usual enable,
+a write of 0x1 to CTRL, leaves it as it is.
 
 Lookahead and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +224,7 @@ Lookahead and prefetch
 The lookahead pointer reads the flow queue in the port cycles that the pipeline and the input leave free, which
 are the freezes without input and the drains. It computes the tiles of that sample like the front end and
 offers them to the cache as one request, allocated like a demand miss but with the prefetch limit. A present
-tile is skipped. A tile that finds ``PREFETCH_RESERVE`` or fewer free queue entries, or no victim, in its
+tile is skipped. A tile that finds ``PREFETCH.RESERVE`` or fewer free queue entries, or no victim, in its
 allocation cycle is dropped with the rest of the request. While a demand miss is pending the request waits
 unpicked and is not dropped. The lookahead never reads past the last beat of the frame that the pipeline is
 reading.
@@ -231,7 +233,7 @@ Frame start
 ~~~~~~~~~~~
 
 The first beat of a frame is taken at once, and the configuration (``FRAME_SIZE``, the three bases, ``ALPHA``,
-``BETA`` and ``PREFETCH_RESERVE``) is staged in its handshake cycle, because software may program the next
+``BETA`` and ``PREFETCH.RESERVE``) is staged in its handshake cycle, because software may program the next
 frame as soon as that beat has been taken. The beat then waits in S1, with ``tready`` low, until the queue and
 the pipeline (S1 to the output register) are empty. In that cycle (``frame_start``):
 
@@ -369,7 +371,7 @@ The models leave out:
 - the second compare of an allocation, taken against the slot table itself rather than the pick cycle's match
   corrected by the last allocation;
 - the lane passes and the slices' holding register;
-- ``PREFETCH_RESERVE`` as a register, fixed at 0, the value at which prefetch may fill the queue;
+- ``PREFETCH.RESERVE`` as a register, fixed at 0, the value at which prefetch may fill the queue;
 - the reset pipeline, taken as one atomic reset of the top, the partitions and the NoC port, and AXI4-Lite.
 
 Partitions

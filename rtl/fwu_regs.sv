@@ -50,12 +50,20 @@ module fwu_regs (
   input  logic         output_busy
 );
 
-  localparam int REGS = 14;
-  localparam int WRITABLE = 11;
+  localparam int REGS = 15;
   localparam int STATUS = 10;
+  localparam int PREFETCH = 14;
 
-  // Implemented bits of the read-write registers, BETA down to CTRL
-  localparam logic [319:0] MASK = {
+  // Registers that take a write, STATUS included
+  localparam logic [REGS-1:0] WRITABLE = 15'b100_0111_1111_1111;
+
+  // Implemented bits of the read-write registers, PREFETCH down to CTRL
+  localparam logic [REGS*32-1:0] MASK = {
+    32'h0000_0007,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
+    32'h0000_0000,
     32'hFFFF_FFFF,
     32'h0000_FFFF,
     32'h0000_00FF,
@@ -65,11 +73,11 @@ module fwu_regs (
     32'h0000_00FF,
     32'hFFFF_F000,
     32'h07FF_07FF,
-    32'h0000_0071
+    32'h0000_0001
   };
 
-  // Reset values of the read-write registers, nonzero only in PREFETCH_RESERVE
-  localparam logic [319:0] RESET = 320'h40;
+  // Reset values, nonzero only in PREFETCH.RESERVE
+  localparam logic [REGS*32-1:0] RESET = {32'h0000_0004, 448'd0};
 
   logic                lite_in_reset;
   logic                lite_ready;
@@ -85,15 +93,15 @@ module fwu_regs (
   logic [5:0]          write_word_q;
   logic [31:0]         write_data_q;
   logic [3:0]          write_strobe_q;
-  logic [WRITABLE-1:0] write_enable_q;
+  logic [REGS-1:0]     write_enable_q;
   logic                read_pending_q;
   logic                rvalid_q;
   logic [REGS-1:0]     read_select;
   logic [REGS-1:0]     read_select_q;
-  logic [WRITABLE-1:0] write_select;
+  logic [REGS-1:0]     write_select;
   logic [31:0]         read_value;
 
-  logic [9:0][31:0]    config_value;
+  logic [REGS-1:0][31:0] config_value;
   logic [REGS-1:0][31:0] register_value;
 
   logic                status_clear;
@@ -130,8 +138,12 @@ module fwu_regs (
   assign w_handshake = s_axil_wvalid & s_axil_wready;
   assign write_fire = aw_full_q & w_full_q & !bvalid_q;
 
-  for (genvar r = 0; r < WRITABLE; r++) begin : write_decode
-    assign write_select[r] = write_word_q == 6'(r);
+  for (genvar r = 0; r < REGS; r++) begin : write_decode
+    if (WRITABLE[r]) begin : writable
+      assign write_select[r] = write_word_q == 6'(r);
+    end else begin : read_only
+      assign write_select[r] = 1'b0;
+    end
   end
 
   always_ff @(posedge lite_clk) begin
@@ -175,7 +187,7 @@ module fwu_regs (
   assign s_axil_bresp = 2'b00;
 
   // Configuration registers, one clock gate per byte lane
-  for (genvar r = 0; r < 10; r++) begin : register
+  for (genvar r = 0; r < REGS; r++) begin : register
     for (genvar k = 0; k < 4; k++) begin : lane
       if (MASK[32*r + 8*k +: 8] != 8'd0) begin : used
         logic       lane_clk;
@@ -204,7 +216,6 @@ module fwu_regs (
   end
 
   assign cfg_enable = config_value[0][0];
-  assign cfg_prefetch_reserve = config_value[0][6:4];
   assign cfg_width_m1 = config_value[1][10:0];
   assign cfg_height_m1 = config_value[1][26:16];
   assign cfg_feat_base = {config_value[3][7:0], config_value[2]};
@@ -212,6 +223,7 @@ module fwu_regs (
   assign cfg_conf_base = {config_value[7][7:0], config_value[6]};
   assign cfg_alpha = config_value[8][15:0];
   assign cfg_beta = config_value[9];
+  assign cfg_prefetch_reserve = config_value[PREFETCH][2:0];
 
   // Read channel: decoded select, then the read data register
   assign s_axil_arready = lite_ready & !read_pending_q & !rvalid_q;
@@ -242,11 +254,12 @@ module fwu_regs (
     read_select_q <= read_select;
   end
 
-  assign register_value[9:0] = config_value;
+  assign register_value[9:0] = config_value[9:0];
   assign register_value[10] = {28'd0, !pipeline_empty | output_busy, 1'b0, frame_done_q, read_error_q};
   assign register_value[11] = {10'd0, oof_count};
   assign register_value[12] = {10'd0, oof_last};
   assign register_value[13] = refill_count;
+  assign register_value[PREFETCH] = config_value[PREFETCH];
 
   always_comb begin
     read_value = 32'd0;

@@ -3,9 +3,9 @@ Prefetch reserve of the refill queue
 
 With a fixed prefetch limit of four free entries, a demand miss could never find the refill queue full in A0
 (Chivilcoy-FWU specification, section Refill queue). The A1 status bit reports exactly that condition, so it
-could never be set and A1's change could not be tested at the ports. We made the limit the register field
-CTRL[6:4] (PREFETCH_RESERVE, reset value 4), staged with the frame's configuration, and let a demand miss that
-finds the queue full wait while prefetch allocates nothing. The change is in the top's own logic only (tile
+could never be set and A1's change could not be tested at the ports. We made the limit a register field
+(first CTRL[6:4], now PREFETCH.RESERVE at 0x38, reset value 4), staged with the frame's configuration, and let a
+demand miss that finds the queue full wait while prefetch allocates nothing. The change is in the top's own logic only (tile
 cache, front end, register block), so the partitions are untouched.
 
 Model
@@ -97,3 +97,45 @@ Not run
 
 The top's layout (T5 and the sign-off run on it) was built from the previous netlist and has not been redone.
 Equivalence, gate-level simulation and the crossing check were not run on the new netlist.
+
+A register of its own
+---------------------
+
+With the reserve in CTRL[6:4], the usual enable (a write of 0x1 to CTRL) set the reserve to 0 and silently
+changed the prefetch rule, as the older testbench above did in every run. The reserve now has a register of its
+own, PREFETCH at 0x38 (field RESERVE in [2:0], reset value 4), in the ``lite_clk`` domain like the other
+configuration registers, and CTRL is back to ENABLE alone. It is still staged at a frame's first beat. The
+register is one more byte lane of the register block, and its three bits cross to ``clk`` into the same staged
+register as before, so the crossing paths are of the kinds that the clock tree and hold scripts already find.
+
+The bench (``--only lock,design,bench``) was run on the merge before the move and after it, with the testbench
+of that merge, which writes CTRL with ENABLE alone and expects nothing at 0x38.
+
+======================== =================================== ====================================
+Figure                   CTRL[6:4] (reserve 0 in every run)   PREFETCH (reserve 4 in every run)
+======================== =================================== ====================================
+hit_cycles_per_pixel     4.000                                4.000
+hit_latency_cycles       23                                   23
+workload cycles          19,343                               19,343
+refill_cycles (misses)   195                                  195
+misses run, cycles       18,666                               18,784
+failing runs             registers, resets                    registers
+======================== =================================== ====================================
+
+Every run keeps its pixels and tile refills. The resets run now passes, since CTRL resets to 0 again. The
+registers run fails only where it expects 0x38 to be an unused offset::
+
+    ERROR cycle 138: register 38 at reset reads 00000004, expected 00000000
+    ERROR cycle 2126: register 38 after a write reads 00000007, expected 00000000
+
+``make synth LEVEL=fwu_top THREADS=2`` on both:
+
+============== ======= ============================ ========= =================
+netlist        cells   flops (``lite_clk``)         SLVT      slack at SS (ps)
+============== ======= ============================ ========= =================
+CTRL[6:4]      19,733  6,334 (274)                  22.96%    +101.4
+PREFETCH       19,704  6,336 (276)                  23.27%    +87.5
+============== ======= ============================ ========= =================
+
+The two flops are the new register's write enable and read select. Both A1 registers are still in the netlist
+under their names.

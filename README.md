@@ -64,12 +64,14 @@ unchanged. The layout figures above come from the RTL before this change. Since 
 synthesized, the slice placed and checked, and `make ci` passes. Nothing has been routed with the new port
 (Chivilcoy-FWU specification, section Refill).
 
-The second one is in the tile cache, the front end and the register block: the prefetch
-limit of the refill queue became the field CTRL[6:4] (PREFETCH_RESERVE, reset value 4), and a demand miss that
-finds the queue full waits while prefetch allocates nothing. With the fixed limit a demand miss could never
-find the queue full, so the A1 status bit that reports that condition could never be set or tested at the
-ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off run above were
-built from the netlist before this change and are still to be redone (runs/refill_queue_reserve.rst).
+The second one is in the tile cache, the front end and the register block: the prefetch limit of the refill
+queue became the register PREFETCH at 0x38 (field RESERVE, reset value 4), and a demand miss that finds the
+queue full waits while prefetch allocates nothing. The field was first placed in CTRL[6:4], where the usual
+enable, a write of 0x1 to CTRL, set it to 0, so it was moved to a register of its own. With the fixed limit a
+demand miss could never find the queue full, so the A1 status bit that reports that condition could never be set
+or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off
+run above were built from the netlist before this change and are still to be redone
+(runs/refill_queue_reserve.rst).
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
