@@ -314,11 +314,15 @@ Where requests meet
      - Exactly one slot is allocated. The later of the two finds the tile already present (filling or valid) and uses that slot.
    * - Two needed neighbors of one sample in one tile
      - One slot, one refill.
-   * - A demand miss when all eight refill-queue entries are taken (possible only with ``PREFETCH.RESERVE`` below 4)
-     - The pipeline stays frozen and the miss waits. The first entry to free goes to it, and no prefetch is allocated until the miss has its entry. Its reads follow the queued tiles in allocation order.
+   * - A demand miss that finds the refill queue full: a needed tile of a sample is still absent at the second compare of its allocation while all eight refill-queue entries are taken (possible only with ``PREFETCH.RESERVE`` below 4)
+     - The pipeline stays frozen and the miss waits. An entry is free from the cycle in which its tile's slot turns valid, not in the cycle before, and the first entry to free goes to the miss. No prefetch is allocated until the miss has its entry. Its reads follow the queued tiles in allocation order. In A0 the wait shows at no port or register (``STATUS[2]`` reads 0), so it is checked only by a white-box cover on the tile cache's register ``demand_miss_waiting``.
+   * - The refills of one sample's tiles
+     - Their order on AR is free. The 14 bursts of each tile keep the order of section Refill reads, and tiles are read in allocation order.
+   * - Lookahead requests
+     - Which tiles the lookahead fetches ahead and which it drops is free, within the reserve. A prefetched tile is read like any other and counts in ``REFILL_COUNT``.
    * - A lookahead request while a demand miss waits
      - The request waits and is not dropped. Once the missing sample's tiles are all allocated, its tiles are allocated while more than ``PREFETCH.RESERVE`` entries are free, and the rest of the request is dropped at the first tile that finds ``PREFETCH.RESERVE`` or fewer free.
-   * - A prefetch chosen in the cycle in which a missing sample is first compared, with one refill-queue entry free (``PREFETCH.RESERVE`` = 0)
+   * - A prefetch of another tile chosen in the cycle in which a missing sample is first compared, with one refill-queue entry free (``PREFETCH.RESERVE`` = 0)
      - The prefetch is allocated first and takes the entry, one cycle before the demand miss tries. The demand miss then waits for the next entry.
    * - A refill beat with ``rresp`` other than OKAY
      - READ_ERROR is set, the data is used as received.
@@ -335,10 +339,15 @@ Figure                                            Value
 ================================================= ===================================================
 Cycles per pixel on hits                          16/LANES, so 4 with LANES = 4
 Hit latency, input handshake to output ``tvalid`` at most 24 cycles (23 in the pipeline's count)
-Refill of one tile, first AR to use               about L + 146 cycles, L the read latency in cycles
+Refill of one tile, from its first AR to its      at most L + 146 cycles, and L + 149 when the next
+slot turning valid (counted in ``REFILL_COUNT``)  tile's first backward-flow beat follows at once
+Freeze for one sample's misses, from its compare  at most (12 - R) x 142 + L + 13 cycles, R being
+to the first advancing cycle                      ``PREFETCH.RESERVE``
 ================================================= ===================================================
 
-The hit figures hold in steady state, with every needed tile resident and ``m_axis_warp_tready`` high. A miss
+The hit figures hold in steady state, with every needed tile resident and ``m_axis_warp_tready`` high. L is the
+read latency in cycles from an AR to its first beat. The refill and freeze figures take a memory that accepts
+every AR at once, returns a beat in every cycle with ``rready`` high and has L of at most 54 cycles. A miss
 holds the pipeline until the tile has arrived. With general motion a new row of output tiles needs about two
 new input tiles per output tile, so the sustained rate is set by the refill bandwidth rather than by the lanes.
 

@@ -75,9 +75,14 @@ input register to its result register, against 7 in a slice. We delay the slices
 stages rather than their 512 bits of results, which costs 348 flops instead of 2,048.
 
 Samples are at least 16/LANES stages apart everywhere, four at LANES = 4, because the lanes take one pass of
-LANES channels per cycle. The front end reads the queue for a new sample only while S4 and S5 are empty, which
-puts samples four advancing cycles apart. At the planned eight lanes they would be two apart, the closest the
-single-port flow queue allows, since it spends one port cycle on the write and one on the read of each pixel.
+LANES channels per cycle. The front end issues a pipeline read of the flow queue only in an advancing cycle,
+never in the cycle after a read (whose data is then loading S4, or which a freeze has dropped and which is
+repeated), and only while S4 and S5 are empty. A sample thus enters S4 at least four advancing cycles after
+the one before it, and every later stage sees samples at least four cycles apart, the partitions' read stages
+included. For example, a sample read in cycle t loads S4 at the end of t+1 and leaves S5 at the end of t+3, so
+the next read comes in t+4 at the earliest. At the planned eight lanes the rule drops the wait for S4 and S5,
+and samples are two apart, the closest the single-port flow queue allows, since it spends one port cycle on
+the write and one on the read of each pixel.
 
 An SRAM is read once per sample: its ce is the read stage's valid bit in an advancing cycle. The read-data
 register runs on the ungated clock and loads in the cycle after a real read, whatever the stall. Every frozen
@@ -100,7 +105,8 @@ the two free port cycles of every pixel.
 
 The 256 entries are sized for the lookahead and for one miss. A one-tile freeze lasts about 150 cycles, so at
 one beat a cycle it builds a backlog of about 150 beats, which fits. A corner sample with four missing tiles
-freezes for about 600 cycles and fills the queue, and ``tready`` then falls until the backlog drains. The
+freezes for about 600 cycles when nothing is queued ahead of it, and longer behind queued prefetches (section
+Refill queue gives the bound). It fills the queue, and ``tready`` then falls until the backlog drains. The
 lookahead can look up to 256 beats ahead, four output tiles, which with about two new input tiles per output
 tile is twice the four tiles that prefetch may hold in the refill queue at the reset value of its reserve
 (section Refill queue).
@@ -163,9 +169,13 @@ Allocation
 A sample that misses moves on to S6 (``stall_q`` rises one cycle after the compare), carrying a slot field and an
 allocated bit for each neighbor. During the freeze the controller allocates one missing tile a cycle in two
 steps. It picks a tile in one cycle, oldest first: a neighbor of S6 without a slot, then an absent neighbor of a
-sample held in S5 (during an output back-pressure freeze), then the lookahead request, never the request being
-allocated in that cycle. In the next cycle it compares the picked tile again with every tag, including the slot
-allocated in the cycle before. If the tile is present it takes that slot. Otherwise it takes the victim, pushes
+sample held in S5 (during an output back-pressure freeze), then the lookahead request, never the tile being
+allocated in that cycle. A held S5 is picked only while no neighbor of S6 lacks a slot, and the lookahead only
+while no neighbor of S6 lacks a slot and no neighbor of a held S5 is absent. A tile in its allocation cycle
+still counts as lacking its slot, so nothing is picked in a cycle in which the only waiting demand tile is
+being allocated. A lookahead pick there would take the next free entry if that tile finds the queue full. In
+the next cycle the controller compares the picked tile again with every tag, including the slot allocated in
+the cycle before. If the tile is present it takes that slot. Otherwise it takes the victim, pushes
 the tile into the refill queue and marks the slot filling. Two neighbors in one tile, or a demand miss and a
 prefetch of one tile, thus end up in one slot.
 
@@ -180,24 +190,64 @@ The refill queue holds eight tiles in allocation order, each from its allocation
 (or free). A demand miss may take any free entry. Prefetch may allocate only while more than
 ``PREFETCH.RESERVE`` entries are free (0 to 7, reset value 4), and drops its request when it cannot. At 7,
 prefetch allocates only into an empty queue. The reserve is staged with the rest of the frame's configuration
-(section Frame start), so a whole frame runs with one value.
+(section Frame start), so a whole frame runs with one value. An entry ends in the cycle in which its slot turns
+valid or free. An allocation in that cycle or later can use it, and one in the completion cycle before still
+finds it taken.
 
-At the reset value prefetch holds at most four entries. At most one sample at a time has demand misses (S6, or a
-held S5, never both because samples are at least two stages apart), and its entries end before it moves on, so
-demand holds at most four and a demand miss never finds the queue full. The A1 status bit then reads 0. Below 4,
-prefetch can take entries that a later demand miss needs. For example, with a reserve of 0 the lookahead may
-hold all eight entries when a sample misses a tile that the lookahead has not reached, and that miss finds the
-queue full.
+Every queued tile is needed by a sample that has not yet left S6. A demand tile belongs to the sample in S6 or
+in a held S5, which leaves S6 only with all its slots valid. A prefetch takes an absent tile of a sample that
+the lookahead has read. If that sample has not been compared yet, it will find the tile present and wait for
+it in S6. From its compare until it leaves S12 its tiles are present and pinned, so a prefetch of them then
+allocates nothing. A lookahead request can trail its own sample, because the pipeline read has priority at the
+flow queue, but only by the requests in flight between the queue and the cache (at most three), which settle
+within a few cycles unless a demand miss holds them, and then the pipeline is frozen too. The rule therefore
+rests on a request settling before its sample leaves S12, eight advancing cycles after the compare. A monitor
+on the testbench's runs found the latest prefetch with its sample in S6. The models do not check the rule,
+because their lookahead offers any tile at any time.
 
-A demand miss that finds all eight entries taken waits, and the pipeline stays frozen. The controller picks the
-tile again every second cycle (every cycle, in turn, when two or more tiles of the sample wait), and the first
-attempt after a fill ends takes the freed entry. While a demand miss is pending, in S6 or in a held S5, the
+The queue is empty at every frame start. The frame start waits until the flow queue and the pipeline are empty,
+so no sample is left before S6, and by the rule no tile is queued. An abandoned frame (``tuser`` = 1 in
+mid-frame) is no exception. Its beats already taken go through the pipeline like a whole frame, and the
+lookahead never reads the new frame's first beat, which waits in S1. In the design a fill is therefore never
+running at a frame start, and the discarded state of a slot (section Slots and tags) is not reached, nor do the
+testbench's runs reach it. We keep it, because the rule above rests on the settling of lookahead requests and
+not on a check, and because the pipeline model, whose lookahead is free, does reach it.
+
+At the reset value prefetch holds at most four entries, because it allocates only while at most three are
+taken. At most one sample at a time has demand misses (S6, or a held S5, never both because samples are at
+least two stages apart), and its entries end before it moves on. When it tries its last absent tile it holds at
+most three entries, so at most seven are taken and a demand miss never finds the queue full. Since the queue is
+empty at every frame start, this holds frame after frame and whatever the reserve of the frame before. The A1
+status bit then reads 0. Any reserve of 4 or more gives the same, and below 4 prefetch can take entries that a
+later demand miss needs.
+
+Running ahead alone, the lookahead cannot fill the queue in front of a miss. While it has not reached a sample s,
+its prefetches are for samples before s, and those leave S6 only with their fills ended. The queue fills in
+front of s in two ways. Either the lookahead passed s and dropped s's tile, because the queue had no more than
+the reserve free or no victim, or it fetched s's tile and the tile was evicted before s used it. In both cases
+the lookahead then took the freed entries for samples after s. For example, with a reserve of 0 and eight
+prefetches queued, the request for s finds the queue full and is dropped. As the fills end, the requests of
+the samples after s take every freed entry, and s then misses with all eight taken.
+
+A demand miss finds the queue full when a needed tile is still absent at its allocation's second compare and
+all eight entries are taken. It waits, and the pipeline stays frozen. The controller picks the tile again every
+second cycle (every cycle, in turn, when two or more tiles of the sample wait), and the first attempt from the
+cycle in which a fill ends takes the freed entry. While a demand miss is pending, in S6 or in a held S5, the
 lookahead request is not picked (section Allocation), so prefetch allocates nothing and demand cannot starve.
 The request is kept, not dropped, and once the sample's tiles are all allocated it is picked again and the
 reserve decides. A prefetch picked in the cycle in which the missing sample is first compared, before the miss
 is known, is still allocated in the next cycle, ahead of the demand miss. With a reserve of 0 it may take the
 last free entry, and the demand miss then waits for the next one. An entry that frees while a demand miss waits
 always goes to demand.
+
+The longest freeze follows from the queue order. At a reserve R up to 8 - R prefetches can be queued when a
+sample misses four tiles, and its tiles are fetched after them, so 12 - R tiles pass over R before its last
+slot turns valid. Take a memory that accepts every AR at once and returns a beat in every cycle with ``rready``
+high, with L at most 54 cycles (section Refill). Each tile then takes 142 cycles on R (138 beats and four idle
+cycles), the first AR of the queue goes out at most five cycles after the compare, and the last slot turns
+valid at most seven cycles after its last strobe. ``stall_q`` falls one cycle later, so the freeze ends at
+most (12 - R) x 142 + L + 13 cycles after the compare. That is 1,149 + L cycles at the reset value and
+1,717 + L at a reserve of 0, against about 600 for the same miss with the queue empty.
 
 Two registers of the controller carry the condition to A1 (section Spares and the A1 respin). Synthesis keeps
 both under these names in the top's netlist. ``demand_miss_waiting`` has no load in A0, so it carries a keep
@@ -257,8 +307,10 @@ the even pixel in the strobe cycle. A register of the slice's own in the spine a
 drives it in the next cycle, because the beat register may take the next slice's beat at the same edge.
 
 The slice collects both words in its beat buffer and writes them into two banks in one cycle. A read has
-priority, and the beat waits for a cycle without a read. Reads never come in two consecutive cycles, so the
-beat lands two or three cycles after its strobe. For a beat strobed to a slice in cycle A:
+priority, and the beat waits for a cycle without a read. The buffer relies on the sample spacing of section
+Pipeline: samples are at least four advancing cycles apart, so a slice reads its banks at most once every four
+cycles, and never in two consecutive cycles at either lane count. The beat therefore lands two or three cycles
+after its strobe, before the slice's next strobe. For a beat strobed to a slice in cycle A:
 
 ===== ================================================= ==================================================
 Cycle Top                                               Slice
@@ -271,6 +323,13 @@ A+3   tile completion, if this was its last beat        bank write after a read 
 A+4   the slot is valid; the slice's next strobe at the even pixel into the emptied buffer
       earliest
 ===== ================================================= ==================================================
+
+The refill path's clock gates are enabled by the strobe alone (the even pixel, slot and pair in the slice, the
+odd pixel in the split) and by its one-cycle delay (the odd pixel in the slice), never by ``stall``, so a beat
+is taken whatever the pipeline does. A buffered beat is written in any cycle without a sample read, frozen or
+not. The read is the read stage's valid bit in an advancing cycle, so ``stall_q`` reaches the bank ce, write
+enable and address select through it, and these are endpoints of the stall path within the partition's budget
+(section Timing budgets).
 
 The slice's data port was 256 bits until the slice's detailed route failed where its 497 north pins enter the
 logic column (run record First full pass: the top routed, the slice's route capped, section Detailed routes with
@@ -291,9 +350,19 @@ written them all. The refill port completes the tile in cycle A+3 of the table a
 slice write, so the rule has no cycle of margin. With one cycle less the refill model finds a slice write
 landing in a valid slot.
 
-The refill time from the first AR to the slot turning valid is at most L + 146 cycles, L being the read
-latency from an AR to its first beat: 138 beats, four idle cycles, the strobe register and the four cycles of
-the valid rule. The requirement's 150 cycles corresponds to L of about 4. Eight outstanding bursts keep R busy
+A completion that finds ``refill_ready`` low is held, not lost, and goes ahead in the first cycle with
+``refill_ready`` high. This happens when the next tile's first backward-flow beat follows at once. That beat
+reaches the unit's staging buffer at the end of A+1 or A+2, and its two writes, one of them behind a sample
+read, keep ``refill_ready`` low up to A+5. The slot then turns valid in A+7 at the latest, three cycles late. A
+slot discarded at a frame start turns free in the cycle in which it would have turned valid, and its queue
+entry ends in that cycle too.
+
+The refill time runs from the tile's first AR to its slot turning valid, the cycle in which ``REFILL_COUNT``
+counts it. It is at most L + 146 cycles, L being the read latency from an AR to its first beat: 138 beats, four
+idle cycles, the strobe register and the four cycles of the valid rule. When the next tile's first
+backward-flow beat holds the completion, it is at most L + 149. These figures take a memory that accepts every
+AR at once and returns a beat in every cycle with ``rready`` high. The requirement's 150 cycles corresponds to
+L of about 4. Eight outstanding bursts keep R busy
 as long as L is at most about 54 cycles. A burst's AR goes out when the burst eight before it ends, and the
 seven bursts in between carry at least 54 beats (B2 to C1, when F5 waits for F1).
 
@@ -307,28 +376,40 @@ expect is an error, and both check ownership (never two slots with one tag, a pi
 landed), order (bursts and beats in request order, fills in queue order) and progress (from every state the
 freeze can end, the frame can start and the refill queue can drain).
 
-=================== ======================================================= ========== ======= ===========
-Model               Size                                                    States     Time    Result
-=================== ======================================================= ========== ======= ===========
-refill_messages     2 slots, 2-entry queue, 2 bursts in flight, 2 slices,   43,723     3 s     no error
-                    a tile of 4 bursts and 7 beats
-hit_miss_pipeline   4 slots, 5 tiles, 2 tiles per sample, 4-stage window,   2,849,557  256 s   no error
-                    2-entry refill queue, prefetch reserve 0
-=================== ======================================================= ========== ======= ===========
+======================= =================================================== ========== ======= ===========
+Model                   Size                                                States     Time    Result
+======================= =================================================== ========== ======= ===========
+refill_messages         2 slots, 2-entry queue, 2 bursts in flight,         43,723     3 s     no error
+                        2 slices, a tile of 4 bursts and 7 beats
+hit_miss_pipeline       4 slots, 5 tiles, 2 tiles per sample, 4-stage       2,905,500  256 s   no error
+                        window, 2-entry refill queue, prefetch reserve 0
+hit_miss_pipeline       the same with 4 tiles, a 4-entry refill queue and   1,442,918  115 s   no error
+(queue4)                prefetch reserve 2
+======================= =================================================== ========== ======= ===========
 
-The refill model carries each slice beat through the strobe, the odd-pixel cycle and the beat buffer, as the
-slice does. With two slices a slice's beats can come three cycles apart, closer than the four of the design,
-and the model checks that a strobe never overwrites the even pixel of a write still waiting behind a read.
+The figures are from one run of ``make model`` on two threads, 388 s in all, each model under the limit of five
+minutes.
 
-The figures are from ``make model`` with the reserve rule of section Refill queue in place. The pipeline model
-lets samples come as close as two stages, so it covers both four and eight lanes. Its reserve of 0 lets
-prefetch fill the queue, and the model asserts that no prefetch is allocated while a demand miss waits. The
-progress check on the freeze then shows that a waiting demand miss always gets an entry. Every cover point was
-reached: a refill write waiting behind a read, a unit beat waiting for the staging buffer, bursts of two tiles
-in flight, a fill cancelled at a frame start still running, a sample waiting on a filling slot, a demand miss
-waiting on a full refill queue, an entry freeing while it waits, and a lookahead request pending while it
-waits. A demand miss waits in the design only with a reserve below 4 (see Refill queue). At 256 s the pipeline
-model is near the five-minute limit.
+The refill model has two slices and carries each slice beat through the strobe, the odd-pixel cycle and the
+beat buffer, as the slice does. A tile's feature beats alternate between the two slices, so a slice's strobes
+come at least three cycles apart, closer than the four of the design. A partition may read in any cycle but
+never in two consecutive ones, which covers the read spacing of both lane counts. The model checks that a
+strobe never overwrites the even pixel of a write still waiting behind a read, that a completion is never
+restarted while one is pending, and that every completion reaches a valid or freed slot, also when the next
+tile's backward-flow beat holds ``refill_ready`` low in the completion cycle.
+
+The pipeline model lets samples come as close as two stages, so it covers both four and eight lanes. It asserts
+that no prefetch is allocated while a demand miss waits, and its progress check on the freeze shows that a
+waiting demand miss always gets an entry. It runs at two sizes. With two entries and a reserve of 0, prefetch
+can fill the queue, and a demand miss waits behind a queue full of prefetches. With four entries and a reserve
+of 2, which leaves room for a whole sample of two tiles as the reset value does for four tiles at full size,
+an invariant checks that no demand miss ever finds the queue full. The covers of a waiting miss hold at once
+in that run. Every cover point was reached: a refill write waiting behind a read, a unit beat waiting for the
+staging buffer, bursts of two tiles in flight, a fill cancelled at a frame start still running, a completion
+waiting for the next tile's unit beat, a sample waiting on a filling slot, the queue filled by prefetch, a
+demand miss waiting on a full refill queue and on one full of prefetches, an entry freeing while it waits, and
+a lookahead request pending while it waits. Four entries at a reserve of 0, or with five tiles, run past five
+minutes, so the full-queue wait is checked on two entries only.
 
 Each rule below was decided with the models. With the rule taken out the model finds the failure named.
 
@@ -371,7 +452,13 @@ The models leave out:
 - the second compare of an allocation, taken against the slot table itself rather than the pick cycle's match
   corrected by the last allocation;
 - the lane passes and the slices' holding register;
-- ``PREFETCH.RESERVE`` as a register, fixed at 0, the value at which prefetch may fill the queue;
+- ``PREFETCH.RESERVE`` as a register and its change at a frame start, taken as fixed for a run (0 on two
+  entries, 2 on four), and the reserve values in between;
+- the lookahead request as the RTL holds it (up to four tiles, each picked in turn and dropped with the rest),
+  taken as one tile that is allocated, found present or dropped;
+- the rule that every queued tile is needed by a sample that has not yet left S6 (section Refill queue), which
+  a free lookahead breaks, and with it the empty queue at a frame start;
+- the freeze bound and the refill time, since fills take any time;
 - the reset pipeline, taken as one atomic reset of the top, the partitions and the NoC port, and AXI4-Lite.
 
 Partitions
@@ -540,10 +627,12 @@ Timing budgets
 
    * - Path
      - Budget
-   * - stall (``stall_q`` to partition clock-gate enables and SRAM ce)
+   * - stall (``stall_q`` to partition clock-gate enables and SRAM ce, write enable and address select)
      - 35% of the period (330 ps) in the top, 65% (613 ps) in the partition, counted to the ICG clock pins
    * - broadcast and results
      - a register at both ends of the spine, a full cycle for up to 300 um
+   * - refill data to a slice (even pixel from the beat register at the west end, up to about 230 um along the spine to slice 3, through the split's multiplexer; odd pixel from the split's register)
+     - 60% of the period (566 ps) in the top to the slice pin, 377 ps in the slice, as for the sample bundle
    * - SRAM read data to read-data register
      - 218 ps at typical plus a 10% derate, 240 ps, leaves about 650 ps for wire and rotation (estimate on the typical-only SRAM model)
    * - SRAM inputs
@@ -568,8 +657,9 @@ edge, and the path is checked flat at SS across the hierarchy.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Port budgets are external delays counted from the mean
 clock arrival at the port registers.
 
-Hold across a partition's edge is split too. Every partition input comes from a register of the top, so each
-partition counts on its inputs changing no earlier than 40 ps after its mean register clock at FF. The top's own
+Hold across a partition's edge is split too. Every partition input comes from a register of the top, directly
+or, for a slice's refill data, through its split's multiplexer, which only adds delay. Each partition therefore
+counts on its inputs changing no earlier than 40 ps after its mean register clock at FF. The top's own
 hold repair must deliver that, since the partitions' timing views carry the hold need on their input pins. In this
 way the hold cells sit in the spine, where rows are sparse, and not under a partition's north edge, which the input
 registers and the SRAM write paths already fill. The flat timing check covers the split. SLVT cells stay at or below 32% of the cells at each level.

@@ -8,6 +8,7 @@ const
   SLICE_READ: 3;
   QUEUE: 2;
   PREFETCH_RESERVE: 0;    -- prefetch only while more than this many queue entries are free
+  NEIGHBORS: 2;           -- tiles a sample may need
 
 type
   slot_t: scalarset(SLOTS);
@@ -16,7 +17,7 @@ type
   rank_t: 0..SLOTS-1;
   entry_t: 0..QUEUE-1;
   count_t: 0..QUEUE;
-  neighbor_t: 0..1;
+  neighbor_t: 0..NEIGHBORS-1;
   slot_state_t: enum { FREE, FILLING, VALID };
   source_t: enum { FROM_S6, FROM_S5, FROM_LOOKAHEAD };
   slot_mask_t: array[slot_t] of boolean;
@@ -52,6 +53,7 @@ var
   slot: array[slot_t] of slot_r;
   rank: array[slot_t] of rank_t;       -- 0 is the most recently used
   queue: array[entry_t] of slot_t;
+  prefetched: array[entry_t] of boolean;
   queued: count_t;
   stage: array[stage_t] of sample_r;
   upcoming: sample_r;                  -- S4
@@ -140,7 +142,7 @@ begin
   endfor;
 end;
 
-procedure allocate(s: slot_t; t: tile_t);
+procedure allocate(s: slot_t; t: tile_t; by_prefetch: boolean);
 begin
   slot[s].state := FILLING;
   slot[s].tile := t;
@@ -149,6 +151,7 @@ begin
   slot[s].stale := false;
   touch(s);
   queue[queued] := s;
+  prefetched[queued] := by_prefetch;
   queued := queued + 1;
 end;
 
@@ -171,6 +174,7 @@ begin
     endif;
   endfor;
   undefine queue;
+  undefine prefetched;
   queued := 0;
   for i: stage_t do
     clear_sample(stage[i]);
@@ -372,7 +376,7 @@ ruleset backpressure: boolean; refill_done: boolean do
         if pick.source != FROM_LOOKAHEAD then
           demand_waiting := false;
         endif;
-        allocate(victim, pick.tile);
+        allocate(victim, pick.tile, pick.source = FROM_LOOKAHEAD);
         found := true;
         where := victim;
       endif;
@@ -442,9 +446,11 @@ ruleset backpressure: boolean; refill_done: boolean do
       for e: entry_t do
         if e + 1 < queued then
           queue[e] := queue[e + 1];
+          prefetched[e] := prefetched[e + 1];
         endif;
       endfor;
       undefine queue[queued - 1];
+      undefine prefetched[queued - 1];
       queued := queued - 1;
     endif;
 
@@ -524,14 +530,26 @@ invariant "samples closer than two stages"
 liveness "freeze ends" !stall_q;
 liveness "frame starts" !frame_ending;
 
+-- With a reserve that leaves room for a whole sample no demand miss waits, so the covers of a waiting
+-- miss hold at once in that configuration and the invariant checks the claim instead.
+invariant "demand miss waits although the reserve leaves room for a whole sample"
+  PREFETCH_RESERVE >= NEIGHBORS -> !demand_waiting;
+
 cover "demand miss waits on a full refill queue"
-  demand_waiting & queued = QUEUE;
+  PREFETCH_RESERVE >= NEIGHBORS | (demand_waiting & queued = QUEUE);
+
+cover "demand miss waits behind a queue full of prefetches"
+  PREFETCH_RESERVE >= NEIGHBORS |
+  (demand_waiting & queued = QUEUE & forall e: entry_t do prefetched[e] endforall);
 
 cover "entry freed while a demand miss waits"
-  demand_waiting & queued < QUEUE;
+  PREFETCH_RESERVE >= NEIGHBORS | (demand_waiting & queued < QUEUE);
 
 cover "prefetch request pending while a demand miss waits"
-  demand_waiting & lookahead_valid;
+  PREFETCH_RESERVE >= NEIGHBORS | (demand_waiting & lookahead_valid);
+
+cover "refill queue filled by prefetch"
+  queued = QUEUE - PREFETCH_RESERVE & forall e: entry_t do e >= queued | prefetched[e] endforall;
 
 cover "sample waits on a slot that is still filling"
   stage[1].valid &

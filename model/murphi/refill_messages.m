@@ -242,8 +242,8 @@ ruleset arready: boolean; rvalid: boolean; read0: boolean; read1: boolean; read_
       unit_staging := unit_beat;
     endif;
 
-    -- The slot turns valid once the unit's staging buffer is empty. Every unit beat of a tile comes before
-    -- its last feature burst, so by then none of them is still waiting.
+    -- The slot turns valid once the unit's staging buffer is empty. A beat still staged then may belong to
+    -- the next tile, and the completion waits for it all the same.
     if timer = 1 & unit_ready then
       head := queue[0].slot;
       if slot[head].stale then
@@ -380,6 +380,7 @@ invariant "controller and read port disagree on the bursts in flight"
 -- Progress
 
 liveness "refill queue drains" queued = 0;
+liveness "completion reaches valid" timer = 0;
 
 -- Collisions reached
 
@@ -387,3 +388,5 @@ cover "refill write waits behind a read" exists k: slice_t do slice_buffer[k].va
 cover "unit beat waits for the staging buffer" unit_beat.valid & unit_staging.valid;
 cover "bursts of two tiles in flight" expected_count = 2 & expected[0].slot != expected[1].slot;
 cover "cancelled fill still running" exists s: slot_t do slot[s].state = FILLING & slot[s].stale endexists;
+cover "completion waits for the next tile's unit beat"
+  timer = 1 & queued = 2 & unit_staging.valid & unit_staging.slot = queue[1].slot;

@@ -119,7 +119,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
 | `make eco-trial` | the trial A1 ECO on the routed consistency unit |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
-| `make model` | the Murphi models (outside CI, about four and a half minutes) |
+| `make model` | the Murphi models (outside CI, about six and a half minutes) |
 
 ## Status
 
