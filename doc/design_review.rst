@@ -186,7 +186,7 @@ registers, resets, golden, random) and the project's own runs named in the table
      - The top's cell figure and the scan capacity came from a synthesis without the splits.
      - Both are updated from a synthesis with the splits.
      - synthesis and floorplan check
-     - top 19,704 cells and 6,336 flops; chains at 500 flops or fewer (specification, section Modes and scan)
+     - top 19,704 cells and 6,335 flops (6,059 on clk, 276 on lite_clk), slice 2,037, unit 2,090, so the top's clk chains average 404 flops against 500; the top's chains were not stitched (no top placement) (specification, section Modes and scan)
    * - DR-29
      - low
      - The models section did not give the refill model's beat spacing or its slice count.

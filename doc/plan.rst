@@ -31,7 +31,8 @@ fwu_consistency   once   backward-flow and confidence sampling,       5 x 256x32
                          occlusion compare
 ================= ====== ============================================ ===================== ========= =======
 
-That is 118,000 cells and 22 macros. The macros are the kit's fakeram_256x128 (16.72 x 84 um) and
+That is 118,000 cells and 22 macros. Synthesis with the 128-bit slice port maps the top to 19,704 cells, the
+four splits included, near its ceiling, and the slice and unit to 18,613 and 22,758 (``make synth-all``). The macros are the kit's fakeram_256x128 (16.72 x 84 um) and
 fakeram7_256x32 (8.36 x 42 um), behind ``fwu_sram_256x128`` and ``fwu_sram_256x32``. Clock gates sit behind
 ``fwu_clock_gate``. The two partitions are hardened once each and the slice is placed four times, so neither
 takes a parameter override. ``LANES`` was planned at 8 and set to 4 after the trial synthesis, which mapped a
@@ -201,8 +202,8 @@ it in S6. From its compare until it leaves S12 its tiles are present and pinned,
 allocates nothing. A lookahead request can trail its own sample, because the pipeline read has priority at the
 flow queue, but only by the requests in flight between the queue and the cache (at most three), which settle
 within a few cycles unless a demand miss holds them, and then the pipeline is frozen too. The rule therefore
-rests on a request settling before its sample leaves S12, eight advancing cycles after the compare. A monitor
-on the testbench's runs found the latest prefetch with its sample in S6. The models do not check the rule,
+rests on a request settling before its sample leaves S12, eight advancing cycles after the compare. In the
+testbench's runs the latest prefetch came with its sample in S6 (run record Review of the refill changes). The models do not check the rule,
 because their lookahead offers any tile at any time.
 
 The queue is empty at every frame start. The frame start waits until the flow queue and the pipeline are empty,
@@ -530,16 +531,18 @@ analysis. Every flop is a scan flop, inserted by the flow. Chains never mix cloc
 each. The RTL of every level declares ``scan_en``, ``scan_in`` and ``scan_out``, and the top connects the
 partitions' chains to its own ports.
 
-================= ================================== ================ ==========================
-Level             Chains                             Flop capacity    Top ports
-================= ================================== ================ ==========================
-fwu_top           15 on ``clk``, 1 on ``lite_clk``   7,500 and 500    [14:0], [15]
-fwu_warp_slice    6                                  3,000            [21:16] ... [39:34]
-fwu_consistency   5                                  2,500            [44:40]
-================= ================================== ================ ==========================
+================= ================================== ================ ================ ==========================
+Level             Chains                             Flop capacity    Flops            Top ports
+================= ================================== ================ ================ ==========================
+fwu_top           15 on ``clk``, 1 on ``lite_clk``   7,500 and 500    6,059 and 276    [14:0], [15]
+fwu_warp_slice    6                                  3,000            2,037            [21:16] ... [39:34]
+fwu_consistency   5                                  2,500            2,090            [44:40]
+================= ================================== ================ ================ ==========================
 
-The chain counts leave room over the flop counts that the first synthesis reports, most of the top's being in
-its 512-bit output stages. A 500-flop chain shifts in 5 us.
+The flop counts are from the synthesis of each level with the 128-bit slice port and the prefetch register
+(``make synth-all``), before the spare groups add two flops each. The top's include the 512 odd-pixel flops
+of the four splits, and most of the rest are in its 512-bit output stages. Its clock chains average 404 flops,
+so every chain stays within 500 with room for the spares. A 500-flop chain shifts in 5 us.
 
 Floorplan
 ---------

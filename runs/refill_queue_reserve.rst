@@ -133,8 +133,8 @@ registers run fails only where it expects 0x38 to be an unused offset::
 ============== ======= ============================ ========= =================
 netlist        cells   flops (``lite_clk``)         SLVT      slack at SS (ps)
 ============== ======= ============================ ========= =================
-CTRL[6:4]      19,733  6,334 (274)                  22.96%    +101.4
-PREFETCH       19,704  6,336 (276)                  23.27%    +87.5
+CTRL[6:4]      19,733  6,333 (274)                  22.96%    +101.4
+PREFETCH       19,704  6,335 (276)                  23.27%    +87.5
 ============== ======= ============================ ========= =================
 
 The two flops are the new register's write enable and read select. Both A1 registers are still in the netlist

@@ -31,7 +31,7 @@ Figures come from the runs named in the last column.
 | clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,951 synthesized: 18,613 a slice, 22,758 unit, 19,741 top | `make synth-all` |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
 | SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
@@ -72,6 +72,11 @@ demand miss could never find the queue full, so the A1 status bit that reports t
 or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off
 run above were built from the netlist before this change and are still to be redone
 (runs/refill_queue_reserve.rst).
+
+Both changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
+DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
+move above (runs/refill_review.rst). The testbench runs that these findings call for are still to be written,
+and until then the registers run fails on the new register at 0x38.
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
