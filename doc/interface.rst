@@ -120,11 +120,11 @@ tile (2,0) as (16,0) to (19,0), (16,1) ... (19,7), then tile (0,1) as (0,8) ... 
 
 The block counts coordinates itself. A beat with ``tuser`` = 1 starts a new frame at (0,0), and so does the beat
 after the last pixel of a frame, whatever its ``tuser``. A ``tuser`` = 1 in the middle of a frame abandons the
-rest of that frame: its pixels already taken are still warped and sent, the last of them without ``tlast``.
-The first beat of a frame is taken at once, and ``FRAME_SIZE``, the three bases, ``ALPHA``, ``BETA`` and
-``PREFETCH.RESERVE`` are sampled in that handshake cycle. The whole frame uses these values. The beat then
-waits inside the block, with ``tready`` low, until every earlier pixel has left the output register. Software
-may change the registers at any time, and a change takes effect with the next first beat taken after it. Enabling
+rest of that frame: its pixels already taken are still warped and sent, the last of them without ``tlast``. The
+first beat of a frame is taken at once, and ``FRAME_SIZE``, the three bases, ``ALPHA``, ``BETA`` and
+``PREFETCH.RESERVE`` are sampled in that handshake cycle. The whole frame uses these values. The beat then waits
+inside the block, with ``tready`` low, until every earlier pixel has left the output register. Software may
+change the registers at any time, and a change takes effect with the next first beat taken after it. Enabling
 the block with a write of 0x1 to CTRL leaves the reserve as it was.
 
 The output marks the frame's first pixel with ``tuser[9]`` = 1 and its last with ``tlast`` = 1.
@@ -261,10 +261,10 @@ Offset  Register      Bits       Access Reset Meaning
 ======= ============= ========== ====== ===== ==============================================================
 
 The configuration registers (0x00 to 0x24, and PREFETCH at 0x38) belong to the ``lite_clk`` domain. STATUS and
-the three counters are kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once. ``OOF_COUNT`` restarts from 0 with
-the first sample of each frame, and ``OOF_LAST`` takes its final value when the frame's last sample has been
-counted, before that pixel leaves the block. ``REFILL_COUNT`` counts tiles whose slot turned valid, so a fill
-that was cancelled at a frame start does not count.
+the three counters are kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once.
+``OOF_COUNT`` restarts from 0 with the first sample of each frame, and ``OOF_LAST`` takes its final value when
+the frame's last sample has been counted, before that pixel leaves the block. ``REFILL_COUNT`` counts tiles
+whose slot turned valid, so a fill that was cancelled at a frame start does not count.
 
 Resets
 ------
@@ -317,7 +317,7 @@ Where requests meet
    * - A demand miss that finds the refill queue full: a needed tile of a sample is still absent at the second compare of its allocation while all eight refill-queue entries are taken (possible only with ``PREFETCH.RESERVE`` below 4)
      - The pipeline stays frozen and the miss waits. An entry is free from the cycle in which its tile's slot turns valid, not in the cycle before, and the first entry to free goes to the miss. No prefetch is allocated until the miss has its entry. Its reads follow the queued tiles in allocation order. In A0 the wait shows at no port or register (``STATUS[2]`` reads 0), so it is checked only by a white-box cover on the tile cache's register ``demand_miss_waiting``.
    * - The refills of one sample's tiles
-     - Their order on AR is free. The 14 bursts of each tile keep the order of section Refill reads, and tiles are read in allocation order.
+     - The order in which a sample's tiles are allocated is free, and so is their order on AR. Tiles are read in allocation order, each as its 14 bursts in the order of section Refill reads.
    * - Lookahead requests
      - Which tiles the lookahead fetches ahead and which it drops is free, within the reserve. A prefetched tile is read like any other and counts in ``REFILL_COUNT``.
    * - A lookahead request while a demand miss waits

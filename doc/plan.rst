@@ -360,12 +360,12 @@ entry ends in that cycle too.
 
 The refill time runs from the tile's first AR to its slot turning valid, the cycle in which ``REFILL_COUNT``
 counts it. It is at most L + 146 cycles, L being the read latency from an AR to its first beat: 138 beats, four
-idle cycles, the strobe register and the four cycles of the valid rule. When the next tile's first
-backward-flow beat holds the completion, it is at most L + 149. These figures take a memory that accepts every
-AR at once and returns a beat in every cycle with ``rready`` high. The requirement's 150 cycles corresponds to
-L of about 4. Eight outstanding bursts keep R busy
-as long as L is at most about 54 cycles. A burst's AR goes out when the burst eight before it ends, and the
-seven bursts in between carry at least 54 beats (B2 to C1, when F5 waits for F1).
+idle cycles, the strobe register and the four cycles of the valid rule. When the next tile's first backward-flow
+beat holds the completion, it is at most L + 149. These figures take a memory that accepts every AR at once and
+returns a beat in every cycle with ``rready`` high. The requirement's 150 cycles corresponds to L of about 4.
+Eight outstanding bursts keep R busy as long as L is at most about 54 cycles. A burst's AR goes out when the
+burst eight before it ends, and the seven bursts in between carry at least 54 beats (B2 to C1, when F5 waits for
+F1).
 
 Models
 ~~~~~~
