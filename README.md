@@ -31,7 +31,7 @@ Figures come from the runs named in the last column.
 | clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,951 synthesized: 18,613 a slice, 22,758 unit, 19,741 top | `make synth-all` |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
 | SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
 | utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
@@ -64,12 +64,19 @@ unchanged. The layout figures above come from the RTL before this change. Since 
 synthesized, the slice placed and checked, and `make ci` passes. Nothing has been routed with the new port
 (Chivilcoy-FWU specification, section Refill).
 
-The second one is in the tile cache, the front end and the register block: the prefetch
-limit of the refill queue became the field CTRL[6:4] (PREFETCH_RESERVE, reset value 4), and a demand miss that
-finds the queue full waits while prefetch allocates nothing. With the fixed limit a demand miss could never
-find the queue full, so the A1 status bit that reports that condition could never be set or tested at the
-ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off run above were
-built from the netlist before this change and are still to be redone (runs/refill_queue_reserve.rst).
+The second one is in the tile cache, the front end and the register block: the prefetch limit of the refill
+queue became the register PREFETCH at 0x38 (field RESERVE, reset value 4), and a demand miss that finds the
+queue full waits while prefetch allocates nothing. The field was first placed in CTRL[6:4], where the usual
+enable, a write of 0x1 to CTRL, set it to 0, so it was moved to a register of its own. With the fixed limit a
+demand miss could never find the queue full, so the A1 status bit that reports that condition could never be set
+or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off
+run above were built from the netlist before this change and are still to be redone
+(runs/refill_queue_reserve.rst).
+
+Both changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
+DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
+move above (runs/refill_review.rst). The testbench runs that these findings call for are still to be written,
+and until then the registers run fails on the new register at 0x38.
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
@@ -117,7 +124,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
 | `make eco-trial` | the trial A1 ECO on the routed consistency unit |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
-| `make model` | the Murphi models (outside CI, about four and a half minutes) |
+| `make model` | the Murphi models (outside CI, about six and a half minutes) |
 
 ## Status
 
