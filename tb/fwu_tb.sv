@@ -20,15 +20,21 @@ module fwu_tb;
   localparam logic [7:0] OOF_COUNT = 8'h2C;
   localparam logic [7:0] OOF_LAST = 8'h30;
   localparam logic [7:0] REFILL_COUNT = 8'h34;
+  localparam logic [7:0] PREFETCH = 8'h38;
 
   // Inputs change this long after the clock edge. Clock gates put the design's flops a delta
   // after the edge in simulation, so inputs driven exactly on the edge would race them.
   localparam real DRIVE = 0.05;
 
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0040;
+  localparam logic [31:0] PREFETCH_RESET = 32'h0000_0004;
 
   localparam longint MAX_CYCLES = 150000;
   localparam int STALL_LIMIT = 5000;
+
+  // Refill of one tile, first AR to a valid slot: the read latency L plus REFILL_EXTRA, of which
+  // TILE_CYCLES are R cycles (138 beats and four idle)
+  localparam int REFILL_EXTRA = 146;
+  localparam int TILE_CYCLES = 142;
 
   // Clocks and resets
   real    period_ns;
@@ -60,6 +66,7 @@ module fwu_tb;
   logic [255:0] m_axi_refill_rdata;
   logic [1:0]   m_axi_refill_rresp;
   logic         m_axi_refill_rlast;
+  logic [1:0]   refill_kind;
   logic         s_axil_awvalid = 0;
   logic         s_axil_awready;
   logic [7:0]   s_axil_awaddr = 0;
@@ -140,7 +147,8 @@ module fwu_tb;
     .rready         (m_axi_refill_rready),
     .rdata          (m_axi_refill_rdata),
     .rresp          (m_axi_refill_rresp),
-    .rlast          (m_axi_refill_rlast)
+    .rlast          (m_axi_refill_rlast),
+    .rkind          (refill_kind)
   );
 
   // Design outputs as they stand before the next rising edge. The bench reads these and not the
@@ -228,6 +236,8 @@ module fwu_tb;
   bit      source_probe = 0;
   bit      presenting_probe = 0;
   int      source_stop_index = -1;
+  int      hold_serial = -1;
+  int      hold_index = 0;
   int      source_gap_percent = 0;
   int      beat_spacing[int];
   longint  source_last_accept = 0;
@@ -235,10 +245,32 @@ module fwu_tb;
 
   int      tready_percent = 100;
   bit      tready_force_low = 0;
+  longint  tready_low_from = 0;
   longint  tready_low_until = 0;
+
+  // back-pressure after feature strobes
+  int      strobe_offset = 0;
+  int      strobe_hold = 0;
+  longint  strobe_next = 0;
+  int      strobe_trials [4] = '{0, 0, 0, 0};
+
+  // longest freeze
+  bit      freeze_watch = 0;
+  int      freeze_latency = 0;
+  longint  freeze_start = 0;
+  int      freeze_longest [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  bit      freeze_reported = 0;
+
+  // A demand sample waits behind the 8 - R tiles that prefetch may hold and its own four
+  function automatic int freeze_limit(int reserve);
+    return (12 - reserve) * TILE_CYCLES + freeze_latency;
+  endfunction
 
   longint  outputs_seen = 0;
   longint  last_output_cycle = 0;
+  int      last_output_serial = -1;
+  int      last_output_index = 0;
+  longint  last_output_accepted = 0;
   int      mismatches = 0;
 
   // hit figures
@@ -356,11 +388,31 @@ module fwu_tb;
       end
       outputs_seen++;
       last_output_cycle = cycle;
+      last_output_serial = e.serial;
+      last_output_index = e.index;
+      last_output_accepted = e.accepted;
     end
 
     // activity that spoils hit figures
     if (seen_m_axi_refill_arvalid || m_axi_refill_rvalid || outstanding_bursts > 0) last_refill_active = cycle;
     if (!m_axis_warp_tready) last_output_stall = cycle;
+
+    // Beats taken at most four cycles apart sit four stages apart in the pipeline, so with tready high
+    // the gap between their outputs is the spacing plus the freeze of the one sample that passes the
+    // compare stage in between
+    if (freeze_watch && expected.size() > 0 && expected[0].serial == last_output_serial
+        && expected[0].index == last_output_index + 1 && expected[0].accepted <= last_output_accepted + 4
+        && last_output_stall < last_output_cycle) begin
+      int reserve;
+      int frozen;
+      reserve = frames[expected[0].serial].reserve;
+      frozen = int'(cycle - last_output_cycle) - HIT_CYCLES_PER_PIXEL;
+      if (frozen > freeze_longest[reserve]) freeze_longest[reserve] = frozen;
+      if (frozen > freeze_limit(reserve) && !freeze_reported) begin
+        fail($sformatf("freeze of %0d cycles at reserve %0d, bound %0d", frozen, reserve, freeze_limit(reserve)));
+        freeze_reported = 1;
+      end
+    end
     if (s_axis_flow_tvalid && !seen_s_axis_flow_tready) input_wait_run++;
     else input_wait_run = 0;
     if (input_wait_run > 8 || (!s_axis_flow_tvalid && source_busy)) last_input_disturbance = cycle;
@@ -400,6 +452,7 @@ module fwu_tb;
       end
       // A beat with an entry in beat_spacing is taken that many cycles after the one before it
       if (source_busy && (source_stop_index < 0 || source_index < source_stop_index)
+          && (source_serial != hold_serial || source_index < hold_index)
           && (!beat_spacing.exists(source_index) || cycle - source_last_accept >= beat_spacing[source_index] - 1)
           && $urandom_range(99) >= source_gap_percent) begin
         s_axis_flow_tvalid <= #DRIVE 1;
@@ -412,8 +465,18 @@ module fwu_tb;
       end
     end
 
+    // The beat register takes a feature beat at its R handshake, so the slices' strobe is the next cycle
+    // and tready falls strobe_offset cycles after that
+    if (strobe_offset > 0 && cycle >= strobe_next && m_axi_refill_rvalid && seen_m_axi_refill_rready
+        && refill_kind == 2'(KIND_FEATURE)) begin
+      tready_low_from = cycle + strobe_offset;
+      tready_low_until = tready_low_from + strobe_hold;
+      strobe_trials[strobe_offset]++;
+      strobe_next = tready_low_until + 4;
+    end
+
     // output back-pressure
-    if (tready_force_low || cycle < tready_low_until) m_axis_warp_tready <= #DRIVE 0;
+    if (tready_force_low || (cycle >= tready_low_from && cycle < tready_low_until)) m_axis_warp_tready <= #DRIVE 0;
     else m_axis_warp_tready <= #DRIVE ($urandom_range(99) < tready_percent);
   end
 
@@ -627,6 +690,10 @@ module fwu_tb;
     if (data[position] !== value) fail($sformatf("STATUS[%0d] (%s) reads %0d, expected %0d", position, what, data[position], value));
   endtask
 
+  function automatic logic [31:0] reset_value(logic [7:0] address);
+    return address == PREFETCH ? PREFETCH_RESET : 32'h0;
+  endfunction
+
   // Writes a configuration register unless the bench knows it already holds the value
   task automatic set_register(input logic [7:0] address, input logic [31:0] value);
     if (shadow[address[5:2]] !== value) begin
@@ -642,20 +709,13 @@ module fwu_tb;
 
   // Frame programming and streaming
 
-  bit enable_setting = 0;
-  int reserve_setting = 4;
   bit reserve_lowered = 0;
-
-  function automatic logic [31:0] ctrl_value();
-    return {25'b0, 3'(reserve_setting), 3'b0, enable_setting};
-  endfunction
 
   task automatic program_frame(int serial);
     frame_t f;
     f = frames[serial];
-    reserve_setting = f.reserve;
     if (f.reserve < 4) reserve_lowered = 1;
-    set_register(CTRL, ctrl_value());
+    set_register(PREFETCH, f.reserve);
     set_register(FRAME_SIZE, {5'b0, 11'(f.height - 1), 5'b0, 11'(f.width - 1)});
     set_register(FEAT_BASE_LO, f.feat_base[31:0]);
     set_register(FEAT_BASE_HI, {24'b0, f.feat_base[39:32]});
@@ -697,9 +757,8 @@ module fwu_tb;
   endtask
 
   task automatic set_enable(bit enable);
-    enable_setting = enable;
-    lite_write(CTRL, ctrl_value());
-    shadow[0] = ctrl_value();
+    lite_write(CTRL, {31'b0, enable});
+    shadow[0] = {31'b0, enable};
   endtask
 
   function automatic int clamped_prefix(int serial, int count);
@@ -751,6 +810,105 @@ module fwu_tb;
     return serial;
   endfunction
 
+  // Refill times through REFILL_COUNT
+
+  bit     count_polling = 0;
+  int     count_value[$];
+  longint count_asked[$];
+  longint count_answered[$];
+
+  // Reads REFILL_COUNT back to back until count_polling falls, keeping for each read the cycle its
+  // address was taken and the cycle its data came back
+  task automatic poll_refill_count();
+    logic [31:0] data;
+    count_polling = 1;
+    while (count_polling) begin
+      lite_read(REFILL_COUNT, data, 1);
+      if (!lite_aborted) begin
+        count_value.push_back(int'(data));
+        count_asked.push_back(lite_read_accepted);
+        count_answered.push_back(cycle);
+      end
+    end
+  endtask
+
+  // A read returns the count from before an increment in its own sampling cycle, so the count reached
+  // a value after the last read below it was taken and no later than the first read at it returned
+  function automatic bit count_window(int value, output longint earliest, output longint latest);
+    earliest = -1;
+    latest = -1;
+    foreach (count_value[i]) begin
+      if (count_value[i] < value) begin
+        earliest = count_asked[i];
+      end else begin
+        latest = count_answered[i];
+        break;
+      end
+    end
+    return earliest >= 0 && latest >= 0;
+  endfunction
+
+  // Fill number n since rst_n turns its slot valid when REFILL_COUNT reaches n + 1, because fills end in
+  // request order. L is the fill's own wait from its first AR to its first beat, which for a tile queued
+  // behind another includes that tile's beats.
+  task automatic check_refill_time(int fill, string what);
+    longint earliest;
+    longint latest;
+    longint start;
+    int     latency;
+    int     bound;
+    if (fill < 0 || fill >= fill_start_key.size() || fill >= fill_first_beat_cycle.size()) begin
+      fail($sformatf("%s: no such fill", what));
+      return;
+    end
+    start = fill_start_cycle[fill];
+    latency = int'(fill_first_beat_cycle[fill] - start);
+    bound = latency + REFILL_EXTRA;
+    if (!count_window(fill + 1, earliest, latest)) begin
+      fail($sformatf("%s: REFILL_COUNT never seen reaching %0d", what, fill + 1));
+      return;
+    end
+    $display("%s: tile %s first AR at cycle %0d, L %0d, last beat %0d cycles after the AR, slot valid %0d to %0d cycles after it, bound %0d",
+             what, tile_name(fill_start_key[fill]), start, latency, fill_end_cycle[fill] - start,
+             earliest - start, latest - start, bound);
+    if (earliest - start > bound) begin
+      fail($sformatf("%s: tile %s turned valid at least %0d cycles after its first AR, bound %0d", what,
+                     tile_name(fill_start_key[fill]), earliest - start, bound));
+    end
+  endtask
+
+  // Place of a tile's first fill in the request order, from a given place on
+  function automatic int fill_index(longint key, int from = 0);
+    for (int i = from; i < fill_start_key.size(); i++) begin
+      if (fill_start_key[i] == key) return i;
+    end
+    return -1;
+  endfunction
+
+  // The fills from a given place on are exactly these tiles, each once, in any order
+  function automatic void expect_tile_group(int start, longint keys[$], string what);
+    int count;
+    for (int i = start; i < start + keys.size(); i++) begin
+      if (i >= fill_start_key.size()) begin
+        fail($sformatf("%s: only %0d of %0d tiles requested", what, i - start, keys.size()));
+        return;
+      end
+      count = 0;
+      foreach (keys[k]) begin
+        if (keys[k] == fill_start_key[i]) count++;
+      end
+      if (count == 0) fail($sformatf("%s: tile %s requested among the sample's tiles", what, tile_name(fill_start_key[i])));
+    end
+    foreach (keys[k]) begin
+      count = 0;
+      for (int i = start; i < start + keys.size() && i < fill_start_key.size(); i++) begin
+        if (fill_start_key[i] == keys[k]) count++;
+      end
+      if (count == 0) fail($sformatf("%s: tile %s not requested", what, tile_name(keys[k])));
+      if (count > 1) fail($sformatf("%s: tile %s requested %0d times", what, tile_name(keys[k]), count));
+    end
+  endfunction
+
   // Resets
 
   // rst_n low for exactly the minimum 16 cycles; the source offers probe beats meanwhile and the
@@ -784,7 +942,6 @@ module fwu_tb;
     lite_rst_n <= #DRIVE 0;
     repeat (4) @(posedge lite_clk);
     lite_rst_n <= #DRIVE 1;
-    enable_setting = 0;
     forget_registers();
   endtask
 
@@ -843,6 +1000,9 @@ module fwu_tb;
     flow_override[pixel_index(corner, 38, 28)] = pack_flow(64 * (23 - 38) + 32, 64 * (15 - 28) + 32);
     build_frame(corner, MODE_SMOOTH, 0, 20);
 
+    fork
+      poll_refill_count();
+    join_none
     set_enable(1);
     queue_frame(single);
     queue_frame(two_tile);
@@ -850,6 +1010,21 @@ module fwu_tb;
     wait_quiet();
 
     lookahead_lower_tile();
+    backlog_drain();
+    prefetch_during_hits();
+    count_polling = 0;
+
+    // single miss, then two tiles of one sample back to back
+    refill = fill_index(tile_key(single, 0, 0));
+    check_refill_time(refill, "single miss");
+    refill = fill_index(tile_key(two_tile, 0, 0));
+    expect_tile_group(refill, '{tile_key(two_tile, 0, 0), tile_key(two_tile, 1, 0)}, "two-tile sample");
+    check_refill_time(refill, "two-tile sample, first");
+    check_refill_time(refill + 1, "two-tile sample, second");
+    if (!output_cycle.exists(frames[two_tile].first_pixel) || refill + 1 >= fill_end_cycle.size()
+        || output_cycle[frames[two_tile].first_pixel] <= fill_end_cycle[refill + 1]) begin
+      fail("two-tile sample: the freeze did not end after both tiles");
+    end
 
     // From the first AR of the tile to the first pixel that uses it: memory latency, 138 beats,
     // eight cycles of unit pacing, three until the slot is valid, one for the stall, 16 stages
@@ -864,6 +1039,99 @@ module fwu_tb;
       $display("refill bound: %0d cycles at %0d cycles of memory latency", bound, memory_latency);
       if (refill > bound) fail($sformatf("refill took %0d cycles, bound %0d", refill, bound));
     end
+  endtask
+
+  // Pixel 0 misses tile (0,0) and every later pixel hits it, so the beats taken during the freeze drain
+  // at the sample spacing afterwards.
+  localparam int DRAIN_BEATS = 240;
+
+  task automatic backlog_drain();
+    int serial;
+    int x;
+    int y;
+    int first;
+    int backlog;
+    int interval;
+    int shortest;
+    int longest;
+    serial = new_frame(32, 16, 204);
+    for (int index = 0; index < 512; index++) begin
+      tile_order_pixel(32, 16, index, x, y);
+      flow_override[index] = pack_flow(64 * (random_between(0, 6) - x) + random_between(0, 63),
+                                       64 * (random_between(0, 6) - y) + random_between(0, 63));
+    end
+    build_frame(serial, MODE_SMOOTH);
+    first = frames[serial].first_pixel;
+
+    memory_latency = 40;
+    source_stop_index = DRAIN_BEATS;
+    queue_frame(serial);
+    while (source_serial != serial || source_index < DRAIN_BEATS || expected.size() > 0) @(posedge clk);
+    source_stop_index = -1;
+    wait_quiet();
+
+    // backlog at the end of the freeze
+    backlog = 0;
+    while (backlog + 1 < DRAIN_BEATS && accept_cycle[first + backlog + 1] < output_cycle[first]) backlog++;
+    $display("drain: %0d beats taken while pixel 0 waited for tile (0,0)", backlog);
+    if (backlog < 150) fail($sformatf("drain: only %0d beats taken during the freeze", backlog));
+
+    // samples leave at least the spacing apart, and hits at exactly that spacing
+    shortest = 1000;
+    longest = 0;
+    for (int i = 2; i <= backlog; i++) begin
+      interval = int'(output_cycle[first + i] - output_cycle[first + i - 1]);
+      if (interval < shortest) shortest = interval;
+      if (interval > longest) longest = interval;
+    end
+    $display("drain: outputs %0d to %0d cycles apart", shortest, longest);
+    if (shortest < HIT_CYCLES_PER_PIXEL) fail($sformatf("drain: two outputs %0d cycles apart", shortest));
+    if (longest > HIT_CYCLES_PER_PIXEL) fail($sformatf("drain: hits left up to %0d cycles apart", longest));
+
+    // no beat is taken until the backlog has drained
+    if (accept_cycle[first + backlog + 1] < output_cycle[first + backlog] - 24) begin
+      fail($sformatf("drain: pixel %0d taken at cycle %0d, while the backlog drained until cycle %0d", backlog + 1,
+                     accept_cycle[first + backlog + 1], output_cycle[first + backlog]));
+    end
+  endtask
+
+  // Pixel 0 misses tile (0,0), and the 60 beats behind it sample whole pixels of that tile, so each needs
+  // one pick and the lookahead runs ahead of the drain. It reaches pixel 61, which straddles tiles (1,0)
+  // and (2,0), and prefetches both back to back while the hits drain.
+  localparam int PREFETCH_PIXEL = 61;
+
+  task automatic prefetch_during_hits();
+    int serial;
+    int x;
+    int y;
+    int first;
+    int fill;
+    longint key;
+    serial = new_frame(32, 16, 205);
+    for (int index = 0; index < 512; index++) begin
+      tile_order_pixel(32, 16, index, x, y);
+      flow_override[index] = pack_flow(64 * (random_between(0, 7) - x), 64 * (random_between(0, 7) - y));
+    end
+    tile_order_pixel(32, 16, PREFETCH_PIXEL, x, y);
+    flow_override[PREFETCH_PIXEL] = pack_flow(64 * (15 - x) + 32, 64 * (3 - y));
+    build_frame(serial, MODE_SMOOTH);
+    first = frames[serial].first_pixel;
+    key = tile_key(serial, 1, 0);
+
+    memory_latency = 40;
+    source_stop_index = PREFETCH_PIXEL + 1;
+    queue_frame(serial);
+    while (!output_cycle.exists(first + PREFETCH_PIXEL) && cycle < MAX_CYCLES) @(posedge clk);
+    source_stop_index = -1;
+    wait_quiet();
+
+    fill = fill_index(key);
+    expect_tile_group(fill, '{key, tile_key(serial, 2, 0)}, "prefetch during hits");
+    if (fill < 0 || fill_start_cycle[fill] > output_cycle[first + PREFETCH_PIXEL - 8]) begin
+      fail("prefetch during hits: tile (1,0) was not requested ahead of its sample");
+    end
+    check_refill_time(fill, "prefetch during hits, first");
+    check_refill_time(fill + 1, "prefetch during hits, second");
   endtask
 
   // Pixel 1 samples the last row of tile (0,0) with a fractional y, so it also needs tile (0,1).
@@ -923,6 +1191,60 @@ module fwu_tb;
     tready_percent = 50;
     wait_quiet();
     held_compare();
+    strobe_pressure();
+  endtask
+
+  // Pixel 0 straddles tiles (0,0), (1,0), (0,1) and (1,1), and the beats taken during its freeze sample
+  // whole pixels of those tiles, so the lookahead runs ahead and prefetches (2,0), (3,0), (2,1) and (3,1)
+  // for pixels 100, 140, 180 and 220 at reserve 0. Their refills land while the backlog drains, and
+  // tready falls one, two or three cycles after a feature beat's strobe for a few cycles at a time.
+  task automatic strobe_pressure();
+    int serial;
+    int x;
+    int y;
+    int first;
+    int last_fill;
+    int prefetch_pixel [4] = '{100, 140, 180, 220};
+    serial = new_frame(32, 16, 304);
+    frames[serial].reserve = 0;
+    for (int index = 0; index < 512; index++) begin
+      tile_order_pixel(32, 16, index, x, y);
+      flow_override[index] = pack_flow(64 * (random_between(0, 15) - x), 64 * (random_between(0, 15) - y));
+    end
+    flow_override[0] = pack_flow(64 * 7 + 32, 64 * 7 + 32);
+    for (int i = 0; i < 4; i++) begin
+      flow_override[prefetch_pixel[i]] = flow_to_tile(serial, prefetch_pixel[i], 2 + i % 2, i / 2);
+    end
+    build_frame(serial, MODE_SMOOTH);
+    first = frames[serial].first_pixel;
+
+    memory_latency = 30;
+    arready_gap_percent = 0;
+    rvalid_gap_percent = 0;
+    source_gap_percent = 0;
+    tready_percent = 100;
+    queue_frame(serial);
+    while (!output_cycle.exists(first) && cycle < MAX_CYCLES) @(posedge clk);
+
+    // one trial per feature beat, at most one every few cycles, until the last prefetch has arrived
+    last_fill = fill_index(tile_key(serial, 3, 1));
+    for (int trial = 0; last_fill < 0 || last_fill >= fill_end_cycle.size(); trial++) begin
+      int done;
+      strobe_offset = 1 + trial % 3;
+      strobe_hold = 2 + trial % 7;
+      done = strobe_trials[strobe_offset];
+      while (strobe_trials[strobe_offset] == done && (last_fill < 0 || last_fill >= fill_end_cycle.size())) begin
+        @(posedge clk);
+        last_fill = fill_index(tile_key(serial, 3, 1));
+      end
+    end
+    strobe_offset = 0;
+    wait_quiet();
+    $display("strobe pressure: tready fell 1, 2 and 3 cycles after a strobe %0d, %0d and %0d times",
+             strobe_trials[1], strobe_trials[2], strobe_trials[3]);
+    for (int offset = 1; offset <= 3; offset++) begin
+      if (strobe_trials[offset] < 10) fail($sformatf("strobe pressure: only %0d trials %0d cycles after a strobe", strobe_trials[offset], offset));
+    end
   endtask
 
   // Back-pressure that freezes the pipeline in the cycle a sample reaches the compare stage. The
@@ -1361,9 +1683,12 @@ module fwu_tb;
   endtask
 
   task automatic test_registers();
-    logic [31:0] masks [10] = '{32'h0000_0071, 32'h07FF_07FF, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FF00,
-                                32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF, 32'h0000_FFFF, 32'hFFFF_FFFF};
-    logic [31:0] model [10];
+    logic [7:0]  writable [11] = '{CTRL, FRAME_SIZE, FEAT_BASE_LO, FEAT_BASE_HI, BFLOW_BASE_LO, BFLOW_BASE_HI,
+                                   CONF_BASE_LO, CONF_BASE_HI, ALPHA, BETA, PREFETCH};
+    logic [31:0] masks [11] = '{32'h0000_0001, 32'h07FF_07FF, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FF00,
+                                32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF, 32'h0000_FFFF, 32'hFFFF_FFFF,
+                                32'h0000_0007};
+    logic [31:0] model [11];
     logic [31:0] data;
     logic [31:0] byte_mask;
     logic [3:0]  strobe;
@@ -1376,14 +1701,14 @@ module fwu_tb;
     longint      accepted_before;
 
     // reset values, mapped and unmapped
-    for (int address = 0; address < 256; address += 4) expect_register(8'(address), address == 0 ? CTRL_RESET : 0, " at reset");
+    for (int address = 0; address < 256; address += 4) expect_register(8'(address), reset_value(8'(address)), " at reset");
 
     // masks of the configuration registers
-    for (int i = 0; i < 10; i++) begin
-      lite_write(8'(4 * i), 32'hFFFF_FFFF);
-      expect_register(8'(4 * i), masks[i], " after writing ones");
-      lite_write(8'(4 * i), 32'h0);
-      expect_register(8'(4 * i), 0, " after writing zero");
+    for (int i = 0; i < 11; i++) begin
+      lite_write(writable[i], 32'hFFFF_FFFF);
+      expect_register(writable[i], masks[i], " after writing ones");
+      lite_write(writable[i], 32'h0);
+      expect_register(writable[i], 0, " after writing zero");
       model[i] = 0;
     end
 
@@ -1391,19 +1716,23 @@ module fwu_tb;
     lite_jitter = 1;
     for (int round = 0; round < 30; round++) begin
       int i;
-      i = $urandom_range(9);
+      i = $urandom_range(10);
       data = $urandom;
       strobe = 4'($urandom);
       byte_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
-      lite_write(8'(4 * i), data, strobe);
+      lite_write(writable[i], data, strobe);
       model[i] = ((model[i] & ~byte_mask) | (data & byte_mask)) & masks[i];
-      expect_register(8'(4 * i), model[i], " after a strobed write");
+      expect_register(writable[i], model[i], " after a strobed write");
     end
 
     // read-only, status and unmapped offsets take no writes
-    for (int address = 8'h28; address < 256; address += 4) lite_write(8'(address), 32'hFFFF_FFFF);
-    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), model[i], " after writes to other offsets");
-    for (int address = 8'h28; address < 8'h40; address += 4) expect_register(8'(address), 0, " after a write");
+    for (int address = 8'h28; address < 256; address += 4) begin
+      if (8'(address) != PREFETCH) lite_write(8'(address), 32'hFFFF_FFFF);
+    end
+    for (int i = 0; i < 11; i++) expect_register(writable[i], model[i], " after writes to other offsets");
+    for (int address = 8'h28; address < 8'h40; address += 4) begin
+      if (8'(address) != PREFETCH) expect_register(8'(address), 0, " after a write");
+    end
     lite_jitter = 0;
 
     // A read and a write in the same cycle: the read returns the value before the write
@@ -1550,12 +1879,13 @@ module fwu_tb;
     @(posedge clk);
     lite_reset();
     lite_read(CTRL, data, 1);
-    if (lite_aborted || data != CTRL_RESET) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
+    if (lite_aborted || data != 0) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
     repeat (8) @(posedge clk);
     accepted_before = beats_accepted;
     repeat (200) @(posedge clk);
     if (beats_accepted != accepted_before) fail("flow beats taken after lite_rst_n cleared CTRL.ENABLE");
-    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), i == 0 ? CTRL_RESET : 0, " after lite_rst_n");
+    for (int i = 0; i < 10; i++) expect_register(8'(4 * i), 0, " after lite_rst_n");
+    expect_register(PREFETCH, PREFETCH_RESET, " after lite_rst_n");
     expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT after lite_rst_n)");
     set_enable(1);
     wait_quiet();
@@ -1598,7 +1928,7 @@ module fwu_tb;
           repeat (offset > 0 ? offset : 0) @(posedge clk);
           lite_reset();
           lite_read(CTRL, data, 1);
-          if (lite_aborted || data != CTRL_RESET) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
+          if (lite_aborted || data != 0) fail($sformatf("CTRL reads %08h after lite_rst_n", data));
         end
       join
       write_taken = lite_write_address_done && lite_write_data_done;
@@ -1773,7 +2103,7 @@ module fwu_tb;
   localparam int QUEUE_HITS = 16;
   localparam int QUEUE_SAMPLE = 16 + QUEUE_HITS;
   localparam int QUEUE_WAIT_LIMIT = 20000;
-  localparam int QUEUE_LATENCY = 140;
+  localparam int QUEUE_LATENCY = 50;
 
   // Integer flow from a pixel to the middle of a tile, so that the sample needs that tile alone
   function automatic logic [31:0] flow_to_tile(int serial, int index, int tile_x, int tile_y);
@@ -1844,8 +2174,7 @@ module fwu_tb;
     queue_frame(serial);
     wait_started(serial);
     if (restore_reserve) begin
-      reserve_setting = 4;
-      set_register(CTRL, ctrl_value());
+      set_register(PREFETCH, 4);
     end
     while (source_serial != serial || source_index < 16 || expected.size() > 0) @(posedge clk);
     repeat (20) @(posedge clk);
@@ -1929,13 +2258,132 @@ module fwu_tb;
     end
   endtask
 
+  // Frame N at reserve 0 ends with a held output while the lookahead reads its last nine samples, each
+  // with a tile of its own (T1 to T9), so prefetch fills the queue with T1 to T8 and drops T9. Frame N+1's
+  // first beat, taken meanwhile, stages reserve 4. Its first sample straddles four tiles, and the next
+  // four samples need a new tile each; they are offered only once the four demand tiles are requested.
+  // With four entries taken and reserve 4, the lookahead must drop their requests.
+  localparam int TAIL_TILES = 9;
+
+  task automatic reserve_between_frames();
+    int     tail;
+    int     next;
+    int     tail_start;
+    int     first_start;
+    int     next_start;
+    int     fill;
+    longint tail_keys[$];
+    longint demand_keys[$];
+    longint deadline;
+    longint demand_end;
+    int     tile_x [TAIL_TILES] = '{1, 2, 3, 4, 0, 1, 2, 3, 4};
+    int     tile_y [TAIL_TILES] = '{0, 0, 0, 0, 1, 1, 1, 1, 1};
+
+    tail = new_frame(40, 16, 1206);
+    frames[tail].reserve = 0;
+    tail_start = 640 - TAIL_TILES;
+    for (int i = 0; i < tail_start; i++) flow_override[i] = flow_to_tile(tail, i, 0, 0);
+    for (int k = 0; k < TAIL_TILES; k++) begin
+      flow_override[tail_start + k] = flow_to_tile(tail, tail_start + k, tile_x[k], tile_y[k]);
+      tail_keys.push_back(tile_key(tail, tile_x[k], tile_y[k]));
+    end
+    build_frame(tail, MODE_SMOOTH);
+
+    next = new_frame(32, 16, 1207);
+    frames[next].reserve = 4;
+    flow_override[0] = pack_flow(64 * 7 + 32, 64 * 7 + 32);
+    for (int i = 1; i <= 4; i++) flow_override[i] = flow_to_tile(next, i, 2 + (i - 1) % 2, (i - 1) / 2);
+    build_frame(next, MODE_SMOOTH, 0, 40);
+    demand_keys = '{tile_key(next, 0, 0), tile_key(next, 1, 0), tile_key(next, 0, 1), tile_key(next, 1, 1)};
+
+    // frame N up to its last hits
+    memory_latency = QUEUE_LATENCY;
+    deadline = cycle + QUEUE_WAIT_LIMIT;
+    hold_serial = next;
+    hold_index = 1;
+    source_stop_index = tail_start - QUEUE_HITS;
+    queue_frame(tail);
+    while (source_serial != tail || source_index < tail_start - QUEUE_HITS || expected.size() > 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_start = fill_start_key.size();
+
+    // hits and the tail behind held output, then frame N+1's first beat
+    tready_force_low = 1;
+    source_stop_index = -1;
+    queue_frame(next);
+    wait_first_request(tail_keys[0], deadline, "tail prefetch");
+    repeat (64) @(posedge clk);
+    if (!frame_started.exists(next)) fail("reserve change: frame N+1's first beat not taken while the output was held");
+    tready_force_low = 0;
+
+    // frame N+1: its four demand tiles first, then four beats for the lookahead
+    while (fill_start_key.size() <= first_start + TAIL_TILES && cycle < deadline) @(posedge clk);
+    next_start = first_start + TAIL_TILES;
+    hold_index = 5;
+    while ((fill_end_key.size() <= next_start + 3 || fill_end_cycle.size() <= next_start + 3) && cycle < deadline) @(posedge clk);
+    hold_serial = -1;
+    wait_quiet();
+
+    // Frame N keeps reserve 0: T1 to T8 are requested before the tile ahead of each has arrived, and T9,
+    // dropped at a full queue, only after T8 has.
+    for (int k = 0; k < TAIL_TILES; k++) begin
+      fill = first_start + k;
+      if (fill >= fill_start_key.size() || fill_start_key[fill] != tail_keys[k]) begin
+        fail($sformatf("reserve change: request %0d of frame N's tail is not tile %s", k + 1, tile_name(tail_keys[k])));
+        break;
+      end
+      if (k > 0 && k < 8 && fill_start_cycle[fill] >= fill_end_cycle[fill - 1]) begin
+        fail($sformatf("reserve change: T%0d requested after T%0d had arrived, so frame N did not prefetch 8 tiles", k + 1, k));
+      end
+      if (k == 8 && fill_start_cycle[fill] <= fill_end_cycle[fill - 1]) begin
+        fail("reserve change: T9 requested before T8 had arrived, though the queue was full");
+      end
+    end
+
+    // Frame N+1 runs at reserve 4: its four tiles in any order, nothing prefetched while they fill, and the
+    // freeze ends once all four are back.
+    expect_tile_group(next_start, demand_keys, "reserve change, first sample of frame N+1");
+    if (next_start + 3 < fill_end_cycle.size()) begin
+      demand_end = fill_end_cycle[next_start + 3];
+      for (int i = 1; i <= 4; i++) begin
+        longint key;
+        pixel_t p;
+        p = pixels[frames[next].first_pixel + i];
+        key = tile_key(next, int'(p.tiles[7:0]), int'(p.tiles[15:8]));
+        fill = fill_index(key, next_start);
+        if (fill < 0) begin
+          fail($sformatf("reserve change: tile %s of pixel %0d never requested", tile_name(key), i));
+        end else if (fill_start_cycle[fill] <= demand_end) begin
+          fail($sformatf("reserve change: tile %s of pixel %0d requested at cycle %0d, before the first sample's tiles were back (cycle %0d)",
+                         tile_name(key), i, fill_start_cycle[fill], demand_end));
+        end
+      end
+      if (output_cycle[frames[next].first_pixel] <= demand_end) fail("reserve change: pixel 0 of frame N+1 left before its tiles were back");
+    end
+    $display("reserve change: frame N's tail requested from cycle %0d, frame N+1's first sample from cycle %0d, pixel 0 out at cycle %0d",
+             fill_start_cycle[first_start], fill_start_cycle[next_start], output_cycle[frames[next].first_pixel]);
+  endtask
+
   task automatic test_refill_queue();
+    // A plain enable leaves the reserve at its reset value. The shadow takes the value read back, so the
+    // first frame runs without a write to PREFETCH.
     set_enable(1);
+    expect_register(PREFETCH, PREFETCH_RESET, " after CTRL = 0x1");
+    shadow[PREFETCH[5:2]] = PREFETCH_RESET;
+    freeze_latency = QUEUE_LATENCY;
+    freeze_watch = 1;
     full_queue_frame(1201, 4, 0);
     full_queue_frame(1202, 0, 1);
     full_queue_frame(1203, 4, 0);
     full_queue_frame(1204, 7, 0);
     full_queue_frame(1205, 2, 0);
+    reserve_between_frames();
+    freeze_watch = 0;
+    for (int reserve = 0; reserve < 8; reserve++) begin
+      if (freeze_longest[reserve] > 0) begin
+        $display("longest freeze at reserve %0d: %0d cycles, bound %0d", reserve, freeze_longest[reserve], freeze_limit(reserve));
+      end
+    end
   endtask
 
   // Run

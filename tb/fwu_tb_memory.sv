@@ -16,7 +16,8 @@ module fwu_tb_memory
   input  logic         rready,
   output logic [255:0] rdata,
   output logic [1:0]   rresp,
-  output logic         rlast
+  output logic         rlast,
+  output logic [1:0]   rkind
 );
 
   typedef struct {
@@ -215,6 +216,7 @@ module fwu_tb_memory
     rdata = '0;
     rresp = 0;
     rlast = 0;
+    rkind = 0;
   end
 
   // Inputs as they stand before the next rising edge
@@ -262,6 +264,7 @@ module fwu_tb_memory
 
       // read data channel
       if (rvalid && seen_rready) begin
+        if (beat_in_burst == 0 && bursts[0].order == 0) fill_first_beat_cycle.push_back(cycle);
         beat_in_burst++;
         if (beat_in_burst == bursts[0].beats) begin
           if (bursts[0].order == 13) begin
@@ -284,6 +287,7 @@ module fwu_tb_memory
           rdata <= #DRIVE beat_data(bursts[0], beat_in_burst);
           rresp <= #DRIVE beat_response(bursts[0].kind);
           rlast <= #DRIVE (beat_in_burst == bursts[0].beats - 1);
+          rkind <= #DRIVE 2'(bursts[0].kind);
         end else begin
           rvalid <= #DRIVE 0;
           rlast <= #DRIVE 0;

@@ -73,6 +73,7 @@ package fwu_tb_pkg;
   longint fill_start_cycle[$];
   longint fill_end_key[$];
   longint fill_end_cycle[$];
+  longint fill_first_beat_cycle[$];
   int     error_beats_sent = 0;
   int     head_burst_beats = 0;
   int     head_burst_beat = 0;
