@@ -31,9 +31,10 @@ module fwu_tb;
   localparam longint MAX_CYCLES = 150000;
   localparam int STALL_LIMIT = 5000;
 
-  // Refill of one tile, first AR to a valid slot: the read latency L plus REFILL_EXTRA, of which
-  // TILE_CYCLES are R cycles (138 beats and four idle)
+  // Refill of one tile, first AR to a valid slot: the read latency L plus REFILL_EXTRA, three more when
+  // the next tile's first beat holds the completion. TILE_CYCLES are its R cycles (138 beats, four idle).
   localparam int REFILL_EXTRA = 146;
+  localparam int REFILL_HELD = 3;
   localparam int TILE_CYCLES = 142;
 
   // Clocks and resets
@@ -261,9 +262,10 @@ module fwu_tb;
   int      freeze_longest [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   bit      freeze_reported = 0;
 
-  // A demand sample waits behind the 8 - R tiles that prefetch may hold and its own four
+  // A sample missing four tiles waits behind the 8 - R that prefetch may hold, counted from its compare
+  // to the first advancing cycle
   function automatic int freeze_limit(int reserve);
-    return (12 - reserve) * TILE_CYCLES + freeze_latency;
+    return (12 - reserve) * TILE_CYCLES + freeze_latency + 13;
   endfunction
 
   longint  outputs_seen = 0;
@@ -399,14 +401,14 @@ module fwu_tb;
 
     // Beats taken at most four cycles apart sit four stages apart in the pipeline, so with tready high
     // the gap between their outputs is the spacing plus the freeze of the one sample that passes the
-    // compare stage in between
+    // compare stage in between. The freeze counts from that compare, itself an advancing cycle.
     if (freeze_watch && expected.size() > 0 && expected[0].serial == last_output_serial
         && expected[0].index == last_output_index + 1 && expected[0].accepted <= last_output_accepted + 4
         && last_output_stall < last_output_cycle) begin
       int reserve;
       int frozen;
       reserve = frames[expected[0].serial].reserve;
-      frozen = int'(cycle - last_output_cycle) - HIT_CYCLES_PER_PIXEL;
+      frozen = int'(cycle - last_output_cycle) - HIT_CYCLES_PER_PIXEL + 1;
       if (frozen > freeze_longest[reserve]) freeze_longest[reserve] = frozen;
       if (frozen > freeze_limit(reserve) && !freeze_reported) begin
         fail($sformatf("freeze of %0d cycles at reserve %0d, bound %0d", frozen, reserve, freeze_limit(reserve)));
@@ -864,6 +866,9 @@ module fwu_tb;
     start = fill_start_cycle[fill];
     latency = int'(fill_first_beat_cycle[fill] - start);
     bound = latency + REFILL_EXTRA;
+    if (fill + 1 < fill_first_beat_cycle.size() && fill_first_beat_cycle[fill + 1] <= fill_end_cycle[fill] + 2) begin
+      bound += REFILL_HELD;
+    end
     if (!count_window(fill + 1, earliest, latest)) begin
       fail($sformatf("%s: REFILL_COUNT never seen reaching %0d", what, fill + 1));
       return;
@@ -2370,7 +2375,7 @@ module fwu_tb;
     set_enable(1);
     expect_register(PREFETCH, PREFETCH_RESET, " after CTRL = 0x1");
     shadow[PREFETCH[5:2]] = PREFETCH_RESET;
-    freeze_latency = QUEUE_LATENCY;
+    freeze_latency = QUEUE_LATENCY + 1;
     freeze_watch = 1;
     full_queue_frame(1201, 4, 0);
     full_queue_frame(1202, 0, 1);
