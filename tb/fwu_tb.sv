@@ -1202,7 +1202,8 @@ module fwu_tb;
   // Pixel 0 straddles tiles (0,0), (1,0), (0,1) and (1,1), and the beats taken during its freeze sample
   // whole pixels of those tiles, so the lookahead runs ahead and prefetches (2,0), (3,0), (2,1) and (3,1)
   // for pixels 100, 140, 180 and 220 at reserve 0. Their refills land while the backlog drains, and
-  // tready falls one, two or three cycles after a feature beat's strobe for a few cycles at a time.
+  // tready falls one, two or three cycles after a feature beat's strobe for a few cycles at a time. The
+  // second half of the frame samples anywhere in it, so a lost write shows in the data.
   task automatic strobe_pressure();
     int serial;
     int x;
@@ -1214,7 +1215,8 @@ module fwu_tb;
     frames[serial].reserve = 0;
     for (int index = 0; index < 512; index++) begin
       tile_order_pixel(32, 16, index, x, y);
-      flow_override[index] = pack_flow(64 * (random_between(0, 15) - x), 64 * (random_between(0, 15) - y));
+      if (index < 256) flow_override[index] = pack_flow(64 * (random_between(0, 15) - x), 64 * (random_between(0, 15) - y));
+      else flow_override[index] = pack_flow(random_between(0, 64 * 31 - 1) - 64 * x, random_between(0, 64 * 15 - 1) - 64 * y);
     end
     flow_override[0] = pack_flow(64 * 7 + 32, 64 * 7 + 32);
     for (int i = 0; i < 4; i++) begin
