@@ -81,6 +81,46 @@ A probe outside the repository agrees with these bounds. Over the twelve runs an
 frame started at least 19 cycles after the last cycle with S6 occupied, and the last lookahead pick came at
 most 10 cycles after it. The closest pick to a frame start was 9 cycles before it, in ``test=occlusion``.
 
+Tests of the two refill changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the PREFETCH register and the specification's refill and freeze figures, the bench gained its checks
+for the two refill changes inside existing runs (misses, backpressure, registers, resets and refill_queue),
+so it still has twelve. ``signoff run signoff/fwu_top.toml --only lock,design,bench,coverage,mutants`` on the
+final bench passed every part it ran (a run before the last strobe-frame change gave the same counts)::
+
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    PASS  mutants      2 of 2 items passed, 331 s
+            note: survivor 98 (control): rtl/fwu_tile_cache.sv:321: '!frame_start' stuck at 1, in the logic of u_tile_cache.prefetch
+
+Coverage is 100% of 811 lines and 184 branches (the PREFETCH register adds lines to the register block). The
+draw catches 30 of 30 and 19 of 20, with draw 95 set aside and draw 98 surviving as before. The argument
+above still holds, because neither the lookahead nor the pipeline from S6 to the output register changed.
+The new checks kill no mutant that the draw did not already kill, so we also ran each against a fault of
+its own in a local copy of the RTL, or against a wrong expectation in a local copy of the bench.
+
+=======================================================  ===============================================
+fault or wrong expectation                               failing check (run)
+=======================================================  ===============================================
+PREFETCH resets to 0, cache reserve taken from CTRL      PREFETCH after CTRL = 0x1, request order of the
+                                                         first frame, frame N+1's next tiles
+                                                         (refill_queue)
+cache takes the live PREFETCH instead of the frame's     T5 to T8 requested after the tile ahead arrived
+                                                         (refill_queue)
+slot valid four cycles late                              two-tile sample, first tile (misses)
+flow queue takes beats with up to 8 waiting              backlog drain, beat taken while it drained
+                                                         (misses)
+slice read ignores ``stall``                             data of the strobe back-pressure frame alone
+                                                         (backpressure)
+refill bound 136 instead of 146, freeze bound on         refill times, freeze watchdog, tile group,
+6 - R tiles, wrong tile in a group, spacing of 5         drain spacing (misses, refill_queue)
+=======================================================  ===============================================
+
+The refill times come from REFILL_COUNT read back to back, about ten cycles apart, so a slot that turns valid
+a few cycles late can escape a single fill's check. The fault of four cycles was caught on the two-tile
+sample and not on the single miss.
+
 Consistency unit
 ----------------
 
@@ -196,6 +236,7 @@ warp slice        first                                   28 of 30     18 of 20
 warp slice        with occlusion and the rounding frames  28 of 30     18 of 20
 top               128-bit slice refill port               30 of 30     19 of 20
 warp slice        128-bit slice refill port               30 of 30     18 of 20
+top               tests of the two refill changes         30 of 30     19 of 20
 ================  ======================================  ===========  =============
 
 The unit's row in the pending list now covers nothing, and its sign-off fails on that until the row is removed.
