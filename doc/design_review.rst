@@ -107,14 +107,14 @@ registers, resets, golden, random) and the project's own runs named in the table
      - high
      - With the reserve in CTRL[6:4], the usual enable, a write of 0x1 to CTRL, sets the reserve to 0 and silently lets prefetch fill the refill queue.
      - The reserve moves to a register of its own, PREFETCH at 0x38 ([2:0] RESERVE, reset value 4, ``lite_clk`` domain, staged at the first beat), and CTRL keeps ENABLE alone.
-     - refill_queue (register default after a CTRL write)
-     - test to be written; the bench of the previous testbench keeps every pixel, and its registers run fails only where it expects 0x38 unused
+     - refill_queue, registers, resets
+     - the named runs pass on the RTL; they fail on a local copy whose PREFETCH resets to 0
    * - DR-16
      - medium
      - The specification's example of a full queue, a miss on a tile that the lookahead has not reached, cannot happen: the prefetches then belong to earlier samples, which leave S6 only with their fills ended.
      - The specification states that every queued tile is needed by a sample that has not yet left S6, and the two real routes: the lookahead passed the sample and dropped its tile, or the tile was evicted before use, and in both the lookahead took the freed entries for later samples.
      - refill_queue
-     - test to be written; a monitor on the bench's runs found the latest prefetch with its sample in S6
+     - the named run passes on the RTL; the invariant itself is argued, and checked only by a local monitor
    * - DR-17
      - medium
      - The models section and the pipeline model cover neither the reset-value claim nor a queue full of prefetches with a demand miss waiting.
@@ -125,20 +125,20 @@ registers, resets, golden, random) and the project's own runs named in the table
      - medium
      - In A0 the full-queue wait shows at no port: STATUS[2] reads 0, the order of a sample's ARs is not defined, and the lookahead's choices are not specified, so a testbench cannot tell a right wait from a wrong one.
      - The interface says that the order of a sample's refills and the lookahead's choices are free, and that A0 checks the wait only by a white-box cover on ``demand_miss_waiting``.
-     - refill_order
-     - test to be written
+     - misses, refill_queue (a sample's tiles in any order, none missing, extra or repeated)
+     - the named runs pass on the RTL
    * - DR-19
      - medium
      - The A1 trigger and the use of a freed entry were loose: whether an entry freed in cycle t serves an attempt in t, and whether a prefetch of the sample's own tile taking the last entry counts as a full-queue miss.
      - A full-queue miss is a needed tile still absent at the allocation's second compare with all eight entries taken. An entry serves attempts from the cycle in which its slot turns valid (t+1), as in the RTL. The meeting case names a prefetch of another tile.
      - refill_queue
-     - test to be written
+     - the run passes on the RTL; the cycle in which a freed entry first serves an attempt shows at no port and was checked against the RTL only
    * - DR-20
      - low
      - The reset-value claim was argued within one frame, and the discarded state's reachability was not stated.
      - The refill queue is empty at every frame start, abandoned frames included, so the claim holds frame after frame whatever the reserve before. The discarded state is not reached in the design and is kept for the models and as a safeguard.
-     - refill_queue (reserve changed from frame to frame)
-     - test to be written; no frame start with a running fill in the bench's runs
+     - refill_queue (reserve 0, then 4 in the next frame)
+     - the run passes on the RTL; it fails on a local copy that uses the live PREFETCH instead of the frame's copy
    * - DR-21
      - low
      - The pick order did not say that nothing is picked while the only waiting demand tile is being allocated, the rule that the RTL and the model follow.
@@ -149,32 +149,32 @@ registers, resets, golden, random) and the project's own runs named in the table
      - low
      - The freeze of a four-tile miss behind queued prefetches was not bounded, and the flow queue section gives about 600 cycles.
      - The bound is (12 - R) x 142 + L + 13 cycles from the compare at a reserve R, 1,149 + L at the reset value, with the memory assumptions stated.
-     - freeze_bound
-     - test to be written
+     - refill_queue (watchdog on the longest freeze)
+     - passes: 1,224 cycles at a reserve of 0 against a bound of 1,768 (L = 51); a freeze while the pipeline fills is not timed
    * - DR-23
      - high
      - Tiles T and T+1 back to back: T+1's first backward-flow beat enters the unit's staging buffer as T completes, and ``refill_ready`` is low in the cycle in which T's slot should turn valid.
      - The RTL holds the completion until ``refill_ready`` is high, so it is not lost. The specification says so and gives the true bound: valid at A+7 at the latest, refill at most L + 149 cycles, and a discarded slot freed in that same cycle. The refill model covers the case and checks that every completion reaches valid.
-     - refill_back_to_back, ``make model``
-     - test to be written; model: no error, the new cover reached; on the bench the latest completion came at A+6
+     - misses (two tiles back to back, a prefetched pair during hits), ``make model``
+     - the run passes on the RTL and fails on a local copy whose slot turns valid 4 cycles late; REFILL_COUNT is read about 10 cycles apart, so a fill a few cycles late can escape one check
    * - DR-24
      - medium
      - The stall's effect on refill writes was not stated: which clock gates the refill path uses, and whether the bank ce, write enable and address select are stall endpoints.
      - The refill path's gates are enabled only by the strobe and its one-cycle delay. A write goes in any cycle without a read, and the bank ce, write enable and address select are stall endpoints within the partition's budget.
-     - refill_backpressure
-     - test to be written
+     - backpressure (tready falls 1, 2 and 3 cycles after a feature strobe)
+     - the run passes on the RTL and fails on a local copy whose slice read ignores the stall
    * - DR-25
      - high
      - The spacing rule as worded allows a pipeline read in t+1 after a read in t that has not yet loaded S4, which would bring two samples to S12 a cycle apart and let a refill write land after its slot turned valid.
      - The RTL never reads in the cycle after a read, so samples are at least four advancing cycles apart. The specification states the rule exactly and cites it as the write buffer's invariant.
-     - backlog_drain
-     - test to be written; on the bench reads of a slice were at least four cycles apart
+     - misses (backlog drain after a one-tile freeze)
+     - the run passes on the RTL and fails on a local copy whose flow queue lets 8 beats wait
    * - DR-26
      - low
      - The two documents gave the refill latency with different end points, as "about" in one.
      - Both give it from the first AR to the slot turning valid (counted in REFILL_COUNT), as an upper bound.
-     - refill_latency
-     - test to be written
+     - misses (one miss, first AR to the REFILL_COUNT increment)
+     - passes, with L taken per tile from its own first AR to that burst's first beat, as the specification now defines it
    * - DR-27
      - low
      - The even pixel's path from the beat register at the west end, about 230 um along the spine and through a split's multiplexer into slice 3, had no budget row, and "every partition input comes from a register of the top" no longer held literally.

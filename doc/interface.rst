@@ -346,7 +346,8 @@ to the first advancing cycle                      ``PREFETCH.RESERVE``
 ================================================= ===================================================
 
 The hit figures hold in steady state, with every needed tile resident and ``m_axis_warp_tready`` high. L is the
-read latency in cycles from an AR to its first beat. The refill and freeze figures take a memory that accepts
+time in cycles from a tile's first AR to that burst's first beat, so it includes the beats of earlier tiles
+still ahead of it on R. The refill and freeze figures take a memory that accepts
 every AR at once, returns a beat in every cycle with ``rready`` high and has L of at most 54 cycles. A miss
 holds the pipeline until the tile has arrived. With general motion a new row of output tiles needs about two
 new input tiles per output tile, so the sustained rate is set by the refill bandwidth rather than by the lanes.

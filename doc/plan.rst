@@ -359,8 +359,9 @@ slot discarded at a frame start turns free in the cycle in which it would have t
 entry ends in that cycle too.
 
 The refill time runs from the tile's first AR to its slot turning valid, the cycle in which ``REFILL_COUNT``
-counts it. It is at most L + 146 cycles, L being the read latency from an AR to its first beat: 138 beats, four
-idle cycles, the strobe register and the four cycles of the valid rule. When the next tile's first backward-flow
+counts it. It is at most L + 146 cycles, L being the time from the tile's first AR to that burst's first beat,
+which includes any beats of earlier tiles still ahead of it on R: 138 beats, four idle cycles, the strobe
+register and the four cycles of the valid rule. When the next tile's first backward-flow
 beat holds the completion, it is at most L + 149. These figures take a memory that accepts every AR at once and
 returns a beat in every cycle with ``rready`` high. The requirement's 150 cycles corresponds to L of about 4.
 Eight outstanding bursts keep R busy as long as L is at most about 54 cycles. A burst's AR goes out when the
