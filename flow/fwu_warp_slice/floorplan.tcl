@@ -19,6 +19,11 @@ set cell_area [standard_cell_area]
 set utilization 0.54
 set free_area [expr {$cell_area / $utilization}]
 set core_width [expr {ceil(($free_area + 4 * $bank_width * $bank_height) / $core_height / $site_width) * $site_width}]
+
+# The top's floorplan is drawn around a slice of 61.83 x 169.29 um, sized for the 18,972 cells of the first
+# synthesis. The 128-bit refill port took the slice to 18,613 cells, which would narrow it by half a micron,
+# so the core keeps its width and the slice starts a little under 54%.
+set core_width [expr {max($core_width, 60.750)}]
 puts [format "core %.3f x %.3f um, cell area %.1f um2" $core_width $core_height $cell_area]
 set margin [die_and_core $core_width $core_height]
 source $platform/openRoad/make_tracks.tcl
@@ -45,21 +50,25 @@ foreach {index x y orientation} [list \
 
 # Pins
 # Everything enters from the spine on the north edge. Refill data, which carries the even and then the odd
-# pixel of a beat, lands over the west banks, and the sample bundle and the results sit over the logic column.
-lassign [ports_of {
-  {refill_data 0 127}
-  {refill_valid} {refill_slot} {refill_pair}
-  {sample_valid} {sample_rotate} {sample_addr} {sample_weight}
-  {stall} {clk} {rst_n} {scan_en} {scan_in} {scan_out}
-  {result_data}
-}] pins rest
-if {[llength $rest]} {
-  error "[llength $rest] pins without a place on the north edge, such as [lindex $rest 0]"
-}
+# pixel of a beat, stands over the west banks, so that each wire can drop on M5 over the bank to the
+# registers at the banks' pins. The sample bundle, the controls and the results stand over the logic column.
 set pin_pitch 0.096
-set die_width [expr {$core_width + 2 * $margin}]
-set first [expr {0.016 + $pin_pitch * round(($die_width - [llength $pins] * $pin_pitch) / 2 / $pin_pitch)}]
-place_edge_pins north M5 $first $pin_pitch $pins
+set west_banks_x [expr {$margin + $bank_width / 2}]
+set column_x [expr {$margin + $core_width / 2}]
+set placed 0
+foreach {groups centre} [list \
+    {{refill_data 0 127}} $west_banks_x \
+    {{refill_valid} {refill_slot} {refill_pair} {sample_valid} {sample_rotate} {sample_addr} {sample_weight}
+     {stall} {clk} {rst_n} {scan_en} {scan_in} {scan_out} {result_data}} $column_x] {
+  set pins [lindex [ports_of $groups] 0]
+  set first [expr {0.016 + $pin_pitch * round(($centre - ([llength $pins] - 1) * $pin_pitch / 2 - 0.016) / $pin_pitch)}]
+  place_edge_pins north M5 $first $pin_pitch $pins
+  incr placed [llength $pins]
+}
+set rest [lindex [ports_of {}] 1]
+if {[llength $rest] != $placed} {
+  error "[expr {[llength $rest] - $placed}] pins without a place on the north edge"
+}
 
 # Taps and endcaps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -16,6 +16,11 @@ if {[info exists route_layer_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+if {[info exists route_region_adjustments]} {
+  foreach {layer region adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
 set congestion $build/reports/5_congestion.rpt
 
 # Global route

@@ -1,4 +1,5 @@
-# Placement, after the level's own settings: place_density, scan_chains, spare_anchors
+# Placement, after the level's own settings: place_density, scan_chains, spare_anchors, and optionally a
+# place_port_buffers procedure that moves port buffers after buffering
 
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan.tcl]
@@ -26,6 +27,9 @@ set chains [stitch_scan_chains $scan_chains 500]
 # spares and the chains were drawn in the database, so the parasitics are estimated again first.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+if {[llength [info procs place_port_buffers]]} {
+  place_port_buffers
+}
 
 # Repair
 estimate_parasitics -placement
