@@ -20,12 +20,13 @@ fwu_top          second, 17,120  -2,098.7  -2,700,682  -95.3          -309      
 fwu_warp_slice   second, 18,972  -1,072.8  -903,123    +5.5           0              -7.1          0         2,672.3      58.1
 fwu_consistency  third, 22,758   -843.1    -603,541    +80.5          0              -9.4          0         3,291.5      57.5
 fwu_top          third, 17,197   -1,915.3  -4,115,030  +15.5          0              -6.7          0         3,579.3      17.2
+fwu_warp_slice   third, 18,613   -1,065.2  -822,082    -10.9          -28            -7.8          0         2,724.7      59.2       slice_route_closure.rst
 ===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
 
 The netlist column counts the standard cells of the synthesized netlist where the count was taken, and the
-cells column gives the placed standard-cell area. The last three
-rows are the current databases, made by ``make place LEVEL=fwu_top``. Hold is shown for reference only, since
-hold repair follows the clock trees.
+cells column gives the placed standard-cell area. The last row (the slice with the 128-bit refill port) and
+the unit's and the top's rows above it are the current databases, made by ``make place LEVEL=...``. Hold is
+shown for reference only, since hold repair follows the clock trees.
 
 Pictures of the placed levels: fwu_warp_slice_place.png, fwu_consistency_place.png and fwu_top_place.png,
 written by ``make place-record LEVEL=...``.
@@ -35,7 +36,7 @@ Spare groups of the current databases (``build/<level>/reports/3_place.metrics``
 ===============  ======  ===================  ===========================
 level            groups  share of cell area   farthest cell from a group
 ===============  ======  ===================  ===========================
-fwu_warp_slice   41      2.17%                13.3 um
+fwu_warp_slice   42      2.18%                13.0 um
 fwu_consistency  52      2.24%                12.3 um
 fwu_top          55      2.17%                20.3 um
 ===============  ======  ===================  ===========================
@@ -73,11 +74,16 @@ fwu_top          final, GDS (T4)          -39.9     -186.5    -12.9             
 fwu_top          clock tree (T5)          -58.2     -719.9    +4.3                            3,974.0
 fwu_top          global route (T5)        -23.5     -216.8    +10.0         0                 4,111.3
 fwu_top          final, GDS (T5)          -52.8     -1,046.5  -6.5                    0       4,111.3
+fwu_warp_slice   clock tree (3rd)         -2.5      -2.5      +4.7                            2,876.9
+fwu_warp_slice   global route (3rd)       -1.7      -1.7      +5.1          0                 2,890.2
+fwu_warp_slice   final, GDS (3rd)         -30.8     -375.5    -3.8                    0       2,890.2
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
 and the unit's (2nd) final row before its rerun were timed without wires (see first_full_pass.rst, section
 Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF back. T3 is the top against the
 slice's global-route views, T4 the top that ``make signoff`` built again on the routed views, and T5 the top
-with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). The sign-off
-figures of the final databases are in runs/signoff.csv and in the README.
+with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). Rows marked
+(3rd) are the slice with the 128-bit refill port, its refill registers at the banks' pins and the column-top
+reserve at global routing (slice_route_closure.rst). The sign-off figures of the final databases are in
+runs/signoff.csv and in the README.

@@ -31,19 +31,19 @@ fwu_top,setup_slack_ns,-0.055433
 fwu_top,synth_cells,17209
 fwu_top,timed_endpoints,28852
 fwu_top,wire_length_um,447466
-fwu_warp_slice,bench_cycles,19327
+fwu_warp_slice,bench_cycles,19343
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23
-fwu_warp_slice,bench_refill_cycles,194
-fwu_warp_slice,cell_area_um2,2807.07
+fwu_warp_slice,bench_refill_cycles,195
+fwu_warp_slice,cell_area_um2,2890.19
 fwu_warp_slice,core_area_um2,10218.8
 fwu_warp_slice,die_area_um2,10467.2
 fwu_warp_slice,excepted_endpoints,0
 fwu_warp_slice,exceptions,2
-fwu_warp_slice,hold_slack_ns,0.001114
+fwu_warp_slice,hold_slack_ns,-0.00377
 fwu_warp_slice,period_ns,0.943
-fwu_warp_slice,power_mw,41.2874
-fwu_warp_slice,setup_slack_ns,-0.034052
-fwu_warp_slice,synth_cells,18972
-fwu_warp_slice,timed_endpoints,9700
-fwu_warp_slice,wire_length_um,196141
+fwu_warp_slice,power_mw,41.7207
+fwu_warp_slice,setup_slack_ns,-0.030765
+fwu_warp_slice,synth_cells,18613
+fwu_warp_slice,timed_endpoints,9710
+fwu_warp_slice,wire_length_um,185827
