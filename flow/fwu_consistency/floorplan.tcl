@@ -38,12 +38,17 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # Backward-flow banks
 # Bank b holds pixels with b = {y[0], x[0]}, two columns of two at the south with the read ports facing the
 # logic column and meeting at the middle of each column, as in the warp slice. The confidence macro stands
-# above the east column, also facing the logic.
+# above the east column, also facing the logic, one track clear of bank 1. Its lowest pin lies 48 nm above its
+# edge, so on bank 1 that pin stood 48 nm from the bank's M4 obstruction, where wide metal needs 72 nm, and no
+# route could clear the marker.
 set west_x $margin
 set east_x [expr {$margin + $core_width - $macro_width}]
 set lower_y [on_track $margin 0.024]
 set middle_y [on_track [expr {$lower_y + $macro_height}] 0]
-set top_y [on_track [expr {$middle_y + $macro_height}] 0]
+set top_y [on_track [expr {$middle_y + $macro_height + $macro_gap}] 0]
+if {$top_y + $macro_height > $margin + $core_height} {
+  error "the confidence macro ends above the core"
+}
 foreach {macro x y orientation} [list \
     [lindex $flow_banks 0] $west_x $middle_y MY \
     [lindex $flow_banks 2] $west_x $lower_y  R180 \
