@@ -54,11 +54,14 @@ build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB)
 build/%/5_route.odb: build/%/5_route.inputs
 	$(call openroad,$*,$(call stage_script,$*,route),5_route)
 
-# Timing ECO on extracted parasitics
-build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/eco.tcl FORCE
+# Timing ECO on extracted parasitics, which come from a session of their own
+build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/extract.tcl flow/lib/eco.tcl FORCE
 	$(input_list)
 
+build/fwu_top/5_2_eco.inputs: $(PARTITION_VIEWS)
+
 build/%/5_2_eco.odb: build/%/5_2_eco.inputs
+	$(call openroad,$*,flow/lib/extract.tcl,5_2_eco_extract,FLOW_STAGE=5_route)
 	$(call openroad,$*,flow/lib/eco.tcl,5_2_eco)
 
 # Fill, final database and DEF

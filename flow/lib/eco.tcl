@@ -1,4 +1,4 @@
-# Timing on extracted parasitics of a routed level, with an optional repair round (FLOW_ECO=1)
+# Timing ECO on the extracted routes of a level
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout.tcl]
 set ::clock_tree_built 1
@@ -7,55 +7,133 @@ set top_layer [expr {$level eq "fwu_top" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file delete -force $build/reports/5_2_eco_drc.rpt
 
-# The routed database is saved as it is first, because extraction drops the router's patches.
-save_stage 5_2_eco
-
-# Extracted parasitics
-# Extraction alone leaves the timer without wires, so the parasitics are written and read back. The SDC is read
-# again after that, so that the port budgets count from the routed tree.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
-read_spef $build/5_2_eco.spef
-read_constraints
-set_false_path -setup -from [get_ports scan_en]
-set before [dict create \
-  setup_wns_func_ps [format %.1f [sta::worst_slack -max -scene ss]] \
-  hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
-  hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]]
-unset_path_exceptions -setup -from [get_ports scan_en]
-puts "eco: routed database [list $before]"
-set misses [expr {[dict get $before setup_wns_func_ps] < 0 || [dict get $before hold_wns_ff_ps] < 0 \
-  || [dict get $before hold_wns_ss_ps] < 0}]
-set enabled [expr {[info exists ::env(FLOW_ECO)] && $::env(FLOW_ECO)}]
-
-set changed {}
-if {$enabled && $misses} {
-  # Cells as routed
-  set masters {}
-  foreach inst [[block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# Parasitics
+# The routed database is extracted in a session of its own (extract.tcl), because extraction reorders the
+# wires in memory and the detailed router then reads them as violations. Each corner reads the SPEF, as
+# sign-off times each corner with its own parasitics, and the SDC is read after it, so that the port budgets
+# count from the routed tree.
+proc read_parasitics {path} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $path
   }
+  read_constraints
+}
 
-  # Repair
-  # The incremental route starts with a global route of its own, so it gets the level's layer reserve. The
-  # paths from scan_en stay out of setup repair, as in every stage.
-  set route_adjustment [expr {$level eq "fwu_warp_slice" ? 0.0 : 0.25}]
-  set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
-  global_route -start_incremental
+proc worst_slacks {} {
   set_false_path -setup -from [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-  repair_hold 2
+  set slacks [dict create \
+    setup_wns_func_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+    hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+    hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]]
   unset_path_exceptions -setup -from [get_ports scan_en]
+  return $slacks
+}
 
+read_parasitics $build/5_route.spef
+set before [worst_slacks]
+puts "eco: routed database $before"
+
+# Level settings
+# The incremental route gets the layer reserve of the level's own global route. The top's is 0.20, because
+# 0.25 overflowed there. Hold is repaired to the 6 ps of the tree and global-route stages, which a partition
+# keeps because its hold reads 4 to 6 ps worse in flat timing. The top's global route asks for 12 ps to cover
+# the loss from estimated to extracted wires, which is already counted here, so the top takes its tree's
+# 6 ps, with the 60 ps between its two clocks.
+switch $level {
+  fwu_warp_slice {
+    set route_adjustments {M2-M6 0.0 M2 0.3 M3 0.2}
+  }
+  fwu_top {
+    set route_adjustments {M2-M7 0.20}
+  }
+  default {
+    set route_adjustments {M2-M6 0.25}
+  }
+}
+set hold_margin 6
+
+# Cells and connections as routed
+proc cell_places {} {
+  set places {}
   foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [list {} [$bterm getName]]
+    }
+    if {[llength $names]} {
+      dict set pins [$net getName] [lsort $names]
     }
   }
-  puts "eco: [llength $changed] cells added or resized"
+  return $pins
+}
 
-  # Only new and resized cells move
+set places_before [cell_places]
+set pins_before [net_pins]
+
+# Repair
+# Setup is repaired by sizing, threshold and pin swaps and cloning only. On a routed database the resizer
+# builds its buffer trees from the global routes, which the detailed router has reshaped, and stops with
+# RSZ-0074 on the first net whose route misses a pin. Every buffer stays, so that the hold cells do. The
+# paths from scan_en stay out of setup repair, as in every stage.
+dict for {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal
+if {$level eq "fwu_top"} {
+  repair_hold_across $hold_margin {clk lite_clk lite_clk clk} 68
+} else {
+  repair_hold $hold_margin
+}
+unset_path_exceptions -setup -from [get_ports scan_en]
+
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]
+      || [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set pins_after [net_pins]
+set connections_changed [expr {[dict size $pins_after] != [dict size $pins_before]}]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set connections_changed 1
+    break
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+set rerouted {}
+set violations 0
+if {![llength $changed] && !$connections_changed} {
+  # Nothing to repair
+  # The routed database is passed on as it is, byte for byte.
+  file copy -force $build/5_route.odb $build/5_2_eco.odb
+  puts "eco: nothing to repair, the routed database is kept"
+  if {[file exists $build/reports/5_route_drc.rpt]} {
+    set file [open $build/reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+} else {
+  # Placement
+  # Only new and resized cells move.
   set locked {}
   foreach inst [[block] getInsts] {
     if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -69,30 +147,69 @@ if {$enabled && $misses} {
   }
   check_placement -verbose
   global_connect
-  global_route -end_incremental -allow_congestion
 
-  # The detailed router draws every net from its guide again and does not keep the old wires, which it would
-  # otherwise short against. So every signal wire goes, and the round costs a whole detailed route.
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  # Nets whose pins changed or moved
+  set places_after [cell_places]
+  dict for {name pins} [net_pins] {
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach pin $pins {
+      set inst_name [lindex $pin 0]
+      if {$touched} break
+      if {$inst_name ne "" && (![dict exists $places_before $inst_name]
+          || [dict get $places_before $inst_name] ne [dict get $places_after $inst_name])} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      dict set rerouted $name [[block] findNet $name]
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+  puts "eco: [dict size $rerouted] nets rerouted"
+  global_route -end_incremental -verbose
+
+  # Detailed route
+  # The router keeps every other wire. A new cell can leave the pin of an untouched neighbour without an
+  # access point, and the router then stops with DRT-1231. The wires of that pin's net go too, and the route
+  # starts again. The command goes to tee as a list, since tee runs it without substitution.
+  set route_command [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1]
+  set attempts 0
+  while {[catch {tee -variable route_log $route_command} message]} {
+    if {$message ne "DRT-1231" || ![regexp {DRT-1231\]\s+Pin\s+(\S+)} $route_log -> pin] || [incr attempts] > 5} {
+      error $message
+    }
+    set iterm [[block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] $net
+    puts "eco: [$net getName] rerouted for $pin"
+  }
   save_stage 5_2_eco
+
+  # Parasitics of the new routes
+  # Extraction comes after the database is saved, for the reason above.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_2_eco.spef
+  read_parasitics $build/5_2_eco.spef
+  if {[file exists $build/reports/5_2_eco_drc.rpt]} {
+    set file [open $build/reports/5_2_eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
 }
 
 # Reports
-if {[llength $changed]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_2_eco.spef
-  read_spef $build/5_2_eco.spef
-  read_constraints
+set figures [dict create eco_cells [llength $changed] eco_nets [dict size $rerouted] router_violations $violations]
+dict for {key value} $before {
+  dict set figures routed_$key $value
 }
-set violations 0
-if {[file exists $build/reports/5_2_eco_drc.rpt]} {
-  set file [open $build/reports/5_2_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $file]]
-  close $file
-}
-stage_reports 5_2_eco [dict create eco_enabled $enabled eco_cells [llength $changed] router_violations $violations]
+stage_reports 5_2_eco $figures
