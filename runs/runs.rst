@@ -73,6 +73,13 @@ fwu_top          final, GDS (T4)          -39.9     -186.5    -12.9             
 fwu_top          clock tree (T5)          -58.2     -719.9    +4.3                            3,974.0
 fwu_top          global route (T5)        -23.5     -216.8    +10.0         0                 4,111.3
 fwu_top          final, GDS (T5)          -52.8     -1,046.5  -6.5                    0       4,111.3
+fwu_consistency  ECO, routed (2nd)        +41.2     0         +1.1                    1       3,382.1
+fwu_consistency  clock tree (3rd)         +25.9     0         +2.7                            3,385.9
+fwu_consistency  global route (3rd)       +8.0      0         +6.1          0                 3,386.7
+fwu_consistency  ECO, routed (3rd)        +24.5     0         -1.3                    0       3,386.7
+fwu_consistency  ECO, repaired (3rd)      +24.7     0         +5.8                    0       3,387.9
+fwu_consistency  final, GDS (3rd)         +25.1     0         +5.8                    0       3,387.9
+fwu_top          ECO, routed (T5)         -53.4     -1,073.1  +1.9                    0       4,111.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -81,3 +88,9 @@ Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF
 slice's global-route views, T4 the top that ``make signoff`` built again on the routed views, and T5 the top
 with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). The sign-off
 figures of the final databases are in runs/signoff.csv and in the README.
+
+The ECO rows time the routed database on its extracted parasitics, read for each corner, before and after
+the timing ECO's repair (timing_eco.rst). The (2nd) ECO row is the second pass's unit, whose repaired round
+was not saved, and the T5 row is the top before a round whose route did not end in this pass. Rows marked
+(3rd) are the unit built again from its floorplan with the confidence macro clear of bank 1
+(unit_macro_spacing.rst), and its final row carries the figures of its sign-off run.
