@@ -59,8 +59,8 @@ routes, which the detailed router has reshaped. The top's first round stopped on
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place3844/Y' and net 'net3844'
     at grid (207195, 198645): found route to 1 pins, expected 2
 
-``repair_design`` met the same warning 178 times and repaired none of the top's two slew misses, so it was
-taken out of the stage.
+The log held 178 such warnings, and ``repair_design``, which ran first, changed nothing at the top's two
+slew misses for the same reason, so it was taken out of the stage.
 
 The top's layer reserve. The old stage gave every level but the slice 0.25. The top's global route holds 0.20,
 because 0.25 overflowed in the refill logic near (212, 197) um, and an incremental route with a larger
@@ -95,7 +95,7 @@ unit, rebuilt (ps)                       setup SS    hold FF     hold SS
 routed, ECO stage before repair          +24.5       -1.3        +5.2
 after the ECO, ECO stage reports         +24.7       +5.8        +6.3
 final stage (SPEF read once)             +24.7       +3.1        +6.6
-sign-off (build/signoff-unit)            +25.1       +5.8
+sign-off (signoff-unit-2)                +25.1       +5.8        +6.7
 =======================================  ==========  ==========  ==========
 
 Hold repair found 15 endpoints under 6 ps (the worst ``g_flow_bank[3]`` ``addr_in[3]`` at -1.3 ps) and added
@@ -136,7 +136,7 @@ through the HB2 delay cell and the BUFx2 port buffer to ``unit_refill_data[44]``
 Setup repair resized 34 cells (6 up, 28 threshold swaps) and swapped pins on two. By its own estimate, which
 times the changed nets without wires, it brought the worst slack to -42.6 ps and the failing endpoints from 59
 to 30. The rest are the enables of the cloned unit data clock gates, driven from ``m_axi_refill_rvalid``,
-which sizing cannot reach, as the tree record found. Hold repair then found 25 endpoints under its target,
+which sizing cannot reach. They are left to the top's clock tree, since the gates see the clock too early. Hold repair then found 25 endpoints under its target,
 the worst of them the crossing from lite_clk into ``u_frontend.staged_alpha[8]`` at -2.5 ps against the
 60 ps margin (the path that flat timing lists at 57.5 ps), and added 25 delay cells::
 
@@ -164,7 +164,7 @@ What failed or was not checked
 - The DRT-1231 retry has not been needed in any run, so that path is untried.
 - A threshold swap counts as a changed cell, so its nets are routed again even though ASAP7's threshold
   flavours have the same pins. At the top that was most of the 116 nets.
-- The final stage and the view stage still read the SPEF without a corner, and the final stage's report reads
-  the unit's hold at FF 2.7 ps lower than sign-off does.
+- The final stage still reads the SPEF without a corner with two corners loaded, and its report reads the
+  unit's hold at FF 2.7 ps lower than sign-off does.
 - Hold repair reaches its 6 ps on estimated wires for the new nets. Extracted, the rebuilt unit's worst hold
   endpoint is at 5.8 ps, so a further round with the same target would add cells again.

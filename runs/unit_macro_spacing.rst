@@ -37,7 +37,8 @@ allowed a gap under each of the three macros, so the die, rows and pins are unch
 edge ends 6 nm inside the core. The floorplan script stops if a later change leaves no room for the gap.
 
 The unit was built again from its floorplan with the scripts of commit 80c6530 (which holds this fix and the
-timing ECO stage), in a copy of the repository with the routed stages of the second pass as a start.
+timing ECO stage), in a copy of the repository, from the second pass's synthesized netlist
+(build/fwu_consistency and the sign-off runs build/signoff-unit and build/signoff-unit-2 of that copy).
 
 Results
 -------
