@@ -77,13 +77,26 @@ fwu_top          final, GDS (T5)          -52.8     -1,046.5  -6.5              
 fwu_warp_slice   clock tree (3rd)         -2.5      -2.5      +4.7                            2,876.9
 fwu_warp_slice   global route (3rd)       -1.7      -1.7      +5.1          0                 2,890.2
 fwu_warp_slice   final, GDS (3rd)         -30.8     -375.5    -3.8                    0       2,890.2
+fwu_consistency  ECO, routed (2nd)        +41.2     0         +1.1                    1       3,382.1
+fwu_consistency  clock tree (3rd)         +25.9     0         +2.7                            3,385.9
+fwu_consistency  global route (3rd)       +8.0      0         +6.1          0                 3,386.7
+fwu_consistency  ECO, routed (3rd)        +24.5     0         -1.3                    0       3,386.7
+fwu_consistency  ECO, repaired (3rd)      +24.7     0         +5.8                    0       3,387.9
+fwu_consistency  final, GDS (3rd)         +25.1     0         +5.8                    0       3,387.9
+fwu_top          ECO, routed (T5)         -53.4     -1,073.1  +1.9                    0       4,111.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
 and the unit's (2nd) final row before its rerun were timed without wires (see first_full_pass.rst, section
 Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF back. T3 is the top against the
 slice's global-route views, T4 the top that ``make signoff`` built again on the routed views, and T5 the top
-with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). Rows marked
-(3rd) are the slice with the 128-bit refill port, its refill registers at the banks' pins and the column-top
-reserve at global routing (slice_route_closure.rst). The sign-off figures of the final databases are in
-runs/signoff.csv and in the README.
+with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). Rows of the
+slice marked (3rd) are the slice with the 128-bit refill port, its refill registers at the banks' pins and the
+column-top reserve at global routing (slice_route_closure.rst). The sign-off figures of the final databases are
+in runs/signoff.csv and in the README.
+
+The ECO rows time the routed database on its extracted parasitics, read for each corner, before and after
+the timing ECO's repair (timing_eco.rst). The (2nd) ECO row is the second pass's unit, whose repaired round
+was not saved, and the T5 row is the top before a round whose route did not end in this pass. Rows of the unit
+marked (3rd) are the unit built again from its floorplan with the confidence macro clear of bank 1
+(unit_macro_spacing.rst), and its final row carries the figures of its sign-off run.
