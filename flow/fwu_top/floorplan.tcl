@@ -16,29 +16,27 @@ set unit_width [microns [[$unit getMaster] getWidth]]
 set unit_height [microns [[$unit getMaster] getHeight]]
 
 # Outline
-# The partitions stand in one row along the south with plain channels of 5 um between them. The consistency
-# unit stands on the keep-out, whose side is a fifth of the height. The flow queue must stand upright in the
-# spine, because its M4 pins turned by 90 degrees give the router no access, so the die is as high as the spine
-# needs to hold it with a row to spare at each end. That gives 1.49:1 rather than 1.6:1. Channels of 12 um would
-# reach only 1.56:1, since the keep-out and the unit rise with the height, for a fifth more die area.
+# The partitions stand in one row along the south with plain channels of 5 um, and the flow queue stands
+# upright at the row's west end, so the spine holds only standard cells and its height follows its own
+# wiring. The consistency unit stands on the keep-out, whose side is a fifth of the height, so the row's top
+# rises with the die. The spine's rows are made 39 um high because the output stream's 525 pins, two tracks
+# apart on M4 and M6 and never on an M6 strap, need about 37 um of the east edge above the unit.
 set row_height 0.27
 set site_width 0.054
 set grid 0.192
-set queue_length [microns [[$queue getMaster] getHeight]]
-proc outline {channel} {
-  global slice_width slice_height unit_width unit_height site_width row_height grid queue_length
-  set width [expr {ceil((4 * ($slice_width + $channel) + $unit_width + 2 * $channel) / $site_width) * $site_width}]
-  set height [expr {ceil(($channel + $slice_height + $channel + $queue_length) / $row_height) * $row_height}]
-  while 1 {
-    set unit_top [expr {ceil(($height / 5 + $channel) / $grid) * $grid + $unit_height}]
-    set spine [expr {$height - 0.54 - max($channel + $slice_height, $unit_top) - $channel}]
-    if {$spine >= $queue_length + 2 * $row_height + 1.0} break
-    set height [expr {$height + $row_height}]
-  }
-  return [list $width $height]
-}
 set channel 5.0
-lassign [outline $channel] die_width die_height
+set spine_height 39.0
+set queue_width [microns [[$queue getMaster] getWidth]]
+set queue_length [microns [[$queue getMaster] getHeight]]
+set die_width [expr {ceil((2 * $channel + $queue_width + 4 * ($slice_width + $channel) + $unit_width + $channel)
+  / $site_width) * $site_width}]
+set die_height [expr {ceil((2 * $channel + $slice_height + $spine_height) / $row_height) * $row_height}]
+while 1 {
+  set unit_top [expr {ceil(($die_height / 5 + $channel) / $grid) * $grid + $unit_height}]
+  set spine [expr {$die_height - 0.54 - max($channel + $slice_height, $unit_top) - $channel}]
+  if {$spine >= $spine_height} break
+  set die_height [expr {$die_height + $row_height}]
+}
 set keepout [expr {$die_height / 5}]
 set core_width [expr {$die_width - 1.08}]
 set core_height [expr {$die_height - 1.08}]
@@ -48,9 +46,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Partition row
 # Origins sit on a multiple of three M7 pitches, so that every other north pin of a partition is on an M7 track.
+set row_start [expr {2 * $channel + $queue_width}]
 set index 0
 foreach slice $slices {
-  set x [expr {round(($channel + $index * ($slice_width + $channel)) / $grid) * $grid}]
+  set x [expr {round(($row_start + $index * ($slice_width + $channel)) / $grid) * $grid}]
   place_macro -macro_name [$slice getName] -location [list $x [expr {round($channel / $grid) * $grid}]] -orientation R0 -exact
   $slice setPlacementStatus FIRM
   puts [format "%s at %.3f, slice %d" [$slice getName] $x $index]
@@ -61,33 +60,30 @@ set unit_y [expr {ceil(($keepout + $channel) / $grid) * $grid}]
 place_macro -macro_name [$unit getName] -location [list $unit_x $unit_y] -orientation R0 -exact
 $unit setPlacementStatus FIRM
 set row_top [expr {max($channel + $slice_height, $unit_y + $unit_height)}]
-puts [format "die %.3f x %.3f um, keep-out %.3f um, partition row up to %.3f um" $die_width $die_height $keepout $row_top]
+set spine_bottom [expr {$row_top + $channel}]
+puts [format "die %.3f x %.3f um (%.0f um2, %.3f:1), keep-out %.3f um, partition row up to %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $keepout $row_top]
+
+# Flow queue
+# West of slice 0, mirrored so that its pins face the slice across a channel, and as high as the spine's
+# bottom allows, since its control and address pins are at its top. Upright it takes M1 to M4, so no spine
+# wire has to cross it.
+set queue_x [expr {round($channel / $grid) * $grid}]
+set queue_y [expr {floor(($spine_bottom - 1.0 - $queue_length) / $grid) * $grid}]
+place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation MY -exact
+$queue setPlacementStatus FIRM
+puts [format "%s at %.3f %.3f MY" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
 
 # Spine
 # The top's own logic has rows only above the partition row, so the channels stay plain and the keep-out holds
 # no cell.
-set spine_bottom [expr {$row_top + $channel}]
 foreach row [[block] getRows] {
   if {[microns [[$row getBBox] yMin]] < $spine_bottom} {
     odb::dbRow_destroy $row
   }
 }
 set spine_top [microns [[[block] getCoreArea] yMax]]
-# Upright, the queue takes M1 to M4 out of the spine over its width, so only M6 crosses it east-west. It stands
-# at the west end, where the least traffic passes: west of slice 0 only the refill interface lies, and its
-# 316 pins cross the queue on M6 after a corridor in which the M4 pins climb. At the east end the output
-# stream's 525 pins had to leave beside the consistency unit through a 5 um margin (global route overflow 271
-# there); in the middle the placement's trial route overflowed by 604, and over the unit the global route by
-# 279, all within 20 um of the queue, where results and the output stream pass. Mirrored, its pins face east.
-set corridor 6.0
-set queue_x [expr {ceil((0.54 + $corridor) / $grid) * $grid}]
-set queue_y [expr {floor(($spine_top - $queue_length - $row_height - 0.5) / $row_height) * $row_height}]
-if {$queue_y < $spine_bottom + $row_height} {
-  error [format "spine of %.1f um is too low for the flow queue" [expr {$spine_top - $spine_bottom}]]
-}
-place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation MY -exact
-$queue setPlacementStatus FIRM
-puts [format "%s at %.3f %.3f MY" [$queue getName] [microns [[$queue getBBox] xMin]] [microns [[$queue getBBox] yMin]]]
+puts [format "spine %.3f to %.3f um" $spine_bottom $spine_top]
 
 # Keep-out
 # The monitor's square takes the southeast corner: no cell, and no routing or power below M6.
@@ -131,8 +127,7 @@ north_group {
 } [expr {$die_width / 2}]
 
 # Side pins alternate between M4 and M6, two tracks apart on each layer, centred on the spine, and an M6 pin
-# never lands on an M6 supply strap. The refill pins stand in front of the flow queue's corridor, the output
-# pins at the spine's east end above the consistency unit.
+# never lands on an M6 supply strap. The output pins stand at the spine's east end above the consistency unit.
 proc strap_spans {layer} {
   set spans {}
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
@@ -149,22 +144,27 @@ proc strap_spans {layer} {
 proc side_positions {layer center pitch count spans} {
   set width [microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
   set clear [expr {$width / 2 + 0.1}]
-  set first [lindex [on_layer_track $layer west [list 0 [expr {$center - $count * $pitch / 2}]]] 1]
-  set positions {}
-  set y $first
-  while {[llength $positions] < $count} {
-    set free 1
-    foreach span $spans {
-      lassign $span low high
-      if {$y + $clear > $low && $y - $clear < $high} {
-        set free 0
-        break
+  set span [expr {$count * $pitch}]
+  # The skipped straps lengthen the group, so it is laid out twice, the second time centred on its real length.
+  foreach pass {first second} {
+    set first [lindex [on_layer_track $layer west [list 0 [expr {$center - $span / 2}]]] 1]
+    set positions {}
+    set y $first
+    while {[llength $positions] < $count} {
+      set free 1
+      foreach strap $spans {
+        lassign $strap low high
+        if {$y + $clear > $low && $y - $clear < $high} {
+          set free 0
+          break
+        }
       }
+      if {$free} {
+        lappend positions $y
+      }
+      set y [expr {$y + $pitch}]
     }
-    if {$free} {
-      lappend positions $y
-    }
-    set y [expr {$y + $pitch}]
+    set span [expr {[lindex $positions end] - $first}]
   }
   return $positions
 }
@@ -180,7 +180,11 @@ proc side_group {edge groups center} {
   }
   dict for {layer list} $lists {
     lassign [dict get $layers $layer] pitch spans
-    foreach name $list y [side_positions $layer $center $pitch [llength $list] $spans] {
+    set positions [side_positions $layer $center $pitch [llength $list] $spans]
+    if {[lindex $positions end] > [microns [[[block] getCoreArea] yMax]]} {
+      error [format "%s pins on %s reach %.2f um, above the core" $edge $layer [lindex $positions end]]
+    }
+    foreach name $list y $positions {
       place_edge_pins $edge $layer $y 0 [list $name]
     }
   }

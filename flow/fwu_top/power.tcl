@@ -30,23 +30,37 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells {fwu_warp_slice fwu_consistency}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# The flow queue's M4 supply bars run east-west, so short M5 straps across it take them up to the core's M6.
+# The flow queue's M4 supply bars run east-west. It stands below the spine, where the core grid is taken out,
+# so its own M5 and M6 straps take the bars up to the M7 straps over it.
 define_pdn_grid -name queue -macro -cells fakeram7_256x32 -halo {2 2 2 2}
 add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.8
+add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M6}
+add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
 # Below the spine
 # The spine's own layers serve nothing in the channels and margins, and where an M7 strap crosses a partition's
 # edge their stubs reach into its obstruction. Shapes up to M6 below the spine go, except the vias that join a
-# partition's M6 pins to M7.
-set partition_boxes [lmap partition [concat $slices [list $unit]] {$partition getBBox}]
+# partition's M6 pins to M7 and the flow queue's own grid.
+set partition_boxes {}
+foreach partition [concat $slices [list $unit]] {
+  set box [$partition getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set box [$queue getBBox]
+set halo [dbu 2.0]
+set queue_box [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+  [expr {[$box yMax] + $halo}]]
+proc inside_box {shape box} {
+  lassign $box x_min y_min x_max y_max
+  return [expr {[$shape xMin] >= $x_min && [$shape xMax] <= $x_max && [$shape yMin] >= $y_min && [$shape yMax] <= $y_max}]
+}
 proc inside_partition {shape boxes} {
   foreach box $boxes {
-    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin]
-        && [$shape yMax] <= [$box yMax]} {
+    if {[inside_box $shape $box]} {
       return 1
     }
   }
@@ -68,6 +82,7 @@ foreach net {VDD VSS} {
     foreach shape [$swire getWires] {
       if {[[shape_layer $shape] getRoutingLevel] > 6 || [$shape yMax] > [dbu $spine_bottom]} continue
       if {[$shape isVia] && [inside_partition $shape $partition_boxes]} continue
+      if {[inside_box $shape $queue_box]} continue
       odb::dbSBox_destroy $shape
       incr removed
     }
