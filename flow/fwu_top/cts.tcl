@@ -6,6 +6,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Stages that only delay the clock drive one buffer close by. Stacked BUFx12f there had made the worst spot of
+# static drop (11 of them at the flow queue's branch end), so they are smaller and stand 2 um apart.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set delay_pitch 2.0
 set scenes {ss ff}
 # First guess of a buffer stage's delay, before one is measured
 set first_stage [dict create ss 15.0 ff 8.0]
@@ -35,9 +39,12 @@ proc mean_arrival {pins clock} {
 }
 
 # A buffer placed at x y (um) that takes over the given loads of a net, whose new net it returns
-proc clock_buffer {name net loads x y} {
+proc clock_buffer {name net loads x y {master ""}} {
   global buffer_master
-  set inst [odb::dbInst_create [block] $buffer_master $name]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create [block] $master $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create [block] ${name}_clk]
@@ -175,6 +182,21 @@ proc center_of {iterms} {
   return [list $x $y]
 }
 
+# Loads sorted along the longer side of their spread, each as {position iterm}, and that side's length
+proc along_spread {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list {*}[box_center_um [[$iterm getInst] getBBox]] $iterm]
+  }
+  set x [lsort -real [lmap point $points {lindex $point 0}]]
+  set y [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $x end] - [lindex $x 0]}]
+  set height [expr {[lindex $y end] - [lindex $y 0]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set loads [lsort -real -index 0 [lmap point $points {list [lindex $point $axis] [lindex $point 2]}]]
+  return [list $loads [expr {max($width, $height)}]]
+}
+
 # Refill clock gates
 # The refill data gates each clock about 260 registers spread over 115 um of the spine, so the tree builder
 # hangs them near its root, about 190 ps ahead of the registers, and m_axi_refill_rvalid, which enables them,
@@ -185,11 +207,7 @@ proc clone_clock_gate {name group_size} {
   if {$gate eq "NULL"} {
     error "no clock gate $name"
   }
-  set loads {}
-  foreach iterm [input_loads [[$gate findITerm GCLK] getNet]] {
-    lappend loads [list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm]
-  }
-  set loads [lsort -real -index 0 $loads]
+  lassign [along_spread [input_loads [[$gate findITerm GCLK] getNet]]] loads
   set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {
@@ -209,8 +227,8 @@ proc clone_clock_gate {name group_size} {
         $iterm connect $gated
       }
     }
-    $clone setLocation [dbu $x] [dbu $y]
     $clone setPlacementStatus PLACED
+    $clone setLocation [dbu $x] [dbu $y]
   }
   puts "clock: $name in $groups gates"
 }
@@ -230,36 +248,36 @@ repair_clock_nets
 
 # Wide leaves
 # Behind a clock gate whose registers are spread along the spine, the tree builder left single leaf nets up to
-# 122 um long (the output stream's s21_data registers), whose clock slew reached 141 ps at TT against 60 ps.
-# Such a leaf's buffer is cloned, one copy for each 40 um of registers along x, all driven from the same net,
-# so that the stage count and the delay to the registers stay as built.
+# 122 um long (the output stream's s21_data registers), whose clock slew reached 141 ps at TT against 60 ps,
+# and nets that drive both registers and buffers over 70 um (the snapshot registers, 99 ps). The registers of
+# such a net are shared out among copies of its buffer, one for each 40 um of their spread, all driven from the
+# same net, so that the stage count and the delay to the registers stay as built. Other loads stay on the
+# buffer itself.
 proc split_wide_leaves {span} {
   set split 0
   foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set loads {}
+    set registers {}
     foreach iterm [input_loads $net] {
-      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set loads {}
-        break
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
       }
-      lappend loads [list [microns [lindex [[$iterm getInst] getLocation] 0]] $iterm]
     }
-    if {[llength $loads] < 2} continue
-    set loads [lsort -real -index 0 $loads]
-    set width [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+    if {[llength $registers] < 2} continue
+    lassign [along_spread $registers] loads width
     if {$width <= $span} continue
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
     set groups [expr {int(ceil($width / $span))}]
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set others [expr {[llength [input_loads $net]] > [llength $registers]}]
     for {set group 0} {$group < $groups} {incr group} {
       set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
       if {![llength $members]} continue
       lassign [center_of $members] x y
-      if {$group == 0} {
+      if {$group == 0 && !$others} {
         set copy $buffer
       } else {
         set copy [odb::dbInst_create [block] [$buffer getMaster] [$buffer getName]_split_$group]
@@ -375,8 +393,11 @@ while 1 {
   }
   puts "clock: earliest partition gap [format_scenes $worst]"
   if {![wants_stage [dict map {scene value} $worst {expr {-$value}}] $stage_delay] || $root_stages >= 16} break
-  lassign [box_center_um [[[lindex $register_roots 0] getInst] getBBox]] x y
-  clock_buffer clk_root_delay_$root_stages $clock_net $register_roots $x $y
+  if {$root_stages == 0} {
+    lassign [box_center_um [[[lindex $register_roots 0] getInst] getBBox]] root_x root_y
+  }
+  clock_buffer clk_root_delay_$root_stages $clock_net $register_roots [expr {$root_x + $root_stages * $delay_pitch}] $root_y \
+    $delay_master
   set register_roots [list [[[block] findInst clk_root_delay_$root_stages] findITerm A]]
   incr root_stages
   estimate_parasitics -placement
@@ -393,7 +414,9 @@ dict for {name end} $branch_ends {
       set stage_delay $first_stage
     }
     if {![wants_stage $gap $stage_delay] || $added >= 16} break
-    set net [clock_buffer clk_${name}_[expr {$stages + $added}] $net [input_loads $net] $x $y]
+    set toward [expr {$port_x > $x ? 1 : -1}]
+    set net [clock_buffer clk_${name}_[expr {$stages + $added}] $net [input_loads $net] \
+      [expr {$x + $toward * $added * $delay_pitch}] $y $delay_master]
     incr added
     estimate_parasitics -placement
     set after [dict get [partition_gaps $name] $name]
@@ -416,13 +439,56 @@ while 1 {
   puts "clock: lite_clk registers [format_scenes $lite], their clk partners [format_scenes $core]"
   if {![wants_stage $gap $stage_delay] || $lite_stages >= 24} break
   set loads [input_loads $lite_net]
-  lassign [box_center_um [[[lindex $loads 0] getInst] getBBox]] x y
-  clock_buffer lite_clk_root_delay_$lite_stages $lite_net $loads $x $y
+  if {$lite_stages == 0} {
+    lassign [box_center_um [[[lindex $loads 0] getInst] getBBox]] lite_x lite_y
+  }
+  clock_buffer lite_clk_root_delay_$lite_stages $lite_net $loads [expr {$lite_x + $lite_stages * $delay_pitch}] $lite_y \
+    $delay_master
   incr lite_stages
   estimate_parasitics -placement
   set after_lite [mean_arrival $lite_pins lite_clk]
   set stage_delay [dict map {scene value} $after_lite {expr {max(1.0, $value - [dict get $lite $scene])}}]
 }
+
+# Refill port gates
+# The refill port's registers stand at the west pins, at the far end of the trees from the clock port, and their
+# clock gates saw the clock up to 146 ps ahead of the mean arrival that the port budgets count from. Each of
+# those gates gets delay stages at its clock pin, as many as bring its registers nearest the mean of all clk
+# registers, which moves the registers towards the mean and gives the enable paths from m_axi_refill_rvalid
+# the same time. The stage delay is the last one measured on the lite_clk chain.
+set core_mean [mean_arrival [lmap pin [all_registers -clock clk -clock_pins] {get_full_name $pin}] clk]
+set gate_stages 0
+foreach gate [[block] getInsts] {
+  if {![string match u_tile_cache.u_refill_port.*icg* [$gate getName]]} continue
+  set tree [list [[$gate findITerm GCLK] getNet]]
+  set registers {}
+  while {[llength $tree]} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    foreach iterm [input_loads $net] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend registers [[$iterm getInst] getName]/CLK
+      } elseif {[string match BUF* $master]} {
+        lappend tree [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $registers]} continue
+  set own [mean_arrival $registers clk]
+  set steps [lmap scene $scenes {expr {([dict get $core_mean $scene] - [dict get $own $scene]) / [dict get $stage_delay $scene]}}]
+  set count [expr {int(round([tcl::mathop::+ {*}$steps] / [llength $steps]))}]
+  if {$count <= 0} continue
+  lassign [box_center_um [$gate getBBox]] x y
+  set clock_pin [$gate findITerm CLK]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    clock_buffer [$gate getName]_delay_$stage [$clock_pin getNet] [list $clock_pin] \
+      [expr {$x + ($stage + 1) * $delay_pitch}] $y $delay_master
+  }
+  incr gate_stages $count
+  puts "clock: [$gate getName] [format_scenes $own] against [format_scenes $core_mean], $count stages"
+}
+puts "clock: $gate_stages delay stages at the refill port's gates"
 
 # Placement of the new buffers
 detailed_placement

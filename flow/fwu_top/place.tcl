@@ -8,50 +8,53 @@ set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} lite_clk {15}}
 set spare_anchors {}
 
 # Refill port registers
-# The registers at the refill pins are placed beside them before global placement and stay there. Placed
-# freely, they sat over the partitions that they feed, up to 300 um from their pins, and the inputs missed
-# their 470 ps budget by 55 ps. The wires on to the partitions get a full cycle after them.
-proc register_of {iterm direction {depth 0}} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
-    return $inst
-  }
-  if {$depth >= 2 || ![regexp {^(BUF|INV)} $master]} {
-    return ""
-  }
-  set found {}
-  foreach other [$inst getITerms] {
-    set net [$other getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {$direction eq "input" && [$other isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend found {*}[register_of $load input [expr {$depth + 1}]]
-        }
-      }
-    } elseif {$direction eq "output" && [$other isInputSignal]} {
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          lappend found {*}[register_of $driver output [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
+# The registers and clock gates that the refill inputs reach through logic, and those that drive the refill
+# outputs, are placed beside the west pins before global placement and stay there. Placed freely, the data
+# registers sat over the partitions that they feed, up to 300 um from their pins, and missed their 470 ps
+# input budget by 55 ps. With only those moved, the logic from m_axi_refill_rvalid to the data clock gates
+# stayed in the middle of the spine, and the gates missed by 65 ps. The wires on to the partitions and the tile
+# cache get a full cycle after these registers.
+set refill_inputs [get_ports {m_axi_refill_arready m_axi_refill_rvalid m_axi_refill_rdata* m_axi_refill_rresp*
+                              m_axi_refill_rlast}]
+set refill_outputs [get_ports {m_axi_refill_ar* m_axi_refill_rready}]
+set cells [get_fanout -from $refill_inputs -endpoints_only -only_cells -flat]
+lappend cells {*}[get_fanin -to $refill_outputs -startpoints_only -only_cells -flat]
 set port_registers {}
+foreach cell $cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
+  set name [$inst getName]
+  if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]
+      || !([string match u_tile_cache.u_refill_port.* $name] || [string match m_axi_refill_* $name])} continue
+  dict set port_registers $name $inst
+}
+
+# A register fed straight from a pin stands at that pin's height, the others at the middle of the pins.
+set pin_heights {}
+set register_heights {}
 foreach bterm [[block] getBTerms] {
-  if {![string match m_axi_refill_* [$bterm getName]] || ![llength [$bterm getBPins]]} continue
+  if {![string match m_axi_refill_* [$bterm getName]]} continue
   set pin_y [lindex [box_center_um [[lindex [$bterm getBPins] 0] getBBox]] 1]
-  set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {($direction eq "input") != [$iterm isInputSignal]} continue
-    foreach register [register_of $iterm $direction] {
-      dict set port_registers [$register getName] [list $register $pin_y]
+  lappend pin_heights $pin_y
+  set iterms [[$bterm getNet] getITerms]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend iterms {*}[[$other getNet] getITerms]
+        }
+      }
+    }
+  }
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $port_registers $name]} {
+      dict set register_heights $name $pin_y
     }
   }
 }
+set pin_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 
 # Each register goes to the free site nearest its target, in rows sorted by height, and keeps a flop's width
 # free after it for the buffers and hold cells that come later.
@@ -123,11 +126,15 @@ proc place_near {register target_x target_y} {
 }
 
 set core_left [microns [[[block] getCoreArea] xMin]]
-foreach entry [lsort -real -index 1 [lmap {name entry} $port_registers {set entry}]] {
+set entries {}
+dict for {name register} $port_registers {
+  lappend entries [list $register [expr {[dict exists $register_heights $name] ? [dict get $register_heights $name] : $pin_middle}]]
+}
+foreach entry [lsort -real -index 1 $entries] {
   lassign $entry register pin_y
   place_near $register $core_left $pin_y
 }
-puts "refill port: [dict size $port_registers] registers placed beside their pins"
+puts "refill port: [dict size $port_registers] registers and clock gates placed beside the pins"
 
 # Slice refill splits
 # Each split holds a beat's odd pixel for its slice and selects the slice's 128 data bits, so its registers
