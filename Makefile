@@ -114,3 +114,4 @@ clean:
 -include flow/timing.mk
 -include flow/signoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
