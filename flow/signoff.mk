@@ -3,7 +3,9 @@
 SIGNOFF_DIR := build/signoff-full
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
-	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level))
+	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level)) \
+	a1-clamp-align a1-spares a1-xor
+A1_LEVELS := fwu_consistency fwu_top
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 
@@ -19,9 +21,10 @@ signoff:
 	@sort $(SIGNOFF_DIR)/verdicts.txt
 	@! grep -qv -E ' (PASS|SIGNOFF PASS)$$' $(SIGNOFF_DIR)/verdicts.txt
 
-signoff-build: $(foreach level,$(LEVELS),signoff-build-$(level))
-signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level))
-.PHONY: $(foreach level,$(LEVELS),signoff-build-$(level) signoff-run-$(level))
+signoff-build: $(foreach level,$(LEVELS),signoff-build-$(level)) $(foreach level,$(A1_LEVELS),signoff-build-a1-$(level))
+signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level)) $(foreach level,$(A1_LEVELS),signoff-run-a1-$(level))
+.PHONY: $(foreach level,$(LEVELS),signoff-build-$(level) signoff-run-$(level)) \
+	$(foreach level,$(A1_LEVELS),signoff-build-a1-$(level) signoff-run-a1-$(level))
 
 # A level to GDS, a partition with its views
 $(foreach level,$(LEVELS),signoff-build-$(level)): signoff-build-%:
@@ -43,6 +46,27 @@ $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: signoff-build-%
 	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1 || true; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1); \
 	echo "signoff $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
+
+# A1 of a level, from its A0 database, and its sign-off run. The top's run reads the A1 unit's run and the
+# slice's A0 run, and waits for the A0 top's run, since two runs of the top do not fit in memory together.
+$(foreach level,$(A1_LEVELS),signoff-build-a1-$(level)): signoff-build-a1-%: signoff-build-%
+	@mkdir -p $(SIGNOFF_DIR)
+	@if $(MAKE) --no-print-directory $(A1_DIR)/$*/6_final.gds $(A1_DIR)/$*/1_synth.v \
+	    $(if $(filter fwu_consistency,$*),$(foreach corner,ss tt ff,$(A1_DIR)/$*/6_abstract/$*_$(corner).lib)) \
+	    > $(SIGNOFF_DIR)/build_a1_$*.log 2>&1; then \
+	  echo "build a1 $* PASS" >> $(SIGNOFF_DIR)/verdicts.txt; \
+	else \
+	  echo "build a1 $* FAIL" >> $(SIGNOFF_DIR)/verdicts.txt; tail -5 $(SIGNOFF_DIR)/build_a1_$*.log; \
+	fi
+signoff-build-a1-fwu_top: signoff-build-a1-fwu_consistency
+
+signoff-run-a1-fwu_top: signoff-run-a1-fwu_consistency signoff-run-fwu_warp_slice signoff-run-fwu_top
+
+$(foreach level,$(A1_LEVELS),signoff-run-a1-$(level)): signoff-run-a1-%: signoff-build-a1-%
+	@signoff run signoff/$*_a1.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/$*-a1 \
+	  > $(SIGNOFF_DIR)/$*-a1.log 2>&1 || true; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*-a1.log | tail -1); \
+	echo "signoff a1 $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
 
 # The project's own checks on the final databases
 signoff-checks:
