@@ -41,7 +41,7 @@ Figures come from the runs named in the last column.
 | routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top T5: no router marker, 71 DRC markers and 5 LVS shorts, all from the slice's crowded area seen through its layout | build/signoff-full, runs/top_third_pass.rst |
 | IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW; slice 0.80%, 41.3 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/top_third_pass.rst |
 | lite_clk skew (DR-9) | within 40 ps at every corner | flat check on the routed levels with the top T5: at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF) | runs/top_third_pass.rst, `make clock-skew` (build/signoff-full) |
-| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +627.0 ps; trial A1 ECO +617.2 ps | runs/a1_trial_eco.rst |
+| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +673.4 ps; with the A1 change +654.6 ps | runs/a1_eco.rst (`make a1`) |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
 22,000-cell estimate (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits,
@@ -51,8 +51,9 @@ which the throughput goal now allows.
 
 The RTL is frozen at commit c9911e3 (rtl/ unchanged since 0b24194). The layout runs of this pass
 called for no RTL change that the layout could not make. The refill port's setup miss after the top's tree is
-to be closed in the tree (the two data clock gates see the clock too early), and the A1 plan's count of two
-spare flops is to be settled against the one flop that the A0 pipeline needs (runs/a1_trial_eco.rst).
+to be closed in the tree (the two data clock gates see the clock too early). The A1 unit change needs one
+spare flop, not two (runs/a1_eco.rst). The A1 top change needs ``u_tile_cache.demand_miss_waiting``, which
+A0 synthesis removes because nothing reads it, so A0 must keep that register.
 
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
 outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
@@ -69,7 +70,7 @@ outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRA
 | tests/cases/ | test inputs that the project writes itself |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts per level |
-| eco/ | the trial A1 ECO on the routed consistency unit |
+| eco/ | the A1 RTL patch and the A1 ECO scripts on the routed A0 databases |
 | signoff/ | sign-off configurations, the locked limits, the top's bump sources and the pending list |
 | scripts/ | the project's own checks |
 | doc/ | specification (plan.rst), interface specification, design review |
@@ -98,7 +99,9 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make check-floorplan LEVEL=...`, `make check-scan LEVEL=...` | floorplan, spare and scan targets; scan shift through every chain |
 | `make check-reset`, `make check-slvt`, `make check-compare` | four-state reset check, SLVT share, the A1 reserve of the compare endpoint |
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
-| `make eco-trial` | the trial A1 ECO on the routed consistency unit |
+| `make a1` | A1 of the unit and the top from their routed A0 databases: RTL patch on a copy, ECO, GDS |
+| `make a1-clamp-align`, `make a1-spares`, `make a1-xor` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1 |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of A0 and A1, top and partitions, under build/handoff |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
 | `make model` | the Murphi models (outside CI, about three minutes) |
 
