@@ -28,6 +28,9 @@ BELOW_M1 = {
     100: "BOUNDARY",
     110: "SRAMVT",
 }
+# The platform's layer map has no PLACEMENT_BLK, so KLayout's DEF reader gives the placement blockages (the
+# top's keep-out) the first free number. It is compared like the layers below M1.
+MARKERS = {31: "PLACEMENT_BLK"}
 FROM_M1 = {
     19: "M1", 21: "V1", 20: "M2", 25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4", 50: "M5", 55: "V5",
     60: "M6", 65: "V6", 70: "M7", 75: "V7", 80: "M8", 85: "V8", 90: "M9", 95: "V9", 96: "PAD",
@@ -72,10 +75,11 @@ def main():
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             layers.add((info.layer, info.datatype))
-    unknown = sorted(layer for layer in layers if layer[0] not in BELOW_M1 and layer[0] not in FROM_M1)
+    compared_names = {**BELOW_M1, **MARKERS}
+    unknown = sorted(layer for layer in layers if layer[0] not in compared_names and layer[0] not in FROM_M1)
     if unknown:
         return verdict(False, f"layers of no known class: {unknown}", args.report)
-    compared = sorted(layer for layer in layers if layer[0] in BELOW_M1)
+    compared = sorted(layer for layer in layers if layer[0] in compared_names)
     if not any(layer[0] == 2 for layer in compared):
         return verdict(False, "no FIN shapes, so no cell layouts were streamed in", args.report)
 
@@ -105,7 +109,7 @@ def main():
         if count:
             box = region.bbox()
             dbu = layouts[0][0].dbu
-            print(f"gds_xor: {BELOW_M1[layer]} {layer}/{datatype}: {count} differences within "
+            print(f"gds_xor: {compared_names[layer]} {layer}/{datatype}: {count} differences within "
                   f"({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) - ({box.right * dbu:.3f}, {box.top * dbu:.3f}) um")
     names = ", ".join(f"{layer}/{datatype}" for layer, datatype in compared)
     print(f"gds_xor: {args.top}, {len(compared)} layers below M1 compared ({names}) in {time.time() - started:.0f} s")
