@@ -250,7 +250,7 @@ Offset  Register      Bits       Access Reset Meaning
 0x24    BETA          [31:0]     RW     0     offset of the threshold
 0x28    STATUS        [0]        W1C    0     READ_ERROR: a refill beat had ``rresp`` other than OKAY
 \                     [1]        W1C    0     FRAME_DONE: the last pixel of a frame was taken by the output
-\                     [2]        RO     0     reserved in A0, reads 0 (A1: REFILL_QUEUE_FULL, see Revisions)
+\                     [2]        W1C    0     REFILL_QUEUE_FULL: a demand miss found the refill queue full (A1; reserved in A0, reads 0)
 \                     [3]        RO     0     BUSY: a pixel is in the pipeline or the output FIFO
 0x2C    OOF_COUNT     [21:0]     RO     0     out-of-frame samples of the running frame
 0x30    OOF_LAST      [21:0]     RO     0     OOF_COUNT of the last completed frame
@@ -299,7 +299,7 @@ Where requests meet
      - Outcome
    * - A partition read and a refill write on one SRAM bank in one cycle
      - The read goes first and the write waits in a one-beat buffer. Slices land it within two cycles.
-   * - A STATUS write of 1 in the cycle its sticky bit is set
+   * - A STATUS write of 1 in the cycle its sticky bit is set (READ_ERROR, FRAME_DONE, and REFILL_QUEUE_FULL in A1)
      - The set wins: the bit reads 1 afterwards, so the event is never lost.
    * - AXI4-Lite read and write of one register in one cycle
      - Both are served. The read returns the value from before the write.
@@ -336,9 +336,25 @@ new input tiles per output tile, so the sustained rate is set by the refill band
 Revisions
 ---------
 
-Revision A1 differs from A0 in two places only:
+Revision A1 differs from A0 in two places only.
 
-- An out-of-frame sample is flagged occluded: the occlusion bit becomes ``(fb > threshold) | clamped``, with
-  all the consequences above (zero features, confidence 0).
-- ``STATUS[2]`` becomes REFILL_QUEUE_FULL (W1C): set when a demand miss finds all eight refill-queue entries
-  taken. The set wins over a clearing write in the same cycle.
+An out-of-frame sample is flagged occluded. The occlusion bit becomes ``(fb > threshold) | clamped``, with
+all the consequences above: the features are zeroed and the confidence is 0. ``clamped`` is the sample's own
+clamp flag, so the flag and the compare result always belong to the same pixel, and the pixels around it are
+unaffected. ``OOF_COUNT`` and ``OOF_LAST`` count the same samples as in A0.
+
+``STATUS[2]`` becomes REFILL_QUEUE_FULL, a sticky W1C bit in the ``clk`` domain with a reset value of 0. In
+correct operation it stays 0, since demand never needs more than four of the eight
+refill-queue entries.
+
+============================== ==============================================================================
+Event                          Outcome
+============================== ==============================================================================
+set                            A demand miss finds all eight refill-queue entries taken. The bit is 1 from the
+                               second ``clk`` cycle after the allocation that failed, and a read whose address
+                               handshake comes later returns 1.
+clear                          A write to STATUS with ``wdata[2]`` = 1 and ``wstrb[0]`` = 1 clears it once,
+                               like the other W1C bits. A write with ``wdata[2]`` = 0 leaves it as it is.
+set and clear in one cycle     The set wins, and the bit reads 1 afterwards.
+``rst_n``                      Clears it. ``lite_rst_n`` alone leaves it as it is.
+============================== ==============================================================================

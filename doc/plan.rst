@@ -506,7 +506,7 @@ a slice needs about 10 groups, the unit 8 and the spine 22. In a slice that leav
 Spare flops are clocked by their level's ungated ``clk``, stitched into the chains, with their inputs tied.
 
 A1 is metal-only: nothing changes below M1, no cell is added or moved, and the clock tree is frozen. Each
-change uses at most 30 spare gates. A0 leaves what A1 needs as flop outputs with stable names.
+change uses at most 30 spare cells. A0 leaves what A1 needs as flop outputs with stable names.
 
 .. list-table::
    :header-rows: 1
@@ -516,14 +516,38 @@ change uses at most 30 spare gates. A0 leaves what A1 needs as flop outputs with
      - A1
      - What A0 provides
    * - out of frame is occluded (consistency unit)
-     - the clamp OR is carried the last two stages through the two spare flops of one group, each behind a spare mux selected by the partition's ``stall``, and ORed into the occlusion result
+     - the clamp flag is carried one stage through one spare flop, behind a spare mux selected by the partition's ``stall``, and ORed into the occlusion bit ahead of the result and confidence registers (5 spare cells)
      - ``oof_strobe`` two stages before the compare register; at least 100 ps of SS setup slack on the compare-result endpoint; a spare group with a low-threshold OR within 5 um of it
    * - refill queue full sticky bit (top)
-     - a sticky bit on a spare flop on ``clk``, set from the two flags, cleared by the STATUS write, ORed into read-data bit 2
-     - ``demand_miss_waiting`` and ``refill_queue_full`` as registers; the register block's registered read select, write strobes and write data; STATUS[2] reserved
+     - a sticky bit on a spare flop on ``clk``, set from ``demand_miss_waiting``, cleared by the STATUS write, reset with ``rst_n``, and ORed into read-data bit 2 while STATUS is selected (11 spare cells)
+     - ``demand_miss_waiting`` and ``refill_queue_full`` as registers, kept through synthesis although A0 reads neither as a status; the register block's registered read select, write strobes, write data and ``clear_seen_q``; STATUS[2] reserved
 
-An A1 trial ECO on an early routed A0 consistency database measures the cost of the first change in gates and
-setup slack before A0 is released.
+One spare flop is enough in the unit. ``oof_strobe`` is loaded at S17, together with the compare's chunk
+registers, the halves at S18 and the result register at S19. A flop loaded at S18 therefore meets its own
+sample's compare result. A second flop would flag the sample that follows. A simulation of the A1 unit with
+random stalls (``make a1-clamp-align``, eco/a1_clamp_align_tb.sv) checks this on 4,000 samples: every clamped
+sample is occluded with confidence 0, at the same latency as a sample that the compare flags, and its
+neighbours are not. With two flops, or with the A0 unit, the same run fails. The spare flop has no reset. It
+loads ``oof_strobe`` in every cycle in which ``stall`` is low, and the top's ``stall_q`` is reset in the same
+cycle as the unit's reset register, so ``stall`` stays low through the unit's reset and the flop is cleared
+like ``oof_strobe``.
+
+The OR sits on the net that feeds the result register and the eight confidence registers, because an occluded
+pixel also gets confidence 0. In the top, ``demand_miss_waiting`` is already the registered AND of a demand
+miss and a full queue, so it sets the bit alone. Anding ``refill_queue_full`` again would lose the event when an
+entry frees in the same cycle. The bit is reset through the top's distributed ``rst_n`` register, since a spare
+flop has no reset pin. ``demand_miss_waiting`` drives no logic in A0, so synthesis must be told to keep it
+(a ``keep`` attribute), or the A1 change finds no register to start from.
+
+A1 is built by ``make a1``. The RTL change is a patch (eco/a1_rtl.patch) that make applies to a copy of the
+sources under build/a1/src, so A0 still builds from the tree as it is. An ECO script per level
+(eco/a1_consistency.tcl, eco/a1_top.tcl) starts from that level's routed A0 database, finds its registers by
+name and its spares by group, rewires them, destroys the wires of the touched nets and routes those nets again.
+The A1 top reads the A1 unit's views and layout. ``make a1-spares`` counts the spare cells that each level's
+change takes and fails above 30 or on any added, removed or resized cell. ``make a1-xor`` compares the A0 and
+A1 layouts of each level on every layer below M1 and fails on any difference. Each A1 level has a sign-off
+configuration of its own, with the same limits, the A0 database as its frozen start, and goals of no cell added
+and none moved.
 
 Hand-off
 --------
