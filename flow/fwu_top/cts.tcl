@@ -235,6 +235,12 @@ proc clone_clock_gate {name group_size} {
 foreach gate {u_slice_data_gate u_unit_data_gate} {
   clone_clock_gate u_tile_cache.u_refill_port.$gate.u_icg 24
 }
+
+# The output FIFO's two entries of 525 registers each are cloned the same way. Whole, their gates saw the clock
+# 255 ps ahead of the mean, and the enables from m_axis_warp_tready missed by up to 50 ps at global routing.
+foreach gate {u_head_gate u_tail_gate} {
+  clone_clock_gate u_output.$gate.u_icg 24
+}
 global_connect
 detailed_placement
 
@@ -249,10 +255,10 @@ repair_clock_nets
 # Wide leaves
 # Behind a clock gate whose registers are spread along the spine, the tree builder left single leaf nets up to
 # 122 um long (the output stream's s21_data registers), whose clock slew reached 141 ps at TT against 60 ps,
-# and nets that drive both registers and buffers over 70 um (the snapshot registers, 99 ps). The registers of
-# such a net are shared out among copies of its buffer, one for each 40 um of their spread, all driven from the
-# same net, so that the stage count and the delay to the registers stay as built. Other loads stay on the
-# buffer itself.
+# and nets that reach registers 70 um from their buffer (the snapshot registers, 99 ps). The registers of
+# such a net are shared out among copies of its buffer, one for each 40 um of their spread, each at the middle
+# of its registers and driven from the same net, so that the stage count stays as built. Other loads stay on
+# the buffer itself.
 proc split_wide_leaves {span} {
   set split 0
   foreach net [[block] getNets] {
@@ -265,12 +271,18 @@ proc split_wide_leaves {span} {
         lappend registers $iterm
       }
     }
-    if {[llength $registers] < 2} continue
+    if {![llength $registers]} continue
     lassign [along_spread $registers] loads width
-    if {$width <= $span} continue
     set buffer [$driver getInst]
+    lassign [box_center_um [$buffer getBBox]] driver_x driver_y
+    set reach 0.0
+    foreach iterm $registers {
+      lassign [box_center_um [[$iterm getInst] getBBox]] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$width <= $span && $reach <= $span} continue
     set input [[$buffer findITerm A] getNet]
-    set groups [expr {int(ceil($width / $span))}]
+    set groups [expr {max(1, int(ceil($width / $span)))}]
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
     set others [expr {[llength [input_loads $net]] > [llength $registers]}]
     for {set group 0} {$group < $groups} {incr group} {
@@ -328,6 +340,9 @@ foreach pin $partition_pins {
   set stages [expr {max(1, int(ceil($length / $spacing)))}]
   set step [expr {$length / $stages}]
   set net $clock_net
+  # The last stage stands at the pin's end of the lane. Without it, slice 0's pin hung on 80 um of wire (149 ps
+  # of slew at TT).
+  incr stages
   for {set stage 0} {$stage < $stages} {incr stage} {
     # Position along the path, from the port down to the lane and then along it
     set travel [expr {$stage * $step}]

@@ -23,8 +23,7 @@ global_route -congestion_report_file $congestion -verbose
 
 # Repair on global-route parasitics
 # Slew is repaired to a quarter below the limit, because detailed routing took 101 placement buffers of the
-# first pass from under 320 ps to up to 408 ps at SS. Hold is repaired to 12 ps, since the consistency unit's
-# sample inputs lost 11 ps between global routing and the extracted routes.
+# first pass from under 320 ps to up to 408 ps at SS.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 25
@@ -34,7 +33,16 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold_across 12 {clk lite_clk lite_clk clk} 68
+
+# Hold margins
+# Hold is repaired to 6 ps, and to 12 ps at the partitions' inputs, which lost up to 11 ps between global
+# routing and the extracted routes (the consistency unit's sample inputs). A margin of 12 ps everywhere had put
+# delay cells on the refill port's inputs, which then missed setup. The paths between the clocks keep their
+# 60 ps and 16 ps more, since the flat run of the routed top found 14.6 ps less than global routing did.
+set partition_clocks [get_pins -of_objects [get_cells [lmap inst [macro_instances fwu_*] {$inst getName}]] -filter "lib_pin_name == clk"]
+set_clock_uncertainty -hold 14 $partition_clocks
+repair_hold_across 6 {clk lite_clk lite_clk clk} 84
+unset_clock_uncertainty -hold $partition_clocks
 
 # Slew and setup are repaired on the new routes of the hold cells, up to three times, keeping every buffer.
 for {set round 0} {$round < 3} {incr round} {
