@@ -7,7 +7,7 @@ set_wire_rc -clock -layer M5
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 # Stages that only delay the clock drive one buffer close by. Stacked BUFx12f there had made the worst spot of
-# static drop (11 of them at the flow queue's branch end), so they are smaller and stand 2 um apart.
+# static drop (eight of them at the flow queue's branch end), so they are smaller and stand 2 um apart.
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set delay_pitch 2.0
 set scenes {ss ff}
@@ -282,12 +282,21 @@ proc split_wide_leaves {span} {
     }
     if {$width <= $span && $reach <= $span} continue
     set input [[$buffer findITerm A] getNet]
-    set groups [expr {max(1, int(ceil($width / $span)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    # Groups are cut by position, so that a register standing apart gets a copy of its own.
+    set bins {}
+    set start ""
+    foreach entry $loads {
+      lassign $entry position iterm
+      if {$start eq "" || $position - $start > $span} {
+        set start $position
+        lappend bins {}
+      }
+      lset bins end [concat [lindex $bins end] [list $iterm]]
+    }
+    set groups [llength $bins]
     set others [expr {[llength [input_loads $net]] > [llength $registers]}]
     for {set group 0} {$group < $groups} {incr group} {
-      set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
-      if {![llength $members]} continue
+      set members [lindex $bins $group]
       lassign [center_of $members] x y
       if {$group == 0 && !$others} {
         set copy $buffer
