@@ -56,8 +56,10 @@ foreach bterm [[block] getBTerms] {
 }
 set pin_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 
-# Each register goes to the free site nearest its target, in rows sorted by height, and keeps a flop's width
-# free after it for the buffers and hold cells that come later.
+# Each register goes to the free site nearest its target, in rows sorted by height, and keeps two flops' width
+# free after it for the buffers and hold cells that come later. With one width free, the column of refill
+# registers was 17 um wide, and global routing overflowed at its top (x 6 to 9 um, y 209 to 220 um).
+set register_span 3
 set rows {}
 foreach row [[block] getRows] {
   lappend rows [list [microns [[$row getBBox] yMin]] $row]
@@ -82,17 +84,18 @@ proc row_spans {row} {
   return [dict get $row_taken $name]
 }
 proc free_x {row target width} {
+  global register_span
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set start [expr {[$box xMin] + round(double($target - [$box xMin]) / $site) * $site}]
   set taken [row_spans $row]
   for {set step 0} {$step < 2000} {incr step} {
     set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
-    if {$x < [$box xMin] || $x + 2 * $width > [$box xMax]} continue
+    if {$x < [$box xMin] || $x + $register_span * $width > [$box xMax]} continue
     set free 1
     foreach span $taken {
       lassign $span left right
-      if {$x < $right && $x + 2 * $width > $left} {
+      if {$x < $right && $x + $register_span * $width > $left} {
         set free 0
         break
       }
@@ -104,7 +107,7 @@ proc free_x {row target width} {
   return ""
 }
 proc place_near {register target_x target_y} {
-  global rows row_taken
+  global rows row_taken register_span
   set width [[$register getMaster] getWidth]
   set best ""
   foreach candidate [lsort -real -index 2 [lmap entry $rows {list {*}$entry [expr {abs([lindex $entry 0] - $target_y)}]}]] {
@@ -122,7 +125,7 @@ proc place_near {register target_x target_y} {
   $register setLocation $x [[$row getBBox] yMin]
   $register setPlacementStatus FIRM
   set name [$row getName]
-  dict lappend row_taken $name [list $x [expr {$x + 2 * $width}]]
+  dict lappend row_taken $name [list $x [expr {$x + $register_span * $width}]]
 }
 
 set core_left [microns [[[block] getCoreArea] xMin]]
