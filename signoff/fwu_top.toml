@@ -1,9 +1,14 @@
 include = ["signoff/fwu_top.limits.toml", "signoff/fwu_top.sources.toml"]
 design = "design.json"
 
+# The layout checks judge the final database. A run with -D stage=5_1_grt reads the global-route database
+# instead, for the drop of a placement that is not routed yet.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/fwu_top/1_synth.v"
-odb = "build/fwu_top/6_final.odb"
+odb = "build/fwu_top/$stage.odb"
 gds = "build/fwu_top/6_final.gds"
 
 [[mode]]
