@@ -367,7 +367,23 @@ outside the block, with its rising edges on every other rising edge of ``clk``. 
 have no synchronizers between them. The ``lite_clk`` tree is built to the insertion delay of the ``clk``
 registers that it exchanges data with, within 40 ps at every corner, and a project script reports that skew.
 Paths between the clocks keep at least 60 ps of hold slack at FF in A0, because the A1 change crosses them with
-spare cells only.
+spare cells only. The top's hold repair at global routing aims 16 ps higher on these paths, because the routed
+top of the third pass kept 14.6 ps less in the flat run than its global route had shown (57.5 against 72.1 ps).
+
+The top's trees are built from their ports. Where a tree must reach its registers later, as at the root of the
+``clk`` register trees, at the pin end of a partition's branch and at the root of ``lite_clk``, the delay comes
+from BUFx4f stages 2 um apart, each driving only the next. Stacked BUFx12f stages had made the top's worst
+spot of static drop.
+
+Port registers are placed near their pins, and the port budgets count from the mean clock arrival of all
+registers, so a port register must see the clock near that mean (within 5% of the period, 47.2 ps, at
+sign-off). The refill port's registers stand at the west edge, at the far end of the trees, behind clock gates
+that each clock at most 24 of them. Each of those gates gets delay stages at its clock pin until its registers
+sit nearest the mean, which also gives the enable paths from ``m_axi_refill_rvalid`` that much more time. The
+output FIFO's two gates, 525 registers each, are cloned the same way, so that their enables from
+``m_axis_warp_tready`` meet the clock near the registers. A buffer of the tree whose registers spread over more
+than 40 um, or stand more than 40 um from it, gets a copy for each 40 um group of them, because such leaves had
+up to 141 ps of clock slew at TT against the 60 ps limit.
 
 Clock gating is explicit. Every pipeline stage and register bank is clocked through ``fwu_clock_gate``
 (ICGx1), whose test enable is ``scan_en``. A gate's enable is forced high while its domain's reset is asserted,
@@ -441,20 +457,46 @@ spine, north                      355 x 49 um      about 1,050 wires cross its m
 The row is 4 x 64 + 51 + 4 x 5 = 327 um wide, and 1.6:1 on 171 + 49 + 2 um of height gives 355 um. The
 remaining 28 um stay at the two ends of the row as margin for the slices to grow after synthesis.
 
-The outline as built follows from the synthesized partitions. The slices are 61.8 x 169.3 um and the unit
-60.4 x 127.2 um, so the row with 5 um channels is 337.77 um wide. The flow queue (8.36 x 42 um) must stand
-upright in the spine, because turned by 90 degrees its M4 pins give the router no access point. The spine
-must therefore be at least 43 um high, the keep-out and the unit on it rise with the die, and the die comes to
-337.77 x 226.80 um (76,606 um^2), 1.49:1 rather than 1.6:1. Channels widened to the 12 um limit reach only
-1.56:1, for a fifth more die area, so we keep 5 um channels.
+The outline as built follows from the synthesized partitions and from the wires that run along the spine. The
+slices are 61.8 x 169.3 um and the unit 60.4 x 127.2 um. The flow queue (8.36 x 42 um) stands upright at the
+west end of the partition row, mirrored so that its pins face slice 0 across a 5 um channel, with its top 1 um
+under the spine. Turned by 90 degrees its M4 pins give the router no access point, and upright in the spine it
+had made the spine 43 um high and the die 1.49:1. With margins and channels of 5 um the row is
+5 + 8.36 + 5 + 4 x (61.8 + 5) + 60.4 + 5 = 351.1 um wide.
 
-In the spine the refill interface sits at the west end by its pins. The front end and the cache controller sit
-in the middle under the flow pins, with the registers near the AXI4-Lite pins. The output unit is at the east
-end. Upright, the flow queue takes M1 to M4 out of the spine over its width, so only M6 crosses it east-west.
-It therefore stands at the west end, 6 um in from the edge, where the least traffic passes: only the refill
-pins' wires cross it, on M6. In the middle of the spine, at the east end and over the unit the global route
-overflowed (runs record on the top's layout). Its clock is given a lead over the front-end registers that take
-its read data (80 ps at SS, 45 ps at FF), so the longer read path from the west end fits in the cycle. In a slice the four banks stand in two columns of two with their read ports
+The spine's height is set by its east edge and by the wires that run along it. The output stream's 525 pins
+alternate between M4 and M6, two tracks apart, and the M6 pins step over the supply straps, so they take 37.2 um
+of the east edge above the unit. Between slices 1 and 2 these buses cross the spine:
+
+================================================ =======
+Wires across the spine between slices 1 and 2     Count
+================================================ =======
+refill beat to the splits of slices 2 and 3       256
+refill bus of the consistency unit                266
+results of slices 0 and 1                         256
+sample bundles of the slices and of the unit      265
+control, strobes, scan chains and the rest        about 160
+================================================ =======
+
+The top after its tree has about 1,200 nets across that cut and 1,250 at its busiest, over slice 1. The horizontal
+layers give 26 tracks a micron on M2, 20.8 on M4 and 14.6 on M6 between its straps, and the router keeps a
+fifth of them back, so a micron of height carries about 49 wires. The outline of the third pass routed cleanly
+with 1,450 nets over 52 um at its busiest cut, 57% of those tracks. At 60% the 1,250 wires need
+1,250 / (0.6 x 49) = 43 um above the partition row, which is 5 um of clear space over the row and 38 um of
+rows. The spine's rows are made 39 um high, which also holds the output pins. The unit stands on the keep-out,
+whose side is a fifth of the die height, so the row's top and the die rise together, and the die comes to
+351.11 x 221.13 um (77,641 um^2, 1.588:1). Wider channels would have given the top's repeaters and hold cells
+rows of their own, but at the area limit of 78,810 um^2 every micron of width costs the spine height, and the
+spine is where those cells stand.
+
+In the spine the refill interface sits at the west end. The registers and clock gates that the refill inputs
+reach, and those that drive the refill outputs, are placed beside the west pins and fixed before global
+placement, so that their input paths are short and the long wires to the tile cache, the slices and the unit
+come after a register. The split of each slice, which keeps the odd pixel of a beat, has its registers in the
+spine's bottom rows over the slice pins that they serve. The front end and the cache controller sit in the
+middle under the flow pins, with the registers near the AXI4-Lite pins. The output unit is at the east end. The
+flow queue's clock is given a lead over the front-end registers that take its read data (80 ps at SS, 45 ps at
+FF), so the read path from the west end fits in the cycle. In a slice the four banks stand in two columns of two with their read ports
 facing the central logic column. The lower macros are mirrored, so the read ports of a column meet at its
 middle, where the rotation stage sits. The keep-out holds no cells and no routing or power below M6.
 
@@ -463,7 +505,7 @@ Edge                           Pins
 ============================== =======================================================================
 west                           refill AXI4 (AR and R)
 north                          flow stream, AXI4-Lite, clocks, resets, scan
-east, above the keep-out       warped output stream (525 pins on M4 and M6 over the spine's 44 um)
+east, above the keep-out       warped output stream (525 pins on M4 and M6 over 37.2 um of the spine)
 ============================== =======================================================================
 
 Partitions route M1 to M6 and the top routes M1 to M7. M8 and M9 carry power. A partition's signal pins are
@@ -482,8 +524,16 @@ south edges as well, since the NPU's array runs on past the block. Each bump lan
 every M9 strap of its net under it. ``make bump-sources`` writes feed points every 2 um along those straps, inside
 the pad and the die, to the top's sign-off configuration.
 
+The flow queue stands below the spine, where the top's grid is taken out up to M6, so it has a grid of its own:
+M5 straps over its M4 supply bars, M6 straps over those, and vias up to the M7 straps that cross it. Cells that
+only delay a clock are small and stand apart, because a stack of eight BUFx12f at the end of the queue's clock
+branch was the top's worst spot of static drop (2.03% on VDD and 2.28% on VSS at 210 mW, the grid under it
+being whole).
+
 The static drop of 3% per rail is split into 2% for the top (bumps to the partition pins) and 1% inside a
-partition (its pins to the rails), since the drops add. Macro power is taken as 5 mW per 256x128 and 2 mW per
+partition (its pins to the rails), since the drops add. In the routed top of the third pass the partitions'
+supply pins were at most 11.7 mV (1.67%) below VDD, at slice 3 and the consistency unit, and 9.7 mV (1.38%)
+above VSS. Macro power is taken as 5 mW per 256x128 and 2 mW per
 256x32: 20 mW per slice, 10 mW in the unit and 2 mW in the top, 92 mW in all. A slice's macros alone draw about
 30 mA from pins on its north edge, so the M5/M6 straps must spread that down a 171 um tall partition.
 

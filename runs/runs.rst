@@ -20,11 +20,13 @@ fwu_top          second, 17,120  -2,098.7  -2,700,682  -95.3          -309      
 fwu_warp_slice   second, 18,972  -1,072.8  -903,123    +5.5           0              -7.1          0         2,672.3      58.1
 fwu_consistency  third, 22,758   -843.1    -603,541    +80.5          0              -9.4          0         3,291.5      57.5
 fwu_top          third, 17,197   -1,915.3  -4,115,030  +15.5          0              -6.7          0         3,579.3      17.2
+fwu_top          fourth, 19,741  -2,048.3  -2,531,597  +11.5          0              -2.1          0         3,945.6      14.5       top_outline.rst
 ===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
 
 The netlist column counts the standard cells of the synthesized netlist where the count was taken, and the
-cells column gives the placed standard-cell area. The last three
-rows are the current databases, made by ``make place LEVEL=fwu_top``. Hold is shown for reference only, since
+cells column gives the placed standard-cell area. The partitions' last rows and the top's fourth-netlist row
+are the current databases. The top's fourth netlist has the 128-bit slice refill port and the outline of
+351.11 x 221.13 um. Hold is shown for reference only, since
 hold repair follows the clock trees.
 
 Pictures of the placed levels: fwu_warp_slice_place.png, fwu_consistency_place.png and fwu_top_place.png,
@@ -37,7 +39,7 @@ level            groups  share of cell area   farthest cell from a group
 ===============  ======  ===================  ===========================
 fwu_warp_slice   41      2.17%                13.3 um
 fwu_consistency  52      2.24%                12.3 um
-fwu_top          55      2.17%                20.3 um
+fwu_top          60      2.15%                12.3 um
 ===============  ======  ===================  ===========================
 
 Layout runs
@@ -73,11 +75,15 @@ fwu_top          final, GDS (T4)          -39.9     -186.5    -12.9             
 fwu_top          clock tree (T5)          -58.2     -719.9    +4.3                            3,974.0
 fwu_top          global route (T5)        -23.5     -216.8    +10.0         0                 4,111.3
 fwu_top          final, GDS (T5)          -52.8     -1,046.5  -6.5                    0       4,111.3
+fwu_top          clock tree (T6)          -5.5      -5.5      +4.1                            4,458.2
+fwu_top          global route (T6)        -5.7      -5.7      +5.7          0                 4,553.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
 and the unit's (2nd) final row before its rerun were timed without wires (see first_full_pass.rst, section
 Parasitics that the timer never saw); the rows above from (2nd) on read the SPEF back. T3 is the top against the
 slice's global-route views, T4 the top that ``make signoff`` built again on the routed views, and T5 the top
-with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). The sign-off
+with the dense supply mesh, the corridor spares and the split clock leaves (top_third_pass.rst). T6 is the top
+on the 128-bit slice refill port and the outline of 351.11 x 221.13 um, taken to global routing
+(top_outline.rst). The sign-off
 figures of the final databases are in runs/signoff.csv and in the README.

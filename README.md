@@ -63,9 +63,11 @@ later, so a slot turns valid one cycle later and a refill takes one cycle more. 
 unchanged. The layout figures above come from the RTL before this change. Since then the slice has been
 synthesized and placed, and the top synthesized (Chivilcoy-FWU specification, section Refill).
 
-The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
-outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
-(doc/plan.rst, section Floorplan), so the aspect goal is open.
+The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. The
+top's T5 outline of 337.77 x 226.80 um was 1.49:1, because the flow queue SRAM stood upright in the spine. The
+queue now stands at the west end of the partition row, and the top is 351.11 x 221.13 um (77,641 um2, 1.588:1),
+which a sign-off run of the goals passes on the new top's global route (runs/top_outline.rst). That top has not
+been routed yet.
 
 ## Layout of the repository
 
