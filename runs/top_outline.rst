@@ -59,9 +59,10 @@ The route was stopped there, and the column was widened to two free flop widths.
 
 The tree stage then delays each refill gate at its clock pin, by as many BUFx4f stages as bring its registers
 nearest the mean clock arrival. In T6 that took 16 stages at 14 gates, for example two at
-``u_slice_data_gate.u_icg``, whose registers were 31.7 ps early at SS (40 stages on the second try). The hold margin at global routing is 6 ps, and 12 ps only at the partitions'
-inputs, which need it (a hold uncertainty of 14 ps on the partitions' clock pins during the repair). The 12 ps
-everywhere had put the delay cells on the refill inputs.
+``u_slice_data_gate.u_icg``, whose registers were 31.7 ps early at SS (40 stages on the second try). The
+hold margin at global routing is 6 ps, and 12 ps only at the partitions' inputs, which need it (a hold
+uncertainty of 14 ps on the partitions' clock pins during the repair). The 12 ps everywhere had put the delay
+cells on the refill inputs.
 
 The 512 odd-pixel registers of the new slice splits stand in the spine's bottom rows over the slice pins that
 they serve.
@@ -153,6 +154,10 @@ its worst register clock pin at 71.3 ps at TT (``u_output.head_last_n``, 93 um f
 
     figures: ... die_area_um2=77641 core_area_um2=77024 cell_area_um2=4553.3 die_aspect_ratio=1.5878
     PASS  goals        5 of 5 items passed, 0 s
+
+The floorplan check (``scripts/check_floorplan.tcl`` with ``CHECK_DB=build/fwu_top/5_1_grt.odb``) passes all ten
+items on T6: 60 spare groups, 1.86% of the cell area, farthest cell 12.3 um, and 16 scan chains of up to 412
+flops.
 
 What failed or went unchecked
 -----------------------------
