@@ -21,12 +21,12 @@ fwu_warp_slice   second, 18,972  -1,072.8  -903,123    +5.5           0         
 fwu_consistency  third, 22,758   -843.1    -603,541    +80.5          0              -9.4          0         3,291.5      57.5
 fwu_top          third, 17,197   -1,915.3  -4,115,030  +15.5          0              -6.7          0         3,579.3      17.2
 fwu_warp_slice   third, 18,613   -1,065.2  -822,082    -10.9          -28            -7.8          0         2,724.7      59.2       slice_route_closure.rst
-===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
 
+===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  ======================================
 The netlist column counts the standard cells of the synthesized netlist where the count was taken, and the
-cells column gives the placed standard-cell area. The last row (the slice with the 128-bit refill port) and
-the unit's and the top's rows above it are the current databases, made by ``make place LEVEL=...``. Hold is
-shown for reference only, since hold repair follows the clock trees.
+cells column gives the placed standard-cell area. The slice's third-netlist row (the 128-bit refill port) and
+the top's fourth-netlist row (that port and the outline of 351.11 x 221.13 um) are the databases of this pass.
+Hold is shown for reference only, since hold repair follows the clock trees.
 
 Pictures of the placed levels: fwu_warp_slice_place.png, fwu_consistency_place.png and fwu_top_place.png,
 written by ``make place-record LEVEL=...``.
@@ -38,7 +38,7 @@ level            groups  share of cell area   farthest cell from a group
 ===============  ======  ===================  ===========================
 fwu_warp_slice   42      2.18%                13.0 um
 fwu_consistency  52      2.24%                12.3 um
-fwu_top          55      2.17%                20.3 um
+fwu_top          60      2.15%                12.3 um
 ===============  ======  ===================  ===========================
 
 Layout runs
@@ -84,6 +84,8 @@ fwu_consistency  ECO, routed (3rd)        +24.5     0         -1.3              
 fwu_consistency  ECO, repaired (3rd)      +24.7     0         +5.8                    0       3,387.9
 fwu_consistency  final, GDS (3rd)         +25.1     0         +5.8                    0       3,387.9
 fwu_top          ECO, routed (T5)         -53.4     -1,073.1  +1.9                    0       4,111.3
+fwu_top          clock tree (T6)          -5.5      -5.5      +4.1                            4,458.2
+fwu_top          global route (T6)        -5.7      -5.7      +5.7          0                 4,553.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -100,3 +102,6 @@ the timing ECO's repair (timing_eco.rst). The (2nd) ECO row is the second pass's
 was not saved, and the T5 row is the top before a round whose route did not end in this pass. Rows of the unit
 marked (3rd) are the unit built again from its floorplan with the confidence macro clear of bank 1
 (unit_macro_spacing.rst), and its final row carries the figures of its sign-off run.
+
+T6 is the top on the 128-bit slice refill port and the outline of 351.11 x 221.13 um, taken to global
+routing (top_outline.rst).

@@ -77,9 +77,11 @@ move above (runs/refill_review.rst). The testbench runs that these findings call
 backpressure and refill_queue runs (runs/mutants.rst). The cache controller keeps ``demand_miss_waiting`` and
 ``refill_queue_full`` through synthesis, as the A1 top change needs.
 
-The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. Today's
-outline of 337.77 x 226.80 um (76,606 um2) is 1.49:1, because the flow queue SRAM stands upright in the spine
-(Chivilcoy-FWU specification, section Floorplan), so the aspect goal is open.
+The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. The
+top's T5 outline of 337.77 x 226.80 um was 1.49:1, because the flow queue SRAM stood upright in the spine. The
+queue now stands at the west end of the partition row, and the top is 351.11 x 221.13 um (77,641 um2, 1.588:1),
+which a sign-off run of the goals passes on the new top's global route (runs/top_outline.rst). That top has not
+been routed yet.
 
 ## Layout of the repository
 
