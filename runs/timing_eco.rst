@@ -112,6 +112,11 @@ The ECO stage took 35 minutes with fill and the GDS at two threads on a loaded m
 below it for setup. The final stage, which still reads the SPEF without a corner, reads hold at FF 2.7 ps
 low.
 
+The same round, run a second time at two threads from a copy of the routed database, wrote the same
+database byte for byte (both 1369d32f8639729ba2a638c99dfb589b), and its router passed through the same marker
+counts (34, 21, 21, 2, 2, 0). The two SPEF files differ only in their date line. The repair of the top
+also came out the same in both of its runs (34 cells resized, 25 delay cells).
+
 A second round on the repaired unit, with the hold target set to 0 ps in a scratch copy of the script so that
 nothing was left to repair, passed the database on unchanged::
 
@@ -159,8 +164,6 @@ What failed or was not checked
 - The top's round did not finish in this pass, so there is no repaired top database, no top sign-off timing
   run on one, and no flat timing with the repaired levels. The estimate above is the resizer's own.
 - The slice's round was not run. Its detailed route is unfinished, so a round could not end clean.
-- The repair of both the unit and the top came out the same in two runs each (same cells, same nets). A whole
-  round was not run twice, so byte-for-byte determinism of the saved database is not shown.
 - The DRT-1231 retry has not been needed in any run, so that path is untried.
 - A threshold swap counts as a changed cell, so its nets are routed again even though ASAP7's threshold
   flavours have the same pins. At the top that was most of the 116 nets.
