@@ -153,10 +153,20 @@ the worst of them the crossing from lite_clk into ``u_frontend.staged_alpha[8]``
     eco: 116 nets rerouted
 
 Legalization moved no cell more than 0.6 um, and the incremental global route with the top's 0.20 reserve
-had no overflow. Extraction took half a minute and the repair about six minutes, but the detailed router is
-slow at the top even for 116 nets: its pin access took 6 minutes and its first pass, which visits every
-region of the 337.77 x 226.80 um die, had reached 60% after 40 minutes at two threads on a machine with a
-load average of 20 to 45.
+had no overflow. Extraction took half a minute, and reading, repair, placement and the incremental global
+route about three minutes. The detailed router is slow at the top even for 116 nets, since each of its passes
+visits every region of the 337.77 x 226.80 um die. At two threads, on a machine with a load average of 7 to
+45, pin access took 6 minutes and the first pass 79 minutes, which left 822 markers (12.6 GB at the peak).
+The second pass was at 40% with 690 markers when the round was stopped, 110 minutes after it began, because
+it could not end within this pass::
+
+    [INFO DRT-0199]   Number of violations = 822.
+    [INFO DRT-0267] cpu time = 01:55:19, elapsed time = 01:18:51, memory = 10571.86 (MB), peak = 12580.43 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 40% with 690 violations.
+
+At the unit, the first pass after a repair left 87 and 34 markers. The top's 822 were not located before
+the round was stopped.
 
 What failed or was not checked
 ------------------------------
