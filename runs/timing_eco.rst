@@ -112,6 +112,11 @@ The ECO stage took 35 minutes with fill and the GDS at two threads on a loaded m
 below it for setup. The final stage, which still reads the SPEF without a corner, reads hold at FF 2.7 ps
 low.
 
+The same round, run a second time at two threads from a copy of the routed database, wrote the same
+database byte for byte (both 1369d32f8639729ba2a638c99dfb589b), and its router passed through the same marker
+counts (34, 21, 21, 2, 2, 0). The two SPEF files differ only in their date line. The repair of the top
+also came out the same in both of its runs (34 cells resized, 25 delay cells).
+
 A second round on the repaired unit, with the hold target set to 0 ps in a scratch copy of the script so that
 nothing was left to repair, passed the database on unchanged::
 
@@ -148,10 +153,20 @@ the worst of them the crossing from lite_clk into ``u_frontend.staged_alpha[8]``
     eco: 116 nets rerouted
 
 Legalization moved no cell more than 0.6 um, and the incremental global route with the top's 0.20 reserve
-had no overflow. Extraction took half a minute and the repair about six minutes, but the detailed router is
-slow at the top even for 116 nets: its pin access took 6 minutes and its first pass, which visits every
-region of the 337.77 x 226.80 um die, had reached 60% after 40 minutes at two threads on a machine with a
-load average of 20 to 45.
+had no overflow. Extraction took half a minute, and reading, repair, placement and the incremental global
+route about three minutes. The detailed router is slow at the top even for 116 nets, since each of its passes
+visits every region of the 337.77 x 226.80 um die. At two threads, on a machine with a load average of 7 to
+45, pin access took 6 minutes and the first pass 79 minutes, which left 822 markers (12.6 GB at the peak).
+The second pass was at 40% with 690 markers when the round was stopped, 110 minutes after it began, because
+it could not end within this pass::
+
+    [INFO DRT-0199]   Number of violations = 822.
+    [INFO DRT-0267] cpu time = 01:55:19, elapsed time = 01:18:51, memory = 10571.86 (MB), peak = 12580.43 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 40% with 690 violations.
+
+At the unit, the first pass after a repair left 87 and 34 markers. The top's 822 were not located before
+the round was stopped.
 
 What failed or was not checked
 ------------------------------
@@ -159,8 +174,6 @@ What failed or was not checked
 - The top's round did not finish in this pass, so there is no repaired top database, no top sign-off timing
   run on one, and no flat timing with the repaired levels. The estimate above is the resizer's own.
 - The slice's round was not run. Its detailed route is unfinished, so a round could not end clean.
-- The repair of both the unit and the top came out the same in two runs each (same cells, same nets). A whole
-  round was not run twice, so byte-for-byte determinism of the saved database is not shown.
 - The DRT-1231 retry has not been needed in any run, so that path is untried.
 - A threshold swap counts as a changed cell, so its nets are routed again even though ASAP7's threshold
   flavours have the same pins. At the top that was most of the 116 nets.
