@@ -1,20 +1,20 @@
 name,figure,value
-fwu_consistency,bench_cycles,19327
+fwu_consistency,bench_cycles,19351
 fwu_consistency,bench_hit_cycles_per_pixel,4
 fwu_consistency,bench_hit_latency_cycles,23
-fwu_consistency,bench_refill_cycles,194
-fwu_consistency,cell_area_um2,3382.06
+fwu_consistency,bench_refill_cycles,195
+fwu_consistency,cell_area_um2,3387.85
 fwu_consistency,core_area_um2,7482.94
 fwu_consistency,die_area_um2,7684.37
 fwu_consistency,excepted_endpoints,0
 fwu_consistency,exceptions,2
-fwu_consistency,hold_slack_ns,0.001056
+fwu_consistency,hold_slack_ns,0.005838
 fwu_consistency,period_ns,0.943
-fwu_consistency,power_mw,30.061
-fwu_consistency,setup_slack_ns,0.041227
+fwu_consistency,power_mw,30.0655
+fwu_consistency,setup_slack_ns,0.025092
 fwu_consistency,synth_cells,22758
 fwu_consistency,timed_endpoints,9000
-fwu_consistency,wire_length_um,111056
+fwu_consistency,wire_length_um,111861
 fwu_top,bench_cycles,19327
 fwu_top,bench_hit_cycles_per_pixel,4
 fwu_top,bench_hit_latency_cycles,23
@@ -31,19 +31,19 @@ fwu_top,setup_slack_ns,-0.055433
 fwu_top,synth_cells,17209
 fwu_top,timed_endpoints,28852
 fwu_top,wire_length_um,447466
-fwu_warp_slice,bench_cycles,19343
+fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23
 fwu_warp_slice,bench_refill_cycles,195
-fwu_warp_slice,cell_area_um2,2890.19
+fwu_warp_slice,cell_area_um2,2892.66
 fwu_warp_slice,core_area_um2,10218.8
 fwu_warp_slice,die_area_um2,10467.2
 fwu_warp_slice,excepted_endpoints,0
 fwu_warp_slice,exceptions,2
-fwu_warp_slice,hold_slack_ns,-0.00377
+fwu_warp_slice,hold_slack_ns,0.006351
 fwu_warp_slice,period_ns,0.943
-fwu_warp_slice,power_mw,41.7207
-fwu_warp_slice,setup_slack_ns,-0.030765
+fwu_warp_slice,power_mw,41.7348
+fwu_warp_slice,setup_slack_ns,-0.041524
 fwu_warp_slice,synth_cells,18613
 fwu_warp_slice,timed_endpoints,9710
-fwu_warp_slice,wire_length_um,185827
+fwu_warp_slice,wire_length_um,185969
