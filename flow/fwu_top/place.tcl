@@ -156,4 +156,15 @@ foreach inst [[block] getInsts] {
 }
 puts "refill splits: $split_count registers placed over their slice pins"
 
+# Output stream ready
+# The ready input feeds the enables of the output FIFO's cloned clock gates at the east end, so its port buffer
+# stands at its pin. Left to the placer it once stood 80 um in, and the wire cost 35 ps on those enables.
+proc place_port_buffers {} {
+  set port [[block] findBTerm m_axis_warp_tready]
+  lassign [box_center_um [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
+  foreach iterm [[$port getNet] getITerms] {
+    place_near [$iterm getInst] $pin_x $pin_y
+  }
+}
+
 source $root/flow/lib/place.tcl
