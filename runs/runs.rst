@@ -21,8 +21,9 @@ fwu_warp_slice   second, 18,972  -1,072.8  -903,123    +5.5           0         
 fwu_consistency  third, 22,758   -843.1    -603,541    +80.5          0              -9.4          0         3,291.5      57.5
 fwu_top          third, 17,197   -1,915.3  -4,115,030  +15.5          0              -6.7          0         3,579.3      17.2
 fwu_warp_slice   third, 18,613   -1,065.2  -822,082    -10.9          -28            -7.8          0         2,724.7      59.2       slice_route_closure.rst
+fwu_top          fourth, 19,741  -2,048.3  -2,531,597  +11.5          0              -2.1          0         3,945.6      14.5       top_outline.rst
+===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  =============================================
 
-===============  ==============  ========  ==========  =============  =============  ============  ========  ===========  =========  ======================================
 The netlist column counts the standard cells of the synthesized netlist where the count was taken, and the
 cells column gives the placed standard-cell area. The slice's third-netlist row (the 128-bit refill port) and
 the top's fourth-netlist row (that port and the outline of 351.11 x 221.13 um) are the databases of this pass.
