@@ -32,8 +32,9 @@ fwu_consistency    0.25 on M2 to M6                 6 ps
 fwu_top            0.20 on M2 to M7                 6 ps, and 68 ps between clk and lite_clk
 =================  ===============================  ===========================================
 
-Setup is repaired to 0 ps by sizing, threshold swaps, pin swaps and cloning, with every buffer kept so that
-no hold cell goes. Hold is repaired with the HB1 and HB2 delay cells to the 6 ps that the tree and global-route
+Setup is repaired to 0 ps by threshold and pin swaps only, so that every cell keeps its routed place, and a
+threshold swap also keeps its wires (slice_setup.rst). Until then the stage also sized cells up and cloned
+them, with every buffer kept so that no hold cell goes. Hold is repaired with the HB1 and HB2 delay cells to the 6 ps that the tree and global-route
 stages of the partitions also keep (``repair_hold 6`` in ``flow/lib/cts.tcl`` and
 ``flow/lib/global_route.tcl``), because hold inside a partition reads 4 to 6 ps worse in flat timing. The top's
 tree stage repairs to the same 6 ps with 68 ps of hold uncertainty between its clocks (60 ps of A1 margin and

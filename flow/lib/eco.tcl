@@ -84,16 +84,19 @@ set places_before [cell_places]
 set pins_before [net_pins]
 
 # Repair
-# Setup is repaired by sizing, threshold and pin swaps and cloning only. On a routed database the resizer
+# Setup is repaired by threshold and pin swaps only, so that every cell keeps its routed place and the
+# resizer judges each move on the wires that stay. A larger cell has to be legalized, and in the slice's full
+# rows an upsized NOR2 moved 10 um, which stretched both of its nets and cost 33 ps on lane paths that the
+# resizer had judged at the old place. No buffer is added or removed: on a routed database the resizer
 # builds its buffer trees from the global routes, which the detailed router has reshaped, and stops with
-# RSZ-0074 on the first net whose route misses a pin. Every buffer stays, so that the hold cells do. The
-# paths from scan_en stay out of setup repair, as in every stage.
+# RSZ-0074 on the first net whose route misses a pin. The paths from scan_en stay out of setup repair, as in
+# every stage.
 dict for {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,swap
 if {$level eq "fwu_top"} {
   repair_hold_across $hold_margin {clk lite_clk lite_clk clk} 68
 } else {
@@ -101,12 +104,30 @@ if {$level eq "fwu_top"} {
 }
 unset_path_exceptions -setup -from [get_ports scan_en]
 
+# Changed cells
+# ASAP7's threshold flavours differ only in their implant layers, so a cell swapped to another flavour keeps
+# its place and its wires. Only new cells and cells of another size are placed and routed again.
+proc outline {master} {
+  regsub {_(R|L|SL)$} $master {} base
+  return $base
+}
+
 set changed {}
+set moved {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $places_before $name]
-      || [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $places_before $name]} {
     lappend changed $inst
+    dict set moved $name 1
+    continue
+  }
+  set master_before [lindex [dict get $places_before $name] 0]
+  if {$master_before ne $master} {
+    lappend changed $inst
+    if {[outline $master_before] ne [outline $master]} {
+      dict set moved $name 1
+    }
   }
 }
 set pins_after [net_pins]
@@ -117,7 +138,7 @@ dict for {name pins} $pins_after {
     break
   }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: [llength $changed] cells added or resized, [expr {[llength $changed] - [dict size $moved]}] of them threshold swaps in place"
 
 set rerouted {}
 set violations 0
@@ -133,10 +154,10 @@ if {![llength $changed] && !$connections_changed} {
   }
 } else {
   # Placement
-  # Only new and resized cells move.
+  # Only new cells and cells of another size move.
   set locked {}
   foreach inst [[block] getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -149,14 +170,11 @@ if {![llength $changed] && !$connections_changed} {
   global_connect
 
   # Nets whose pins changed or moved
-  set places_after [cell_places]
   dict for {name pins} [net_pins] {
     set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     foreach pin $pins {
-      set inst_name [lindex $pin 0]
       if {$touched} break
-      if {$inst_name ne "" && (![dict exists $places_before $inst_name]
-          || [dict get $places_before $inst_name] ne [dict get $places_after $inst_name])} {
+      if {[dict exists $moved [lindex $pin 0]]} {
         set touched 1
       }
     }
@@ -170,15 +188,19 @@ if {![llength $changed] && !$connections_changed} {
     }
   }
   puts "eco: [dict size $rerouted] nets rerouted"
-  global_route -end_incremental -verbose
+
+  # The slice's pin swaps left one track of overflow on M2, on which the incremental route stops with
+  # GRT-0116. It is left to the detailed router, whose markers the stage counts.
+  global_route -end_incremental -allow_congestion -verbose
 
   # Detailed route
   # The router keeps every other wire. A new cell can leave the pin of an untouched neighbour without an
   # access point, and the router then stops with DRT-1231. The wires of that pin's net go too, and the route
   # starts again. The command goes to tee as a list, since tee runs it without substitution.
+  # With threshold swaps alone no net is routed again, and the router is not started.
   set route_command [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1]
   set attempts 0
-  while {[catch {tee -variable route_log $route_command} message]} {
+  while {[dict size $rerouted] && [catch {tee -variable route_log $route_command} message]} {
     if {$message ne "DRT-1231" || ![regexp {DRT-1231\]\s+Pin\s+(\S+)} $route_log -> pin] || [incr attempts] > 5} {
       error $message
     }
