@@ -86,6 +86,9 @@ fwu_consistency  final, GDS (3rd)         +25.1     0         +5.8              
 fwu_top          ECO, routed (T5)         -53.4     -1,073.1  +1.9                    0       4,111.3
 fwu_top          clock tree (T6)          -5.5      -5.5      +4.1                            4,458.2
 fwu_top          global route (T6)        -5.7      -5.7      +5.7          0                 4,553.3
+fwu_warp_slice   ECO, routed (3rd)        -30.8     -374.9    -3.8                    0       2,890.2
+fwu_warp_slice   ECO, sized (3rd)         -41.5     -343.1    +6.4                    0       2,892.7
+fwu_warp_slice   ECO, swaps (3rd)         -15.8     -107.4    +6.3                    0       2,891.7
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -104,4 +107,6 @@ marked (3rd) are the unit built again from its floorplan with the confidence mac
 (unit_macro_spacing.rst), and its final row carries the figures of its sign-off run.
 
 T6 is the top on the 128-bit slice refill port and the outline of 351.11 x 221.13 um, taken to global
-routing (top_outline.rst).
+routing (top_outline.rst). The slice's ECO rows are its routed database, the stage's first round with
+upsizing, and the stage that repairs setup with threshold and pin swaps only (slice_setup.rst). The sign-off
+run on the last gives the same -15.8 ps.

@@ -1,0 +1,134 @@
+Slice setup after the timing ECO
+================================
+
+The warp slice's routed database (slice_route_closure.rst) misses setup at SS on lane and result registers
+that are fed from the S14 broadcast (``s14_valid`` and ``s14_weight``, 44 loads across the logic column).
+The first round of the timing ECO stage (timing_eco.rst) made that miss worse, from -30.8 ps to -41.5 ps. This
+record finds why, changes the stage, and shows the same routed database after the changed stage. Figures are
+from the stage's own reports in ``build/fwu_warp_slice`` and from the sign-off run named in the table.
+
+What the first round did
+------------------------
+
+The stage reads the routed database with its extracted parasitics for each corner. Setup repair then works on
+those parasitics, and the resizer thought it had nearly closed the slice::
+
+    eco: routed database setup_wns_func_ps -30.8 hold_wns_ff_ps -3.8 hold_wns_ss_ps 9.0
+        final |       0 |      89 |        0 |      0 |    40 |    +0.0% |   -2.037 |       -2.0 |       -2.0 |      1 | lane\[1\].u_lane.high\[27\]/D
+    [INFO RSZ-0051] Resized 89 instances: 32 up, 0 up match, 0 down, 57 VT
+    [INFO RSZ-0043] Swapped pins on 40 instances.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    eco: 100 cells added or resized
+    eco: 336 nets rerouted
+
+After legalization, the incremental route and extraction, the worst path was ``s14_valid`` to
+``lane[0].u_lane.low[13]/D`` at -41.5 ps. The same endpoint was at -16.5 ps in the routed database and at
++1.9 ps in the resizer's own view after its repair. The resizer kept the extracted parasitics of every net,
+so its view was right for the moves that leave the wires alone, and the gap comes from the cells that had to
+move. ``_26048_`` on that path was sized up from NOR2x1 to NOR2x2, and in the full rows of the column the
+legalizer found room for it 6.4 um east and 3.5 um south of its old place:
+
+=============================================  =============  ============  =============
+stage on the path to lane[0].u_lane.low[13]    routed         resizer       after the ECO
+=============================================  =============  ============  =============
+``_26028_`` (OA21x2), load                     2.6 fF         3.6 fF        7.0 fF
+``_26048_`` (NOR2), load                       4.2 fF         4.2 fF        7.1 fF
+``_26027_/Y`` to ``_26049_/Y``                 90.0 ps        85.3 ps       118.1 ps
+=============================================  =============  ============  =============
+
+The three stages around the moved gate lost 33 ps against the resizer's view. The upsizes that did not move
+kept their gain, and the old worst endpoint (``lane[1].u_lane.low[41]``) went from -30.8 ps to -4.6 ps. The
+20 hold cells went to scan inputs (``SI``), which the functional mode does not time for setup, so hold repair
+did not cost setup. Most of the 336 rerouted nets were threshold swaps, whose cells neither move nor change
+their pins. Their wires were destroyed all the same, and the detailed router's first pass left 1,585 markers
+around them.
+
+Why the broadcast's clock is late
+---------------------------------
+
+The tree is balanced. Timed without derates, ``s14_valid`` gets its clock at 261.3 ps and
+``lane[0].u_lane.low[13]`` at 258.3 ps, and the slice has +30.6 ps of setup. The two branches part at the
+root buffer ``clkbuf_0_clk``, 56 ps from the port. The broadcast's side runs through four delay buffers that
+the tree builder's latency balancing put ahead of ``clkbuf_1_1__f_clk`` (``delaybuf_5_clk`` to
+``delaybuf_8_clk``), a leaf buffer, a fifth delay buffer, the valid gate and two levels below it. The lanes'
+side runs through ``clkbuf_1_0__f_clk``, a leaf buffer, the lane gate and three levels. The delay buffers make
+up for the valid and S14 gates' shallow trees of 8 and 52 registers against the 448 of the first lane gate.
+
+With 5% late derate on the launch side and 5% early derate on the capture side, each of the two 205 ps
+branches moves by about 10 ps, so the launch clock reads 274.9 ps against a capture clock of 245.7 ps.
+Reconvergence pessimism gives back only the 8.4 ps of the shared root. The broadcast's clock is therefore
+not late by construction. The 21 ps that stay are the derates on two long, separate branches, and the
+setup miss is that loss on paths that were built with little slack to spare.
+
+The fix
+-------
+
+``flow/lib/eco.tcl`` now repairs setup with threshold and pin swaps only (``-sequence vt_swap,swap``), and a
+threshold swap keeps its cell's place and wires. ASAP7's threshold flavours of a cell differ only in their
+implant layers, so the wires of a swapped cell still meet its pins. New cells and cells of another size are
+legalized and routed again as before. The stage also lets the incremental global route end with overflow
+(``-allow_congestion``), because the slice's pin swaps left one track of overflow on M2 and the route stopped
+with GRT-0116. The detailed router clears it, and the stage counts its markers.
+
+The change holds at every level. A repair that resizes nothing keeps each cell where the detailed router
+left it, and hold repair, its 6 ps margin and the top's 68 ps between its clocks are unchanged.
+
+Results
+-------
+
+The changed stage ran on the same routed database (``make eco LEVEL=fwu_warp_slice THREADS=4`` with
+``-o`` on 5_route.odb), then ``make final views``::
+
+    final |       0 |      50 |        0 |      0 |    65 |    +0.0% |    0.024 |        0.0 |        0.0 |      0 | lane\[3\].u_lane.low\[27\]/D
+    [INFO RSZ-0051] Resized 50 instances: 0 up, 0 up match, 0 down, 50 VT
+    [INFO RSZ-0043] Swapped pins on 65 instances.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    eco: 70 cells added or resized, 49 of them threshold swaps in place
+    eco: 169 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+
+One of the 50 swaps took the hold cell ``hold7701`` (HB2xp67, on a sample address input to bank 0's
+``addr_in[4]``) to a BUFx2 of SLVT, which has another outline, so it was legalized in place and its two nets
+were routed again. The detailed router went from 1,235 markers after its first pass to 0 after its sixth.
+The sign-off run (``build/signoff-slice``) passes hold and fails on setup alone::
+
+    fail setup/func/SS: -0.015781 ns (at least 0), s14_valid/QN to lane[2].u_lane.high[13]/D; 20 of 4721
+    endpoints miss, by 0.1074 ns in all
+    SIGNOFF OPEN fwu_warp_slice (not signed off): 26 passed; open: slack; not applicable: lock, frozen,
+    antenna, rebuilt, levels, goals, faults
+
+====================================  ==============  ==============  ==============
+slice (ps)                            routed          first round     swaps only
+====================================  ==============  ==============  ==============
+setup at SS, stage report             -30.8           -41.5           -15.8
+setup TNS at SS                       -374.9          -343.1          -107.4
+failing setup endpoints               53              34              20
+resizer's own final WNS                               -2.0            +0.0
+hold at FF                            -3.8            +6.4            +6.3
+cells added or resized                                100             70
+nets routed again                                     336             169
+router markers                        0               0               0
+setup at SS, sign-off                 -30.8                           -15.8
+hold at FF, sign-off                  -3.8                            +6.3
+====================================  ==============  ==============  ==============
+
+The 16 ps that remain sit on the same broadcast paths (``s14_valid`` to ``lane[2].u_lane.high[13]``, 274.7 ps
+launch clock against 241.2 ps capture). The resizer saw that endpoint at +6.1 ps after its swaps, where the
+routed database had -14.5 ps. Only 8 nets gained more than 0.5 fF in extraction (3.4 fF in all, against
+19.5 fF after the first round), so most of the remaining gap comes from the pin swaps, which the resizer
+judged on the old parasitics of both nets.
+
+What failed or went unchecked
+-----------------------------
+
+- The tree was not changed. Useful skew on the broadcast's gates (``u_valid_gate`` and ``u_s14_gate`` hung
+  ahead of the delay buffers) or a shared branch for the broadcast and the lane gates would take back part of
+  the 21 ps of derate, but either needs the tree, the global route and the detailed route again, about 80
+  minutes at four threads, and the hold of the lane operand registers would have to be checked.
+- The changed stage was not run on the unit or the top. The unit's last round resized nothing, and the top's
+  round of T5 upsized 6 cells, which the changed stage would leave out.
+- Setup repair with threshold swaps alone, which would leave the resizer's view exact, was not run, so
+  the share of the pin swaps in the remaining 16 ps is inferred and not measured.
+- The slice's views were written again. Only the swapped hold cell on the sample address input lies on a
+  port path, so the Liberty views change for that input alone, and no pin of the abstract moves. The top was not
+  timed on them.
