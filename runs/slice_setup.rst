@@ -53,6 +53,10 @@ the tree builder's latency balancing put ahead of ``clkbuf_1_1__f_clk`` (``delay
 ``delaybuf_8_clk``), a leaf buffer, a fifth delay buffer, the valid gate and two levels below it. The lanes'
 side runs through ``clkbuf_1_0__f_clk``, a leaf buffer, the lane gate and three levels. The delay buffers make
 up for the valid and S14 gates' shallow trees of 8 and 52 registers against the 448 of the first lane gate.
+The tree stage's log shows the balancing::
+
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 16 delay buffers
 
 With 5% late derate on the launch side and 5% early derate on the capture side, each of the two 205 ps
 branches moves by about 10 ps, so the launch clock reads 274.9 ps against a capture clock of 245.7 ps.
