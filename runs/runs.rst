@@ -90,6 +90,10 @@ fwu_top          global route (T6)        -5.7      -5.7      +5.7          0   
 fwu_warp_slice   ECO, routed (3rd)        -30.8     -374.9    -3.8                    0       2,890.2
 fwu_warp_slice   ECO, sized (3rd)         -41.5     -343.1    +6.4                    0       2,892.7
 fwu_warp_slice   ECO, swaps (3rd)         -15.8     -107.4    +6.3                    0       2,891.7
+fwu_top          clock tree (T7a)         -16.5     -60.3     -4.0                            4,399.6
+fwu_top          global route (T7a)       -45.6     -1,219.2  +1.0          0                 4,512.7
+fwu_top          clock tree (T7)          -25.6     -187.4    -4.0                            4,400.0
+fwu_top          global route (T7)        -32.5     -556.6    +5.7          0                 4,508.4
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -110,4 +114,6 @@ marked (3rd) are the unit built again from its floorplan with the confidence mac
 T6 is the top on the 128-bit slice refill port and the outline of 351.11 x 221.13 um, taken to global
 routing (top_outline.rst). The slice's ECO rows are its routed database, the stage's first round with
 upsizing, and the stage that repairs setup with threshold and pin swaps only (slice_setup.rst). The sign-off
-run on the last gives the same -15.8 ps.
+run on the last gives the same -15.8 ps. T7 is the T6 top on the merged RTL (with the PREFETCH register) and
+the routed views of the slice (3rd, first ECO round) and the unit (3rd). T7a stopped at the gate to detailed
+routing and T7 followed with the ready buffer at its pin (top_integration.rst).
