@@ -53,7 +53,7 @@
      result_occluded <= occluded;
 --- a/rtl/fwu_regs.sv
 +++ b/rtl/fwu_regs.sv
-@@ -43,6 +43,7 @@
+@@ -44,6 +44,7 @@
    input  logic         count_first,
    input  logic         count_last,
    input  logic         read_error,
@@ -61,7 +61,7 @@
    input  logic         tile_refilled,
    input  logic         frame_done,
    input  logic         pipeline_empty,
-@@ -97,6 +98,7 @@
+@@ -109,6 +110,7 @@
    logic                clear_now;
    logic                read_error_q;
    logic                frame_done_q;
@@ -69,16 +69,16 @@
    logic                oof_count_event;
    logic                oof_restart;
    logic                oof_close;
-@@ -238,7 +240,7 @@
+@@ -255,7 +257,7 @@
    end
  
-   assign register_value[9:0] = config_value;
+   assign register_value[9:0] = config_value[9:0];
 -  assign register_value[10] = {28'd0, !pipeline_empty | output_busy, 1'b0, frame_done_q, read_error_q};
 +  assign register_value[10] = {28'd0, !pipeline_empty | output_busy, queue_full_q, frame_done_q, read_error_q};
    assign register_value[11] = {10'd0, oof_count};
    assign register_value[12] = {10'd0, oof_last};
    assign register_value[13] = refill_count;
-@@ -275,10 +277,12 @@
+@@ -293,10 +295,12 @@
        clear_seen_q <= 1'b0;
        read_error_q <= 1'b0;
        frame_done_q <= 1'b0;
@@ -93,11 +93,11 @@
  
 --- a/rtl/fwu_top.sv
 +++ b/rtl/fwu_top.sv
-@@ -456,6 +456,7 @@
-     .count_first     (count_first),
-     .count_last      (count_last),
-     .read_error      (read_error),
-+    .demand_miss_waiting (demand_miss_waiting),
-     .tile_refilled   (tile_refilled),
-     .frame_done      (frame_done),
-     .pipeline_empty  (pipeline_empty),
+@@ -505,6 +505,7 @@
+     .count_first          (count_first),
+     .count_last           (count_last),
+     .read_error           (read_error),
++    .demand_miss_waiting  (demand_miss_waiting),
+     .tile_refilled        (tile_refilled),
+     .frame_done           (frame_done),
+     .pipeline_empty       (pipeline_empty),
