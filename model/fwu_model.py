@@ -129,8 +129,9 @@ def interpolate(sample, values):
     return (total + 2048) >> 12
 
 
-def warp_pixel(frame, x, y, flow):
-    """Returns (tdata, confidence, occluded, clamped, tiles) of the output pixel at (x, y)."""
+def warp_pixel(frame, x, y, flow, revision="A0"):
+    """Returns (tdata, confidence, occluded, clamped, tiles) of the output pixel at (x, y).
+    In revision A1 an out-of-frame sample is occluded as well."""
     fx = signed(flow, 16)
     fy = signed(flow >> 16, 16)
     sample = sample_position(frame, x, y, fx, fy)
@@ -148,6 +149,8 @@ def warp_pixel(frame, x, y, flow):
     magnitudes = fx * fx + fy * fy + bx * bx + by * by
     threshold = ((frame.alpha * magnitudes) >> 16) + frame.beta
     occluded = forward_backward > threshold
+    if revision == "A1":
+        occluded = occluded or sample.clamped
 
     nearest = (2 if sample.ay >= 32 else 0) + (1 if sample.ax >= 32 else 0)
     conf = 0 if occluded else confidence(frame, *neighbors[nearest])
@@ -162,12 +165,12 @@ def warp_pixel(frame, x, y, flow):
     return tdata, conf, occluded, sample.clamped, tiles
 
 
-def frame_outputs(frame, flows):
+def frame_outputs(frame, flows, revision="A0"):
     """Output beats of a whole frame: (tdata, tuser, tlast) in stream order."""
     order = tile_order(frame.width, frame.height)
     beats = []
     for index, ((x, y), flow) in enumerate(zip(order, flows)):
-        tdata, conf, occluded, _, _ = warp_pixel(frame, x, y, flow)
+        tdata, conf, occluded, _, _ = warp_pixel(frame, x, y, flow, revision)
         tuser = conf | (int(occluded) << 8) | (int(index == 0) << 9)
         beats.append((tdata, tuser, index == len(order) - 1))
     return beats

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the golden case of the testbench (tests/cases/golden_*.hex) from the reference model."""
+"""Writes the golden case of the testbench (tests/cases/golden_*.hex) from the reference model.
+The A1 bench reads golden_a1_expect.hex in place of golden_expect.hex."""
 
 import random
 import sys
@@ -65,6 +66,7 @@ def main():
     frame = golden_frame()
     flows = golden_flows(frame, random.Random(20251224))
     beats = model.frame_outputs(frame, flows)
+    beats_a1 = model.frame_outputs(frame, flows, "A1")
     tiles = model.needed_tiles(frame, flows)
     clamped = model.clamped_count(frame, flows)
 
@@ -76,6 +78,8 @@ def main():
     write(cases / "golden_flow.hex", [f"{flow:08x}" for flow in flows])
     write(cases / "golden_expect.hex",
           [f"{(int(last) << 522) | (tuser << 512) | tdata:0131x}" for tdata, tuser, last in beats])
+    write(cases / "golden_a1_expect.hex",
+          [f"{(int(last) << 522) | (tuser << 512) | tdata:0131x}" for tdata, tuser, last in beats_a1])
 
     bursts = []
     for tile_x, tile_y in tiles:
@@ -84,8 +88,9 @@ def main():
     write(cases / "golden_bursts.hex", bursts)
 
     occluded = sum((tuser >> 8) & 1 for _, tuser, _ in beats)
+    occluded_a1 = sum((tuser >> 8) & 1 for _, tuser, _ in beats_a1)
     print(f"golden: {frame.width}x{frame.height}, {len(tiles)} tiles, "
-          f"{clamped} clamped, {occluded} occluded")
+          f"{clamped} clamped, {occluded} occluded ({occluded_a1} in A1)")
 
 
 if __name__ == "__main__":
