@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A1 sources: a copy of rtl/ and tb/ with the A1 patches applied, and design files that name the copy."""
+"""A1 sources: a copy of rtl/, tb/ and the design files with the A1 patches applied, the design files naming the copy."""
 import argparse
 import json
 import shutil
@@ -15,9 +15,12 @@ args = parser.parse_args()
 if args.out.exists():
     shutil.rmtree(args.out)
 args.out.mkdir(parents=True)
-for folder in ("rtl", "tb"):
+for folder in ("rtl", "tb", "designs"):
     shutil.copytree(folder, args.out / folder)
+design_files = [Path("design.json"), *sorted(Path("designs").glob("*.json"))]
+shutil.copy(design_files[0], args.out / design_files[0])
 
+# The bench patch also edits the design files, for the A1 bench's data.
 for patch in args.patches:
     with open(patch) as text:
         result = subprocess.run(["patch", "-s", "-p1", "-d", str(args.out)], stdin=text, capture_output=True, text=True)
@@ -30,10 +33,9 @@ def moved(path):
 
 
 # Design files, with each path under rtl/ or tb/ moved into the copy
-for source in [Path("design.json"), *sorted(Path("designs").glob("*.json"))]:
-    design = json.loads(source.read_text())
+for source in design_files:
+    target = args.out / source
+    design = json.loads(target.read_text())
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    target = args.out / source
-    target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(json.dumps(design, indent=2) + "\n")

@@ -3,7 +3,7 @@
 ECO_THREADS ?= 2
 A1_DIR := build/a1
 A1_SOURCES := $(A1_DIR)/src
-A1_PATCHES := eco/a1_rtl.patch
+A1_PATCHES := eco/a1_rtl.patch eco/a1_bench.patch
 COMPARE_DB ?= build/fwu_consistency/6_final.odb
 COMPARE_DIR ?= build/checks/compare_slack
 SPARE_LIMIT ?= 30
