@@ -426,12 +426,12 @@
      $readmemh("tests/cases/golden_bursts.hex", burst_words);
  
      serial = new_frame(int'(config_words[0]), int'(config_words[1]), int'(config_words[7]));
-@@ -2137,6 +2409,79 @@
+@@ -2137,6 +2409,81 @@
      if (!fill_first_ar.exists(key)) fail($sformatf("%s: tile %s never requested", what, tile_name(key)));
    endtask
  
 +  // Clears of REFILL_QUEUE_FULL while the miss on (0,0) waits for an entry. Once the bit reads 1, R slows to
-+  // about one beat in ten, so the first queued tile (0,2), whose slot ends the wait, arrives several hundred
++  // about one beat in thirty, so the first queued tile (0,2), whose slot ends the wait, arrives several hundred
 +  // cycles later. The set holds in every cycle of the wait, so each clear meets a set in its own cycle. A read
 +  // starts 0 to 3 lite_clk cycles after each clear and must return 1.
 +  localparam int WAIT_CLEARS = 12;
@@ -441,6 +441,7 @@
 +  task automatic clears_during_wait(longint first_key, longint deadline);
 +    logic [31:0] data;
 +    int          clears;
++    longint      first_clear;
 +    wait_watch_done = 0;
 +    clears = 0;
 +    data = 0;
@@ -449,7 +450,7 @@
 +      fail("long wait: REFILL_QUEUE_FULL never read 1 before tile (0,2) arrived");
 +    end else begin
 +      $display("long wait: REFILL_QUEUE_FULL read 1 at cycle %0d", cycle);
-+      rvalid_gap_percent = 90;
++      rvalid_gap_percent = 97;
 +      for (int trial = 0; trial < WAIT_CLEARS && !fill_last_beat.exists(first_key); trial++) begin
 +        fork
 +          lite_write(STATUS, 32'h4);
@@ -459,14 +460,15 @@
 +          end
 +        join
 +        if (fill_last_beat.exists(first_key) && fill_last_beat[first_key] <= lite_write_accepted) break;
++        if (clears == 0) first_clear = lite_write_accepted;
 +        clears++;
 +        if (data[2] !== 1'b1) begin
 +          fail($sformatf("long wait: REFILL_QUEUE_FULL reads 0 from %0d lite_clk cycles after a clear during the wait", trial % 4));
 +        end
 +      end
 +      rvalid_gap_percent = 0;
-+      $display("long wait: %0d clears during the wait, tile (0,2) complete at cycle %0d", clears,
-+               fill_last_beat.exists(first_key) ? fill_last_beat[first_key] : -1);
++      $display("long wait: %0d clears during the wait, taken from cycle %0d to %0d", clears, first_clear,
++               lite_write_accepted);
 +      if (clears < WAIT_CLEARS) fail($sformatf("long wait: only %0d clears fell inside the wait", clears));
 +    end
 +    wait_watch_done = 1;
@@ -506,7 +508,7 @@
    // One 64 x 32 frame in four steps. Pixels 0 to 15 load sixteen tiles, one miss each, so every slot is
    // valid and tile (0,0) is the least recently used. The output is then held while the source offers
    // 16 hits on tile (7,1), the sample that needs (0,0) again, and twelve samples with a new tile each
-@@ -2145,7 +2490,7 @@
+@@ -2145,7 +2492,7 @@
    // output runs again, the sample that needs (0,0) misses with all prefetches still queued, since the
    // memory latency keeps the first of them out for longer than the 16 hits take. Four more samples
    // with new tiles are offered at that point, so a lookahead request exists while the miss waits.
@@ -515,7 +517,7 @@
      int     serial;
      int     prefetched;
      int     first_start;
-@@ -2197,6 +2542,11 @@
+@@ -2197,6 +2544,11 @@
      tready_force_low = 0;
  
      // the miss on (0,0), then a lookahead request while it waits
@@ -527,7 +529,7 @@
      while (!output_cycle.exists(sample - 5) && cycle < deadline) @(posedge clk);
      source_stop_index = QUEUE_SAMPLE + 17;
      while (fill_start_key.size() < first_start + prefetched + 1 && cycle < deadline) @(posedge clk);
-@@ -2253,9 +2603,12 @@
+@@ -2253,9 +2605,12 @@
        end
      end
  
@@ -542,7 +544,7 @@
  
      if (internal_cover) begin
        $display("reserve %0d: refill_queue_full %0d cycles, demand_miss_waiting %0d times", reserve,
-@@ -2381,6 +2734,13 @@
+@@ -2381,6 +2736,13 @@
      freeze_watch = 1;
      full_queue_frame(1201, 4, 0);
      full_queue_frame(1202, 0, 1);
