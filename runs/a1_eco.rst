@@ -158,11 +158,140 @@ corner and the func and shift SDC, and the same views of each partition from its
 the three corners are equal, because the kit has one set of extraction rules. ``make handoff-a1`` was not run,
 since it needs the A1 top.
 
+A1 testbench
+------------
+
+The A1 bench is the A0 bench with the changes that the Revisions section of the interface specification
+makes, kept as a patch of its own (eco/a1_bench.patch) that ``make a1-sources`` applies after the RTL patch.
+The A0 bench in tb/ is untouched. The reference model has an A1 mode (``revision="A1"``, an OR with the clamp
+flag), from which model/gen_cases.py writes ``tests/cases/golden_a1_expect.hex``, and the A1 copy's design
+files name that file in place of the A0 one. The A0 golden files come out of the model unchanged. The RTL
+patch no longer applied to the current A0 register block and top, so its context was refreshed first, with
+the A1 logic as it was.
+
+Where A1 differs, the existing runs expect A1. The bench's warp flags every clamped sample occluded, and
+STATUS[2] must read 1 after each reserve 0 frame of ``test=refill_queue`` and 0 after the reserve 2, 4 and 7
+frames, because only at reserve 0 does the miss on (0,0) find all eight entries taken. The occlusion run needed
+more. Its boundary frames drove flows of up to 512 pixels into 16 x 16 frames, and in A1 every one of those
+samples is out of frame, so nothing of the compare showed. Each of the six frames is now 560 x 560, of which
+the first 256 pixels are sent, with positive flows aimed at one column (one row in the odd frames), so that a
+frame needs 9 to 15 tiles. The pixels within 3 of the threshold are as many as in A0 (256, 256, 201, 52, 6 and
+216 of 256).
+
+The directed checks are folded into existing runs, so the bench keeps its 12 runs.
+
+============================================  ============  =================================================
+check                                         run           stimulus
+============================================  ============  =================================================
+clamped samples on every edge and corner      borders       64 x 24 frame, every other sample past one of the
+                                                            8 edges and corners by 1/64 to 20 px, misses all
+                                                            through it, tready low 4 to 40 cycles every 20 to
+                                                            80, OOF_COUNT after 700 samples, OOF_LAST
+clamped samples that the compare also flags   borders       ALPHA = BETA = 0 on a zero backward map: 128
+                                                            clamped and flagged, 64 flagged only, 64 clean
+REFILL_QUEUE_FULL set, read, cleared          refill_queue  1 after each reserve 0 frame, kept by a write with
+                                                            wdata[2] = 0 and by one with wstrb[0] = 0,
+                                                            cleared by a write of 1 after the wait
+clear during a long wait                      refill_queue  another reserve 0 frame, R slowed to one beat in
+                                                            30 once the bit reads 1, 12 clears, each followed
+                                                            by a read 0 to 3 lite_clk cycles later
+rst_n and lite_rst_n                          refill_queue  STATUS read in the first cycle after lite_rst_n
+                                                            (1), during rst_n and right after it (0)
+rst_n with clamped samples in flight          resets        8 pairs of 16 x 16 frames, the first all outside,
+                                                            the second all inside and unflagged, rst_n 0 to 7
+                                                            cycles after an output handshake
+============================================  ============  =================================================
+
+The bench cannot aim the set and a clear at one chosen cycle, because the cycle of the failed allocation is
+not seen at the ports. They meet all the same in every clear of the long wait, since the set holds in every
+cycle of a wait, and the reads that start 0 to 3 ``lite_clk`` cycles after each clear include one that samples
+the bit in the cycle after it. A clear that won would show there as 0. A clamped sample counts as caught in a
+freeze when it had been taken before a gap between outputs more than 32 cycles longer than the cycles of tready
+low in it, with that gap ending at most four outputs ahead of its own. From the A1 bench on the A1 RTL::
+
+    edge frame: left         96 clamped samples, 13 in a freeze, 13 held at the output
+    edge frame: top right    96 clamped samples, 2 in a freeze, 9 held at the output
+    edge frame: 1534 unclamped neighbours checked
+    clamp and compare: 128 samples clamped and flagged by the compare, 64 flagged by the compare alone, 64 clean
+    long wait: 12 clears during the wait, taken from cycle 42696 to 42814
+
+The corners of the top row see the fewest freezes, 2 to 5 over seeds 1 to 8.
+
+Sign-off of the A1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fwu_top_a1.toml --only lock,design,bench,coverage,mutants -j 2 --out build/a1-final``
+reads the A1 copy's design file and passed every part it ran::
+
+    PASS  bench        16 of 16 items passed, 216 s
+    PASS  coverage     3 of 3 items passed, 147 s
+    PASS  mutants      2 of 2 items passed, 468 s
+            note: survivor 98 (control): .../a1/src/rtl/fwu_tile_cache.sv:321: '!frame_start' stuck at 1
+
+==========================  ==================  ==================
+figure                      A0 bench on A0      A1 bench on A1
+==========================  ==================  ==================
+runs passed                 12 of 12            12 of 12
+lines covered               811 of 811          816 of 816
+branches covered            184 of 184          186 of 186
+mutants, all modules        30 of 30            30 of 30
+mutants, control            19 of 20            19 of 20
+==========================  ==================  ==================
+
+The A0 coverage and mutant figures are those of the mutation record, and the survivor is the A0 one, for which
+that record gives the argument. No mutant of the draw falls in the A1 logic (the spare flop, the OR and the
+sticky bit), so the local faults below stand in for it. ``signoff run
+signoff/fwu_consistency_a1.toml --only lock,design,bench`` now passes its 11 runs as well (14 of 14 items), and
+the A0 bench on A0 passes unchanged (``--out build/a0-final``, 16 of 16 items).
+
+Each new check was seen to fail once. Apart from the A0 RTL itself, the faults were made in copies of the A1
+RTL under /tmp and built with the A1 bench, and none was committed.
+
+============================================  ======================================================================
+bad input                                     result
+============================================  ======================================================================
+A0 RTL                                        10 of 12 runs fail (borders 1,486 errors, golden 12); workload and
+                                              occlusion have no clamped sample and pass
+A0 RTL, bench with the A0 warp rule           refill_queue: ``reserve 0: STATUS reads 00000002, REFILL_QUEUE_FULL
+                                              expected 1``, ``long wait: REFILL_QUEUE_FULL never read 1``
+flag XORed into the compare's lower half      borders 42 errors, all on clamped samples that the compare flags
+                                              (frame_b and the clamp and compare frame), golden 30
+flag four advancing cycles late               borders 1,938 errors, among them ``frame 0 pixel 2 (2,0) flow
+                                              0000ff80: tuser 100 tlast 0, expected 009 0``, the pixel after a
+                                              clamped one
+clear wins over the set                       refill_queue: ``long wait: REFILL_QUEUE_FULL reads 0 from 1 lite_clk
+                                              cycles after a clear during the wait`` (3 times)
+rst_n leaves the bit                          refill_queue: ``STATUS reads 00000004 during rst_n``
+lite_rst_n clears the bit                     refill_queue: ``STATUS reads 00000002 right after lite_rst_n,
+                                              REFILL_QUEUE_FULL expected 1``
+bit not sticky                                refill_queue: 6 errors, ``reserve 0: STATUS reads 00000002``
+wdata[2] ignored by the clear                 refill_queue: ``STATUS[2] (REFILL_QUEUE_FULL after a write with
+                                              wdata[2] = 0) reads 0, expected 1``
+wstrb[0] ignored by the clear of bit 2        refill_queue: ``STATUS[2] (REFILL_QUEUE_FULL after a write without
+                                              byte 0) reads 0, expected 1``
+first 4 pixels after rst_n expected occluded  resets: 32 errors, ``frame 12 pixel 0 (0,0) flow 0000001b: tuser
+                                              2b2 tlast 0, expected 3b2 0``
+============================================  ======================================================================
+
+A flag one or three cycles late fails exactly like the A0 RTL (1,486 errors in borders). Samples are four
+stages apart, so the flag lands on an empty stage and only the clamped sample loses it. For the reset check
+we found no fault in the A1 change that carries a flag over rst_n onto a later pixel, because the flag moves
+with its sample and the spare flop reloads in every advancing cycle. It was seen to fail on a wrong
+expectation only.
+
+Left unchecked:
+
+- The set's timing (1 from the second cycle after the failed allocation), which the ports do not show.
+- A clear in the first cycle of a wait, which the bench cannot aim at.
+- Squares of large negative flows in the A1 occlusion frames. They reach the compare only through the wild
+  backward maps of the random run.
+- Gate-level simulation of the A1 bench, which needs the A1 netlists.
+
 Not run
 -------
 
 - The A1 top with ``demand_miss_waiting``, its route to the end, GDS, views, spare count, sign-off and XOR.
 - The sign-off run of the A1 top (it needs about 67 GB).
-- The A1 bench runs, which the bench's own author writes.
+- Gate-level simulation of the A1 bench (``gatesim``).
 - ``make a1`` and ``make signoff`` as whole targets. Each stage was made on its own, with ``make -o`` on the A0
   databases, views and constraints, so that nothing upstream was rebuilt.
