@@ -1,11 +1,7 @@
 # A1 change of the consistency unit on its routed A0 database: an out-of-frame sample is occluded
 source [file join [file dirname [info script]] .. flow lib setup.tcl]
 source [file join [file dirname [info script]] a1_lib.tcl]
-set ::clock_tree_built 1
-read_db $::env(ECO_DB)
-design_settings
-read_constraints
-set_routing_layers -signal M2-M6 -clock M4-M6
+open_a0_database M6
 set taken_spares {}
 set touched {}
 

@@ -1,5 +1,14 @@
 # Procedures of the A1 metal-only changes
 
+# Routed A0 database with its constraints, routed up to the level's top layer
+proc open_a0_database {top_layer} {
+  set ::clock_tree_built 1
+  read_db $::env(ECO_DB)
+  design_settings
+  read_constraints
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
 # Driver pin of a net, or "" for a port
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -1,11 +1,7 @@
 # A1 change of the top on its routed A0 database: STATUS[2] REFILL_QUEUE_FULL, sticky, cleared by a write of 1
 source [file join [file dirname [info script]] .. flow lib setup.tcl]
 source [file join [file dirname [info script]] a1_lib.tcl]
-set ::clock_tree_built 1
-read_db $::env(ECO_DB)
-design_settings
-read_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
+open_a0_database M7
 set taken_spares {}
 set touched {}
 

@@ -106,3 +106,11 @@ build/$(1)/6_abstract/$(1)_$(2).lib $(if $(filter ss,$(2)),build/$(1)/6_abstract
 	$$(call openroad,$(1),flow/lib/views.tcl,6_abstract_$(2),FLOW_CORNERS=$(2))
 endef
 $(foreach partition,$(PARTITIONS),$(foreach corner,ss tt ff,$(eval $(call routed_views,$(partition),$(corner)))))
+
+# Layout picture of the GDS with its metals, and its copy in runs/
+.PHONY: layout-record
+build/%/6_final_gds.png: build/%/6_final.gds flow/lib/gds_image.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -r flow/lib/gds_image.py
+
+layout-record: build/$(LEVEL)/6_final_gds.png
+	cp $< runs/$(LEVEL)_gds.png
