@@ -13,8 +13,9 @@ pass). They will be replaced by the release figures.
 Outline and pins
 ----------------
 
-The outline, the partition row and the keep-out are given in the specification, section Floorplan. The block
-is a rectangle with the partitions in one row along the south edge and the top's logic along the north edge.
+The block is a rectangle of 351.11 x 221.13 um (77,641 um2). The partitions and the flow queue SRAM stand in one
+row along the south edge and the top's logic runs along the north edge. The specification, section Floorplan,
+gives the positions and the keep-out.
 
 ============================== =======================================================================
 Edge                           Pins

@@ -9,15 +9,14 @@ port.
 
 ![Routed consistency unit: five 256x32 SRAMs, two on the west and three on the east of the logic, pins on the north edge](runs/fwu_consistency_final.png)
 
-The design is not signed off. Every level is routed to a GDS, and each has a completed sign-off run in both
-modes (build/signoff-full, from `make signoff-runs`). The consistency unit is OPEN on one M4 spacing marker. The
-warp slice is OPEN: its detailed route stops after 12 passes with 2,152 router markers at the top of its logic
-column, which leave shorts, DRC and LVS misses there, a setup miss of 34.1 ps and clock slew of 62.3 ps. The
-top (T5, runs/top_third_pass.rst) routed with no router marker; its run shows the slice's DRC and LVS misses
-through the slice's layout, setup -55.4 ps on the refill port's inputs, two buffers 5 ps over the slew limit,
-clock slew and port skew at a few registers, and a static drop of 2.03% (VDD) and 2.28% (VSS) against 2% at one
-spot of clock buffers. signoff/pending lists every
-open item with its figure.
+The design is not signed off. This pass made the warp slice's detailed route converge (zero router markers,
+DRC and LVS clean), cleared the consistency unit's M4 marker, redrew the top at 351.11 x 221.13 um (1.588:1),
+added a timing ECO stage at every level, and brought in two RTL changes after freeze with their reviews. The
+partitions' sign-off runs are OPEN on one item each: the slice on setup (-15.8 ps at SS on 20 endpoints) and
+the unit on static drop (1.02% against 1%). The new top, T7, was in detailed routing when these records were
+written (runs/top_integration.rst), so the top has no sign-off run on its current design, and its pending rows
+still carry the figures of T5, the last top with a complete sign-off run (runs/top_third_pass.rst).
+signoff/pending lists every open item with its figure.
 
 The top's sign-off run needs about 67 GB at its peak, most of it in the `signoff` process while it prepares the
 DRC windows. On a 48 GB machine give it swap (70 GB served here); without it the kernel kills the run.
@@ -28,18 +27,19 @@ Figures come from the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +41.2 ps setup, +1.1 ps hold; slice -34.1 ps setup (80 endpoints, unfinished route), +1.1 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), hold met (+1.9 ps) | build/signoff-full (make signoff-runs), runs/top_third_pass.rst |
+| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +25.1 ps setup, +5.8 ps hold; slice -15.8 ps setup (20 endpoints), +6.3 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), +1.9 ps hold; top T7 not yet judged (global route -32.5 ps) | build/signoff-full (make signoff-run-LEVEL), runs/slice_setup.rst, runs/top_integration.rst |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | `make synth-all` |
 | SRAM macros | 22 | 22 | design |
-| SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.2% top (synthesis) | `make synth-all` |
-| utilization | 54% slice, 56% unit at the start | routed: slice 61.0%, unit 59.1% (flow, with hold cells); top spine 15.4% | runs/runs.rst, `make check-floorplan` |
-| coverage | 90% lines and branches | top 100% lines, 99.5% branches (one else of the tile cache's S6 update); partitions 100% lines and branches | `make ci-design`; build/signoff-full (signoff coverage) |
+| outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 | sign-off goals on the T6 global route, runs/top_outline.rst |
+| SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.3% top (synthesis) | `make check-slvt` |
+| utilization | 54% slice, 56% unit at the start | routed: slice 62.9%, unit 59.2% (with hold cells); top T7 placed 14.4% | `make check-floorplan` (build/signoff-full), runs/runs.rst |
+| coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% lines and branches | runs/mutants.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.18% (12.8 um); slice 2.16% (13.3 um, placed); top T5 routed 1.92% (23.8 um) | `make check-floorplan` (build/signoff-full) |
-| routing, DRC, LVS | no marker | unit: 1 M4 spacing marker, DRC and LVS pass; slice: 2,152 router markers after 12 passes, 203 DRC markers, 70 LVS shorts; top T5: no router marker, 71 DRC markers and 5 LVS shorts, all from the slice's crowded area seen through its layout | build/signoff-full, runs/top_third_pass.rst |
-| IR drop, power | 2% top, 1% partition | unit 0.56%, 30.1 mW; slice 0.80%, 41.3 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/top_third_pass.rst |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.17% (12.9 um); slice routed 2.05% (13.0 um); top T5 routed 1.92% (23.8 um), T7 placed farthest cell 19.9 um | `make check-floorplan` (build/signoff-full) |
+| routing, DRC, LVS | no marker | unit and slice: no router marker, DRC and LVS pass; top T5: no router marker, 71 DRC markers and 5 LVS shorts from the old slice's crowded area; top T7 in detailed routing | build/signoff-full, runs/slice_route_closure.rst, runs/top_third_pass.rst |
+| IR drop, power | 2% top, 1% partition | unit 1.02% (open), 30.1 mW; slice 0.74%, 41.7 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/unit_macro_spacing.rst, runs/top_third_pass.rst |
 | lite_clk skew (DR-9) | within 40 ps at every corner | flat check on the routed levels with the top T5: at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF) | runs/top_third_pass.rst, `make clock-skew` (build/signoff-full) |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +673.4 ps; with the A1 change +654.6 ps | runs/a1_eco.rst (`make a1`) |
 
@@ -58,18 +58,16 @@ pins enter the logic column (run record First full pass: the top routed, the sli
 Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
 from a register of its own in the spine above it, which leaves it 369 pins. Its last refill write can land a cycle
 later, so a slot turns valid one cycle later and a refill takes one cycle more. Hit latency and throughput are
-unchanged. The layout figures above come from the RTL before this change. Since then every level has been
-synthesized, the slice placed and checked, and `make ci` passes. Nothing has been routed with the new port
-(Chivilcoy-FWU specification, section Refill).
+unchanged. The slice with the new port routes with no marker (runs/slice_route_closure.rst), and the top T7 is
+built on it (Chivilcoy-FWU specification, section Refill).
 
 The second one is in the tile cache, the front end and the register block: the prefetch limit of the refill
 queue became the register PREFETCH at 0x38 (field RESERVE, reset value 4), and a demand miss that finds the
 queue full waits while prefetch allocates nothing. The field was first placed in CTRL[6:4], where the usual
 enable, a write of 0x1 to CTRL, set it to 0, so it was moved to a register of its own. With the fixed limit a
 demand miss could never find the queue full, so the A1 status bit that reports that condition could never be set
-or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The top's layout and its sign-off
-run above were built from the netlist before this change and are still to be redone
-(runs/refill_queue_reserve.rst).
+or tested at the ports (Chivilcoy-FWU specification, section Refill queue). T5's layout and its sign-off run above
+were built from the netlist before this change, and T7 from the netlist after it (runs/refill_queue_reserve.rst).
 
 Both changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
 DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
@@ -80,8 +78,7 @@ backpressure and refill_queue runs (runs/mutants.rst). The cache controller keep
 The outline goals (at most 78,810 um2, width over height 1.52 to 1.68) joined the limits at RTL freeze. The
 top's T5 outline of 337.77 x 226.80 um was 1.49:1, because the flow queue SRAM stood upright in the spine. The
 queue now stands at the west end of the partition row, and the top is 351.11 x 221.13 um (77,641 um2, 1.588:1),
-which a sign-off run of the goals passes on the new top's global route (runs/top_outline.rst). That top has not
-been routed yet.
+which a sign-off run of the goals passes on the new top's global route (runs/top_outline.rst).
 
 ## Layout of the repository
 
@@ -97,7 +94,7 @@ been routed yet.
 | eco/ | the A1 RTL patch and the A1 ECO scripts on the routed A0 databases |
 | signoff/ | sign-off configurations, the locked limits, the top's bump sources and the pending list |
 | scripts/ | the project's own checks |
-| doc/ | specification (plan.rst), interface specification, design review |
+| doc/ | specification (plan.rst), interface specification, design review, integration notes |
 | runs/ | runs table, run records and layout pictures |
 
 ## Tools
@@ -127,17 +124,27 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make a1-clamp-align`, `make a1-spares`, `make a1-xor` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1 |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of A0 and A1, top and partitions, under build/handoff |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
+| `make layout-record LEVEL=...` | a picture of the level's GDS with its metals, copied to runs/ |
 | `make model` | the Murphi models (outside CI, about six and a half minutes) |
 
 ## Status
 
-Closed: the specification and review table, the Murphi models, the RTL of every unit at full size, the
-testbench with twelve runs, synthesis, placement, clock trees and routing to GDS at every level, a completed
-sign-off run of every level (all OPEN), the clk and lite_clk skew check, and the project checks on the final
-databases, of which the floorplan, spare and scan checks pass at every level.
+Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
+size with the two changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
+every level, the slice's and the unit's routes to GDS with no router marker and clean DRC and LVS, the top's
+outline goals, the timing ECO stage at every level, and the project checks on the partitions (floorplan,
+spares, scan shift, four-state reset, SLVT share, the A1 compare reserve). For A1: the unit's metal-only change
+on its routed A0 database (five spare cells, no cell added or moved), the A1 testbench as a patch, the spare
+count, the XOR below M1, the A1 sign-off configurations and `make handoff`.
 
-Open (signoff/pending lists each item): the slice's remaining router markers and the DRC and LVS misses they
-cause at both levels, the top's refill port timing (setup -55.4 ps), two buffers over the slew limit, clock
-slew and port skew at a few registers, the IR spot at the flow queue's clock buffers, flat timing (setup
--48.3 ps, hold -4.2 ps, one crossing path 2.5 ps under its hold margin), and a run of `make signoff` from a
-clean checkout: the runs here reused the partitions' routed stages, whose inputs were unchanged.
+Open (signoff/pending lists each item with its figure):
+
+- the slice's setup, -15.8 ps at SS on 20 lane registers fed by the S14 broadcast (runs/slice_setup.rst);
+- the unit's static drop, 1.02% against 1% at two stacked clock buffers beside bank 0 (runs/unit_macro_spacing.rst);
+- the top T7: detailed routing, its ECO round, the final stage and its sign-off run; until then the top's rows
+  carry T5's figures, and flat timing and the clock-skew check have not run on T7;
+- the output FIFO's clock gate enables from ``m_axis_warp_tready`` (-32.5 ps at T7's global route);
+- A1 of the top (needs the final A0 top), the A1 sign-off runs, hand-off from the final databases and the
+  release;
+- a run of `make signoff` from a clean checkout. This pass reused the partitions' routed stages where their
+  inputs were unchanged.
