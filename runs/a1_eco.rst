@@ -57,6 +57,24 @@ hold WNS, FF                                 1.1         1.2
 The stall paths lose 21 ps to the inverter and the AO22 select on the stall net, as in the trial. The A1
 unit's abstract is byte for byte the A0 one, so the top reads the same macro.
 
+On the rebuilt unit
+-------------------
+
+The A0 unit was built again from its floorplan with the confidence macro clear of bank 1, so the change was
+made again on its final database with ``make build/a1/fwu_consistency/6_final.gds`` (three threads). It took
+the same five spare cells of group 51, and the route ended with no marker::
+
+    a1: compare_setup_ss_ps           668.2      659.4
+    a1: compare_hold_ff_ps             49.5       40.2
+    a1: stall_setup_ss_ps             144.4      129.4
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+``scripts/spare_count.tcl`` passed at 5 spare cells against 30, and ``scripts/gds_xor.py`` found no difference in
+the 16 layers below M1. The A1 sign-off run of the unit (``make signoff-run-a1-fwu_consistency``) passed 28 of
+its checks, with the A1 bench, equivalence, the frozen table and the goals among them, and failed only on the
+static drop that the A0 unit already has (1.02% against 1%), which is now listed for A1 as well.
+
+
 Top
 ---
 

@@ -82,4 +82,10 @@ Detailed routing
 Detailed routing started from T7's global route at eight threads, with the slice's first ECO views. The slice's
 views changed once more after its second ECO round (one input arc, where a hold cell became a buffer), which
 the top's routed database has not seen. Pass 0 ended with 10,935 markers and pass 1 with 1,449 (T5: 10,147 and
-1,197). The route was still running when this record was written.
+1,197), and the route reached no marker. Extracted and read for each corner, the routed top met setup::
+
+    eco: routed database setup_wns_func_ps 2.3 hold_wns_ff_ps -5.1 hold_wns_ss_ps -9.9
+
+So the output gates' enables, at -32.5 ps at global routing, meet on the real wires. The ECO round then added
+or resized 65 cells for hold and rerouted 130 nets. Its detailed route, the final stage and the top's sign-off
+run had not ended when this record was written.

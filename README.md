@@ -13,8 +13,9 @@ The design is not signed off. This pass made the warp slice's detailed route con
 DRC and LVS clean), cleared the consistency unit's M4 marker, redrew the top at 351.11 x 221.13 um (1.588:1),
 added a timing ECO stage at every level, and brought in two RTL changes after freeze with their reviews. The
 partitions' sign-off runs are OPEN on one item each: the slice on setup (-15.8 ps at SS on 20 endpoints) and
-the unit on static drop (1.02% against 1%). The new top, T7, was in detailed routing when these records were
-written (runs/top_integration.rst), so the top has no sign-off run on its current design, and its pending rows
+the unit on static drop (1.02% against 1%). The new top, T7, routed with no marker and met setup on its extracted
+wires (+2.3 ps at SS), and its hold ECO round was running when these records were written
+(runs/top_integration.rst), so the top has no sign-off run on its current design, and its pending rows
 still carry the figures of T5, the last top with a complete sign-off run (runs/top_third_pass.rst).
 signoff/pending lists every open item with its figure.
 
@@ -27,7 +28,7 @@ Figures come from the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +25.1 ps setup, +5.8 ps hold; slice -15.8 ps setup (20 endpoints), +6.3 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), +1.9 ps hold; top T7 not yet judged (global route -32.5 ps) | build/signoff-full (make signoff-run-LEVEL), runs/slice_setup.rst, runs/top_integration.rst |
+| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +25.1 ps setup, +5.8 ps hold; slice -15.8 ps setup (20 endpoints), +6.3 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), +1.9 ps hold; top T7 routed and extracted +2.3 ps setup, -5.1 ps hold at FF before its ECO round, not yet judged by sign-off | build/signoff-full (make signoff-run-LEVEL), runs/slice_setup.rst, runs/top_integration.rst |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | `make synth-all` |
@@ -38,7 +39,7 @@ Figures come from the runs named in the last column.
 | coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% lines and branches | runs/mutants.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | runs/mutants.rst |
 | spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.17% (12.9 um); slice routed 2.05% (13.0 um); top T5 routed 1.92% (23.8 um), T7 placed farthest cell 19.9 um | `make check-floorplan` (build/signoff-full) |
-| routing, DRC, LVS | no marker | unit and slice: no router marker, DRC and LVS pass; top T5: no router marker, 71 DRC markers and 5 LVS shorts from the old slice's crowded area; top T7 in detailed routing | build/signoff-full, runs/slice_route_closure.rst, runs/top_third_pass.rst |
+| routing, DRC, LVS | no marker | unit and slice: no router marker, DRC and LVS pass; top T5: no router marker, 71 DRC markers and 5 LVS shorts from the old slice's crowded area; top T7: no router marker, ECO round under way | build/signoff-full, runs/slice_route_closure.rst, runs/top_third_pass.rst |
 | IR drop, power | 2% top, 1% partition | unit 1.02% (open), 30.1 mW; slice 0.74%, 41.7 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/unit_macro_spacing.rst, runs/top_third_pass.rst |
 | lite_clk skew (DR-9) | within 40 ps at every corner | flat check on the routed levels with the top T5: at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF) | runs/top_third_pass.rst, `make clock-skew` (build/signoff-full) |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +673.4 ps; with the A1 change +654.6 ps | runs/a1_eco.rst (`make a1`) |
@@ -134,16 +135,15 @@ size with the two changes after freeze, the testbench with twelve runs (100% lin
 every level, the slice's and the unit's routes to GDS with no router marker and clean DRC and LVS, the top's
 outline goals, the timing ECO stage at every level, and the project checks on the partitions (floorplan,
 spares, scan shift, four-state reset, SLVT share, the A1 compare reserve). For A1: the unit's metal-only change
-on its routed A0 database (five spare cells, no cell added or moved), the A1 testbench as a patch, the spare
+on its routed A0 database (five spare cells, no cell added or moved, A1 sign-off open only on the A0 unit's drop), the A1 testbench as a patch, the spare
 count, the XOR below M1, the A1 sign-off configurations and `make handoff`.
 
 Open (signoff/pending lists each item with its figure):
 
 - the slice's setup, -15.8 ps at SS on 20 lane registers fed by the S14 broadcast (runs/slice_setup.rst);
 - the unit's static drop, 1.02% against 1% at two stacked clock buffers beside bank 0 (runs/unit_macro_spacing.rst);
-- the top T7: detailed routing, its ECO round, the final stage and its sign-off run; until then the top's rows
+- the top T7: its hold ECO round (hold -5.1 ps at FF when routed), the final stage and its sign-off run; until then the top's rows
   carry T5's figures, and flat timing and the clock-skew check have not run on T7;
-- the output FIFO's clock gate enables from ``m_axis_warp_tready`` (-32.5 ps at T7's global route);
 - A1 of the top (needs the final A0 top), the A1 sign-off runs, hand-off from the final databases and the
   release;
 - a run of `make signoff` from a clean checkout. This pass reused the partitions' routed stages where their
