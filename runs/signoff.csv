@@ -3,18 +3,18 @@ fwu_consistency,bench_cycles,19351
 fwu_consistency,bench_hit_cycles_per_pixel,4
 fwu_consistency,bench_hit_latency_cycles,23
 fwu_consistency,bench_refill_cycles,195
-fwu_consistency,cell_area_um2,3387.85
+fwu_consistency,cell_area_um2,3387.71
 fwu_consistency,core_area_um2,7482.94
 fwu_consistency,die_area_um2,7684.37
 fwu_consistency,excepted_endpoints,0
 fwu_consistency,exceptions,2
-fwu_consistency,hold_slack_ns,0.005838
+fwu_consistency,hold_slack_ns,0.005812
 fwu_consistency,period_ns,0.943
-fwu_consistency,power_mw,30.0655
-fwu_consistency,setup_slack_ns,0.025092
+fwu_consistency,power_mw,30.0647
+fwu_consistency,setup_slack_ns,0.029742
 fwu_consistency,synth_cells,22758
 fwu_consistency,timed_endpoints,9000
-fwu_consistency,wire_length_um,111861
+fwu_consistency,wire_length_um,111788
 fwu_consistency-a1,bench_cycles,19351
 fwu_consistency-a1,bench_hit_cycles_per_pixel,4
 fwu_consistency-a1,bench_hit_latency_cycles,23
