@@ -28,7 +28,8 @@ final: build/$(LEVEL)/6_final.gds
 views: $(foreach corner,ss tt ff,build/$(LEVEL)/6_abstract/$(LEVEL)_$(corner).lib)
 
 # Clock tree
-build/%/4_cts.inputs: build/%/3_place.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,cts) FORCE
+build/%/4_cts.inputs: build/%/3_place.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,cts) \
+	$$(wildcard flow/$$*/useful_skew.tcl) FORCE
 	$(input_list)
 
 build/%/4_cts.odb: build/%/4_cts.inputs
