@@ -22,3 +22,17 @@ check-slvt:
 .PHONY: bump-sources
 bump-sources: build/fwu_top/2_floorplan.odb scripts/bump_sources.tcl
 	openroad -no_init -exit scripts/bump_sources.tcl
+
+# Static drop of the routed top with the bump array shifted along x by BUMP_SHIFT um (half the bump pitch by
+# default, the worst alignment of the two rails), for the margin that integration has against the assumed
+# alignment. Sign-off's ir check runs on its own with the shifted sources in place of the assumed ones.
+BUMP_SHIFT ?= 40
+IR_MARGIN := build/checks/ir_margin
+.PHONY: ir-margin
+ir-margin: build/fwu_top/6_final.odb scripts/bump_sources.tcl
+	@mkdir -p $(IR_MARGIN)
+	SOURCES_DB=$(abspath $<) SOURCES_FILE=$(abspath $(IR_MARGIN))/sources.toml BUMP_SHIFT=$(BUMP_SHIFT) \
+	  openroad -no_init -exit -threads 1 scripts/bump_sources.tcl > $(IR_MARGIN)/bump_sources.log 2>&1 \
+	  || (tail -5 $(IR_MARGIN)/bump_sources.log; false)
+	signoff run signoff/fwu_top.toml -D sources=$(IR_MARGIN)/sources.toml --only ir -j $(THREADS) \
+	  --out $(IR_MARGIN)/run | tee $(IR_MARGIN)/signoff.log

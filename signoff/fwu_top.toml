@@ -1,10 +1,12 @@
-include = ["signoff/fwu_top.limits.toml", "signoff/fwu_top.sources.toml"]
+include = ["signoff/fwu_top.limits.toml", "$sources"]
 design = "design.json"
 
 # The layout checks judge the final database. A run with -D stage=5_1_grt reads the global-route database
-# instead, for the drop of a placement that is not routed yet.
+# instead, for the drop of a placement that is not routed yet. The supply sources stand at the assumed NPU
+# bumps; make ir-margin gives another file, with the bumps shifted, for the drop off that alignment.
 [vars]
 stage = "6_final"
+sources = "signoff/fwu_top.sources.toml"
 
 [files]
 synth = "build/fwu_top/1_synth.v"
