@@ -74,6 +74,34 @@ the 16 layers below M1. The A1 sign-off run of the unit (``make signoff-run-a1-f
 its checks, with the A1 bench, equivalence, the frozen table and the goals among them, and failed only on the
 static drop that the A0 unit already has (1.02% against 1%), which is now listed for A1 as well.
 
+On the unit with the new grid
+-----------------------------
+
+The A0 unit was built once more from its floorplan with its M5 strap pairs in the rows (unit_supply_drop.rst),
+and signs off. The change was made again on that final database (``make build/a1/fwu_consistency/6_final.gds``
+with its views, three threads). It took the same five spare cells of group 51, the OR went in at the result
+register's D net (``net801`` from ``place801`` in this database), and the route ended with no marker::
+
+    a1: figure                       before      after
+    a1: compare_setup_ss_ps           666.4      667.7
+    a1: compare_hold_ff_ps             49.6       43.5
+    a1: confidence_setup_ss_ps        657.8      643.5
+    a1: stall_setup_ss_ps             155.5      142.7
+    a1: hold_wns_ff_ps                  6.5        6.7
+    a1: setup_wns_func_ss_ps           25.2       25.2
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS gds_xor: fwu_consistency 0 differences below M1
+
+The compare endpoint keeps 667.7 ps of setup at SS after the change (666.4 ps before), against the reserve of
+100 ps (DR-5). The pending row of the inherited drop was removed, and the A1 sign-off run
+(``signoff run signoff/fwu_consistency_a1.toml -j 4 --record``, build/signoff-full/fwu_consistency-a1) passes::
+
+    SIGNOFF PASS fwu_consistency-a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen table reads no change in placement, base layers, clock tree, ports, pins or outline, and its goals
+no cell added or moved. Setup is +30.2 ps and hold +6.2 ps at SS, the drop 0.61%.
+
 
 Top
 ---

@@ -19,18 +19,18 @@ fwu_consistency-a1,bench_cycles,19351
 fwu_consistency-a1,bench_hit_cycles_per_pixel,4
 fwu_consistency-a1,bench_hit_latency_cycles,23
 fwu_consistency-a1,bench_refill_cycles,195
-fwu_consistency-a1,cell_area_um2,3387.85
+fwu_consistency-a1,cell_area_um2,3387.71
 fwu_consistency-a1,core_area_um2,7482.94
 fwu_consistency-a1,die_area_um2,7684.37
 fwu_consistency-a1,excepted_endpoints,0
 fwu_consistency-a1,exceptions,2
-fwu_consistency-a1,hold_slack_ns,0.006058
+fwu_consistency-a1,hold_slack_ns,0.006167
 fwu_consistency-a1,period_ns,0.943
-fwu_consistency-a1,power_mw,30.0663
-fwu_consistency-a1,setup_slack_ns,0.024964
+fwu_consistency-a1,power_mw,30.0653
+fwu_consistency-a1,setup_slack_ns,0.030172
 fwu_consistency-a1,synth_cells,22708
 fwu_consistency-a1,timed_endpoints,9002
-fwu_consistency-a1,wire_length_um,111906
+fwu_consistency-a1,wire_length_um,111831
 fwu_top,bench_cycles,19327
 fwu_top,bench_hit_cycles_per_pixel,4
 fwu_top,bench_hit_latency_cycles,23
