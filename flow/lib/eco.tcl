@@ -154,19 +154,7 @@ if {![llength $changed] && !$connections_changed} {
   }
 } else {
   # Placement
-  # Only new cells and cells of another size move, and each keeps a site clear on both sides. Abutting a
-  # routed register, a new hold cell left the register's scan input without an access point: the top's
-  # router stopped with DRT-1231 in its third pass, three times, on three such registers, and each restart
-  # cost about 45 minutes (runs/top_integration.rst).
-  set padded {}
-  foreach inst $changed {
-    if {[dict exists $moved [$inst getName]]} {
-      lappend padded [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
-    }
-  }
-  if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 1 -right 1
-  }
+  # Only new cells and cells of another size move.
   set locked {}
   foreach inst [[block] getInsts] {
     if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -213,22 +201,19 @@ if {![llength $changed] && !$connections_changed} {
   set route_command [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1]
   set attempts 0
   while {[dict size $rerouted] && [catch {tee -variable route_log $route_command} message]} {
-    set pins [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} $route_log]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 5} {
+    if {$message ne "DRT-1231" || ![regexp {DRT-1231\]\s+Pin\s+(\S+)} $route_log -> pin] || [incr attempts] > 5} {
       error $message
     }
-    foreach {match pin} $pins {
-      set iterm [[block] findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 on $pin, which has no net"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set rerouted [$net getName] $net
-      puts "eco: [$net getName] rerouted for $pin"
+    set iterm [[block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which has no net"
     }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] $net
+    puts "eco: [$net getName] rerouted for $pin"
   }
   save_stage 5_2_eco
 
