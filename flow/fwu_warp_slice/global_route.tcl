@@ -11,8 +11,4 @@ set route_layer_adjustments {M2 0.3 M3 0.2}
 # place where the detailed route later stopped at 2,152 markers.
 set column_top {19.3 154.0 42.6 168.75}
 set route_region_adjustments [list M2 $column_top 0.5 M3 $column_top 0.5 M4 $column_top 0.5]
-# The slice's extracted routes read 29 ps worse at SS than its global routes, twice: -1.7 ps at global routing
-# against -30.8 ps routed, and +1.4 ps against -27.7 ps with the broadcast's gates hung higher up the tree
-# (runs/slice_setup.rst). Setup is therefore repaired here to that margin.
-set setup_margin 30
 source [file join [file dirname [info script]] .. lib global_route.tcl]

@@ -35,12 +35,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
-# A level's script may set setup_margin where its extracted routes read worse than the global routes.
-if {![info exists setup_margin]} {
-  set setup_margin 5
-}
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 6
 
 # Hold cells at the ports can end up driving the long wire to their register, at over 300 ps of slew, and
@@ -48,7 +44,7 @@ repair_hold 6
 # therefore repaired on the new routes up to three times, keeping every buffer.
 for {set round 0} {$round < 3} {incr round} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   tee -variable route_log -quiet {global_route -end_incremental -congestion_report_file $congestion -verbose}
