@@ -56,7 +56,8 @@ build/%/5_route.odb: build/%/5_route.inputs
 	$(call openroad,$*,$(call stage_script,$*,route),5_route)
 
 # Timing ECO on extracted parasitics, which come from a session of their own
-build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/extract.tcl flow/lib/eco.tcl FORCE
+build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/extract.tcl flow/lib/eco.tcl \
+		flow/lib/eco_swaps.tcl FORCE
 	$(input_list)
 
 build/fwu_top/5_2_eco.inputs: $(PARTITION_VIEWS)
@@ -64,6 +65,7 @@ build/fwu_top/5_2_eco.inputs: $(PARTITION_VIEWS)
 build/%/5_2_eco.odb: build/%/5_2_eco.inputs
 	$(call openroad,$*,flow/lib/extract.tcl,5_2_eco_extract,FLOW_STAGE=5_route)
 	$(call openroad,$*,flow/lib/eco.tcl,5_2_eco)
+	$(call openroad,$*,flow/lib/eco_swaps.tcl,5_2_eco_swaps)
 
 # Fill, final database and DEF
 build/%/6_final.inputs: build/%/5_2_eco.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE

@@ -1,0 +1,76 @@
+# Threshold swaps on the timing ECO's own extracted routes
+# The ECO stage judges its pin swaps and new cells on the wires as they were before it, and the routes that it
+# makes then read a few picoseconds worse than it expected (runs/slice_setup.rst). A threshold swap keeps its
+# cell's place and wires, so a last round of threshold swaps alone, on the stage's own extraction, sees what
+# sign-off will time, and the database needs no routing after it.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout.tcl]
+set ::clock_tree_built 1
+read_db $build/5_2_eco.odb
+design_settings
+set top_layer [expr {$level eq "fwu_top" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+foreach corner $corners {
+  read_spef -corner $corner $build/5_2_eco.spef
+}
+read_constraints
+
+proc masters {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+proc figures {} {
+  set_false_path -setup -from [get_ports scan_en]
+  set slacks [dict create \
+    setup_wns_func_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+    hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+    hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  return $slacks
+}
+
+set before [figures]
+puts "eco_swaps: extracted ECO database $before"
+set masters_before [masters]
+if {[dict get $before setup_wns_func_ps] < 0} {
+  # The resizer works inside an incremental global route, as in the ECO stage, and keeps the extracted
+  # parasitics of every net. A swap changes no connection, so the route that ends it has nothing to do.
+  global_route -start_incremental
+  set_false_path -setup -from [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  global_route -end_incremental -allow_congestion
+}
+
+# Every change must be a threshold swap in place: the same cell of another flavour, and no cell added.
+set swapped 0
+dict for {name master} [masters] {
+  if {![dict exists $masters_before $name]} {
+    error "eco_swaps: $name was added"
+  }
+  set master_before [dict get $masters_before $name]
+  if {$master ne $master_before} {
+    regsub {_(R|L|SL)$} $master {} base
+    regsub {_(R|L|SL)$} $master_before {} base_before
+    if {$base ne $base_before} {
+      error "eco_swaps: $name went from $master_before to $master, which is not a threshold swap"
+    }
+    incr swapped
+  }
+}
+set after [figures]
+puts "eco_swaps: $swapped threshold swaps, $after"
+if {$swapped} {
+  save_stage 5_2_eco
+}
+
+# Reports
+set extra [dict create eco_swaps $swapped]
+dict for {key value} $before {
+  dict set extra before_$key $value
+}
+stage_reports 5_2_eco_swaps $extra
