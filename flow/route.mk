@@ -65,7 +65,8 @@ build/fwu_top/5_2_eco.inputs: $(PARTITION_VIEWS)
 build/%/5_2_eco.odb: build/%/5_2_eco.inputs
 	$(call openroad,$*,flow/lib/extract.tcl,5_2_eco_extract,FLOW_STAGE=5_route)
 	$(call openroad,$*,flow/lib/eco.tcl,5_2_eco)
-	$(call openroad,$*,flow/lib/eco_swaps.tcl,5_2_eco_swaps)
+	$(call openroad,$*,flow/lib/eco_swaps.tcl,5_2_eco_swaps_chosen)
+	$(call openroad,$*,flow/lib/eco_swaps.tcl,5_2_eco_swaps,ECO_SWAPS_APPLY=1)
 
 # Fill, final database and DEF
 build/%/6_final.inputs: build/%/5_2_eco.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/finish.tcl FORCE

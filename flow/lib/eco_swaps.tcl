@@ -35,31 +35,64 @@ proc figures {} {
 
 set before [figures]
 puts "eco_swaps: extracted ECO database $before"
-set masters_before [masters]
-if {[dict get $before setup_wns_func_ps] < 0} {
-  # The resizer works inside an incremental global route, as in the ECO stage, and keeps the extracted
-  # parasitics of every net. A swap changes no connection, so the route that ends it has nothing to do.
-  global_route -start_incremental
-  set_false_path -setup -from [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
-  unset_path_exceptions -setup -from [get_ports scan_en]
-  global_route -end_incremental -allow_congestion
+
+# The resizer picks the swaps in a first session and writes them out. Its swaps drop the detailed wires of
+# the swapped cells' nets (125 nets of the slice were left open), so a second session applies the same
+# swaps to the saved database with the database's own master swap, which keeps every wire.
+set swap_list $build/5_2_eco_swaps.txt
+if {![info exists ::env(ECO_SWAPS_APPLY)]} {
+  set masters_before [masters]
+  if {[dict get $before setup_wns_func_ps] < 0} {
+    global_route -start_incremental
+    set_false_path -setup -from [get_ports scan_en]
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+    unset_path_exceptions -setup -from [get_ports scan_en]
+  }
+  # Every change must be a threshold swap in place: the same cell of another flavour, and no cell added.
+  set file [open $swap_list w]
+  dict for {name master} [masters] {
+    if {![dict exists $masters_before $name]} {
+      error "eco_swaps: $name was added"
+    }
+    set master_before [dict get $masters_before $name]
+    if {$master ne $master_before} {
+      regsub {_(R|L|SL)$} $master {} base
+      regsub {_(R|L|SL)$} $master_before {} base_before
+      if {$base ne $base_before} {
+        error "eco_swaps: $name went from $master_before to $master, which is not a threshold swap"
+      }
+      puts $file [list $name $master]
+    }
+  }
+  close $file
+  puts "eco_swaps: [exec wc -l < $swap_list] threshold swaps chosen, [figures]"
+  exit
 }
 
-# Every change must be a threshold swap in place: the same cell of another flavour, and no cell added.
+# Second session: the chosen swaps on the saved database
+set file [open $swap_list]
+set swaps [split [string trim [read $file]] \n]
+close $file
 set swapped 0
-dict for {name master} [masters] {
-  if {![dict exists $masters_before $name]} {
-    error "eco_swaps: $name was added"
+foreach entry $swaps {
+  if {$entry eq ""} continue
+  lassign $entry name master_name
+  set inst [[block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_swaps: cannot swap $name to $master_name"
   }
-  set master_before [dict get $masters_before $name]
-  if {$master ne $master_before} {
-    regsub {_(R|L|SL)$} $master {} base
-    regsub {_(R|L|SL)$} $master_before {} base_before
-    if {$base ne $base_before} {
-      error "eco_swaps: $name went from $master_before to $master, which is not a threshold swap"
-    }
-    incr swapped
+  if {![$inst swapMaster $master]} {
+    error "eco_swaps: $name did not take $master_name"
+  }
+  incr swapped
+}
+
+# Every net that had wires keeps them.
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "eco_swaps: [$net getName] has no wires"
   }
 }
 set after [figures]
