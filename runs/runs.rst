@@ -94,6 +94,15 @@ fwu_top          clock tree (T7a)         -16.5     -60.3     -4.0              
 fwu_top          global route (T7a)       -45.6     -1,219.2  +1.0          0                 4,512.7
 fwu_top          clock tree (T7)          -25.6     -187.4    -4.0                            4,400.0
 fwu_top          global route (T7)        -32.5     -556.6    +5.7          0                 4,508.4
+fwu_consistency  clock tree (4th)         +25.9     0         +2.7                            3,385.9
+fwu_consistency  global route (4th)       +8.0      0         +6.1          0                 3,386.8
+fwu_consistency  ECO, routed (4th)        +30.0     0         -2.3                    0       3,387.7
+fwu_consistency  ECO, repaired (4th)      +30.0     0         +6.5                    0       3,387.7
+fwu_warp_slice   clock tree (4th)         +8.4      0         +4.7                            2,861.8
+fwu_warp_slice   global route (4th)       +1.4      0         +6.0          0                 2,869.5
+fwu_warp_slice   ECO, routed (4th)        -27.7               -3.2                    0       2,869.5
+fwu_warp_slice   ECO, swaps (4th)         -10.5     -86.1     +6.4                    0       2,870.9
+fwu_warp_slice   threshold swaps (4th)    +0.3      0         +6.4                    0       2,870.9
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -117,3 +126,9 @@ upsizing, and the stage that repairs setup with threshold and pin swaps only (sl
 run on the last gives the same -15.8 ps. T7 is the T6 top on the merged RTL (with the PREFETCH register) and
 the routed views of the slice (3rd, first ECO round) and the unit (3rd). T7a stopped at the gate to detailed
 routing and T7 followed with the ready buffer at its pin (top_integration.rst).
+
+Rows marked (4th) are from the pass after T7. The unit was built again from its floorplan with its M5 strap
+pairs in the rows (unit_supply_drop.rst). The slice was built again from its placement with the S14 and valid
+gates hung higher up the clock tree, and its last row is the threshold-swap round on the ECO's own extraction
+(slice_setup.rst). A slice build with a 30 ps setup margin at global routing is in that record and not here,
+as it was not kept.

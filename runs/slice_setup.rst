@@ -136,3 +136,124 @@ What failed or went unchecked
 - The slice's views were written again. Only the swapped hold cell on the sample address input lies on a
   port path, so the Liberty views change for that input alone, and no pin of the abstract moves. The top was not
   timed on them.
+
+Useful skew on the broadcast's gates
+------------------------------------
+
+The clock tree stage now lets a level hang clock gates higher up the tree than the tree builder put them
+(``flow/lib/cts.tcl``, section Useful skew, and ``flow/fwu_warp_slice/useful_skew.tcl``). The script walks
+up from the gate's clock pin past the given number of tree buffers, connects the pin there, and removes a
+buffer that is left without a load. Repair after the tree then sees the new arrivals. In the slice, the S14
+gate passes its leaf buffer and the valid gate also passes the delay buffer that the builder had put ahead
+of it alone::
+
+    clock: u_s14_gate.u_icg on clknet_1_1__leaf_clk, past clkbuf_leaf_0_clk
+    clock: delaybuf_0_clk removed without a load
+    clock: u_valid_gate.u_icg on clknet_1_1__leaf_clk, past delaybuf_0_clk, clkbuf_leaf_0_clk
+
+Paths into the S14 registers start from S13 with over 600 ps of setup slack at SS in the routed database
+before the change, so capturing them earlier costs nothing there. The slice was built again from its placed
+database (tree, global route, detailed route, ECO, final), at four threads.
+
+The broadcast now launches 35 ps earlier: ``s14_valid/CLK`` at 239.3 ps at SS against 274.7 ps. The stage
+figures (``build/fwu_warp_slice/logs``):
+
+====================================  ==============  ==============
+slice (ps, SS unless named)           tree as built   gates hung up
+====================================  ==============  ==============
+setup at the tree stage               -2.5            +8.4
+setup at global routing               -1.7            +1.4
+setup, routed and extracted           -30.8           -27.7
+setup after the ECO (swaps only)      -15.8           -10.5
+setup TNS after the ECO               -107.4          -86.1
+hold at FF after the ECO              +6.3            +6.5
+router markers after the ECO          0               0
+====================================  ==============  ==============
+
+The broadcast's own paths gained what was planned, but the miss moved. The new worst path still starts at
+``s14_valid``, now through a fanout tree that placement built differently (a NAND2x1 at 74.6 ps of output slew
+after a buffer driving 37 loads), and ends at ``lane[3].u_lane.low[11]``. Others end at the result and
+collect registers (``result_data_reg[111]`` at -8.4 ps, ``collect[79]`` at -6.1 ps), whose paths start at the
+lane registers and which the change did not touch. In both builds the extracted routes read 29 ps worse than
+the global routes at SS (-1.7 against -30.8, and +1.4 against -27.7), and the repair at global routing aims
+for 5 ps. The miss is therefore a margin that the flow does not hold between its estimate and the extracted
+routes, on paths that all sit within 30 ps of the period.
+
+Setup margin at global routing (not kept)
+-----------------------------------------
+
+The global route stage was given a level's own setup margin, and the slice asked for 30 ps from the two
+measurements above. The slice was built again from its global route with the useful skew kept. Repair reached
++5.1 ps at global routing, not 30, and the extracted routes then read worse than in the build before:
+
+====================================  ==============  ==============
+slice (ps, SS)                        margin 5        margin 30
+====================================  ==============  ==============
+setup at global routing               +1.4            +5.1
+setup, routed and extracted           -27.7           -15.9
+setup after the ECO (swaps)           -10.5           -16.7
+after threshold swaps alone           +0.3            -14.3 (stopped)
+====================================  ==============  ==============
+
+The ECO's swaps made the second build worse (-15.9 to -16.7 ps): its new routes around the swapped pins read
+worse than the resizer expected. The threshold-swap round below could not take that build past -14.3 ps, and it
+also upsized three cells, which the round does not allow, so it stopped. The margin was taken out again
+(the change was reverted), and the slice keeps the build with the 5 ps margin.
+
+Threshold swaps on the ECO's own routes
+---------------------------------------
+
+The record above already found that the ECO's pin swaps are judged on the wires from before the ECO, and that
+the gap between the resizer's view and the extracted routes comes from there. The ECO stage now ends with one
+more session (``flow/lib/eco_swaps.tcl``): it reads the stage's database with the SPEF that the stage extracted
+from its own routes, and the resizer chooses threshold swaps alone (``repair_timing -sequence vt_swap`` inside an
+incremental global route, as the stage does). Every change must be the same cell in another flavour, or the
+session stops with an error. A second session applies the chosen swaps to the saved database with the
+database's own master swap, checks that no net has lost its wires, and saves it. A swap keeps every wire, so
+the first session times what sign-off will time, and nothing is routed again.
+
+The first version applied the resizer's swaps as they were. Sign-off then found 125 of the slice's nets open
+(``fail opens: 125 of 22704 signal nets open: _14171_ (_19848_/B on M1 ... does not reach place5513/A)``), the
+nets of the 41 swapped cells: the resizer's swaps had dropped their detailed wires, which the ECO stage's own
+router had always put back. The second session and the wire check came from that run.
+
+On the slice built with the useful skew and the 5 ps margin (``build/fwu_warp_slice/logs/5_2_eco_swaps*.log``,
+four threads)::
+
+    eco_swaps: extracted ECO database setup_wns_func_ps -10.5 hold_wns_ff_ps 6.4 hold_wns_ss_ps 19.0
+    [INFO RSZ-0051] Resized 41 instances: 0 up, 0 up match, 0 down, 41 VT
+    eco_swaps: 41 threshold swaps chosen, setup_wns_func_ps 0.3 hold_wns_ff_ps 6.4 hold_wns_ss_ps 19.0
+    eco_swaps: 41 threshold swaps, setup_wns_func_ps 0.3 hold_wns_ff_ps 6.4 hold_wns_ss_ps 19.0
+
+That database was saved before the margin attempt overwrote the slice's build folder, and the final stage and
+views were made again from it (``make final views LEVEL=fwu_warp_slice -o build/fwu_warp_slice/5_2_eco.odb``).
+The build folder's global-route and routed databases are those of the margin attempt, so ``make`` will build
+the slice again from its global route. At the same four threads that should repeat the kept build, which was
+not run to check.
+
+Sign-off of the kept slice
+--------------------------
+
+``signoff run signoff/fwu_warp_slice.toml -j 6 --record`` (build/signoff-full/fwu_warp_slice) on the slice with
+the useful skew and the threshold-swap round. The first run failed only because the pending row of the setup
+miss had nothing left to cover (``nothing fails under the pending row fwu_warp_slice:slack: remove the row``),
+and also on the 125 open nets of the first version of the swap round, above. With the row removed and the
+swaps applied by the second session::
+
+    SIGNOFF PASS fwu_warp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==============  ==============
+slice sign-off                         before          kept
+=====================================  ==============  ==============
+setup at SS                            -15.8 ps        +0.26 ps
+hold at FF                             +6.3 ps         +6.4 ps (SS +19.0 ps)
+clock slew (TT, at most 60 ps)         45.5 ps         55.3 ps
+port register skew (SS, at most 47.2)                  37.9 ps
+static drop (at most 1%)               0.74%           0.73% (VDD), 0.64% (VSS)
+power (TT, workload)                   41.7 mW         41.5 mW
+router markers, DRC, LVS               0, pass, pass   0, pass, pass
+verdict                                OPEN (slack)    PASS
+=====================================  ==============  ==============
+
+The setup margin is a quarter of a picosecond. The clock slew rose by 10 ps, which the moved gates' longer
+wire from ``clknet_1_1__leaf_clk`` may explain, and it was not traced.
