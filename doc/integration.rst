@@ -7,8 +7,9 @@ spine of logic. This page gives what the NPU top needs to place, connect, time a
 and registers are in the interface specification (Chivilcoy-FWU interface specification) and the internal
 design in the specification (Chivilcoy-FWU specification).
 
-Figures marked T5 come from the top's fifth layout and its sign-off run (the runs record of the top's third
-pass). They will be replaced by the release figures.
+Figures marked T7 come from the top's seventh layout and its sign-off run of this pass (the top's integration
+record), judged on its routed database without the timing ECO round, which did not finish. They will be
+replaced by the release figures.
 
 Outline and pins
 ----------------
@@ -90,12 +91,14 @@ Power
 The block has one supply pair, VDD and VSS. Its M8/M9 mesh is fed from the NPU's bumps, and the
 static drop was judged with one VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um,
 with VSS bumps also on the west and south edges (specification, section Power grid). This is a requirement on
-the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T5
-drop was 2.03% on VDD and 2.28% on VSS at the worst point, against the block's share of 2% of the 3% per rail.
+the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T7
+drop is within the block's share of 2% of the 3% per rail (sign-off ``ir`` passes; figures below). With the
+whole array shifted by 40 um along x, half the bump pitch, the T7 drop was 0.85% on VDD and 0.88% on VSS
+(``make ir-margin``), so the block keeps its share at either alignment.
 
-Power at the workload (the testbench's sustained run at TT) was 210.4 mW in T5, of which 200.2 mW is the SRAM
-macros' as their views give it. The macros are the kit's example memories with typical views only, so the
-figure is an estimate.
+Power at the workload (the testbench's sustained run at TT) was 209.9 mW in T7, most of it the SRAM macros'
+as their views give it. The macros are the kit's example memories with typical views only, so the figure is
+an estimate.
 
 Scan
 ----

@@ -31,22 +31,23 @@ fwu_consistency-a1,setup_slack_ns,0.030172
 fwu_consistency-a1,synth_cells,22708
 fwu_consistency-a1,timed_endpoints,9002
 fwu_consistency-a1,wire_length_um,111831
-fwu_top,bench_cycles,19327
+fwu_top,bench_cycles,19351
 fwu_top,bench_hit_cycles_per_pixel,4
 fwu_top,bench_hit_latency_cycles,23
-fwu_top,bench_refill_cycles,194
-fwu_top,cell_area_um2,4111.28
-fwu_top,core_area_um2,75997.7
-fwu_top,die_area_um2,76606.2
+fwu_top,bench_refill_cycles,195
+fwu_top,cell_area_um2,4508.43
+fwu_top,core_area_um2,77023.7
+fwu_top,die_area_um2,77640.5
+fwu_top,die_aspect_ratio,1.58779
 fwu_top,excepted_endpoints,0
 fwu_top,exceptions,2
-fwu_top,hold_slack_ns,0.001856
+fwu_top,hold_slack_ns,-0.011269
 fwu_top,period_ns,0.943
-fwu_top,power_mw,210.415
-fwu_top,setup_slack_ns,-0.055433
-fwu_top,synth_cells,17209
-fwu_top,timed_endpoints,28852
-fwu_top,wire_length_um,447466
+fwu_top,power_mw,209.879
+fwu_top,setup_slack_ns,0.000694
+fwu_top,synth_cells,19704
+fwu_top,timed_endpoints,30042
+fwu_top,wire_length_um,475521
 fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23

@@ -7,42 +7,56 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed consistency unit: five 256x32 SRAMs, two on the west and three on the east of the logic, pins on the north edge](runs/fwu_consistency_final.png)
+![Routed top T7 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (make layout-record LEVEL=fwu_top, this pass)](runs/fwu_top_gds.png)
 
-The design is not signed off. This pass made the warp slice's detailed route converge (zero router markers,
-DRC and LVS clean), cleared the consistency unit's M4 marker, redrew the top at 351.11 x 221.13 um (1.588:1),
-added a timing ECO stage at every level, and brought in two RTL changes after freeze with their reviews. The
-partitions' sign-off runs are OPEN on one item each: the slice on setup (-15.8 ps at SS on 20 endpoints) and
-the unit on static drop (1.02% against 1%). The new top, T7, routed with no marker and met setup on its extracted
-wires (+2.3 ps at SS), and its hold ECO round was running when these records were written
-(runs/top_integration.rst), so the top has no sign-off run on its current design, and its pending rows
-still carry the figures of T5, the last top with a complete sign-off run (runs/top_third_pass.rst).
-signoff/pending lists every open item with its figure.
+The design is not signed off. Both partitions are: the consistency unit and the warp slice each have SIGNOFF
+PASS on their final databases, and so does the unit's A1 revision (build/signoff-full, commits efcea83,
+792c221 and 20632bd). The unit's static drop was fixed in its power grid (runs/unit_supply_drop.rst), and the
+slice's setup by hanging its S14 broadcast's clock gates higher up the tree and a last round of threshold swaps
+on the timing ECO's own routes (runs/slice_setup.rst).
 
-The top's sign-off run needs about 67 GB at its peak, most of it in the `signoff` process while it prepares the
-DRC windows. On a 48 GB machine give it swap (70 GB served here); without it the kernel kills the run.
+The top T7 has its first sign-off run: setup, DRC, LVS, static drop, clocks, power, the bench and the outline
+goals pass, and three items stay open (runs/top_integration.rst). Its timing ECO round could not finish its
+detailed route (the router stops on scan inputs without an access point), so the top was judged on its routed
+database without that round, and hold misses by up to 11.3 ps at SS on 8 endpoints, from scan inputs. Six
+buffer outputs break the slew limit (373.8 ps against 320), and the top still holds the slice's abstract from
+before the slice's last build. Flat timing across the levels also fails (setup -57.8 ps on the stall's paths
+to SRAM address pins, hold -17.9 ps at FF). A1 of the top, the release and a run of `make signoff` from a
+clean checkout are not done. signoff/pending lists every open item with its figure.
+
+The top's sign-off run once needed about 67 GB at its peak, most of it in the `signoff` process while it
+prepared the DRC windows; on a 48 GB machine give it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
-Figures come from the runs named in the last column.
+Figures come from the runs named in the last column; "sign-off" means the level's `signoff run` in
+build/signoff-full of this pass: the unit at commit efcea83, its A1 at 792c221, the slice at 20632bd and the
+top T7 on the commit that carries this table. A1 of the top was not built, so its column holds the unit only.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 943 ps at SS, 5% OCV | sign-off, extracted: unit +25.1 ps setup, +5.8 ps hold; slice -15.8 ps setup (20 endpoints), +6.3 ps hold; top T5 -55.4 ps setup (refill port inputs, 62 endpoints), +1.9 ps hold; top T7 routed and extracted +2.3 ps setup, -5.1 ps hold at FF before its ECO round, not yet judged by sign-off | build/signoff-full (make signoff-run-LEVEL), runs/slice_setup.rst, runs/top_integration.rst |
-| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | bench `+test=workload`, runs/refill_queue_reserve.rst |
-| hit latency | at most 24 cycles | 23 cycles | bench `+test=workload`, runs/refill_queue_reserve.rst |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | `make synth-all` |
-| SRAM macros | 22 | 22 | design |
-| outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 | sign-off goals on the T6 global route, runs/top_outline.rst |
-| SLVT share | at most 32% at each level | 20.6% slice, 18.9% unit, 23.3% top (synthesis) | `make check-slvt` |
-| utilization | 54% slice, 56% unit at the start | routed: slice 62.9%, unit 59.2% (with hold cells); top T7 placed 14.4% | `make check-floorplan` (build/signoff-full), runs/runs.rst |
-| coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% lines and branches | runs/mutants.rst |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | unit routed 2.17% (12.9 um); slice routed 2.05% (13.0 um); top T5 routed 1.92% (23.8 um), T7 placed farthest cell 19.9 um | `make check-floorplan` (build/signoff-full) |
-| routing, DRC, LVS | no marker | unit and slice: no router marker, DRC and LVS pass; top T5: no router marker, 71 DRC markers and 5 LVS shorts from the old slice's crowded area; top T7: no router marker, ECO round under way | build/signoff-full, runs/slice_route_closure.rst, runs/top_third_pass.rst |
-| IR drop, power | 2% top, 1% partition | unit 1.02% (open), 30.1 mW; slice 0.74%, 41.7 mW (TT); top T5 2.03% VDD, 2.28% VSS (open), 210.4 mW with the partitions | build/signoff-full, runs/unit_macro_spacing.rst, runs/top_third_pass.rst |
-| lite_clk skew (DR-9) | within 40 ps at every corner | flat check on the routed levels with the top T5: at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF) | runs/top_third_pass.rst, `make clock-skew` (build/signoff-full) |
-| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +673.4 ps; with the A1 change +654.6 ps | runs/a1_eco.rst (`make a1`) |
+| target | specification | A0 | A1 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS; top OPEN (hold, slew, the slice's abstract) | unit PASS; top not built | build/signoff-full, signoff/pending |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top +0.7/-11.3 ps (hold open: 8 endpoints at FF, most of them scan inputs); hold at FF: unit +6.5, slice +6.4, top -5.5 ps | unit +30.2/+6.2 ps | sign-off, runs/slice_setup.rst, runs/top_integration.rst |
+| flat timing | the top with its partitions | setup -57.8 ps (stall to SRAM address pins, 15 endpoints), hold -17.9 ps at FF (40 endpoints); open | not run | `make flat-timing` (build/timing) |
+| stall share (DR-6) | stall paths met across the levels | clock-gate enables met by 48.3 ps or more at SS | not run | `make flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 24.7 ps (SS), 23.6 ps (TT), 24.0 ps (FF); 72.1 ps of hold at FF | not run | `make clock-skew`, `make flat-timing` |
+| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 (unit bench) | sign-off bench `+test=workload` |
+| hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | unit 22,708 | `make synth-all`, sign-off |
+| SRAM macros | 22 | 22 | 22 | design |
+| outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 (goals pass) | same (metal-only) | top sign-off goals |
+| SLVT share | at most 32% at each level | final databases: slice 20.1%, unit 14.7%, top 9.7% (synthesis 20.6%, 18.9%, 23.3%) | not run | `make check-slvt` (build/signoff-full/check-slvt.log) |
+| routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit: no marker, DRC and LVS pass | sign-off |
+| macros and views | the layout made with the views that sign-off reads | unit and slice pass; top fails on the slice's abstract, whose obstructions grew in the slice's last build (open) | unit passes | top sign-off `macros` |
+| slew | 320 ps | unit and slice pass; top 373.8 ps on 6 buffer outputs (open) | unit passes | sign-off `electrical` |
+| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps; top passes | unit passes | sign-off `clocks` |
+| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top passes at the assumed bumps; 0.88% with the bumps shifted by 40 um | unit 0.61% | sign-off, `make ir-margin` (build/checks/ir_margin) |
+| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 209.9 mW with the partitions | unit 30.1 mW | sign-off `power` |
+| coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | top 1.85%, farthest cell 20.4 um; partitions: see `make check-floorplan` below | unit: 5 spare cells taken of 30 allowed | `check_floorplan.tcl`, `make a1-spares` |
+| metal-only A1 | no cell added or moved, XOR below M1 empty | | unit: 0 cells added or moved, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
+| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +667.7 ps | runs/a1_eco.rst |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
 22,000-cell estimate (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits,
@@ -115,7 +129,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 |---|---|
 | `make synth LEVEL=fwu_warp_slice` | synthesis with scan flops and clock gates |
 | `make place LEVEL=...` | floorplan, power grid, placement, spares, scan chains and port buffers |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final LEVEL=...` | clock tree, routing, timing on extracted parasitics, fill and GDS |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final LEVEL=...` | clock tree, routing, timing ECO on extracted parasitics ending with a round of threshold swaps, fill and GDS |
 | `make views LEVEL=...` | a routed partition's LEF and Liberty, one corner a session, for the top |
 | `make signoff` | every level from its sources to GDS, `signoff run` of each, the project's checks, a verdict table |
 | `make check-floorplan LEVEL=...`, `make check-scan LEVEL=...` | floorplan, spare and scan targets; scan shift through every chain |
@@ -125,6 +139,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make a1-clamp-align`, `make a1-spares`, `make a1-xor` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1 |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of A0 and A1, top and partitions, under build/handoff |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
+| `make ir-margin` | the top's static drop with the bump array shifted by BUMP_SHIFT (40 um) |
 | `make layout-record LEVEL=...` | a picture of the level's GDS with its metals, copied to runs/ |
 | `make model` | the Murphi models (outside CI, about six and a half minutes) |
 
@@ -132,19 +147,25 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
 size with the two changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, the slice's and the unit's routes to GDS with no router marker and clean DRC and LVS, the top's
-outline goals, the timing ECO stage at every level, and the project checks on the partitions (floorplan,
-spares, scan shift, four-state reset, SLVT share, the A1 compare reserve). For A1: the unit's metal-only change
-on its routed A0 database (five spare cells, no cell added or moved, A1 sign-off open only on the A0 unit's drop), the A1 testbench as a patch, the spare
-count, the XOR below M1, the A1 sign-off configurations and `make handoff`.
+every level, sign-off of both partitions (SIGNOFF PASS), the top's outline goals, DRC, LVS, static drop and
+clocks at the top, the lite_clk skew and the crossing hold between the clocks (DR-9), the timing ECO stage with
+its threshold-swap round, and the project checks named in the table. For A1: the unit's metal-only change on
+its final A0 database (five spare cells, no cell added or moved, XOR below M1 empty, SIGNOFF PASS), the A1
+testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and `make handoff`.
 
 Open (signoff/pending lists each item with its figure):
 
-- the slice's setup, -15.8 ps at SS on 20 lane registers fed by the S14 broadcast (runs/slice_setup.rst);
-- the unit's static drop, 1.02% against 1% at two stacked clock buffers beside bank 0 (runs/unit_macro_spacing.rst);
-- the top T7: its hold ECO round (hold -5.1 ps at FF when routed), the final stage and its sign-off run; until then the top's rows
-  carry T5's figures, and flat timing and the clock-skew check have not run on T7;
-- A1 of the top (needs the final A0 top), the A1 sign-off runs, hand-off from the final databases and the
-  release;
-- a run of `make signoff` from a clean checkout. This pass reused the partitions' routed stages where their
-  inputs were unchanged.
+- the top's hold, -11.3 ps at SS and -5.5 ps at FF on 8 endpoints, most of them scan inputs: its timing ECO
+  round's detailed route stops with DRT-1231 on scan inputs of spine registers, twice, and the cause is not
+  known (runs/top_integration.rst);
+- the top's slew, 373.8 ps against 320 ps on 6 buffer outputs with long routed wires, which the same round
+  would resize;
+- the top's copy of the slice's abstract, from before the slice's last build: the top must be built again from
+  its floorplan with the slice's final views, which also moves the top onto the final slice's port timing;
+- flat timing across the levels: setup -57.8 ps on the stall's paths to SRAM address pins, where the top's
+  stall register is clocked 65 ps after the mean, and hold -17.9 ps at FF from slice result registers to the
+  top's output stage;
+- A1 of the top (needs the final A0 top), its sign-off run, hand-off from the final databases and the release;
+- a run of `make signoff` from a clean checkout. This pass reused stages whose inputs had not changed, and the
+  build folders of the slice and the top are stale against the committed scripts in ways that the run records
+  name, so `make` would build parts of them again.
