@@ -57,7 +57,7 @@ build/%/5_route.odb: build/%/5_route.inputs
 
 # Timing ECO on extracted parasitics, which come from a session of their own
 build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/extract.tcl flow/lib/eco.tcl \
-		flow/lib/eco_swaps.tcl FORCE
+		flow/lib/eco_swaps.tcl flow/lib/eco_timing.tcl FORCE
 	$(input_list)
 
 build/fwu_top/5_2_eco.inputs: $(PARTITION_VIEWS)

@@ -1,6 +1,7 @@
 # Timing ECO on the extracted routes of a level
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 set ::clock_tree_built 1
 open_stage 5_route
 set top_layer [expr {$level eq "fwu_top" ? "M7" : "M6"}]
@@ -18,16 +19,6 @@ proc read_parasitics {path} {
     read_spef -corner $corner $path
   }
   read_constraints
-}
-
-proc worst_slacks {} {
-  set_false_path -setup -from [get_ports scan_en]
-  set slacks [dict create \
-    setup_wns_func_ps [format %.1f [sta::worst_slack -max -scene ss]] \
-    hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
-    hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]]
-  unset_path_exceptions -setup -from [get_ports scan_en]
-  return $slacks
 }
 
 read_parasitics $build/5_route.spef

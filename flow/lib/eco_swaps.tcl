@@ -5,6 +5,7 @@
 # sign-off will time, and the database needs no routing after it.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 set ::clock_tree_built 1
 read_db $build/5_2_eco.odb
 design_settings
@@ -23,17 +24,7 @@ proc masters {} {
   return $found
 }
 
-proc figures {} {
-  set_false_path -setup -from [get_ports scan_en]
-  set slacks [dict create \
-    setup_wns_func_ps [format %.1f [sta::worst_slack -max -scene ss]] \
-    hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
-    hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]]
-  unset_path_exceptions -setup -from [get_ports scan_en]
-  return $slacks
-}
-
-set before [figures]
+set before [worst_slacks]
 puts "eco_swaps: extracted ECO database $before"
 
 # The resizer picks the swaps in a first session and writes them out. Its swaps drop the detailed wires of
@@ -65,7 +56,7 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
     }
   }
   close $file
-  puts "eco_swaps: [exec wc -l < $swap_list] threshold swaps chosen, [figures]"
+  puts "eco_swaps: [exec wc -l < $swap_list] threshold swaps chosen, [worst_slacks]"
   exit
 }
 
@@ -95,7 +86,7 @@ foreach net [[block] getNets] {
     error "eco_swaps: [$net getName] has no wires"
   }
 }
-set after [figures]
+set after [worst_slacks]
 puts "eco_swaps: $swapped threshold swaps, $after"
 if {$swapped} {
   save_stage 5_2_eco
