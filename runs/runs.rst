@@ -103,6 +103,7 @@ fwu_warp_slice   global route (4th)       +1.4      0         +6.0          0   
 fwu_warp_slice   ECO, routed (4th)        -27.7               -3.2                    0       2,869.5
 fwu_warp_slice   ECO, swaps (4th)         -10.5     -86.1     +6.4                    0       2,870.9
 fwu_warp_slice   threshold swaps (4th)    +0.3      0         +6.4                    0       2,870.9
+fwu_top          final, GDS (T7, no ECO)  +0.6      0         -8.0                    0       4,508.4
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -131,4 +132,5 @@ Rows marked (4th) are from the pass after T7. The unit was built again from its 
 pairs in the rows (unit_supply_drop.rst). The slice was built again from its placement with the S14 and valid
 gates hung higher up the clock tree, and its last row is the threshold-swap round on the ECO's own extraction
 (slice_setup.rst). A slice build with a 30 ps setup margin at global routing is in that record and not here,
-as it was not kept.
+as it was not kept. The T7 final row is the routed top without its ECO round, whose route did not finish,
+with the partitions' final views (top_integration.rst); its sign-off figures are in runs/signoff.csv.

@@ -54,7 +54,10 @@ top T7 on the commit that carries this table. A1 of the top was not built, so it
 | power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 209.9 mW with the partitions | unit 30.1 mW | sign-off `power` |
 | coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | top 1.85%, farthest cell 20.4 um; partitions: see `make check-floorplan` below | unit: 5 spare cells taken of 30 allowed | `check_floorplan.tcl`, `make a1-spares` |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top 1.85% (20.4 um) | unit: 5 spare cells taken of 30 allowed | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
+| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 62.4%, unit 59.1%, top 16.6% | unit as A0 | `scripts/check_floorplan.tcl` |
+| scan | every chain shifts | slice 6 chains, unit 5, top 45 chains through the partitions (17,131 flops) | not run | `scripts/scan_shift.py` on the final databases |
+| reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
 | metal-only A1 | no cell added or moved, XOR below M1 empty | | unit: 0 cells added or moved, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +667.7 ps | runs/a1_eco.rst |
 
