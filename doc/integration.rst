@@ -48,12 +48,14 @@ The block's trees were built to these insertion delays, from the clock pin to th
 ========= ============== ==============
 Corner    clk            lite_clk
 ========= ============== ==============
-SS        400.5 ps       401.1 ps
-TT        298.7 ps       297.1 ps
-FF        243.6 ps       239.0 ps
+SS        399.8 ps       365.9 ps
+TT        295.4 ps       265.1 ps
+FF        237.8 ps       207.3 ps
 ========= ============== ==============
 
-These are T5 figures from the sign-off run's clock report. The NPU's clock tree should deliver both clocks to
+These are T7 figures from the sign-off run's clock report (the mean over each clock's port registers). The
+registers that exchange data between the two clocks sit within 24.7 ps of each other at every corner (the
+clock-skew check, SS). The NPU's clock tree should deliver both clocks to
 the pins with the same latency, within the skew that its own budget allows.
 
 Resets
@@ -92,9 +94,10 @@ The block has one supply pair, VDD and VSS. Its M8/M9 mesh is fed from the NPU's
 static drop was judged with one VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um,
 with VSS bumps also on the west and south edges (specification, section Power grid). This is a requirement on
 the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T7
-drop is within the block's share of 2% of the 3% per rail (sign-off ``ir`` passes; figures below). With the
-whole array shifted by 40 um along x, half the bump pitch, the T7 drop was 0.85% on VDD and 0.88% on VSS
-(``make ir-margin``), so the block keeps its share at either alignment.
+drop was 1.90% on VDD (at the consistency unit) and 1.60% on VSS, within the block's share of 2% of the 3% per
+rail. With the whole array shifted by 40 um along x, half the bump pitch, the T7 drop was 0.85% on VDD and
+0.88% on VSS (``make ir-margin``). The block keeps its share at both alignments, with 0.1% to spare at the
+assumed one.
 
 Power at the workload (the testbench's sustained run at TT) was 209.9 mW in T7, most of it the SRAM macros'
 as their views give it. The macros are the kit's example memories with typical views only, so the figure is

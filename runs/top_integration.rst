@@ -168,15 +168,23 @@ Open at the top, with their causes:
   of all four slices). Global routing repairs slew on estimated wires to a quarter below the limit, and these
   routed wires read worse.
 
-Passed: setup at every corner (+0.7 ps at SS), DRC, LVS, routing, static drop, clocks (port skew and clock
-slew), power (209.9 mW at the workload), the bench, gate-level simulation, equivalence, the levels check
-against both partitions' runs and the outline goals (1.588:1).
+The repeated run::
+
+    SIGNOFF OPEN fwu_top (not signed off): 26 passed; open: macros, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: setup at every corner (+0.7 ps at SS), DRC, LVS, routing, the static drop (1.90% on VDD at the
+consistency unit, 1.60% on VSS, against 2%), clocks (port register skew 32.4 ps at SS against 47.2, clock slew
+36.6 ps at TT), power (209.9 mW at the workload, 201.2 mW of it in the SRAM views), the bench, gate-level
+simulation, equivalence, the levels check against both partitions' runs and the outline goals (1.588:1).
+The T5 misses of clock slew (99.1 ps), port skew (47.6 ps), static drop (2.03% and 2.28%) and the DRC and LVS
+markers inside the slices do not recur.
 
 Project checks on T7 and the final partitions (build/signoff-full): the floorplan check of the top (10 of 10,
 spares 1.85% with the farthest cell 20.4 um from a group, utilization 16.6%), scan shift through all 45
 chains (17,131 scan flops, 121 s), the four-state reset check, the SLVT share (top 9.7%, slice 20.1%, unit
 14.7% on the final databases) and the A1 compare reserve (666.4 ps). With the bump array shifted by 40 um
-along x (``make ir-margin``) the drop was 0.85% on VDD and 0.88% on VSS.
+along x (``make ir-margin``, sign-off's ir check alone with the shifted sources) the drop was 0.85% on VDD and
+0.88% on VSS, lower than at the assumed alignment; why the shift lowers it was not looked into.
 
 Flat timing
 -----------

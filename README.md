@@ -7,7 +7,7 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed top T7 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (make layout-record LEVEL=fwu_top, this pass)](runs/fwu_top_gds.png)
+![Routed top T7 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py as make layout-record runs it, this pass)](runs/fwu_top_gds.png)
 
 The design is not signed off. Both partitions are: the consistency unit and the warp slice each have SIGNOFF
 PASS on their final databases, and so does the unit's A1 revision (build/signoff-full, commits efcea83,
@@ -18,7 +18,8 @@ on the timing ECO's own routes (runs/slice_setup.rst).
 The top T7 has its first sign-off run: setup, DRC, LVS, static drop, clocks, power, the bench and the outline
 goals pass, and three items stay open (runs/top_integration.rst). Its timing ECO round could not finish its
 detailed route (the router stops on scan inputs without an access point), so the top was judged on its routed
-database without that round, and hold misses by up to 11.3 ps at SS on 8 endpoints, from scan inputs. Six
+database without that round. Hold misses by 11.3 ps at SS on one endpoint and by up to 5.5 ps at FF on 8, most
+of them scan inputs. Six
 buffer outputs break the slew limit (373.8 ps against 320), and the top still holds the slice's abstract from
 before the slice's last build. Flat timing across the levels also fails (setup -57.8 ps on the stall's paths
 to SRAM address pins, hold -17.9 ps at FF). A1 of the top, the release and a run of `make signoff` from a
@@ -35,7 +36,7 @@ top T7 on the commit that carries this table. A1 of the top was not built, so it
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS; top OPEN (hold, slew, the slice's abstract) | unit PASS; top not built | build/signoff-full, signoff/pending |
+| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS; top OPEN (26 checks pass; open: macros, slack, electrical) | unit PASS; top not built | build/signoff-full, signoff/pending |
 | clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top +0.7/-11.3 ps (hold open: 8 endpoints at FF, most of them scan inputs); hold at FF: unit +6.5, slice +6.4, top -5.5 ps | unit +30.2/+6.2 ps | sign-off, runs/slice_setup.rst, runs/top_integration.rst |
 | flat timing | the top with its partitions | setup -57.8 ps (stall to SRAM address pins, 15 endpoints), hold -17.9 ps at FF (40 endpoints); open | not run | `make flat-timing` (build/timing) |
 | stall share (DR-6) | stall paths met across the levels | clock-gate enables met by 48.3 ps or more at SS | not run | `make flat-timing` |
@@ -49,8 +50,8 @@ top T7 on the commit that carries this table. A1 of the top was not built, so it
 | routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit: no marker, DRC and LVS pass | sign-off |
 | macros and views | the layout made with the views that sign-off reads | unit and slice pass; top fails on the slice's abstract, whose obstructions grew in the slice's last build (open) | unit passes | top sign-off `macros` |
 | slew | 320 ps | unit and slice pass; top 373.8 ps on 6 buffer outputs (open) | unit passes | sign-off `electrical` |
-| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps; top passes | unit passes | sign-off `clocks` |
-| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top passes at the assumed bumps; 0.88% with the bumps shifted by 40 um | unit 0.61% | sign-off, `make ir-margin` (build/checks/ir_margin) |
+| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top 36.6 ps (TT) | unit passes | sign-off `clocks` |
+| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top 1.90% (VDD) and 1.60% (VSS) at the assumed bumps, 0.85% and 0.88% with the bumps shifted by 40 um | unit 0.61% | sign-off, `make ir-margin` (build/checks/ir_margin) |
 | power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 209.9 mW with the partitions | unit 30.1 mW | sign-off `power` |
 | coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
