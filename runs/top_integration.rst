@@ -166,7 +166,8 @@ Open at the top, with their causes:
 - slew: 373.8 ps at SS at ``place6947/Y``, a BUFx2 at (112.7, 189.3) um that drives ``u_consistency/refill_beat[1]``
   about 175 um east, and 5 more buffer outputs up to 342.2 ps (``place8034``, a BUFx3 driving ``sample_addr[30]``
   of all four slices). Global routing repairs slew on estimated wires to a quarter below the limit, and these
-  routed wires read worse.
+  routed wires read worse. The timing ECO stage repairs setup by swaps and hold by buffers, not slew, so it
+  would not have mended these either.
 
 The repeated run::
 

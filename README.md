@@ -162,8 +162,8 @@ Open (signoff/pending lists each item with its figure):
 - the top's hold, -11.3 ps at SS and -5.5 ps at FF on 8 endpoints, most of them scan inputs: its timing ECO
   round's detailed route stops with DRT-1231 on scan inputs of spine registers, twice, and the cause is not
   known (runs/top_integration.rst);
-- the top's slew, 373.8 ps against 320 ps on 6 buffer outputs with long routed wires, which the same round
-  would resize;
+- the top's slew, 373.8 ps against 320 ps on 6 buffer outputs with long routed wires; the timing ECO stage
+  does not repair slew, so it needs slew repair there or more margin at global routing;
 - the top's copy of the slice's abstract, from before the slice's last build: the top must be built again from
   its floorplan with the slice's final views, which also moves the top onto the final slice's port timing;
 - flat timing across the levels: setup -57.8 ps on the stall's paths to SRAM address pins, where the top's
