@@ -85,8 +85,9 @@ queue became the register PREFETCH at 0x38 (field RESERVE, reset value 4), and a
 queue full waits while prefetch allocates nothing. The field was first placed in CTRL[6:4], where the usual
 enable, a write of 0x1 to CTRL, set it to 0, so it was moved to a register of its own. With the fixed limit a
 demand miss could never find the queue full, so the A1 status bit that reports that condition could never be set
-or tested at the ports (Chivilcoy-FWU specification, section Refill queue). T5's layout and its sign-off run above
-were built from the netlist before this change, and T7 from the netlist after it (runs/refill_queue_reserve.rst).
+or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The top T5 was built from the netlist
+before this change, and T7, whose sign-off run is in the table above, from the netlist after it
+(runs/refill_queue_reserve.rst).
 
 Both changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
 DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
