@@ -111,9 +111,12 @@ attempt the restarted route stopped the same way in its third pass on two other 
 2 hours 20 minutes. For the second attempt the stage
 kept a site clear on each side of every new cell, on the reading that a new hold cell abutting a routed
 register took away its scan input's access. The router stopped on the same pin in the same pass, so that
-reading was wrong, and the change was taken out again. The cause is not known. The pins are all scan inputs
-of registers in the spine, and the stop comes in the pass that shifts the router's windows, not in pass 0,
-where the router routed the same nets.
+reading was wrong, and the change was taken out again. A third run, in a scratch folder (build/eco-pa) with a
+copy of the stage that runs ``pin_access`` again after the new cells are placed and before the router starts,
+stopped on the same pin at the same point of pass 2 (647 and 574 markers after passes 0 and 1), so stale
+access points stored in the database are not the cause either. That copy was not committed. The cause is not
+known. The pins are all scan inputs of registers in the spine, and the stop comes in the pass that shifts the
+router's windows, not in pass 0, where the router routed the same nets.
 
 The hold misses that the round was to repair are few. Timed on the routed database's extraction with no
 margin (the flow's constraints, scan_en free), one endpoint misses at SS and seven at FF:
