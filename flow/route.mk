@@ -29,7 +29,7 @@ views: $(foreach corner,ss tt ff,build/$(LEVEL)/6_abstract/$(LEVEL)_$(corner).li
 
 # Clock tree
 build/%/4_cts.inputs: build/%/3_place.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,cts) \
-	$$(wildcard flow/$$*/useful_skew.tcl) FORCE
+	flow/lib/clock_hang.tcl $$(wildcard flow/$$*/useful_skew.tcl) FORCE
 	$(input_list)
 
 build/%/4_cts.odb: build/%/4_cts.inputs

@@ -1,6 +1,7 @@
 # Chivilcoy-FWU top clock trees and post-tree repair
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] .. lib layout.tcl]
+source [file join [file dirname [info script]] .. lib clock_hang.tcl]
 open_stage 3_place
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -241,6 +242,39 @@ foreach gate {u_slice_data_gate u_unit_data_gate} {
 foreach gate {u_head_gate u_tail_gate} {
   clone_clock_gate u_output.$gate.u_icg 24
 }
+
+# Stall register
+# u_tile_cache.stall_q drives the partitions' stall inputs, whose budget (274 ps at SS in the slice) counts from
+# the mean register clock. On T7 it stood behind the tile cache's compare gate, two levels of that gate's tree
+# and three delay buffers that the tree builder put ahead of the gate, and saw the clock 65 ps after the mean.
+# Flat timing then missed setup by 57.8 ps on its paths to the slices' SRAM address pins. The register gets a
+# copy of the gate of its own, which is hung up the tree after it is built (below). Paths into stall_q kept
+# 94 ps of setup at SS on T7, and the compare gate's other registers stay where they are (s5_absent_q[2] kept
+# only 14 ps).
+set stall_gate u_tile_cache.u_compare_gate.u_icg
+set stall_register u_tile_cache.stall_q
+proc own_clock_gate {name register clone_name} {
+  set gate [[block] findInst $name]
+  set flop [[block] findInst $register]
+  if {$gate eq "NULL" || $flop eq "NULL"} {
+    error "no clock gate $name or register $register"
+  }
+  set clone [odb::dbInst_create [block] [$gate getMaster] $clone_name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set gated [odb::dbNet_create [block] ${clone_name}_gclk]
+  $gated setSigType CLOCK
+  [$clone findITerm GCLK] connect $gated
+  set clock [$flop findITerm CLK]
+  $clock disconnect
+  $clock connect $gated
+  lassign [$flop getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  puts "clock: $register on a copy of $name of its own"
+}
+own_clock_gate $stall_gate $stall_register ${stall_gate}_stall
 global_connect
 detailed_placement
 
@@ -251,6 +285,24 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
 
 global_connect
 repair_clock_nets
+
+# The stall register's gate passes the delay buffers above it, one at a time, while the register sees the
+# clock later than the mean of all registers at SS.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc stall_lateness {} {
+  global stall_register
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means ss]]
+  return [expr {[dict get [clock_arrival $stall_register/CLK clk] ss] - $mean}]
+}
+while {[set late [stall_lateness]] > 0} {
+  set driver [net_driver [[[[block] findInst ${stall_gate}_stall] findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+  hang_earlier ${stall_gate}_stall 1
+  estimate_parasitics -placement
+}
+puts [format "clock: %s %.1f ps after the mean at SS" $stall_register [stall_lateness]]
 
 # Wide leaves
 # Behind a clock gate whose registers are spread along the spine, the tree builder left single leaf nets up to
