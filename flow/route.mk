@@ -47,6 +47,13 @@ build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $
 build/%/5_1_grt.odb: build/%/5_1_grt.inputs
 	$(call openroad,$*,$(call stage_script,$*,global_route),5_1_grt)
 
+# The top's stage has a second session, which repairs hold once more on the saved database
+build/fwu_top/5_1_grt.inputs: flow/fwu_top/global_route_lib.tcl flow/fwu_top/global_route_hold.tcl
+
+build/fwu_top/5_1_grt.odb: build/fwu_top/5_1_grt.inputs
+	$(call openroad,fwu_top,flow/fwu_top/global_route.tcl,5_1_grt)
+	$(call openroad,fwu_top,flow/fwu_top/global_route_hold.tcl,5_1_grt_hold)
+
 # Detailed routing
 build/%/5_route.inputs: build/%/5_1_grt.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,route) \
 	flow/lib/route.tcl FORCE
