@@ -39,7 +39,9 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
     unset_path_exceptions -setup -from [get_ports scan_en]
   }
-  # Every change must be a threshold swap in place: the same cell of another flavour, and no cell added.
+  # Every change must be a threshold swap in place: the same cell of another flavour, and no cell added. The
+  # resizer's swap sequence can still size a cell up (the top T8: AO21x1 to AO21x2), which would have to move;
+  # such a cell gets its old master back, and the figures below are timed without it.
   set file [open $swap_list w]
   dict for {name master} [masters] {
     if {![dict exists $masters_before $name]} {
@@ -50,7 +52,12 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
       regsub {_(R|L|SL)$} $master {} base
       regsub {_(R|L|SL)$} $master_before {} base_before
       if {$base ne $base_before} {
-        error "eco_swaps: $name went from $master_before to $master, which is not a threshold swap"
+        set inst [[block] findInst $name]
+        if {![$inst swapMaster [[ord::get_db] findMaster $master_before]]} {
+          error "eco_swaps: $name went from $master_before to $master and cannot go back"
+        }
+        puts "eco_swaps: $name went from $master_before to $master, which is not a threshold swap, and goes back"
+        continue
       }
       puts $file [list $name $master]
     }
