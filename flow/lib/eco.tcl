@@ -27,10 +27,8 @@ puts "eco: routed database $before"
 
 # Level settings
 # The incremental route gets the layer reserve of the level's own global route. The top's is 0.20, because
-# 0.25 overflowed there. Hold is repaired to the 6 ps of the tree and global-route stages, which a partition
-# keeps because its hold reads 4 to 6 ps worse in flat timing. The top's global route asks for 12 ps to cover
-# the loss from estimated to extracted wires, which is already counted here, so the top takes its tree's
-# 6 ps, with the 60 ps between its two clocks.
+# 0.25 overflowed there. A partition's hold is repaired to the 6 ps of the tree and global-route stages, which
+# it keeps because its hold reads 4 to 6 ps worse in flat timing.
 switch $level {
   fwu_warp_slice {
     set route_adjustments {M2-M6 0.0 M2 0.3 M3 0.2}
@@ -43,6 +41,11 @@ switch $level {
   }
 }
 set hold_margin 6
+# The top adds no cell here and repairs by threshold swaps in place only, in the swap round that follows
+# (eco_swaps.tcl). Its incremental detailed route stopped with DRT-1231 in its third pass in every attempt:
+# on scan inputs of spine registers in T7 (three attempts), and in T8 on u_output.s22_data_n[109]/SE and,
+# after the stage's retry, on u_output.tail_data[438]/SI (runs/top_integration.rst, runs/top_t8.rst).
+set swaps_only [expr {$level eq "fwu_top"}]
 
 # Cells and connections as routed
 proc cell_places {} {
@@ -86,14 +89,12 @@ dict for {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
-set_false_path -setup -from [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,swap
-if {$level eq "fwu_top"} {
-  repair_hold_across $hold_margin {clk lite_clk lite_clk clk} 68
-} else {
+if {!$swaps_only} {
+  set_false_path -setup -from [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,swap
   repair_hold $hold_margin
+  unset_path_exceptions -setup -from [get_ports scan_en]
 }
-unset_path_exceptions -setup -from [get_ports scan_en]
 
 # Changed cells
 # ASAP7's threshold flavours differ only in their implant layers, so a cell swapped to another flavour keeps
@@ -135,8 +136,9 @@ set rerouted {}
 set violations 0
 if {![llength $changed] && !$connections_changed} {
   # Nothing to repair
-  # The routed database is passed on as it is, byte for byte.
+  # The routed database and its extraction are passed on as they are, byte for byte.
   file copy -force $build/5_route.odb $build/5_2_eco.odb
+  file copy -force $build/5_route.spef $build/5_2_eco.spef
   puts "eco: nothing to repair, the routed database is kept"
   if {[file exists $build/reports/5_route_drc.rpt]} {
     set file [open $build/reports/5_route_drc.rpt]
