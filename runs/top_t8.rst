@@ -1,0 +1,116 @@
+Top T8: the top built again on the final partition views
+=========================================================
+
+T7 (top_integration.rst) was routed with the slice's abstract from before the slice's last build, so sign-off
+failed its ``macros`` check, and it was judged without its timing ECO round, whose detailed route stopped with
+DRT-1231. T7's misses were hold on scan inputs (-11.3 ps at SS), slew on six long-wire buffers (373.8 ps against
+320 ps) and, in flat timing, setup from the stall register (-57.8 ps) and hold into ``u_output.s20_data``
+(-17.9 ps at FF). T8 is the top built again from its floorplan on the final views of both partitions, with a
+change at the cause of each of these misses. It was built in the main build folder with ``make`` at eight
+threads. Figures are from the flow's logs and reports in ``build/fwu_top`` unless the text names another run.
+
+The partitions' build folders
+-----------------------------
+
+The partitions were not built again, and their build folders were first brought in line with the committed
+scripts, so that ``make`` takes their final databases as they are:
+
+- Slice: the folder's global-route and routed databases were those of the reverted margin attempt
+  (slice_setup.rst). The slice was built again from its clock tree database in a scratch clone of commit
+  d2176fb, at four threads (global route, detailed route, ECO with the threshold-swap round, final). The ECO
+  read -27.7 ps, its swap round chose the same 41 swaps (``5_2_eco_swaps.txt`` identical) and ended at +0.3 ps,
+  and the final DEF is byte for byte the kept one (md5 85a0c313...). The ECO database itself differs in 12
+  bytes of its file, with the same DEF. The scratch build's global-route and routed databases and their input
+  lists replaced those of the margin attempt; the kept ECO database and everything after it stay.
+- Unit: its ECO input list predated the swap round. The ECO stage under the current scripts wrote a
+  byte-identical ECO database (0 swaps chosen), so the new input list was taken.
+- Both: the tree scripts' useful-skew procedures moved to ``flow/lib/clock_hang.tcl`` (below). The slice's tree
+  stage under the moved code wrote a byte-identical database. The unit's differed in one cell that the
+  mirroring step turned (7,367 against 7,368 mirrored) with the same stage figures; the unit hangs no gate, so
+  its tree stage does not run the moved code, and the mirroring step is not repeatable from run to run
+  at four threads here. Both trees' input lists were taken from the scratch runs.
+
+``make`` then finds both partitions' finals, views and GDS up to date. A build from a clean checkout builds the
+partitions again and may differ from these databases by such mirroring choices.
+
+Changes
+-------
+
+Stall register (flat setup). ``u_tile_cache.stall_q`` drives the partitions' stall inputs, whose budget counts
+from the mean register clock. On T7 it stood behind the compare gate's two tree levels and three delay buffers,
+65 ps after the mean. The top's tree script now gives the register a copy of the compare gate of its own before
+the register trees are built (``flow/fwu_top/cts.tcl``, section Stall register), and would hang that copy past
+delay buffers while the register stays later than the mean::
+
+    clock: u_tile_cache.stall_q on a copy of u_tile_cache.u_compare_gate.u_icg of its own
+    clock: u_tile_cache.stall_q -22.6 ps after the mean at SS
+
+No buffer had to be passed. The useful-skew procedures that the slice's tree stage uses (``hang_earlier``) now
+live in ``flow/lib/clock_hang.tcl`` for both tree scripts.
+
+Global route (``flow/fwu_top/global_route.tcl``, ``global_route_lib.tcl``, ``global_route_hold.tcl``):
+
+- Slew is repaired to 40% below the limit instead of 25%: 666 nets over, 1,010 buffers in 608 nets.
+- Setup repair sees the partitions' clock pins with 30 ps more uncertainty, since the partitions' views check
+  setup at their inputs without the derates that flat timing applies inside them.
+- Hold repair takes the scan inputs 48 ps earlier (T7: scan_in[3] read +31.3 ps at global routing and -9.9 ps
+  extracted) and gives the 521 registers fed from partition outputs 24 ps more (the views' single
+  clock-to-output arc reads later than the partitions' fastest paths; T7 flat hold -17.9 ps).
+- In the routing session, that hold repair stopped after 140 cells (RSZ-0064) and the saved database still had
+  266 endpoints under their margins, among them the slices' result paths at -1.2 ps at FF with no margin. The
+  same repair in a new session on the saved database met every margin. The stage therefore ends with a second
+  session that repairs hold on the saved database; why the first session's repair stops short was not found.
+
+Stage figures
+-------------
+
+==================================  ==============  ==============
+top (SS, func)                      T7              T8
+==================================  ==============  ==============
+after the tree                      -25.6 ps        +7.9 ps
+global route, setup                 -32.5 ps        +4.9 ps
+global route, hold at FF            +5.7 ps         +6.0 ps
+hold cells at global routing                        140 + 292
+overflow                            0               0
+cell area                           4,508.4 um2     4,678.2 um2
+==================================  ==============  ==============
+
+The hold-margin session's figures are the stage's (``5_1_grt.metrics``); the routing session alone ended at
+hold -1.2 ps at FF with the same setup.
+
+Detailed route
+--------------
+
+Detailed routing started from T8's global route at eight threads and reached no marker after seven passes
+in 81 minutes (markers after each pass: 11,942, 2,102, 1,424, 31, 16, 4, 0; T7: 10,935 and 1,449 after the
+first two). Extracted and read for each corner in the ECO stage::
+
+    eco: routed database setup_wns_func_ps -9.2 hold_wns_ff_ps -1.2 hold_wns_ss_ps 10.4
+
+Global routing had read +4.9 ps and +6.0 ps. Setup misses on 15 endpoints, the worst at the refill port's
+done gate enable; the worst hold path at FF runs from the spare flop ``spare_34_flop1/QN`` straight into
+``u_output.tail_data[277]/SI``, with no cell between them.
+
+The ECO round's route
+---------------------
+
+The ECO round as it stood (setup by threshold and pin swaps, hold by new cells, then an incremental route)
+repaired the extracted database in its own view to +3.6 ps of setup with one threshold swap, four pin swaps
+and 40 hold cells, and rerouted 97 nets. Its detailed route stopped as in T7, in the third pass::
+
+    [INFO DRT-0199]   Number of violations = 722.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 603.     (pass 1)
+    [ERROR DRT-1231] Pin u_output.s22_data_n\[109\]/SE does not have access point
+
+The stage's retry destroyed that pin's net and routed again: 1,334 and 1,203 markers after passes 0 and 1, then
+``DRT-1231`` on ``u_output.tail_data[438]/SI``. The run was stopped there, after 90 minutes. Every stop so far
+came in the third pass on a scan or scan-enable pin of an output-stream or tile-cache register in the spine.
+
+The top's ECO stage therefore now adds no cell (``flow/lib/eco.tcl``, ``swaps_only``): the routed database and
+its extraction pass on as they are, and the threshold-swap round (``flow/lib/eco_swaps.tcl``) repairs what
+threshold swaps in place can. That round's resizer sized one cell up (``_30812_``, AO21x1 to AO21x2) and turned
+the hold cell ``hold10961`` into a BUFx2; the round had stopped on such changes before (the slice's margin
+attempt), and now gives such a cell its old master back and goes on. In a scratch run of these sessions at
+four threads (build/top-d), five threshold swaps remained and setup stayed at -9.2 ps: the gain had come from
+the two cells that went back. A session that would repair hold by slower threshold flavours was tried and
+dropped, since the worst hold path has no cell that a swap could slow.
