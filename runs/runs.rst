@@ -104,6 +104,9 @@ fwu_warp_slice   ECO, routed (4th)        -27.7               -3.2              
 fwu_warp_slice   ECO, swaps (4th)         -10.5     -86.1     +6.4                    0       2,870.9
 fwu_warp_slice   threshold swaps (4th)    +0.3      0         +6.4                    0       2,870.9
 fwu_top          final, GDS (T7, no ECO)  +0.6      0         -8.0                    0       4,508.4
+fwu_top          clock tree (T8)          +7.9      0         +0.5                            4,407.9
+fwu_top          global route (T8)        +4.9      0         +6.0          0                 4,678.2
+fwu_top          ECO, routed (T8)         -9.2                -1.2                    0       4,678.2
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -134,3 +137,9 @@ gates hung higher up the clock tree, and its last row is the threshold-swap roun
 (slice_setup.rst). A slice build with a 30 ps setup margin at global routing is in that record and not here,
 as it was not kept. The T7 final row is the routed top without its ECO round, whose route did not finish,
 with the partitions' final views (top_integration.rst); its sign-off figures are in runs/signoff.csv.
+
+T8 is the top built again from its floorplan on the final views of both partitions, with the stall register on
+a clock gate of its own, the scan-input and partition-output hold margins, a 40% slew margin and a second hold
+session at global routing (top_t8.rst). Its ECO row is the routed database extracted; the top's ECO stage now
+changes cells by threshold swaps only (five), which left these figures, and the final database's sign-off
+figures are in runs/signoff.csv.

@@ -114,3 +114,68 @@ attempt), and now gives such a cell its old master back and goes on. In a scratc
 four threads (build/top-d), five threshold swaps remained and setup stayed at -9.2 ps: the gain had come from
 the two cells that went back. A session that would repair hold by slower threshold flavours was tried and
 dropped, since the worst hold path has no cell that a swap could slow.
+
+The ECO stage as committed then ran in the main build folder at eight threads: nothing to repair in the first
+session, five threshold swaps chosen and applied in the swap round (``_30812_`` and ``hold10961`` went back),
+setup -9.2 ps and hold -1.2 ps at FF unchanged. The final stage and the GDS followed.
+
+Sign-off of T8
+--------------
+
+``signoff run signoff/fwu_top.toml -j 12 --record`` (build/signoff-full/fwu_top, about 25 minutes, beside the
+A1 top's ECO run), with the pending rows of T7's macros and electrical misses taken out and the slack row
+rewritten for T8::
+
+    SIGNOFF OPEN fwu_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ==========================  ==========================
+top sign-off                           T7                          T8
+=====================================  ==========================  ==========================
+verdict                                OPEN: macros, slack,        OPEN: slack
+                                       electrical
+setup at SS                            +0.7 ps                     -9.2 ps (9 endpoints)
+hold at FF                             -5.5 ps (8 endpoints)       -1.2 ps (1 endpoint)
+hold at SS                             -11.3 ps                    +10.4 ps
+slew (SS, at most 320 ps)              373.8 ps                    304.4 ps
+clock slew (TT, at most 60 ps)         36.6 ps                     40.8 ps
+port register skew (SS, at most 47.2)  32.4 ps                     35.1 ps
+static drop VDD / VSS (at most 2%)     1.90% / 1.60%               1.90% / 1.60%
+power at the workload (TT)             209.9 mW                    210.1 mW
+DRC, LVS, routing                      pass                        pass
+macros (abstracts as built)            fail (slice abstract)       pass
+=====================================  ==========================  ==========================
+
+The setup misses are the refill port's: ``m_axi_refill_rdata[196]`` to ``slice_refill_data[196]/D`` and
+``m_axi_refill_rvalid`` to eight clones of the slice data clock gate's enable. The hold miss is
+``spare_34_flop1/QN`` straight into ``u_output.tail_data[277]/SI`` at FF (and in the shift mode at FF), with
+no cell between them that a threshold swap could slow. Both need new cells, so both wait on the ECO route.
+
+Project checks and flat timing
+------------------------------
+
+On T8's final database and the partitions' (logs in build/signoff-full): the floorplan check of the top (10 of
+10; utilization 17.3%, spares 1.78% of the cell area with the farthest cell 20.7 um from a group), scan shift
+through all 45 chains (17,131 scan flops), and the SLVT share (top 9.5%) pass. ``make flat-timing clock-skew``
+on the three sign-off runs (build/timing)::
+
+    FAIL setup func ss: worst slack -7.0 ps, 1 endpoints below 0, total -7.0 ps (propagated)
+    PASS stall func u_slice3: 12 endpoints, worst slack 94.8 ps at u_slice3/lane_stage[0].u_lane_gate.u_icg/ENA, top share 293.5 ps
+    FAIL hold func ff: worst slack -1.2 ps, 1 endpoints below 0, total -1.2 ps (propagated)
+    PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 75.1 ps from u_regs.register[6].lane[2].used.lane_q[6]/QN to u_frontend.staged_conf_base[22]/D
+    PASS clock skew ss: 204 lite_clk registers at 382.8 ps, 250 clk registers at 382.7 ps, worst -30.3 ps (s_axil_rdata_reg[19] against u_regs.oof_last[19]), 0 pairs over 40 ps
+
+The stall register's own gate took flat setup from -57.8 ps on 15 endpoints to -7.0 ps on one (``stall_q`` to
+the address pin of ``u_slice3`` bank 0, through the slice's hold cells). The partition-output hold margin took
+flat hold from -17.9 ps on 40 endpoints to the top's own miss above. The shift mode gives the same hold miss.
+The flat setup run lists one failing endpoint where the top alone lists nine on the refill port; the two runs'
+port budgets were not compared.
+
+What was not done
+-----------------
+
+- The ECO route's DRT-1231 stops were not traced to their cause. A full detailed route of the ECO's placement
+  (instead of the incremental one) was not tried, for want of time.
+- A hold session that slows cells by threshold flavour was written and dropped unrun to the end: its first run
+  crashed (signal 11) before its first swap, and the worst path has no cell to swap.
+- The four-state reset check passed again (14 control outputs known 200 cycles after rst_n). The compare
+  reserve (a unit figure, unit unchanged), the A1 checks and the bump-offset drop were not run again on T8.
