@@ -179,3 +179,20 @@ What was not done
   crashed (signal 11) before its first swap, and the worst path has no cell to swap.
 - The four-state reset check passed again (14 control outputs known 200 cycles after rst_n). The compare
   reserve (a unit figure, unit unchanged), the A1 checks and the bump-offset drop were not run again on T8.
+
+A1 of the top on T8
+-------------------
+
+``make build/a1/fwu_top/6_final.gds ECO_THREADS=8`` ran the A1 top change (eco/a1_top.tcl) on T8's final
+database with the A1 unit's views: it took its spare cells and rewired them (build/a1/fwu_top/logs/a1.log),
+and its incremental detailed route stopped the same way, in the third pass::
+
+    [INFO DRT-0199]   Number of violations = 655.
+    [INFO DRT-0199]   Number of violations = 592.
+    [ERROR DRT-1231] Pin u_output.s22_data_n\[109\]/SE does not have access point
+    Error: a1_top.tcl, 103 DRT-1231
+
+This is the pin on which T8's own ECO route first stopped, with another set of changed nets (spare cells
+rewired instead of new hold cells). So the stop belongs to the routed T8 around that register, not to the
+cells that either change adds, and an A1 of the top needs that cause found. A1 of the top has no database,
+and its sign-off, spare count and XOR were not run.

@@ -167,7 +167,9 @@ Open (signoff/pending lists each item with its figure):
   changes cells by threshold swaps only (runs/top_t8.rst);
 - flat timing across the levels: setup -7.0 ps on one stall path to an SRAM address pin and the top's own hold
   miss above (T7: -57.8 ps and -17.9 ps);
-- A1 of the top (needs the final A0 top), its sign-off run, hand-off from the final databases and the release;
+- A1 of the top: its change ran on T8, and its incremental detailed route stopped with DRT-1231 on the same
+  pin as T8's own ECO route (u_output.s22_data_n[109]/SE), so A1 of the top has no database; its sign-off
+  run, hand-off from the final databases and the release are not done;
 - a run of `make signoff` from a clean checkout. This pass reused stages whose inputs had not changed; the
   build folders now match the committed scripts (runs/top_t8.rst, section The partitions' build folders), but
   a clean build may differ in the tree stage's mirroring choices.
