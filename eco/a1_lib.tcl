@@ -198,8 +198,10 @@ proc functional_wns {} {
   return $wns
 }
 
-# Metal-only reroute of the touched nets, with the router's markers counted
-proc reroute_touched {report} {
+# Metal-only reroute of the touched nets, with the router's markers counted. With every_wire set, the guides
+# stay and every wire is destroyed, so that the router routes the whole level again from its guides (the top:
+# see the reason in flow/lib/eco.tcl, section Level settings).
+proc reroute_touched {report {every_wire 0}} {
   global touched
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -207,6 +209,16 @@ proc reroute_touched {report} {
     }
   }
   global_route -end_incremental -verbose
+  if {$every_wire} {
+    set count 0
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "a1: every wire destroyed, $count more nets routed again from their guides"
+  }
   file delete -force $report
   detailed_route -output_drc $report -verbose 1
   set violations 0

@@ -100,7 +100,9 @@ rewire $spare(read_or) Y $net(read_or)
 rewire $read_register D $net(read_or)
 protect_taken
 
-set violations [reroute_touched $build/reports/a1_route_drc.rpt]
+# The incremental route of the 22 touched nets stopped with DRT-1231 on T8 (runs/top_t8.rst), as the top's
+# timing ECO did, so the top is routed again from its guides, as in its timing ECO. Only metal changes.
+set violations [reroute_touched $build/reports/a1_route_drc.rpt 1]
 set changed [cells_changed $places]
 foreach line $changed {
   puts "a1: cell $line"

@@ -41,11 +41,19 @@ switch $level {
   }
 }
 set hold_margin 6
-# The top adds no cell here and repairs by threshold swaps in place only, in the swap round that follows
-# (eco_swaps.tcl). Its incremental detailed route stopped with DRT-1231 in its third pass in every attempt:
-# on scan inputs of spine registers in T7 (three attempts), and in T8 on u_output.s22_data_n[109]/SE and,
-# after the stage's retry, on u_output.tail_data[438]/SI (runs/top_integration.rst, runs/top_t8.rst).
-set swaps_only [expr {$level eq "fwu_top"}]
+# The top's incremental detailed route stopped with DRT-1231 (a pin without an access point) in its third pass
+# in every attempt, on scan and scan-enable pins of spine registers whose nets the change had not touched: in
+# T7 (three attempts), and in T8 on u_output.s22_data_n[109]/SE and, after the retry below, on
+# u_output.tail_data[438]/SI (runs/top_integration.rst, runs/top_t8.rst). The A1 change, which rewires 22
+# short nets, stopped on the same pin. Its router read 655 markers after the first pass, far more than 22
+# short nets can make, so the stop comes from the router's reading of T8's kept wires. The top's ECO round
+# therefore keeps the guides and destroys every wire, and the router routes the whole top again from the
+# guides, as the route stage did. Every wire then counts in the extraction that follows, and the setup repair
+# keeps a margin of 5 ps for the difference between the old routes and the new ones.
+set reroute_all [expr {$level eq "fwu_top"}]
+set setup_margin [expr {$reroute_all ? 5 : 0}]
+# With every wire routed again, a cell of another size may move: the top may size cells up.
+set setup_sequence [expr {$reroute_all ? "vt_swap,sizeup,swap" : "vt_swap,swap"}]
 
 # Cells and connections as routed
 proc cell_places {} {
@@ -78,8 +86,8 @@ set places_before [cell_places]
 set pins_before [net_pins]
 
 # Repair
-# Setup is repaired by threshold and pin swaps only, so that every cell keeps its routed place and the
-# resizer judges each move on the wires that stay. A larger cell has to be legalized, and in the slice's full
+# A partition's setup is repaired by threshold and pin swaps only, so that every cell keeps its routed place
+# and the resizer judges each move on the wires that stay. A larger cell has to be legalized, and in the slice's full
 # rows an upsized NOR2 moved 10 um, which stretched both of its nets and cost 33 ps on lane paths that the
 # resizer had judged at the old place. No buffer is added or removed: on a routed database the resizer
 # builds its buffer trees from the global routes, which the detailed router has reshaped, and stops with
@@ -89,12 +97,10 @@ dict for {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
-if {!$swaps_only} {
-  set_false_path -setup -from [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,swap
-  repair_hold $hold_margin
-  unset_path_exceptions -setup -from [get_ports scan_en]
-}
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $setup_sequence
+repair_hold $hold_margin
+unset_path_exceptions -setup -from [get_ports scan_en]
 
 # Changed cells
 # ASAP7's threshold flavours differ only in their implant layers, so a cell swapped to another flavour keeps
@@ -185,11 +191,19 @@ if {![llength $changed] && !$connections_changed} {
   # The slice's pin swaps left one track of overflow on M2, on which the incremental route stops with
   # GRT-0116. It is left to the detailed router, whose markers the stage counts.
   global_route -end_incremental -allow_congestion -verbose
+  if {$reroute_all} {
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] $net
+      }
+    }
+    puts "eco: every wire destroyed, [dict size $rerouted] nets routed again from their guides"
+  }
 
   # Detailed route
-  # The router keeps every other wire. A new cell can leave the pin of an untouched neighbour without an
-  # access point, and the router then stops with DRT-1231. The wires of that pin's net go too, and the route
-  # starts again. The command goes to tee as a list, since tee runs it without substitution.
+  # In a partition the router keeps every other wire. If it stops with DRT-1231 on the pin of a net that the
+  # change did not touch, the wires of that pin's net go too, and the route starts again. The command goes to tee as a list, since tee runs it without substitution.
   # With threshold swaps alone no net is routed again, and the router is not started.
   set route_command [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1]
   set attempts 0

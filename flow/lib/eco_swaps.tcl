@@ -33,7 +33,22 @@ puts "eco_swaps: extracted ECO database $before"
 set swap_list $build/5_2_eco_swaps.txt
 if {![info exists ::env(ECO_SWAPS_APPLY)]} {
   set masters_before [masters]
-  if {[dict get $before setup_wns_func_ps] < 0} {
+  # The top's stall paths into the slices
+  # The slice's timing view gives its stall input a setup time of 320 ps, and flat timing of T8 reads the same
+  # path 63.6 ps worse: stall_q to u_slice3 met by 56.6 ps at the top alone and missed by 7.0 ps flat
+  # (runs/top_t8.rst). Why the view reads better was not found. The round therefore asks these paths to meet
+  # the period less 64 ps at the top, with a path delay limit that counts both clock arrivals and the view's
+  # setup time as the setup check does, and is set for the choice only: the figures and sign-off keep the
+  # constraints as written.
+  set stall_limit 0
+  if {$level eq "fwu_top"} {
+    set stall_limit [expr {[get_property [get_clocks clk] period] - 64}]
+    set_max_delay $stall_limit -from [get_pins u_tile_cache.stall_q/CLK] -to [get_pins u_slice*/stall]
+    set stall_slack [format %.1f [get_property [lindex [find_timing_paths -from [get_pins u_tile_cache.stall_q/CLK] \
+      -to [get_pins u_slice*/stall] -path_delay max -scenes ss] 0] slack]]
+    puts "eco_swaps: stall paths into the slices at the period less 64 ps: $stall_slack ps"
+  }
+  if {[dict get $before setup_wns_func_ps] < 0 || ($stall_limit && $stall_slack < 0)} {
     global_route -start_incremental
     set_false_path -setup -from [get_ports scan_en]
     repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
@@ -63,6 +78,11 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
     }
   }
   close $file
+  if {$stall_limit} {
+    puts "eco_swaps: stall paths into the slices after the choice: [format %.1f [get_property [lindex \
+      [find_timing_paths -from [get_pins u_tile_cache.stall_q/CLK] -to [get_pins u_slice*/stall] -path_delay max \
+      -scenes ss] 0] slack]] ps"
+  }
   puts "eco_swaps: [exec wc -l < $swap_list] threshold swaps chosen, [worst_slacks]"
   exit
 }
