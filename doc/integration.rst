@@ -127,3 +127,12 @@ Hand-off files
 ``make handoff`` builds the views of both revisions under ``build/handoff``: the GDS, the LEF abstract, Liberty
 timing views at SS, TT and FF, the netlist, SPEF for each corner and the SDC of each mode (func and shift) of
 the top, with the partitions' own views beside them. None of them is kept in the repository.
+
+The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session, from the block's
+constraints without ``set_driving_cell``. That command does not apply the constraints' ``set_timing_derate``
+(5% on wires, and 10% on the SRAM macros' cells). So each arc reads as the block would time without its
+on-chip variation: on the warp slice's ``stall`` input the view's setup time is 320.0 ps at SS, where the slice
+timed alone reads 360.0 ps with its derates and 320.0 ps without them (scratch timing runs on the slice's final
+database). Flat timing of the top read the same path 63.6 ps worse than the top alone with the slice's view,
+the rest coming from the slew and wire at the slice's pin. Time the block at the NPU top flat, from the netlist
+and SPEF delivered with the views, or keep at least that margin on paths that end inside the block.

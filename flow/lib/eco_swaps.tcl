@@ -34,12 +34,14 @@ set swap_list $build/5_2_eco_swaps.txt
 if {![info exists ::env(ECO_SWAPS_APPLY)]} {
   set masters_before [masters]
   # The top's stall paths into the slices
-  # The slice's timing view gives its stall input a setup time of 320 ps, and flat timing of T8 reads the same
-  # path 63.6 ps worse: stall_q to u_slice3 met by 56.6 ps at the top alone and missed by 7.0 ps flat
-  # (runs/top_t8.rst). Why the view reads better was not found. The round therefore asks these paths to meet
-  # the period less 64 ps at the top, with a path delay limit that counts both clock arrivals and the view's
-  # setup time as the setup check does, and is set for the choice only: the figures and sign-off keep the
-  # constraints as written.
+  # The slice's timing view gives its stall input a setup time of 320.0 ps, and flat timing of T8 reads the
+  # same path 63.6 ps worse: stall_q to u_slice3 met by 56.6 ps at the top alone and missed by 7.0 ps flat
+  # (runs/top_t8.rst). write_timing_model leaves out the set_timing_derate of the slice's constraints: the
+  # slice timed alone with its derates gives that setup time as 360.0 ps, and without them as 320.0 ps. The
+  # other 23.6 ps come from the slew and the wire at the slice's pin in flat timing. The round therefore asks
+  # these paths to meet the period less 64 ps at the top, with a path delay limit that counts both clock
+  # arrivals and the view's setup time as the setup check does, and is set for the choice only: the figures
+  # and sign-off keep the constraints as written.
   set stall_limit 0
   if {$level eq "fwu_top"} {
     set stall_limit [expr {[get_property [get_clocks clk] period] - 64}]
