@@ -107,6 +107,7 @@ fwu_top          final, GDS (T7, no ECO)  +0.6      0         -8.0              
 fwu_top          clock tree (T8)          +7.9      0         +0.5                            4,407.9
 fwu_top          global route (T8)        +4.9      0         +6.0          0                 4,678.2
 fwu_top          ECO, routed (T8)         -9.2                -1.2                    0       4,678.2
+fwu_top          ECO, routed again (T9)   +4.7      0         +4.7                    0       4,681.5
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -143,3 +144,8 @@ a clock gate of its own, the scan-input and partition-output hold margins, a 40%
 session at global routing (top_t8.rst). Its ECO row is the routed database extracted; the top's ECO stage now
 changes cells by threshold swaps only (five), which left these figures, and the final database's sign-off
 figures are in runs/signoff.csv.
+
+T9 is T8's placement with the top's timing ECO round (40 hold cells, four cells sized up, seven threshold swaps
+and one pin swap), routed again from its guides with every wire destroyed, and the swap round's one swap on
+the stall path (top_t9.rst). Its row is the stage's extracted routes read for each corner; the sign-off figures
+of its final database are in runs/signoff.csv.

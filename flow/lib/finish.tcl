@@ -21,10 +21,14 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # Reports on extracted parasitics
-# Extraction alone leaves the timer without wires, so the parasitics are read back from the SPEF.
+# Extraction alone leaves the timer without wires, so the parasitics are read back from the SPEF, for each
+# corner: read once, they gave the top T9's final database -1.7 ps of hold at FF, and read for each corner
+# +4.7 ps, as the ECO stage reads it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
 read_constraints
 set violations 0
 set drc $build/reports/5_2_eco_drc.rpt
