@@ -7,9 +7,9 @@ spine of logic. This page gives what the NPU top needs to place, connect, time a
 and registers are in the interface specification (Chivilcoy-FWU interface specification) and the internal
 design in the specification (Chivilcoy-FWU specification).
 
-Figures marked T8 come from the top's eighth layout and its sign-off run of this pass (run record Top T8: the
-top built again on the final partition views), which is SIGNOFF OPEN on slack alone. Figures marked T7 come
-from the layout before it (the top's integration record). They will be replaced by the release figures.
+Figures marked T9 come from the top's ninth layout and its sign-off run of this pass (run record Top T9: the
+timing ECO round routed again from its guides), which is SIGNOFF PASS. They will be replaced by the release
+figures.
 
 Outline and pins
 ----------------
@@ -48,13 +48,13 @@ The block's trees were built to these insertion delays, from the clock pin to th
 ========= ============== ==============
 Corner    clk            lite_clk
 ========= ============== ==============
-SS        395.3 ps       383.7 ps
-TT        291.7 ps       278.0 ps
-FF        234.5 ps       217.4 ps
+SS        394.8 ps       383.9 ps
+TT        291.2 ps       278.2 ps
+FF        234.0 ps       217.6 ps
 ========= ============== ==============
 
-These are T8 figures from the sign-off run's clock report (the mean over each clock's port registers). The
-registers that exchange data between the two clocks sit within 30.3 ps of each other at every corner (the
+These are T9 figures from the sign-off run's clock report (the mean over each clock's port registers). The
+registers that exchange data between the two clocks sit within 29.4 ps of each other at every corner (the
 clock-skew check, SS). The NPU's clock tree should deliver both clocks to
 the pins with the same latency, within the skew that its own budget allows.
 
@@ -93,13 +93,13 @@ Power
 The block has one supply pair, VDD and VSS. Its M8/M9 mesh is fed from the NPU's bumps, and the
 static drop was judged with one VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um,
 with VSS bumps also on the west and south edges (specification, section Power grid). This is a requirement on
-the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T8
+the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T9
 drop was 1.90% on VDD (at the consistency unit) and 1.60% on VSS, within the block's share of 2% of the 3% per
-rail (T7 had the same figures). With the whole array shifted by 40 um along x, half the bump pitch, the T7
-drop was 0.85% on VDD and 0.88% on VSS (``make ir-margin``, not run on T8). The block keeps its share at both alignments, with 0.1% to spare at the
+rail. With the whole array shifted by 40 um along x, half the bump pitch, the T9 drop was 0.88% on VDD and
+0.88% on VSS (``make ir-margin``). The block keeps its share at both alignments, with 0.1% to spare at the
 assumed one.
 
-Power at the workload (the testbench's sustained run at TT) was 210.1 mW in T8, most of it the SRAM macros'
+Power at the workload (the testbench's sustained run at TT) was 210.1 mW in T9, most of it the SRAM macros'
 as their views give it. The macros are the kit's example memories with typical views only, so the figure is
 an estimate.
 

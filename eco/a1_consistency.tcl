@@ -76,10 +76,16 @@ set confidence_register [lindex $confidence_registers 0]
 set before [unit_timing $result_register $confidence_register]
 
 # Spares
-lassign [box_center_um [$result_register getBBox]] x y
-foreach role {inv mux flop inv or2} name {select_inverter hold_mux flop flag_inverter or_gate} {
+# The flop and its hold mux are taken beside the strobe register and the OR beside the result register. The
+# strobe register's output is an SDFHx1's QN, which also drives the port's inverter: with the mux 13 um away
+# beside the result register, that net's new wire made oof_strobe 29 ps later in the unit's view, and the A1
+# top missed setup by 19.0 ps on the count of out-of-frame samples that the port feeds (runs/a1_eco.rst).
+lassign [box_center_um [$strobe_register getBBox]] x y
+foreach role {inv mux flop inv} name {select_inverter hold_mux flop flag_inverter} {
   set spare($name) [take_spare $role $x $y]
 }
+lassign [box_center_um [$result_register getBBox]] x y
+set spare(or_gate) [take_spare or2 $x $y]
 
 # Connections
 # The spare flop runs on the free clock, and an AO22 with an inverted select holds it while stall is high.
