@@ -76,10 +76,11 @@ set confidence_register [lindex $confidence_registers 0]
 set before [unit_timing $result_register $confidence_register]
 
 # Spares
-# The flop and its hold mux are taken beside the strobe register and the OR beside the result register. The
-# strobe register's output is an SDFHx1's QN, which also drives the port's inverter: with the mux 13 um away
-# beside the result register, that net's new wire made oof_strobe 29 ps later in the unit's view, and the A1
-# top missed setup by 19.0 ps on the count of out-of-frame samples that the port feeds (runs/a1_eco.rst).
+# The flop and its hold mux are taken beside the strobe register and the OR beside the result register, and
+# the mux reads the flag from the port's own net, behind its output buffer. The strobe register's output is an
+# SDFHx1's QN, which also drives the port's inverter: with the mux on that net 13 um away beside the result
+# register, oof_strobe came 29 ps later in the unit's view, and the A1 top missed setup by 19.0 ps on the count
+# of out-of-frame samples that the port feeds; with the mux on it 4 um away, 14 ps later (runs/a1_eco.rst).
 lassign [box_center_um [$strobe_register getBBox]] x y
 foreach role {inv mux flop inv} name {select_inverter hold_mux flop flag_inverter} {
   set spare($name) [take_spare $role $x $y]
@@ -89,8 +90,8 @@ set spare(or_gate) [take_spare or2 $x $y]
 
 # Connections
 # The spare flop runs on the free clock, and an AO22 with an inverted select holds it while stall is high.
-# It stores the strobe register's output in the polarity found there. If that is inverted, the flop's QN
-# carries the flag, and otherwise the inverter behind QN does, which also feeds the hold input.
+# It stores the flag as the port carries it, so the inverter behind its QN carries the flag and also feeds
+# the hold input.
 global_route -start_incremental
 set stall_inverted [new_net a1_stall_n]
 set flag_held [new_net a1_clamp_held]
@@ -103,12 +104,12 @@ rewire $spare(select_inverter) Y $stall_inverted
 rewire $spare(hold_mux) A1 $stall_net
 rewire $spare(hold_mux) A2 $flag_held
 rewire $spare(hold_mux) B1 $stall_inverted
-rewire $spare(hold_mux) B2 [$strobe_output getNet]
+rewire $spare(hold_mux) B2 [[port oof_strobe] getNet]
 rewire $spare(hold_mux) Y $flag_next
 rewire $spare(flop) D $flag_next
 rewire $spare(flag_inverter) A $flop_output
 rewire $spare(flag_inverter) Y $flag_held
-set flag_net [expr {$strobe_inversions % 2 ? $flop_output : $flag_held}]
+set flag_net $flag_held
 
 rewire [$occluded_driver getInst] [[$occluded_driver getMTerm] getName] $compare_occluded
 rewire $spare(or_gate) A $compare_occluded
