@@ -24,30 +24,30 @@ fwu_consistency-a1,core_area_um2,7482.94
 fwu_consistency-a1,die_area_um2,7684.37
 fwu_consistency-a1,excepted_endpoints,0
 fwu_consistency-a1,exceptions,2
-fwu_consistency-a1,hold_slack_ns,0.006167
+fwu_consistency-a1,hold_slack_ns,0.005865
 fwu_consistency-a1,period_ns,0.943
-fwu_consistency-a1,power_mw,30.0653
-fwu_consistency-a1,setup_slack_ns,0.030172
+fwu_consistency-a1,power_mw,30.0654
+fwu_consistency-a1,setup_slack_ns,0.029852
 fwu_consistency-a1,synth_cells,22708
 fwu_consistency-a1,timed_endpoints,9002
-fwu_consistency-a1,wire_length_um,111831
+fwu_consistency-a1,wire_length_um,111825
 fwu_top,bench_cycles,19351
 fwu_top,bench_hit_cycles_per_pixel,4
 fwu_top,bench_hit_latency_cycles,23
 fwu_top,bench_refill_cycles,195
-fwu_top,cell_area_um2,4678.18
+fwu_top,cell_area_um2,4681.49
 fwu_top,core_area_um2,77023.7
 fwu_top,die_area_um2,77640.5
 fwu_top,die_aspect_ratio,1.58779
 fwu_top,excepted_endpoints,0
 fwu_top,exceptions,2
-fwu_top,hold_slack_ns,-0.001185
+fwu_top,hold_slack_ns,0.004655
 fwu_top,period_ns,0.943
 fwu_top,power_mw,210.121
-fwu_top,setup_slack_ns,-0.009181
+fwu_top,setup_slack_ns,0.004735
 fwu_top,synth_cells,19704
 fwu_top,timed_endpoints,30044
-fwu_top,wire_length_um,477913
+fwu_top,wire_length_um,477967
 fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23

@@ -111,3 +111,50 @@ DRC, LVS, routing                      pass                        pass
 
 Mean clock arrival at the port registers (the sign-off run's port-skew items), clk and lite_clk: SS 394.8 and
 383.9 ps, TT 291.2 and 278.2 ps, FF 234.0 and 217.6 ps.
+
+With the stale row removed, the same command in a fresh folder (about 37 minutes, again beside the A1 route)::
+
+    SIGNOFF PASS fwu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing and clock skew
+--------------------------
+
+``make flat-timing clock-skew`` on the sign-off runs of the three levels (build/timing, four threads)::
+
+    PASS setup func ss: worst slack 0.2 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS stall func u_slice3: 12 endpoints, worst slack 115.0 ps at u_slice3/lane_stage[0].u_lane_gate.u_icg/ENA, top share 272.4 ps
+    PASS stall func u_consistency: 6 endpoints, worst slack 120.5 ps at u_consistency/u_pipe_gate.u_icg/ENA, top share 366.6 ps
+    PASS hold func ff: worst slack 4.7 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 74.2 ps from u_regs.register[6].lane[2].used.lane_q[6]/QN to u_frontend.staged_conf_base[22]/D
+    PASS clock skew ss: 204 lite_clk registers at 383.1 ps, 250 clk registers at 382.0 ps, worst -29.4 ps (s_axil_rdata_reg[11] against u_regs.oof_last[11]), 0 pairs over 40 ps
+    PASS clock skew tt: 204 lite_clk registers at 277.4 ps, 250 clk registers at 281.7 ps, worst -28.0 ps (u_regs.write_strobe_q[0] against u_regs.read_error_q), 0 pairs over 40 ps
+    PASS clock skew ff: 204 lite_clk registers at 216.8 ps, 250 clk registers at 226.0 ps, worst -29.0 ps (u_regs.write_strobe_q[0] against u_regs.read_error_q), 0 pairs over 40 ps
+
+The shift mode gives the same hold and crossing figures. The worst flat setup path, +0.2 ps, is the slice's own
+(``u_slice2/s14_valid`` to a lane register; the slice alone reads +0.26 ps). The stall path into ``u_slice3``
+bank 0 that missed by 7.0 ps in T8 now meets: every flat endpoint keeps at least +0.2 ps.
+
+Project checks and the bump offset
+----------------------------------
+
+On T9's final database (logs under build/fwu_top/logs and build/checks):
+
+- ``make check-floorplan LEVEL=fwu_top CHECK_DB=build/fwu_top/6_final.odb``: 10 of 10 (utilization 17.3%,
+  spares 59 groups, 1.78% of the cell area, farthest cell 20.7 um from a group; keep-out clear).
+- ``make check-scan LEVEL=fwu_top SCAN_DB=build/fwu_top/6_final.odb``: 45 chains of 276 to 439 flops, 17,131
+  scan flops, shift through every chain.
+- ``make check-slvt``: top 9.5% of 28,408 cells, slice 20.1%, unit 14.7%.
+- ``make check-reset``: 14 control outputs known 200 cycles after rst_n (RTL, unchanged).
+- ``make ir-margin THREADS=4`` (bumps shifted 40 um along x, ``--only ir``): 0.88% on VDD and 0.88% on VSS,
+  against 1.90% and 1.60% at the assumed alignment.
+
+What was not done
+-----------------
+
+- The router's reading of T8's kept wires, the likely cause of the incremental route's stops, was not traced.
+  Every top ECO and A1 change now routes the whole top again (about 75 minutes at eight threads).
+- The final-stage reports in the build folders predate the change to read the SPEF for each corner (above);
+  the databases, DEF and GDS do not depend on it.
+- ``write_timing_model`` leaving out the derates is worked round at the top only for the stall paths (the
+  swap round's 64 ps) and by flat timing; the views themselves are as the command writes them.
+- ``make signoff`` from a clean checkout was not run.
