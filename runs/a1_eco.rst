@@ -201,8 +201,12 @@ Hand-off
 ``make handoff-a0`` wrote the 33 files of A0 under build/handoff/a0: for the top, its GDS and netlist, a LEF
 (337.77 x 226.8 um), Liberty at SS, TT and FF from three OpenROAD sessions of about 40 seconds each, a SPEF per
 corner and the func and shift SDC, and the same views of each partition from its own build. The SPEF files of
-the three corners are equal, because the kit has one set of extraction rules. ``make handoff-a1`` was not run,
-since it needs the A1 top.
+the three corners are equal, because the kit has one set of extraction rules.
+
+On the final databases of this pass (the A0 top T9 and the A1 top above), ``make handoff-a0`` and ``make
+handoff-a1 ECO_THREADS=2`` wrote 33 files each under build/handoff/a0 and build/handoff/a1; the top's LEF is
+351.108 x 221.13 um in both. The Liberty views leave out the derates (integration notes, section Hand-off
+files).
 
 A1 testbench
 ------------
@@ -333,11 +337,120 @@ Left unchecked:
   backward maps of the random run.
 - Gate-level simulation of the A1 bench, which needs the A1 netlists.
 
+Top on T9
+---------
+
+``make build/a1/fwu_top/6_final.gds ECO_THREADS=8`` ran eco/a1_top.tcl on the final database of the A0 top T9
+(top_t9.rst) with the A1 unit's views. On T8 its incremental route had stopped with DRT-1231 (top_t8.rst), so
+the script now keeps the guides and destroys every wire after the incremental global route, and routes the
+whole top again from the guides, as the top's timing ECO round does. Only metal changes. It took the same
+11 spare cells as on T8 (the set inverter of group 28 beside the cache controller, ten cells of groups 49 and
+50 beside the register block), and global routing rerouted 22 nets (337 um). The detailed route took 77
+minutes at eight threads, beside the A0 top's sign-off runs, and ended with no marker after nine passes
+(11,688, 1,826, 1,368, 82, 28, 16, 14, 14, 0)::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              440.9      394.0
+    a1: read_hold_ff_ps                71.0       77.7
+    a1: sticky_setup_ss_ps             none      556.6
+    a1: sticky_hold_ff_ps              none       16.8
+    a1: hold_wns_ff_ps                  4.7        3.6
+    a1: setup_wns_func_ss_ps          -19.3      -19.0
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+The "before" column is the A0 top T9 timed with the A1 unit's views, and it already missed setup by 19.3 ps.
+The worst path started at the unit's ``oof_strobe`` output and ended at ``u_regs.oof_count[20]`` through the
+count's increment (12 gates): the A1 unit's view gave ``oof_strobe`` a clock-to-output 29 ps later than the A0
+unit's (397.2 against 367.8 ps at SS, rising, at the smallest load). In that A1 unit the spare AO22
+``spare_51_mux0`` took the clamp flag from the QN net of ``oof_strobe$_SDFF_PN0_``, an SDFHx1 at (37.5,
+125.3) um, and stood 13 um away at (42.4, 113.1) um, so that weak output drove the spare's pin and its wire as
+well as the port's inverter. The unit's own sign-off had passed, since its output budget for ``oof_strobe``
+allows that; the top's counter path does not. That A1 top was not kept, and its sign-off was not run.
+
+Unit, flag read behind the port buffer
+--------------------------------------
+
+eco/a1_consistency.tcl was changed twice, each time followed by the unit's change and its three views:
+
+- The inverters, the hold mux and the flop from group 50, 4 um from the strobe register, and only the OR from
+  group 51 beside the result register. ``oof_strobe`` in the SS view was still 14.1 ps later than A0's
+  (381.95 ps).
+- As above, with the mux reading the flag from the port's own net behind its output buffer (BUFx2) instead of
+  the register's QN; the flop then stores the flag as the port carries it, and the inverter behind its QN
+  feeds the OR. ``oof_strobe`` in the SS view: 367.49 ps rising and 358.13 ps falling, against A0's 367.84 and
+  358.89 ps.
+
+The second, kept version took 5 spare cells (spare_50_inv0, spare_50_mux1, spare_50_flop0, spare_50_inv1,
+spare_51_or2) and routed with no marker (eight threads)::
+
+    a1: figure                       before      after
+    a1: compare_setup_ss_ps           666.4      627.8
+    a1: compare_hold_ff_ps             49.6       54.8
+    a1: confidence_setup_ss_ps        657.8      613.2
+    a1: stall_setup_ss_ps             155.5      147.5
+    a1: hold_wns_ff_ps                  6.5        6.7
+    a1: setup_wns_func_ss_ps           25.2       25.2
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+The compare endpoint keeps 627.8 ps of setup at SS (DR-5 asks for 100 ps), against 667.7 ps with the version
+that took every cell beside the result register; which path into that register is now its worst was not read.
+
+``signoff run signoff/fwu_consistency_a1.toml -j 4 --record --out build/signoff-full/fwu_consistency-a1``
+(about 28 minutes, beside the A1 top's route)::
+
+    SIGNOFF PASS fwu_consistency-a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +29.9 ps and hold +5.9 ps at SS, power 30.1 mW. A first start of this run read the GDS of the version
+before, since the unit's GDS is made only on the way to the top's, and its routing check found 7 nets open
+where the new wires were; it was stopped, the GDS made, and the run above started again.
+
+``make check-compare COMPARE_DB=build/a1/fwu_consistency/6_final.odb``: the compare endpoint keeps 627.8 ps at
+SS (PASS). The same target's second item, a free low-Vt OR2 within 5 um of the result register, fails there
+(5.30 um), since the change took the one beside it; that item is for the A0 database.
+
+Top on T9 with that unit
+------------------------
+
+``make build/a1/fwu_top/6_final.gds ECO_THREADS=8`` again, after the unit's change and views. The top took the
+same 11 spare cells, rerouted the same 22 nets, and its route from the guides took 79 minutes at eight threads
+(beside the unit's sign-off and CI) with the same markers after each pass, ending at none::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              440.9      394.0
+    a1: read_hold_ff_ps                71.0       77.7
+    a1: sticky_setup_ss_ps             none      556.6
+    a1: sticky_hold_ff_ps              none       16.8
+    a1: hold_wns_ff_ps                  4.7        3.6
+    a1: setup_wns_func_ss_ps            4.7        3.7
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+With the unit's flag read behind its port buffer the A0 top reads the same +4.7 ps with either unit's views,
+and the A1 top keeps +3.7 ps of setup and +3.6 ps of hold at FF after its route.
+
+Spare count and XOR on the final revisions (``make a1-spares a1-xor``)::
+
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS spare_count: fwu_top takes 11 spare cells, at most 30
+    PASS gds_xor: fwu_consistency 0 differences below M1
+    PASS gds_xor: fwu_top 0 differences below M1
+
+Sign-off of the A1 top
+----------------------
+
+``signoff run signoff/fwu_top_a1.toml -j 12 --record --out build/signoff-full/fwu_top-a1`` (about 25 minutes,
+beside the spare count, the XOR and ``make handoff-a1``), with the A1 top netlist from ``make
+build/a1/fwu_top/1_synth.v`` as its synthesis reference::
+
+    SIGNOFF PASS fwu_top-a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.7 ps at SS, hold +3.6 ps at FF and +15.3 ps at SS, slew 304.4 ps, clock slew 40.3 ps, drop 1.90% and
+1.60%, power 210.1 mW. The frozen table reads 0 changes in placement, base layers, clock tree, ports, pins and
+outline, and the goals 0 cells added and 0 moved. The A1 bench (16 items), gate-level simulation (24) and
+equivalence with the A1 RTL pass.
+
 Not run
 -------
 
-- The A1 top with ``demand_miss_waiting``, its route to the end, GDS, views, spare count, sign-off and XOR.
-- The sign-off run of the A1 top (it needs about 67 GB).
-- Gate-level simulation of the A1 bench (``gatesim``).
+- Flat timing, the clock-skew check and the scan shift on the A1 top.
 - ``make a1`` and ``make signoff`` as whole targets. Each stage was made on its own, with ``make -o`` on the A0
   databases, views and constraints, so that nothing upstream was rebuilt.

@@ -48,6 +48,23 @@ fwu_top,setup_slack_ns,0.004735
 fwu_top,synth_cells,19704
 fwu_top,timed_endpoints,30044
 fwu_top,wire_length_um,477967
+fwu_top-a1,bench_cycles,19351
+fwu_top-a1,bench_hit_cycles_per_pixel,4
+fwu_top-a1,bench_hit_latency_cycles,23
+fwu_top-a1,bench_refill_cycles,195
+fwu_top-a1,cell_area_um2,4681.49
+fwu_top-a1,core_area_um2,77023.7
+fwu_top-a1,die_area_um2,77640.5
+fwu_top-a1,die_aspect_ratio,1.58779
+fwu_top-a1,excepted_endpoints,0
+fwu_top-a1,exceptions,2
+fwu_top-a1,hold_slack_ns,0.003559
+fwu_top-a1,period_ns,0.943
+fwu_top-a1,power_mw,210.112
+fwu_top-a1,setup_slack_ns,0.003742
+fwu_top-a1,synth_cells,19671
+fwu_top-a1,timed_endpoints,30046
+fwu_top-a1,wire_length_um,478165
 fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23

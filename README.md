@@ -7,61 +7,60 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed top T8 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py as make layout-record runs it, this pass)](runs/fwu_top_gds.png)
+![Routed top T9 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py as make layout-record runs it, this pass)](runs/fwu_top_gds.png)
 
-The design is not signed off. Both partitions are: the consistency unit and the warp slice each have SIGNOFF
-PASS on their final databases, and so does the unit's A1 revision (build/signoff-full, commits efcea83,
-792c221 and 20632bd). The unit's static drop was fixed in its power grid (runs/unit_supply_drop.rst), and the
-slice's setup by hanging its S14 broadcast's clock gates higher up the tree and a last round of threshold swaps
-on the timing ECO's own routes (runs/slice_setup.rst).
+A0 is signed off at every level on this pass's databases: the consistency unit, the warp slice and the top T9
+each have SIGNOFF PASS (build/signoff-full; the unit at commit efcea83, the slice at 20632bd, the top T9 at
+642c376), and the project's own checks pass on them, flat timing across the levels among them. The unit's
+static drop was fixed in its power grid (runs/unit_supply_drop.rst), the slice's setup by hanging its S14
+broadcast's clock gates higher up the tree and a last round of threshold swaps (runs/slice_setup.rst), and the
+top's slack by its timing ECO round, whose route now starts again from the guides with every wire destroyed:
+the incremental route had stopped with DRT-1231 in every attempt on T7 and T8 (runs/top_t9.rst).
 
-The top T8, built again from its floorplan on the partitions' final views, is SIGNOFF OPEN on one item, slack
-(runs/top_t8.rst). Setup misses by 9.2 ps at SS on 9 endpoints of the refill port (a refill data register and
-eight clones of the slice data clock gate), and hold by 1.2 ps at FF on one scan input fed straight from a
-spare flop. Its timing ECO round, which repairs such misses with new cells, cannot finish its detailed route:
-the router stops with DRT-1231 (a scan pin without an access point) in its third pass, five times in T7 and T8.
-The top's ECO therefore changes cells by threshold swaps only, which do not reach these paths. Everything else
-passes, among it DRC, LVS, the slice abstract that the top was built with, slew (304.4 ps against 320),
-clocks, static drop (1.90% against 2%) and the outline goals. A1 of the top, the release and a run of
-`make signoff` from a clean checkout are not done. signoff/pending lists every open item with its figure.
+A1, the metal-only respin, is built on those databases with spare cells only: the unit's change (5 spare
+cells) has SIGNOFF PASS, and the top's (11 spare cells, the whole top routed again from its guides, no cell
+added or moved) has SIGNOFF PASS too, its frozen table reading no change in placement, base layers, clock tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Its first version made the unit's oof_strobe output 29 ps later and the A1 top
+missed setup by 19.0 ps; the unit's hold mux now reads the flag behind the port's buffer (runs/a1_eco.rst).
 
-The top's sign-off run once needed about 67 GB at its peak, most of it in the `signoff` process while it
-prepared the DRC windows; on a 48 GB machine give it swap (a 32 GB swap file served here).
+These verdicts come from stages built one after another over several passes, not from one `make signoff` of a
+clean checkout, which has not been run, and release 1.0 is not made. The top's sign-off run
+once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows; on a
+48 GB machine give it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; "sign-off" means the level's `signoff run` in
-build/signoff-full of this pass: the unit at commit efcea83, its A1 at 792c221, the slice at 20632bd and the
-top T8 on commit 58f9252 (its records in the commits after it). A1 of the top was not signed off, so its column
-holds the unit only unless a row says otherwise.
+build/signoff-full of this pass: the unit at commit efcea83, the slice at 20632bd, the top T9 at 642c376 (its
+sign-off run was made on that tree before the commit, with its records in the commits after it), and the A1
+unit and A1 top at 5821ff6.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS; top T8 OPEN (28 checks pass; open: slack) | unit PASS; top not signed off | build/signoff-full, signoff/pending |
-| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top -9.2/+10.4 ps (setup open: 9 refill port endpoints); hold at FF: unit +6.5, slice +6.4, top -1.2 ps (open: one scan input fed from a spare flop) | unit +30.2/+6.2 ps | sign-off, runs/slice_setup.rst, runs/top_t8.rst |
-| flat timing | the top with its partitions | top T8: setup -7.0 ps (stall to one SRAM address pin), hold -1.2 ps at FF (one endpoint, the top's own miss); open (T7: -57.8 ps and -17.9 ps) | not run | `make flat-timing` (build/timing) |
-| stall share (DR-6) | stall paths met across the levels | clock-gate enables met by 94.8 ps or more at SS (T8) | not run | `make flat-timing` |
-| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 30.3 ps (SS), 28.1 ps (TT), 29.0 ps (FF); 75.1 ps of hold at FF (T8) | not run | `make clock-skew`, `make flat-timing` |
+| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS, top T9 PASS (29 checks pass) | unit PASS, top PASS (30 checks pass); the slice is A0's | build/signoff-full, signoff/pending |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top T9 +4.7/+14.8 ps; hold at FF: unit +6.5, slice +6.4, top T9 +4.7 ps | unit +29.9/+5.9 ps, top +3.7/+15.3 ps; hold at FF: top +3.6 ps | sign-off, runs/slice_setup.rst, runs/top_t9.rst |
+| flat timing | the top with its partitions | top T9: setup +0.2 ps at SS (inside a slice), hold +4.7 ps at FF, both modes; pass (T8: -7.0 ps and -1.2 ps) | not run | `make flat-timing` (build/timing) |
+| stall share (DR-6) | stall paths met across the levels | every stall path met at SS, the clock-gate enables by 115.0 ps or more (T9) | not run | `make flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 29.4 ps (SS), 28.0 ps (TT), 29.0 ps (FF); 74.2 ps of hold at FF (T9) | not run | `make clock-skew`, `make flat-timing` |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 (unit bench) | sign-off bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | unit 22,708 | `make synth-all`, sign-off |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | `make synth-all`, sign-off |
 | SRAM macros | 22 | 22 | 22 | design |
 | outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 (goals pass) | same (metal-only) | top sign-off goals |
-| SLVT share | at most 32% at each level | final databases: slice 20.1%, unit 14.7%, top 9.5% (synthesis 20.6%, 18.9%, 23.3%) | not run | `make check-slvt` (build/signoff-full/check-slvt.log) |
-| routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit: no marker, DRC and LVS pass | sign-off |
-| macros and views | the layout made with the views that sign-off reads | unit, slice and top T8 pass | unit passes | sign-off `macros` |
-| slew | 320 ps | unit and slice pass; top T8 304.4 ps at SS (place6858) | unit passes | sign-off `electrical` |
-| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top 40.8 ps (TT) | unit passes | sign-off `clocks` |
-| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top T8 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; T7 0.85% and 0.88% with the bumps shifted by 40 um (not run on T8) | unit 0.61% | sign-off, `make ir-margin` (build/checks/ir_margin) |
-| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 210.1 mW with the partitions | unit 30.1 mW | sign-off `power` |
+| SLVT share | at most 32% at each level | final databases: slice 20.1%, unit 14.7%, top T9 9.5% (synthesis 20.6%, 18.9%, 23.3%) | not run | `make check-slvt` (build/signoff-full/check-slvt.log) |
+| routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit and top: no marker, DRC and LVS pass | sign-off |
+| macros and views | the layout made with the views that sign-off reads | unit, slice and top T9 pass | unit and top pass | sign-off `macros` |
+| slew | 320 ps | unit and slice pass; top T9 304.4 ps at SS (place6858) | unit passes; top 304.4 ps (place6858) | sign-off `electrical` |
+| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top T9 38.3 ps (TT) | unit passes; top 40.3 ps (TT) | sign-off `clocks` |
+| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top T9 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (T9) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` (build/checks/ir_margin) |
+| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top T9 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
 | coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top 1.78% (20.7 um) | unit: 5 spare cells taken of 30 allowed | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
-| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 62.4%, unit 59.1%, top 17.3% | unit as A0 | `scripts/check_floorplan.tcl` |
-| scan | every chain shifts | slice 6 chains, unit 5, top T8 45 chains through the partitions (17,131 flops) | not run | `scripts/scan_shift.py` on the final databases |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top T9 1.78% (20.7 um) | unit: 5 spare cells taken, top: 11, of 30 allowed each | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
+| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 62.4%, unit 59.1%, top T9 17.3% | unit as A0 | `scripts/check_floorplan.tcl` |
+| scan | every chain shifts | slice 6 chains, unit 5, top T9 45 chains through the partitions (17,131 flops) | not run | `scripts/scan_shift.py` on the final databases |
 | reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
-| metal-only A1 | no cell added or moved, XOR below M1 empty | | unit: 0 cells added or moved, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
-| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +667.7 ps | runs/a1_eco.rst |
+| metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
+| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +627.8 ps | runs/a1_eco.rst |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
 22,000-cell estimate (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits,
@@ -153,23 +152,25 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
 size with the two changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, sign-off of both partitions (SIGNOFF PASS), the top's outline goals, DRC, LVS, slew, the slice
-abstract, static drop and clocks at the top, the stall's share at the clock-gate enables (DR-6), the lite_clk skew and the crossing hold between the clocks (DR-9), the timing ECO stage with
-its threshold-swap round, and the project checks named in the table. For A1: the unit's metal-only change on
-its final A0 database (five spare cells, no cell added or moved, XOR below M1 empty, SIGNOFF PASS), the A1
-testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and `make handoff`.
+every level, A0 sign-off at every level (SIGNOFF PASS for the slice, the unit and the top T9), flat timing
+across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew and the crossing hold
+between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and the project checks named in
+the table. For A1: the unit's metal-only change (five spare cells, no cell added or moved, XOR below M1 empty,
+SIGNOFF PASS), the top's metal-only change on T9 (11 spare cells, no cell added or moved, routed with no
+marker, XOR below M1 empty), the A1 testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and
+`make handoff` (both revisions, built this pass).
 
-Open (signoff/pending lists each item with its figure):
+Open (signoff/pending is empty):
 
-- the top T8's slack: setup -9.2 ps at SS on 9 refill port endpoints and hold -1.2 ps at FF on one scan input
-  fed from a spare flop. The timing ECO round that would repair them with new cells stops in its detailed
-  route with DRT-1231 on spine scan pins (five stops in four attempts over T7 and T8, cause not known), so the top's ECO
-  changes cells by threshold swaps only (runs/top_t8.rst);
-- flat timing across the levels: setup -7.0 ps on one stall path to an SRAM address pin and the top's own hold
-  miss above (T7: -57.8 ps and -17.9 ps);
-- A1 of the top: its change ran on T8, and its incremental detailed route stopped with DRT-1231 on the same
-  pin as T8's own ECO route (u_output.s22_data_n[109]/SE), so A1 of the top has no database; its sign-off
-  run, hand-off from the final databases and the release are not done;
-- a run of `make signoff` from a clean checkout. This pass reused stages whose inputs had not changed; the
-  build folders now match the committed scripts (runs/top_t8.rst, section The partitions' build folders), but
-  a clean build may differ in the tree stage's mirroring choices.
+- release 1.0: a run of `make signoff` from a clean checkout of the release commit, and `signoff run
+  --release` at every level on it. This pass built its stages one after another and reused those whose inputs
+  had not changed; the build folders match the committed scripts (runs/top_t8.rst and runs/top_t9.rst name
+  the checksums refreshed by hand for edits that leave a stage's result unchanged), but a clean build may
+  differ in the tree stage's mirroring choices.
+- A1 across the levels: flat timing, the clock-skew check and the scan shift were not run on the A1 top.
+- The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
+  apply them), so the top alone reads paths into a partition better than flat timing does: 63.6 ps on the
+  stall path into a slice in T8. Flat timing is the check across the levels, and the integration notes say so
+  (doc/integration.rst, section Hand-off files).
+- The incremental ECO route at the top stops with DRT-1231 for a reason not traced; the top's ECO and A1
+  change route the whole top again from its guides instead (runs/top_t9.rst).
