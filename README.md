@@ -19,8 +19,10 @@ the incremental route had stopped with DRT-1231 in every attempt on T7 and T8 (r
 
 A1, the metal-only respin, is built on those databases with spare cells only: the unit's change (5 spare
 cells) has SIGNOFF PASS, and the top's (11 spare cells, the whole top routed again from its guides, no cell
-added or moved) has SIGNOFF PASS too, its frozen table reading no change in placement, base layers, clock tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Its first version made the unit's oof_strobe output 29 ps later and the A1 top
-missed setup by 19.0 ps; the unit's hold mux now reads the flag behind the port's buffer (runs/a1_eco.rst).
+added or moved) has SIGNOFF PASS too, its frozen table reading no change in placement, base layers, clock
+tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Its first
+version made the unit's oof_strobe output 29 ps later and the A1 top missed setup by 19.0 ps; the unit's hold
+mux now reads the flag behind the port's buffer (runs/a1_eco.rst).
 
 These verdicts come from stages built one after another over several passes, not from one `make signoff` of a
 clean checkout, which has not been run, and release 1.0 is not made. The top's sign-off run
