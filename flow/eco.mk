@@ -1,6 +1,8 @@
 # A1 metal-only changes on the routed A0 databases, included by the top Makefile
 
 ECO_THREADS ?= 2
+# The A1 changes route at the count that built the recorded A1 databases; views and checks need no fixed count.
+A1_THREADS := 8
 A1_DIR := build/a1
 A1_SOURCES := $(A1_DIR)/src
 A1_PATCHES := eco/a1_rtl.patch eco/a1_bench.patch
@@ -63,7 +65,7 @@ $(A1_DIR)/fwu_warp_slice/%: build/fwu_warp_slice/%
 $(A1_DIR)/fwu_consistency/6_final.odb: build/fwu_consistency/6_final.odb build/fwu_consistency/6_final.spef \
 		eco/a1_consistency.tcl eco/a1_lib.tcl flow/lib/setup.tcl constraints/fwu_consistency_func.sdc
 	$(call eco_openroad,fwu_consistency,eco/a1_consistency.tcl,$(A1_DIR)/fwu_consistency/logs/a1.log,\
-	  ECO_DB=$(abspath $<) FLOW_BUILD=$(abspath $(A1_DIR)/fwu_consistency))
+	  ECO_DB=$(abspath $<) FLOW_BUILD=$(abspath $(A1_DIR)/fwu_consistency) FLOW_THREADS=$(A1_THREADS))
 	@grep '^a1' $(A1_DIR)/fwu_consistency/logs/a1.log | tail -9
 
 # The flow reads every partition's views from one folder name under its build folder, so the A1 views of
@@ -84,7 +86,7 @@ $(A1_DIR)/fwu_top/6_final.odb: build/fwu_top/6_final.odb build/fwu_top/6_final.s
 		eco/a1_top.tcl eco/a1_lib.tcl flow/lib/setup.tcl constraints/fwu_top_func.sdc
 	$(call eco_openroad,fwu_top,eco/a1_top.tcl,$(A1_DIR)/fwu_top/logs/a1.log,\
 	  ECO_DB=$(abspath $<) FLOW_BUILD=$(abspath $(A1_DIR)/fwu_top) FLOW_PARTITION_VIEWS=../a1/views \
-	  ECO_SET_REGISTER=$(A1_TOP_SET))
+	  ECO_SET_REGISTER=$(A1_TOP_SET) FLOW_THREADS=$(A1_THREADS))
 	@grep '^a1' $(A1_DIR)/fwu_top/logs/a1.log | tail -9
 
 $(A1_DIR)/%/6_final.def $(A1_DIR)/%/6_final.v $(A1_DIR)/%/6_final.spef: $(A1_DIR)/%/6_final.odb ;

@@ -1,6 +1,14 @@
 # Floorplan and placement, included by the top Makefile
 
 FLOW_THREADS ?= $(THREADS)
+# Placement and detailed routing repeat exactly only at a fixed thread count, so each level's sessions run at
+# the count that built the recorded databases (runs/runs.rst): the slice at 4 with its detailed routing at 8,
+# the unit at 4, the top at 8. FLOW_THREADS serves only a level without a pinned count.
+STAGE_THREADS_fwu_warp_slice := 4
+STAGE_THREADS_fwu_warp_slice_5_route := 8
+STAGE_THREADS_fwu_consistency := 4
+STAGE_THREADS_fwu_top := 8
+stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(STAGE_THREADS_$(1)),$(FLOW_THREADS))
 FLOORPLAN_LIB := flow/lib/setup.tcl
 PLACE_LIB := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan.tcl
 PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach view,.lef _ss.lib _tt.lib _ff.lib,\
@@ -17,7 +25,7 @@ endef
 # One OpenROAD session: level, script, log
 define openroad
 	@mkdir -p build/$(1)/logs
-	LEVEL=$(1) FLOW_SDC=$(abspath constraints/$(1)_func.sdc) FLOW_THREADS=$(FLOW_THREADS) $(4) \
+	LEVEL=$(1) FLOW_SDC=$(abspath constraints/$(1)_func.sdc) FLOW_THREADS=$(call stage_threads,$(1),$(3)) $(4) \
 	openroad -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1 || (tail -20 build/$(1)/logs/$(3).log; false)
 endef
 
