@@ -9,7 +9,13 @@ check-reset:
 
 # Scan shift through every chain of the level's latest placed database, or of SCAN_DB
 check-scan:
-	python3 scripts/scan_shift.py $(LEVEL) $(if $(SCAN_DB),--db $(SCAN_DB))
+	python3 scripts/scan_shift.py $(LEVEL) $(if $(SCAN_DB),--db $(SCAN_DB)) $(if $(SCAN_REVISION),--revision $(SCAN_REVISION))
+
+# Scan shift of the A1 unit and the A1 top, on their final databases
+.PHONY: a1-scan
+a1-scan:
+	python3 scripts/scan_shift.py fwu_consistency --revision a1
+	python3 scripts/scan_shift.py fwu_top --revision a1
 
 # SLVT share of every level's netlists, or of SLVT_FILES
 check-slvt:

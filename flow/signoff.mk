@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level)) \
-	a1-clamp-align a1-spares a1-xor
+	a1-clamp-align a1-spares a1-xor a1-flat-timing a1-clock-skew a1-scan
 A1_LEVELS := fwu_consistency fwu_top
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks

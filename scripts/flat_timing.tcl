@@ -1,7 +1,13 @@
 # Flat timing of the top with its partitions linked as hierarchy (openroad for TIMING_STEP=inputs, else sta)
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set work $root/build/timing
+# Revision a0 reads each level's sign-off run, or else its latest flow database. Revision a1 reads the A1 sign-off
+# runs of the two levels that A1 changes and the slice's own run, and nothing else.
+set revision [expr {[info exists ::env(TIMING_REVISION)] ? $::env(TIMING_REVISION) : "a0"}]
+if {$revision ni {a0 a1}} {
+  error "TIMING_REVISION is $revision: a0 or a1"
+}
+set work $root/build/[expr {$revision eq "a1" ? "timing-a1" : "timing"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set levels {fwu_top fwu_warp_slice fwu_consistency}
 set partitions {u_slice0 fwu_warp_slice u_slice1 fwu_warp_slice u_slice2 fwu_warp_slice u_slice3 fwu_warp_slice
@@ -59,6 +65,9 @@ proc export_inputs {level} {
 
   # Sign-off outputs
   set signoff $root/build/signoff-full/$level
+  if {$::revision eq "a1" && $level in {fwu_top fwu_consistency}} {
+    set signoff $signoff-a1
+  }
   if {[file exists $signoff/layout/final.v]} {
     set spef {}
     foreach corner {ss tt ff} {
@@ -72,6 +81,10 @@ proc export_inputs {level} {
       parasitics "extracted by sign-off" tree 1]
     puts "$level: sign-off run $signoff"
     return
+  }
+
+  if {$::revision eq "a1"} {
+    error "$level: A1 is read from sign-off runs only, and $signoff has no netlist"
   }
 
   # Latest flow database

@@ -47,8 +47,17 @@ def run(command, log, seconds=120):
         raise CheckError(f"{command[0]} failed, see {log}")
 
 
-def latest_database(level):
-    """The database of the latest stage from placement on"""
+# Levels that the A1 respin changes; the slice's A1 is its A0
+A1_LEVELS = ("fwu_consistency", "fwu_top")
+
+
+def latest_database(level, revision="a0"):
+    """The database of the latest stage from placement on, or the A1 final database"""
+    if revision == "a1" and level in A1_LEVELS:
+        path = ROOT / "build" / "a1" / level / "6_final.odb"
+        if not path.is_file():
+            raise CheckError(f"no A1 database in build/a1/{level}")
+        return path
     for stage in ("6_final", "5_route", "4_cts", "3_place"):
         path = ROOT / "build" / level / f"{stage}.odb"
         if path.is_file():
@@ -112,6 +121,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--db", type=Path, help="database of the level instead of its latest")
+    parser.add_argument("--revision", choices=("a0", "a1"), default="a0",
+                        help="a1: the A1 final databases, with the chains that A0's placement stitched")
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -123,18 +134,19 @@ def main():
     if not match or int(match.group(1)) < 13:
         raise CheckError(f"Icarus 13 or later is needed, found {version}")
 
-    work = ROOT / "build" / "checks" / "scan" / level
+    revision = arguments.revision
+    work = ROOT / "build" / "checks" / ("scan" if revision == "a0" else "scan-a1") / level
     work.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     # Netlists
     # The top is simulated with the partitions' own netlists inside, so its chains 16 to 44 run through them.
-    database = Path(os.path.abspath(arguments.db)) if arguments.db else latest_database(level)
+    database = Path(os.path.abspath(arguments.db)) if arguments.db else latest_database(level, revision)
     print(f"scan_shift {level}: {database.relative_to(ROOT) if database.is_relative_to(ROOT) else database}")
     netlists = {level: write_netlist(level, database, work)}
     if level == "fwu_top":
         for partition in sorted({name for name, _ in PARTITION_BITS}):
-            partition_database = latest_database(partition)
+            partition_database = latest_database(partition, revision)
             print(f"scan_shift {level}: {partition_database.relative_to(ROOT)}")
             netlists[partition] = write_netlist(partition, partition_database, work)
     texts = {name: path.read_text() for name, path in netlists.items()}
