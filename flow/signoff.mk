@@ -2,8 +2,10 @@
 
 SIGNOFF_DIR := build/signoff-full
 SIGNOFF_JOBS ?= $(THREADS)
-# Further flags of every sign-off run: the release is 'make signoff SIGNOFF_FLAGS=--release'.
+# Further flags of every sign-off run: the release is 'make signoff SIGNOFF_FLAGS=--release'. A release run
+# compares its figures with runs/signoff.csv and may not write them, so it runs without --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_CHECKS := check-reset check-slvt check-compare flat-timing clock-skew \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-$(level)) \
 	a1-clamp-align a1-spares a1-xor a1-flat-timing a1-clock-skew a1-scan
@@ -45,7 +47,7 @@ signoff-run-fwu_top: $(foreach partition,$(PARTITIONS),signoff-run-$(partition))
 
 # One sign-off run a level, in a folder of its own, with its figures recorded
 $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: signoff-build-%
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1 || true; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1 || true; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1); \
 	echo "signoff $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
 
@@ -65,7 +67,7 @@ signoff-build-a1-fwu_top: signoff-build-a1-fwu_consistency
 signoff-run-a1-fwu_top: signoff-run-a1-fwu_consistency signoff-run-fwu_warp_slice signoff-run-fwu_top
 
 $(foreach level,$(A1_LEVELS),signoff-run-a1-$(level)): signoff-run-a1-%: signoff-build-a1-%
-	@signoff run signoff/$*_a1.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*-a1 \
+	@signoff run signoff/$*_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*-a1 \
 	  > $(SIGNOFF_DIR)/$*-a1.log 2>&1 || true; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*-a1.log | tail -1); \
 	echo "signoff a1 $* $${verdict:-SIGNOFF ERROR (no verdict line)}" >> $(SIGNOFF_DIR)/verdicts.txt
