@@ -35,6 +35,8 @@ proc top_timing {read_register flop} {
   if {$flop ne ""} {
     dict set figures sticky_setup_ss_ps [path_slack max ss -to [get_pins [$flop getName]/D]]
     dict set figures sticky_hold_ff_ps [path_slack min ff -to [get_pins [$flop getName]/D]]
+    dict set figures sticky_crossing_hold_ff_ps \
+      [path_slack min ff -from [get_clocks lite_clk] -to [get_pins [$flop getName]/D]]
   }
   dict set figures hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene ff]]
   dict set figures setup_wns_func_ss_ps [functional_wns]
@@ -51,6 +53,18 @@ set spare(set) [take_spare inv {*}$cache_point]
 foreach role {inv or2 nand2 inv mux flop inv mux nor2 or2} \
         name {data_inverter enable_or seen_nand reset_inverter keep_mux flop flag_inverter next_mux read_nor read_or} {
   set spare($name) [take_spare $role {*}$register_point]
+}
+
+# Hold delay ahead of the flop
+# The clear comes from lite_clk registers and the flop is on clk, so those paths cross between the clocks and
+# keep the hold margin of the design review (DR-9: ECO_CROSSING_HOLD, 60 ps at FF). Without delay the strobe's
+# path had 16.8 ps (runs/release_1_0.rst). Six spare AO22s beside the flop, each with A1 and A2 joined and B
+# left tied low, buffer the next-state net: before routing, with the new nets unloaded, the crossing read 91.2 ps
+# at FF and the flop's setup 345.4 ps at SS (four gave 62.5 ps).
+set hold_cells 6
+set flop_point [centre_of [list $spare(flop)]]
+for {set cell 1} {$cell <= $hold_cells} {incr cell} {
+  set spare(hold$cell) [take_spare mux {*}$flop_point]
 }
 
 # Connections
@@ -88,7 +102,15 @@ rewire $spare(next_mux) A2 $net(running)
 rewire $spare(next_mux) B1 $net(flag)
 rewire $spare(next_mux) B2 $net(keep)
 rewire $spare(next_mux) Y $net(next)
-rewire $spare(flop) D $net(next)
+set flop_input $net(next)
+for {set cell 1} {$cell <= $hold_cells} {incr cell} {
+  set net(hold$cell) [new_net a1_status_hold$cell]
+  rewire $spare(hold$cell) A1 $flop_input
+  rewire $spare(hold$cell) A2 $flop_input
+  rewire $spare(hold$cell) Y $net(hold$cell)
+  set flop_input $net(hold$cell)
+}
+rewire $spare(flop) D $flop_input
 
 # Read data bit 2 takes the bit while STATUS is selected
 rewire $spare(read_nor) A $flag_n
@@ -127,4 +149,9 @@ dict for {key value} $after {
 puts "a1: router violations $violations, antenna violations $antennas, cells added, removed or moved [llength $changed]"
 if {[llength $changed]} {
   error "a metal-only change may not add, remove or move a cell"
+}
+set crossing [dict get $after sticky_crossing_hold_ff_ps]
+if {$crossing eq "none" || $crossing < $::env(ECO_CROSSING_HOLD)} {
+  file delete $build/6_final.odb
+  error "the lite_clk paths into the flop have $crossing ps of hold at FF, under $::env(ECO_CROSSING_HOLD) ps"
 }

@@ -86,7 +86,7 @@ $(A1_DIR)/fwu_top/6_final.odb: build/fwu_top/6_final.odb build/fwu_top/6_final.s
 		eco/a1_top.tcl eco/a1_lib.tcl flow/lib/setup.tcl constraints/fwu_top_func.sdc
 	$(call eco_openroad,fwu_top,eco/a1_top.tcl,$(A1_DIR)/fwu_top/logs/a1.log,\
 	  ECO_DB=$(abspath $<) FLOW_BUILD=$(abspath $(A1_DIR)/fwu_top) FLOW_PARTITION_VIEWS=../a1/views \
-	  ECO_SET_REGISTER=$(A1_TOP_SET) FLOW_THREADS=$(A1_THREADS))
+	  ECO_SET_REGISTER=$(A1_TOP_SET) ECO_CROSSING_HOLD=$(CROSSING_HOLD_MARGIN) FLOW_THREADS=$(A1_THREADS))
 	@grep '^a1' $(A1_DIR)/fwu_top/logs/a1.log | tail -9
 
 $(A1_DIR)/%/6_final.def $(A1_DIR)/%/6_final.v $(A1_DIR)/%/6_final.spef: $(A1_DIR)/%/6_final.odb ;

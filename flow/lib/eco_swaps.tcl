@@ -50,10 +50,15 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
       -to [get_pins u_slice*/stall] -path_delay max -scenes ss] 0] slack]]
     puts "eco_swaps: stall paths into the slices at the period less 64 ps: $stall_slack ps"
   }
-  if {[dict get $before setup_wns_func_ps] < 0 || ($stall_limit && $stall_slack < 0)} {
+  # The round keeps a setup margin of 5 ps, so that a level built again whose routes differ by a few
+  # picoseconds still meets. Pin swaps are left out: the second session applies threshold swaps only, and on
+  # the slice built from a clean checkout the resizer's three pin swaps had made the chosen round read +0.1 ps
+  # where the applied one read -4.0 ps (runs/release_1_0.rst).
+  set swap_margin 5
+  if {[dict get $before setup_wns_func_ps] < $swap_margin || ($stall_limit && $stall_slack < 0)} {
     global_route -start_incremental
     set_false_path -setup -from [get_ports scan_en]
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+    repair_timing -setup -setup_margin $swap_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
     unset_path_exceptions -setup -from [get_ports scan_en]
   }
   # Every change must be a threshold swap in place: the same cell of another flavour, and no cell added. The

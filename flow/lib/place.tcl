@@ -37,8 +37,10 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Detailed placement
+# Without optimize_mirroring: from one floorplan database at a fixed thread count it mirrored 5,322 to 5,325 of
+# the slice's cells in five runs, so that the slice built from a clean checkout missed setup by 4.0 ps where
+# the recorded one met it (runs/release_1_0.rst). It shortened the wires by 0.7%.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 unset_path_exceptions -from [get_ports scan_en]
 
