@@ -80,8 +80,8 @@ detailed_placement
 # keeping every buffer.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+# No optimize_mirroring, which is not repeatable (see the placement script)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 unset_path_exceptions -setup -from [get_ports scan_en]
 global_connect
