@@ -58,13 +58,13 @@ fwu_top-a1,die_area_um2,77640.5
 fwu_top-a1,die_aspect_ratio,1.58779
 fwu_top-a1,excepted_endpoints,0
 fwu_top-a1,exceptions,2
-fwu_top-a1,hold_slack_ns,0.003559
+fwu_top-a1,hold_slack_ns,0.004165
 fwu_top-a1,period_ns,0.943
-fwu_top-a1,power_mw,210.112
-fwu_top-a1,setup_slack_ns,0.003742
+fwu_top-a1,power_mw,210.108
+fwu_top-a1,setup_slack_ns,0.004853
 fwu_top-a1,synth_cells,19671
 fwu_top-a1,timed_endpoints,30046
-fwu_top-a1,wire_length_um,478165
+fwu_top-a1,wire_length_um,478303
 fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23

@@ -1,0 +1,107 @@
+Release 1.0: make signoff from a clean checkout
+===============================================
+
+Release 1.0 is the run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
+with its own build folder and nothing taken from the development build: both revisions, every level's
+``signoff run --release``, the XOR below M1 and the project's checks. It was not made in this pass. This record
+gives the two clean builds that were started, what they found, and what the flow changed because of it.
+
+Each clone was made with ``git clone`` of the repository into a folder of its own outside the development
+checkout, whose ``build/`` started empty. The runs used the thread counts that the Makefile pins for each level
+(the slice at four with its detailed routing at eight, the unit at four, the top at eight).
+
+First clean build, commit 2f7cfee
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, started 02:14 UTC. Every level's sign-off run ended at once with::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+since the target passed ``--record`` as well. Commit 76a5101 leaves ``--record`` out of a release run. The builds
+went on, and ``signoff run signoff/<name>.toml --release`` was then started by hand in the clone on each level
+as it was built.
+
+==========================  ===================  ============================================================
+level                       built (UTC)          result
+==========================  ===================  ============================================================
+fwu_consistency             02:14 to 03:03       final DEF equal to the development build's apart from its
+                                                 header lines; ``--release``: SIGNOFF PASS (28 passed), setup
+                                                 +29.7 ps, hold +5.8 ps, all 18 record figures within 2%
+fwu_consistency (A1)        to 03:16             final DEF equal to the development build's; ``--release``:
+                                                 SIGNOFF PASS (30 passed), setup +29.9 ps
+fwu_warp_slice              02:14 to 03:25       final DEF differs; ``--release``: SIGNOFF FAIL on slack alone
+                                                 (27 passed): setup -4.0 ps at SS on 2 of 4,721 endpoints,
+                                                 ``s14_valid`` to ``lane[0].u_lane.low[41]``
+fwu_top                     03:25 to 03:49       stopped at the gate to detailed routing: func WNS -64.2 ps at
+                                                 global routing (the development T8 had +4.9 ps there)
+==========================  ===================  ============================================================
+
+Why the slice differed
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis, floorplan and global placement of the clean slice equal the development build's (same netlist, same
+log figures). The first difference is the last step of placement: ``optimize_mirroring`` mirrored 5,323 cells
+where the development build had mirrored 5,324. The placement stage was then run four more times in scratch
+folders, at four threads, from the two floorplan databases, twice with address-space randomization switched off
+(``setarch -R``)::
+
+    floorplan database      mirrored
+    development             5,325
+    clean clone             5,323
+    development (setarch)   5,322
+    development (setarch)   5,323
+
+Every log line before it is the same in all runs, so ``optimize_mirroring`` does not repeat for a fixed input
+and thread count, and switching off address randomization does not make it repeat. The unit came out the same
+by chance. Both tree scripts call it as well.
+
+The slice's last threshold-swap round (``flow/lib/eco_swaps.tcl``) then made it worse. On the clean slice its
+first session chose 5 threshold swaps and the resizer also swapped pins on 3 cells, reading +0.1 ps; the second
+session applies the threshold swaps only, and read -4.0 ps, the figure that sign-off confirmed::
+
+    eco_swaps: extracted ECO database setup_wns_func_ps -9.3 hold_wns_ff_ps 6.0 hold_wns_ss_ps 14.3
+    eco_swaps: 5 threshold swaps chosen, setup_wns_func_ps 0.1 hold_wns_ff_ps 6.0 hold_wns_ss_ps 14.3
+    eco_swaps: 5 threshold swaps, setup_wns_func_ps -4.0 hold_wns_ff_ps 6.0 hold_wns_ss_ps 14.3
+
+The development slice's round had chosen 41 swaps and read +0.3 ps, and its sign-off gave +0.26 ps: the round
+aimed at 0 ps, so any route that came out a few picoseconds worse missed.
+
+Why the top stopped
+~~~~~~~~~~~~~~~~~~~
+
+The clean top was placed on the clean slice's views and its own mirroring (6,172 cells against 6,153). Its
+worst paths after the tree and at global routing are the enables of the output FIFO's gate clones from
+``m_axis_warp_tready``, the same paths that stopped T5 at that gate (top_outline.rst)::
+
+    after the tree     -4.7 ps   u_output.u_tail_gate.u_icg_clone_20/ENA
+    global routing    -64.2 ps   the same, 34 gate clones under zero
+
+At global routing the input arrives 380 ps after the mean clock (435.5 ps), passes a BUFx24, an AND2x4 whose
+delay with its wire is 97.1 ps, an AO21, a NAND2 and four buffer levels (126 ps) to 44 clones, and meets a clone
+whose clock arrives at 273.6 ps, 162 ps before the mean. The stage's repair made no move on them. The same paths
+read +25.0 ps on the tree database with placement parasitics, so the difference between the two estimates
+(59 ps later data, 34 ps earlier clock) is what decides whether the top passes the gate. This is a margin of the
+top's floorplan and tree that the development T8 passed by 4.9 ps; it was not changed in this pass.
+
+Changes from the first clean build
+----------------------------------
+
+- 76a5101: a release run goes without ``--record``.
+- 8f89293 and 3872ee8: placement and both tree scripts leave ``optimize_mirroring`` out (it shortened the
+  slice's wires by 0.7%); the swap round keeps a setup margin of 5 ps and makes threshold swaps only
+  (``-skip_pin_swap``), so that what it chooses is what it applies.
+- 8f89293 also holds the A1 top's hold buffers (a1_eco.rst, section The sticky bit's crossing hold).
+
+With these changes the flow no longer rebuilds the databases that the development sign-off runs judged (the
+slice 20632bd, the unit efcea83, the top T9 642c376 and A1 on them): every level's placement changes.
+
+Second clean build, commit 3872ee8
+----------------------------------
+
+Started 03:58 UTC in a new clone, with the same target.
+
+Not run
+-------
+
+- The release itself: a whole ``make signoff`` of one commit to its verdict table.
+- ``make handoff`` in a clean clone.
