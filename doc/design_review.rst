@@ -71,7 +71,7 @@ registers, resets, golden, random) and the project's own runs named in the table
      - ``clk`` and ``lite_clk`` have separate trees: the top's ``clk`` registers sit at about 250 ps of insertion, ``lite_clk``'s at 60 to 90 ps, and no skew budget exists, though A1 crosses both ways with spare cells only.
      - The ``lite_clk`` tree is built to the insertion delay of the ``clk`` registers it talks to, within 40 ps at every corner. A0 keeps 60 ps of hold slack at FF on paths between the clocks.
      - clock-skew script, resets
-     - on the top T9 with both partitions (``make clock-skew`` and ``make flat-timing``, runs/top_t9.rst): the ``lite_clk`` registers' mean insertion is within 10 ps of the ``clk`` registers' at every corner (383.1 against 382.0 ps at SS, 216.8 against 226.0 ps at FF), the worst pair differs by 29.4 ps against 40, and the 203 paths between the clocks keep 74.2 ps of hold at FF against 60
+     - on the top T9 with both partitions (``make clock-skew`` and ``make flat-timing``, runs/top_t9.rst): the ``lite_clk`` registers' mean insertion is within 10 ps of the ``clk`` registers' at every corner (383.1 against 382.0 ps at SS, 216.8 against 226.0 ps at FF), the worst pair differs by 29.4 ps against 40, and the 203 paths between the clocks keep 74.2 ps of hold at FF against 60. On A1 (``make a1-flat-timing``, runs/a1_eco.rst) the sticky bit's flop first had 16.8 ps from the ``lite_clk`` STATUS write strobe; with six spare buffers ahead of it the 204 crossing paths keep 74.4 ps and the worst pair differs by 30.1 ps
    * - DR-10
      - high
      - One parity bit cannot tell frame N from frame N+2. Frame N fills all 16 slots, frame N+1 with flow of -8 pixels uses only 12 tiles and never evicts the other four, and the last tile row of frame N+2 hits those four with matching parity.

@@ -499,6 +499,29 @@ placement script)::
     PASS gds_xor: fwu_consistency 0 differences below M1
     PASS gds_xor: fwu_top 0 differences below M1
 
+Sign-off of that A1 top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fwu_top_a1.toml -j 4 --record --out build/signoff-full/fwu_top-a1`` (about 55 minutes,
+beside a clean build)::
+
+    SIGNOFF PASS fwu_top-a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +4.9 ps at SS, hold +4.2 ps at FF and +12.3 ps at SS, clock slew 43.4 ps, drop 1.90%, power 210.1 mW; the
+frozen table and the goals pass as before.
+
+``make a1-flat-timing a1-clock-skew TIMING_THREADS=3`` on that run::
+
+    PASS setup func ss: worst slack 0.2 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 4.2 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 204 endpoints, 0 under 60 ps, worst 74.4 ps from u_regs.register[3].lane[0].used.lane_q[3]/QN to u_frontend.staged_feat_base[35]/D
+    PASS clock skew ss: 205 lite_clk registers at 383.4 ps, 251 clk registers at 382.2 ps, worst -30.1 ps (s_axil_rdata_reg[19] against u_regs.oof_last[19]), 0 pairs over 40 ps
+    PASS clock skew tt: 205 lite_clk registers at 277.6 ps, 251 clk registers at 281.9 ps, worst -28.2 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+    PASS clock skew ff: 205 lite_clk registers at 216.9 ps, 251 clk registers at 226.3 ps, worst -29.8 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+
+The shift mode passes the same items, and the stall paths into the partitions keep 113.2 ps or more. The
+worst crossing is A0's own again (74.4 ps against T9's 74.2 ps).
+
 Not run
 -------
 

@@ -18,31 +18,38 @@ top's slack by its timing ECO round, whose route now starts again from the guide
 the incremental route had stopped with DRT-1231 in every attempt on T7 and T8 (runs/top_t9.rst).
 
 A1, the metal-only respin, is built on those databases with spare cells only: the unit's change (5 spare
-cells) has SIGNOFF PASS, and the top's (11 spare cells, the whole top routed again from its guides, no cell
+cells) has SIGNOFF PASS, and the top's (17 spare cells, the whole top routed again from its guides, no cell
 added or moved) has SIGNOFF PASS too, its frozen table reading no change in placement, base layers, clock
-tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Its first
-version made the unit's oof_strobe output 29 ps later and the A1 top missed setup by 19.0 ps; the unit's hold
-mux now reads the flag behind the port's buffer (runs/a1_eco.rst).
+tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Flat timing
+of A1 across the levels found the sticky bit's flop with 16.8 ps of hold from the lite_clk STATUS write strobe,
+against the 60 ps that DR-9 asks between the clocks; six of the 17 spare cells now buffer its input, and A1's
+flat timing, clock skew and scan shift pass (runs/a1_eco.rst).
 
-These verdicts come from stages built one after another over several passes, not from one `make signoff` of a
-clean checkout, which has not been run, and release 1.0 is not made. The top's sign-off run
-once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows; on a
-48 GB machine give it swap (a 32 GB swap file served here).
+**Release 1.0 is not made, and the design is not signed off from a clean checkout.** A clean clone of 2f7cfee
+rebuilt the unit and its A1 bit for bit, and both pass `signoff run --release`, but not the slice: the
+placer's `optimize_mirroring` does not repeat from one input, the slice came out 4.0 ps short of setup, and the
+top built on it stopped at its global-route gate at -64.2 ps, on the output FIFO's gate enables from
+`m_axis_warp_tready` (runs/release_1_0.rst). The flow now leaves mirroring out and its last swap round keeps
+5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives; a second clean
+build of commit 3872ee8 was started, and the release waits on it. The top's sign-off run once needed about 67
+GB at its peak, most of it in the `signoff` process while it prepared the DRC windows; on a 48 GB machine give
+it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; "sign-off" means the level's `signoff run` in
 build/signoff-full of this pass: the unit at commit efcea83, the slice at 20632bd, the top T9 at 642c376 (its
-sign-off run was made on that tree before the commit, with its records in the commits after it), and the A1
-unit and A1 top at 5821ff6.
+sign-off run was made on that tree before the commit, with its records in the commits after it), the A1
+unit at 5821ff6 and the A1 top at 8f89293. Those databases were built by the flow before 8f89293, which placed
+with `optimize_mirroring`.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS, top T9 PASS (29 checks pass) | unit PASS, top PASS (30 checks pass); the slice is A0's | build/signoff-full, signoff/pending |
-| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top T9 +4.7/+14.8 ps; hold at FF: unit +6.5, slice +6.4, top T9 +4.7 ps | unit +29.9/+5.9 ps, top +3.7/+15.3 ps; hold at FF: top +3.6 ps | sign-off, runs/slice_setup.rst, runs/top_t9.rst |
-| flat timing | the top with its partitions | top T9: setup +0.2 ps at SS (inside a slice), hold +4.7 ps at FF, both modes; pass (T8: -7.0 ps and -1.2 ps) | not run | `make flat-timing` (build/timing) |
-| stall share (DR-6) | stall paths met across the levels | every stall path met at SS, the clock-gate enables by 115.0 ps or more (T9) | not run | `make flat-timing` |
-| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 29.4 ps (SS), 28.0 ps (TT), 29.0 ps (FF); 74.2 ps of hold at FF (T9) | not run | `make clock-skew`, `make flat-timing` |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top T9 +4.7/+14.8 ps; hold at FF: unit +6.5, slice +6.4, top T9 +4.7 ps | unit +29.9/+5.9 ps, top +4.9/+12.3 ps; hold at FF: top +4.2 ps | sign-off, runs/slice_setup.rst, runs/top_t9.rst |
+| flat timing | the top with its partitions | top T9: setup +0.2 ps at SS (inside a slice), hold +4.7 ps at FF, both modes; pass (T8: -7.0 ps and -1.2 ps) | setup +0.2 ps, hold +4.2 ps; pass | `make flat-timing` (build/timing), `make a1-flat-timing` |
+| stall share (DR-6) | stall paths met across the levels | every stall path met at SS, the clock-gate enables by 115.0 ps or more (T9) | 113.2 ps or more | `make flat-timing`, `make a1-flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 29.4 ps (SS), 28.0 ps (TT), 29.0 ps (FF); 74.2 ps of hold at FF (T9) | at most 30.1 ps (SS), 28.2 ps (TT), 29.8 ps (FF); 74.4 ps of hold at FF (16.8 ps at the sticky flop before its buffers) | `make clock-skew`, `make flat-timing`, their `a1-` forms |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 (unit bench) | sign-off bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | `make synth-all`, sign-off |
@@ -52,14 +59,14 @@ unit and A1 top at 5821ff6.
 | routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit and top: no marker, DRC and LVS pass | sign-off |
 | macros and views | the layout made with the views that sign-off reads | unit, slice and top T9 pass | unit and top pass | sign-off `macros` |
 | slew | 320 ps | unit and slice pass; top T9 304.4 ps at SS (place6858) | unit passes; top 304.4 ps (place6858) | sign-off `electrical` |
-| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top T9 38.3 ps (TT) | unit passes; top 40.3 ps (TT) | sign-off `clocks` |
+| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top T9 38.3 ps (TT) | unit passes; top 43.4 ps | sign-off `clocks` |
 | IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top T9 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (T9) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` (build/checks/ir_margin) |
 | power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top T9 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
 | coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top T9 1.78% (20.7 um) | unit: 5 spare cells taken, top: 11, of 30 allowed each | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top T9 1.78% (20.7 um) | unit: 5 spare cells taken, top: 17, of 30 allowed each | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
 | utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 62.4%, unit 59.1%, top T9 17.3% | unit as A0 | `scripts/check_floorplan.tcl` |
-| scan | every chain shifts | slice 6 chains, unit 5, top T9 45 chains through the partitions (17,131 flops) | not run | `scripts/scan_shift.py` on the final databases |
+| scan | every chain shifts | slice 6 chains, unit 5, top T9 45 chains through the partitions (17,131 flops) | unit 5 chains, top 45 chains | `scripts/scan_shift.py` on the final databases, `make a1-scan` |
 | reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
 | metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +627.8 ps | runs/a1_eco.rst |
@@ -138,12 +145,12 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make place LEVEL=...` | floorplan, power grid, placement, spares, scan chains and port buffers |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final LEVEL=...` | clock tree, routing, timing ECO on extracted parasitics ending with a round of threshold swaps, fill and GDS |
 | `make views LEVEL=...` | a routed partition's LEF and Liberty, one corner a session, for the top |
-| `make signoff` | every level from its sources to GDS, `signoff run` of each, the project's checks, a verdict table |
+| `make signoff` | every level from its sources to GDS, `signoff run` of each, the project's checks (A1's too), a verdict table; `SIGNOFF_FLAGS=--release` for the release, which then runs without `--record` |
 | `make check-floorplan LEVEL=...`, `make check-scan LEVEL=...` | floorplan, spare and scan targets; scan shift through every chain |
 | `make check-reset`, `make check-slvt`, `make check-compare` | four-state reset check, SLVT share, the A1 reserve of the compare endpoint |
-| `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew |
+| `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew; `make a1-flat-timing`, `make a1-clock-skew` on the A1 sign-off runs |
 | `make a1` | A1 of the unit and the top from their routed A0 databases: RTL patch on a copy, ECO, GDS |
-| `make a1-clamp-align`, `make a1-spares`, `make a1-xor` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1 |
+| `make a1-clamp-align`, `make a1-spares`, `make a1-xor`, `make a1-scan` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1, scan shift of the A1 databases |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of A0 and A1, top and partitions, under build/handoff |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
 | `make ir-margin` | the top's static drop with the bump array shifted by BUMP_SHIFT (40 um) |
@@ -154,25 +161,31 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
 size with the two changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, A0 sign-off at every level (SIGNOFF PASS for the slice, the unit and the top T9), flat timing
-across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew and the crossing hold
-between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and the project checks named in
-the table. For A1: the unit's metal-only change (five spare cells, no cell added or moved, XOR below M1 empty,
-SIGNOFF PASS), the top's metal-only change on T9 (11 spare cells, no cell added or moved, routed with no
-marker, XOR below M1 empty), the A1 testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and
-`make handoff` (both revisions, built this pass).
+every level, A0 sign-off at every level on the development databases (SIGNOFF PASS for the slice, the unit and
+the top T9), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk
+skew and the crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and
+the project checks named in the table. For A1: the unit's metal-only change (five spare cells, no cell added or
+moved, XOR below M1 empty, SIGNOFF PASS), the top's metal-only change on T9 (17 spare cells, no cell added or
+moved, routed with no marker, XOR below M1 empty, SIGNOFF PASS), A1's flat timing, clock skew and scan shift,
+the A1 testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and `make
+handoff` (both revisions, built in the pass before this one, A1 without the hold buffers).
 
 Open (signoff/pending is empty):
 
-- release 1.0: a run of `make signoff` from a clean checkout of the release commit, and `signoff run
-  --release` at every level on it. This pass built its stages one after another and reused those whose inputs
-  had not changed; the build folders match the committed scripts (runs/top_t8.rst and runs/top_t9.rst name
-  the checksums refreshed by hand for edits that leave a stage's result unchanged), but a clean build may
-  differ in the tree stage's mirroring choices.
-- A1 across the levels: flat timing, the clock-skew check and the scan shift were not run on the A1 top.
+- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, to its verdict
+  table. The clean build of 2f7cfee repeated the unit and its A1 (both pass `signoff run --release`) but not
+  the slice (setup -4.0 ps, SIGNOFF FAIL) or the top (-64.2 ps at its global-route gate). The whole target
+  takes about seven hours on this machine, longer than one working session here, so a release run has to be
+  resumed from the stages that its first session finished (runs/release_1_0.rst).
+- The flow at 3872ee8 (no mirroring, 5 ps margin in the swap round) has not yet built a level to sign-off. The
+  verdicts above are of databases that the earlier flow built, which the current flow does not rebuild.
+- The top's output FIFO gate enables from `m_axis_warp_tready`: the port's 380 ps budget, a path across the
+  spine to 44 gate clones and clones clocked 162 ps before the mean leave a margin that moved from +4.9 ps (T8)
+  to -64.2 ps (clean build) at global routing with placement alone. No change was made for it yet.
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
   apply them), so the top alone reads paths into a partition better than flat timing does: 63.6 ps on the
   stall path into a slice in T8. Flat timing is the check across the levels, and the integration notes say so
   (doc/integration.rst, section Hand-off files).
 - The incremental ECO route at the top stops with DRT-1231 for a reason not traced; the top's ECO and A1
   change route the whole top again from its guides instead (runs/top_t9.rst).
+- `make handoff` was not run in a clean clone.
