@@ -170,7 +170,7 @@ moved, routed with no marker, XOR below M1 empty, SIGNOFF PASS), A1's flat timin
 the A1 testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and `make
 handoff` (both revisions, built in the pass before this one, A1 without the hold buffers).
 
-Open (signoff/pending is empty):
+Open (signoff/pending lists the clean build under `make-signoff`, a key of the project's own):
 
 - Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, to its verdict
   table. The clean build of 2f7cfee repeated the unit and its A1 (both pass `signoff run --release`) but not
