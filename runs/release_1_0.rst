@@ -98,7 +98,61 @@ slice 20632bd, the unit efcea83, the top T9 642c376 and A1 on them): every level
 Second clean build, commit 3872ee8
 ----------------------------------
 
-Started 03:58 UTC in a new clone, with the same target.
+Started 03:58 UTC in a new clone, with the same target (``--release`` without ``--record``). It was stopped at
+05:27 UTC once the top had passed its global-route gate, to free the cores for the experiments below; its
+folder keeps every stage up to the top's global route.
+
+==========================  ===================  ============================================================
+level                       built (UTC)          result
+==========================  ===================  ============================================================
+fwu_consistency             03:58 to 04:43       ``--release``: SIGNOFF PASS (28 passed), setup +35.5 ps, hold
+                                                 +5.6 ps, every record figure within 2%
+fwu_consistency (A1)        to 04:55             ``--release``: SIGNOFF PASS (30 passed), setup +39.0 ps, hold
+                                                 +6.1 ps
+fwu_warp_slice              03:58 to 05:00       ``--release``: SIGNOFF FAIL on slack alone (27 passed), setup
+                                                 -5.9 ps at SS on 5 endpoints, all from ``s14_valid``
+fwu_top                     05:00 to 05:26       after the tree -37.5 ps, at global routing -28.9 ps (the top's
+                                                 gate is -40 ps), 29 output gate clones under zero; stopped in
+                                                 detailed routing
+==========================  ===================  ============================================================
+
+The flow is deterministic now only as far as these runs show: two placements of the slice with
+``optimize_mirroring`` on one thread still mirrored 5,323 and 5,322 cells, so running it single-threaded would
+not have served, and no stage was run twice in the new flow.
+
+Without mirroring the slice's routes read worse. Its setup through the stages, against the development build:
+
+====================================  ==============  ==============
+slice, func setup at SS (ps)          development     3872ee8
+====================================  ==============  ==============
+after the tree                        +8.4            +10.3
+global routing                        +5.1            +5.0
+routed and extracted                  -15.9           -30.1
+after the ECO (threshold, pin swaps)  -10.5           -24.1
+after the swap round                  +0.3 (41)       -5.9 (125)
+====================================  ==============  ==============
+
+The swap round ran out of threshold swaps and asked for size-ups that it does not allow. Every failing path
+starts at ``s14_valid``, whose QN reaches the four lanes through a buffer tree with two long wires, 76.5 ps and
+117.7 ps at SS, one of its buffers driving 37 loads::
+
+    s14_valid/QN (SDFHx1_ASAP7_75t_R)       89.9   325.8
+    place6435/Y (BUFx6f_ASAP7_75t_SL)       76.5   435.7
+    place6431/Y (BUFx10_ASAP7_75t_SL)       26.9   462.6
+    place6427/Y (BUFx12f_ASAP7_75t_SL)     117.7   580.3
+    ...
+    lane[2].u_lane.high[13]/D             1130.9   slack -5.9
+
+The slice's closure so far has been a margin of a few picoseconds over this broadcast, which the earlier
+mirrored placements happened to give. At the top, the output gate enables from ``m_axis_warp_tready`` are again
+the worst paths, 28.9 ps short at global routing.
+
+Experiments for the next build
+------------------------------
+
+Two experiments run on branches beside main: a copy of the S14 valid register for each lane of the slice, and
+the output FIFO's gates enabled without ``tready`` with the hold done by a mux on the registers' inputs. Their
+results decide the next RTL changes; neither is on main.
 
 Not run
 -------

@@ -30,8 +30,10 @@ rebuilt the unit and its A1 bit for bit, and both pass `signoff run --release`, 
 placer's `optimize_mirroring` does not repeat from one input, the slice came out 4.0 ps short of setup, and the
 top built on it stopped at its global-route gate at -64.2 ps, on the output FIFO's gate enables from
 `m_axis_warp_tready` (runs/release_1_0.rst). The flow now leaves mirroring out and its last swap round keeps
-5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives; a second clean
-build of commit 3872ee8 was started, and the release waits on it. The top's sign-off run once needed about 67
+5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives. A second clean
+build, of commit 3872ee8, gave the unit and its A1 SIGNOFF PASS in release mode again, but the slice missed
+setup by 5.9 ps on the broadcast of `s14_valid` to its four lanes, and the top stood at -28.9 ps at global
+routing on the same gate enables; that build was stopped in the top's detailed routing. The top's sign-off run once needed about 67
 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows; on a 48 GB machine give
 it swap (a 32 GB swap file served here).
 
@@ -173,15 +175,16 @@ handoff` (both revisions, built in the pass before this one, A1 without the hold
 Open (signoff/pending lists the clean build under `make-signoff`, a key of the project's own):
 
 - Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, to its verdict
-  table. The clean build of 2f7cfee repeated the unit and its A1 (both pass `signoff run --release`) but not
-  the slice (setup -4.0 ps, SIGNOFF FAIL) or the top (-64.2 ps at its global-route gate). The whole target
-  takes about seven hours on this machine, longer than one working session here, so a release run has to be
-  resumed from the stages that its first session finished (runs/release_1_0.rst).
-- The flow at 3872ee8 (no mirroring, 5 ps margin in the swap round) has not yet built a level to sign-off. The
-  verdicts above are of databases that the earlier flow built, which the current flow does not rebuild.
+  table. The whole target takes about seven hours on this machine, longer than one working session here, so
+  a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
+- The warp slice misses setup in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing
+  path from `s14_valid`, whose broadcast to the four lanes has two long wires (76.5 and 117.7 ps). The
+  verdicts above are of databases that the earlier flow built and the current flow does not rebuild; the
+  unit passes in both.
 - The top's output FIFO gate enables from `m_axis_warp_tready`: the port's 380 ps budget, a path across the
-  spine to 44 gate clones and clones clocked 162 ps before the mean leave a margin that moved from +4.9 ps (T8)
-  to -64.2 ps (clean build) at global routing with placement alone. No change was made for it yet.
+  spine to 44 gate clones and clones clocked up to 162 ps before the mean leave a margin that moved from +4.9 ps
+  (T8) to -64.2 ps (clean build of 2f7cfee) and -28.9 ps (3872ee8) at global routing with placement alone.
+  No change is on main for it yet.
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
   apply them), so the top alone reads paths into a partition better than flat timing does: 63.6 ps on the
   stall path into a slice in T8. Flat timing is the check across the levels, and the integration notes say so
