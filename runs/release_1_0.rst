@@ -116,9 +116,10 @@ fwu_top                     05:00 to 05:26       after the tree -37.5 ps, at glo
                                                  detailed routing
 ==========================  ===================  ============================================================
 
-The flow is deterministic now only as far as these runs show: two placements of the slice with
-``optimize_mirroring`` on one thread still mirrored 5,323 and 5,322 cells, so running it single-threaded would
-not have served, and no stage was run twice in the new flow.
+Two placements of the slice with ``optimize_mirroring`` on one thread still mirrored 5,323 and 5,322 cells, so
+running it single-threaded would not have served. The new placement stage, run once more in a scratch folder
+from this build's floorplan database at four threads, wrote the same DEF line for line. No later stage was run
+twice.
 
 Without mirroring the slice's routes read worse. Its setup through the stages, against the development build:
 
