@@ -108,6 +108,15 @@ fwu_top          clock tree (T8)          +7.9      0         +0.5              
 fwu_top          global route (T8)        +4.9      0         +6.0          0                 4,678.2
 fwu_top          ECO, routed (T8)         -9.2                -1.2                    0       4,678.2
 fwu_top          ECO, routed again (T9)   +4.7      0         +4.7                    0       4,681.5
+fwu_consistency  clock tree (clean)       +14.1     0         +6.0                            3,375.9
+fwu_consistency  global route (clean)     +20.0     0         +6.1          0                 3,378.2
+fwu_consistency  threshold swaps (clean)  +35.3     0         +5.8                    0       3,381.2
+fwu_warp_slice   clock tree (clean)       +10.3     0         +5.6                            2,865.6
+fwu_warp_slice   global route (clean)     +5.0      0         +3.5          0                 2,870.2
+fwu_warp_slice   ECO, routed (clean)      -24.1     -271.8    +6.0                    0       2,870.8
+fwu_warp_slice   threshold swaps (clean)  -5.9      -14.8     +6.0                    0       2,870.8
+fwu_top          clock tree (clean)       -37.5     -353.0    +5.0                            4,389.7
+fwu_top          global route (clean)     -28.9     -637.4    +6.0          0                 4,640.0
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -149,3 +158,8 @@ T9 is T8's placement with the top's timing ECO round (40 hold cells, four cells 
 and one pin swap), routed again from its guides with every wire destroyed, and the swap round's one swap on
 the stall path (top_t9.rst). Its row is the stage's extracted routes read for each corner; the sign-off figures
 of its final database are in runs/signoff.csv.
+
+Rows marked (clean) are the clean build of commit 3872ee8, the flow without ``optimize_mirroring`` and with a
+5 ps margin in the swap round, made by ``make signoff SIGNOFF_FLAGS=--release`` in a clone of its own
+(release_1_0.rst). Its top was stopped in detailed routing. The slice's and the unit's sign-off figures of that
+build are in the record, not in runs/signoff.csv, since a release run does not record.
