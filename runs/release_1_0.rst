@@ -151,9 +151,17 @@ the worst paths, 28.9 ps short at global routing.
 Experiments for the next build
 ------------------------------
 
-Two experiments run on branches beside main: a copy of the S14 valid register for each lane of the slice, and
-the output FIFO's gates enabled without ``tready`` with the hold done by a mux on the registers' inputs. Their
-results decide the next RTL changes; neither is on main.
+Two RTL changes were tried on branches, each against this build's stages and neither merged:
+
+- A copy of the S14 valid register for each lane (slice_s14_duplication.rst): the S14 paths met, but the slice
+  still missed by 5.7 ps on the operand and holding registers' paths, and its extracted routes read 51.5 ps
+  worse than its global routes, against 35.1 ps before.
+- The output FIFO's gates enabled without ``tready``, with a hold mux on the registers' inputs
+  (output_fifo_hold_mux.rst): the top went from -28.9 to -16.8 ps at global routing, with 3,031 more cells, and
+  the worst paths moved to the head registers' inputs.
+
+Both move the miss rather than remove it. In the slice, what decides setup is the gap between global and
+detailed routing (29 to 52 ps at SS in every build so far) against a repair that aims 5 ps above zero.
 
 Not run
 -------

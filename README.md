@@ -185,6 +185,10 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
   spine to 44 gate clones and clones clocked up to 162 ps before the mean leave a margin that moved from +4.9 ps
   (T8) to -64.2 ps (clean build of 2f7cfee) and -28.9 ps (3872ee8) at global routing with placement alone.
   No change is on main for it yet.
+- Two RTL changes aimed at those paths were built on branches and not merged, since each moved the miss
+  elsewhere: a copy of the S14 valid register for each lane (the slice -5.7 ps, runs/slice_s14_duplication.rst)
+  and the output FIFO's gates enabled without tready (the top -16.8 ps at global routing,
+  runs/output_fifo_hold_mux.rst).
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
   apply them), so the top alone reads paths into a partition better than flat timing does: 63.6 ps on the
   stall path into a slice in T8. Flat timing is the check across the levels, and the integration notes say so
