@@ -160,8 +160,20 @@ Two RTL changes were tried on branches, each against this build's stages and nei
   (output_fifo_hold_mux.rst): the top went from -28.9 to -16.8 ps at global routing, with 3,031 more cells, and
   the worst paths moved to the head registers' inputs.
 
-Both move the miss rather than remove it. In the slice, what decides setup is the gap between global and
-detailed routing (29 to 52 ps at SS in every build so far) against a repair that aims 5 ps above zero.
+A third trial changed only the flow: this build's routed slice went through the ECO stage as the top does,
+with cells sized up and every wire routed again from the guides (eight threads, a scratch folder). The resizer
+read -3.0 ps on the old routes, the new routes (0 markers) read -28.8 ps, and the swap round chose 273 swaps
+for -20.4 ps, worse than the stage as it stands::
+
+    eco: routed database setup_wns_func_ps -30.1 hold_wns_ff_ps 4.6 hold_wns_ss_ps 17.4
+    eco: every wire destroyed, 22355 nets routed again from their guides
+    eco_swaps: extracted ECO database setup_wns_func_ps -28.8 hold_wns_ff_ps 5.2 hold_wns_ss_ps 15.7
+    eco_swaps: 273 threshold swaps chosen, setup_wns_func_ps -20.4 hold_wns_ff_ps 5.2 hold_wns_ss_ps 15.7
+
+All three move the miss rather than remove it. In the slice, what decides setup is the gap between the
+resizer's estimate and the detailed routes (25 to 52 ps at SS in every build so far) against a repair that
+aims 5 ps above zero. Closing it needs the estimate to see the detours (the slice's global-route layer
+adjustments are 0.3 on M2 and 0.2 on M3) or the critical nets kept off them.
 
 Not run
 -------
