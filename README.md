@@ -9,9 +9,9 @@ port.
 
 ![Routed top T9 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py as make layout-record runs it, this pass)](runs/fwu_top_gds.png)
 
-A0 is signed off at every level on this pass's databases: the consistency unit, the warp slice and the top T9
-each have SIGNOFF PASS (build/signoff-full; the unit at commit efcea83, the slice at 20632bd, the top T9 at
-642c376), and the project's own checks pass on them, flat timing across the levels among them. The unit's
+A0 has SIGNOFF PASS at every level on the development databases, built stage by stage by the flow before
+commit 8f89293: the consistency unit, the warp slice and the top T9 (build/signoff-full; the unit at commit
+efcea83, the slice at 20632bd, the top T9 at 642c376), and the project's own checks pass on them, flat timing across the levels among them. The unit's
 static drop was fixed in its power grid (runs/unit_supply_drop.rst), the slice's setup by hanging its S14
 broadcast's clock gates higher up the tree and a last round of threshold swaps (runs/slice_setup.rst), and the
 top's slack by its timing ECO round, whose route now starts again from the guides with every wire destroyed:
@@ -33,9 +33,9 @@ top built on it stopped at its global-route gate at -64.2 ps, on the output FIFO
 5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives. A second clean
 build, of commit 3872ee8, gave the unit and its A1 SIGNOFF PASS in release mode again, but the slice missed
 setup by 5.9 ps on the broadcast of `s14_valid` to its four lanes, and the top stood at -28.9 ps at global
-routing on the same gate enables; that build was stopped in the top's detailed routing. The top's sign-off run once needed about 67
-GB at its peak, most of it in the `signoff` process while it prepared the DRC windows; on a 48 GB machine give
-it swap (a 32 GB swap file served here).
+routing on the same gate enables; that build was stopped in the top's detailed routing. The top's sign-off
+run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows;
+on a 48 GB machine give it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
