@@ -203,10 +203,13 @@ proc along_spread {iterms} {
 # hangs them near its root, about 190 ps ahead of the registers, and m_axi_refill_rvalid, which enables them,
 # missed the gates by up to 68 ps at SS after the tree (the top with the flow queue at the west end). Each
 # gate is cloned so that one clocks at most 24 registers that stand together, and hangs near the leaves.
-proc clone_clock_gate {name group_size} {
+proc clone_clock_gate {name group_size {master ""}} {
   set gate [[block] findInst $name]
   if {$gate eq "NULL"} {
     error "no clock gate $name"
+  }
+  if {$master ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $master]
   }
   lassign [along_spread [input_loads [[$gate findITerm GCLK] getNet]]] loads
   set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
@@ -239,8 +242,14 @@ foreach gate {u_slice_data_gate u_unit_data_gate} {
 
 # The output FIFO's two entries of 525 registers each are cloned the same way. Whole, their gates saw the clock
 # 255 ps ahead of the mean, and the enables from m_axis_warp_tready missed by up to 50 ps at global routing.
+# Cloned, they still missed by up to 28.9 ps at global routing in the clean build of 3872ee8: a clone's clock
+# pin stood 166 ps ahead of its registers, 78 ps of it in the gate itself driving its first tree buffer, and the
+# gate's setup time was 73 ps at SS. The SLVT gate has 25 to 30 ps less setup time at SS for the same slews
+# (the platform's SS Liberty) and a shorter clock-to-output delay, which the tree built below then balances,
+# so that the clone's clock pin comes later. ASAP7's flavours share the footprint. The resizer leaves clock
+# gates alone (set_dont_use ICG*), so the flavour stays to sign-off. These are 2 x 22 cells of the SLVT share.
 foreach gate {u_head_gate u_tail_gate} {
-  clone_clock_gate u_output.$gate.u_icg 24
+  clone_clock_gate u_output.$gate.u_icg 24 ICGx1_ASAP7_75t_SL
 }
 
 # Stall register
