@@ -41,6 +41,7 @@ build/fwu_top/4_cts.inputs build/fwu_top/5_1_grt.inputs build/fwu_top/5_route.in
 
 # Global routing, which stops the flow unless detailed routing can start
 build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $$(call stage_script,$$*,global_route) \
+	$$(wildcard flow/$$*/route_reserve.tcl) \
 	flow/lib/global_route.tcl FORCE
 	$(input_list)
 
@@ -64,6 +65,7 @@ build/%/5_route.odb: build/%/5_route.inputs
 
 # Timing ECO on extracted parasitics, which come from a session of their own
 build/%/5_2_eco.inputs: build/%/5_route.odb constraints/%_func.sdc $(LAYOUT_LIB) flow/lib/extract.tcl flow/lib/eco.tcl \
+		$$(wildcard flow/$$*/route_reserve.tcl) \
 		flow/lib/eco_swaps.tcl flow/lib/eco_timing.tcl FORCE
 	$(input_list)
 

@@ -50,6 +50,7 @@ module fwu_warp_slice #(
   logic [1:0]                 s13_rotate;
   logic [51:0]                s13_weight;
   logic                       s14_valid;
+  logic [LANES-1:0]           s14_lane_valid;
   logic [51:0]                s14_weight;
 
   logic [3:0]                 bank_ce;
@@ -62,7 +63,6 @@ module fwu_warp_slice #(
 
   logic [PASSES-1:0]          pass_valid;
   logic [PASSES-1:1]          later_valid;
-  logic                       first_pass;
   logic [3:0][HOLD_BITS-1:0]  hold_data;
   logic [LANES-1:0][31:0]     select_pixel;
   logic [LANES-1:0][31:0]     lane_pixel;
@@ -104,7 +104,6 @@ module fwu_warp_slice #(
   );
 
   assign pass_valid = {later_valid, s14_valid};
-  assign first_pass = pass_valid[0];
   assign exit_valid = lane_valid[STAGES-2];
   assign exit_last = lane_last[STAGES-2];
 
@@ -112,20 +111,39 @@ module fwu_warp_slice #(
     if (!reset_n) begin
       s12_valid <= 1'b0;
       s13_valid <= 1'b0;
-      s14_valid <= 1'b0;
       later_valid <= '0;
       lane_valid <= '0;
       lane_last <= '0;
     end else begin
       s12_valid <= sample_valid;
       s13_valid <= s12_valid;
-      s14_valid <= s13_valid;
       later_valid <= pass_valid[PASSES-2:0];
       lane_valid[0] <= |pass_valid;
       lane_last[0] <= pass_valid[PASSES-1];
       for (int j = 1; j < STAGES - 1; j++) begin
         lane_valid[j] <= lane_valid[j-1];
         lane_last[j] <= lane_last[j-1];
+      end
+    end
+  end
+
+  // S14 valid and its lane copies
+  // Each lane selects its operands on a copy of its own, because one register feeding all four lanes
+  // missed setup at SS through its long buffer tree. Keep stops synthesis from merging the copies.
+  (* keep *) always_ff @(posedge valid_clk) begin
+    if (!reset_n) begin
+      s14_valid <= 1'b0;
+    end else begin
+      s14_valid <= s13_valid;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : s14_copy
+    (* keep *) always_ff @(posedge valid_clk) begin
+      if (!reset_n) begin
+        s14_lane_valid[l] <= 1'b0;
+      end else begin
+        s14_lane_valid[l] <= s13_valid;
       end
     end
   end
@@ -242,14 +260,18 @@ module fwu_warp_slice #(
                     read_data[0][127 -: HOLD_BITS]};
     end
   end else begin : hold_shift
-    // Each later pass takes the lowest channels and shifts the rest down
+    // Each later pass takes the lowest channels and shifts the rest down. A byte loads on the S14
+    // valid copy of the lane that takes it.
+    logic [HOLD_BITS-1:0] hold_first;
+
+    for (genvar k = 0; k < HOLD_BITS / 8; k++) begin : hold_byte
+      assign hold_first[8*k +: 8] = {8{s14_lane_valid[k % LANES]}};
+    end
+
     for (genvar n = 0; n < 4; n++) begin : neighbor
       always_ff @(posedge hold_clk) begin
-        if (first_pass) begin
-          hold_data[n] <= read_data[n][127 -: HOLD_BITS];
-        end else begin
-          hold_data[n] <= hold_data[n] >> PASS_BITS;
-        end
+        hold_data[n] <= (hold_first & read_data[n][127 -: HOLD_BITS])
+                      | (~hold_first & (hold_data[n] >> PASS_BITS));
       end
     end
   end
@@ -257,7 +279,8 @@ module fwu_warp_slice #(
   // Lane operands
   for (genvar l = 0; l < LANES; l++) begin : operand
     for (genvar n = 0; n < 4; n++) begin : neighbor
-      assign select_pixel[l][8*n +: 8] = first_pass ? read_data[n][8*l +: 8] : hold_data[n][8*l +: 8];
+      assign select_pixel[l][8*n +: 8] = s14_lane_valid[l] ? read_data[n][8*l +: 8]
+                                                           : hold_data[n][8*l +: 8];
     end
   end
 

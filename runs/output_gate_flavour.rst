@@ -60,3 +60,20 @@ At global routing the worst gate enable is ``u_output.u_head_gate.u_icg_clone_15
 sees the clock at 293.9 ps (22.7 ps later than the baseline's worst clone) and its setup time is 37.5 ps. The
 final database's worst func paths are ``u_tile_cache.u_slot_lru.newer_q[51]`` (+7.3 ps) and the gate enables of
 ``u_refill_split2`` and ``u_frontend`` (+8.8 and +9.3 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/fwu_top.toml -j 4 --record --out build/signoff-full/fwu_top`` in the same scratch
+checkout, with the clean build's sign-off runs of the partitions beside it, ended::
+
+    SIGNOFF FAIL fwu_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail fwu_warp_slice: .../build/signoff-full/fwu_warp_slice/report.json says FAIL
+
+Every check of the top's own passed, among them slack (setup +6.2 ps, hold +4.0 ps), electrical, clocks, drc
+(3,240 s), lvs, ir, power (210.1 mW), bench, gatesim and mutants. ``levels`` fails because the clean build's
+slice run, which the top reads, had failed on setup. ``lock`` could not run in a checkout without the locked
+limits beside it. The run recorded the top's figures, which are now in runs/signoff.csv: wire length
+476,845 um (477,967 um for T9), cell area 4,662.7 um2, setup 6.2 ps and hold 4.0 ps. The flat timing, clock
+skew and scan checks of the project were not run on this top, and the top was not built on the slice of
+slice_broadcast_skew.rst.

@@ -117,6 +117,14 @@ fwu_warp_slice   ECO, routed (clean)      -24.1     -271.8    +6.0              
 fwu_warp_slice   threshold swaps (clean)  -5.9      -14.8     +6.0                    0       2,870.8
 fwu_top          clock tree (clean)       -37.5     -353.0    +5.0                            4,389.7
 fwu_top          global route (clean)     -28.9     -637.4    +6.0          0                 4,640.0
+fwu_top          clock tree (SLVT gates)  +6.0      0         +5.9                            4,399.0
+fwu_top          global route (SLVT g.)   +1.5      0         +6.1          0                 4,657.9
+fwu_top          ECO, routed (SLVT g.)    +2.9      0         +4.0                    0       4,662.7
+fwu_top          threshold swaps (SLVT)   +6.2      0         +4.0                    0       4,662.7
+fwu_warp_slice   clock tree (copies)      +7.3      0         +6.1                            2,816.9
+fwu_warp_slice   global route (copies)    +5.1      0         +3.5          0                 2,827.6
+fwu_warp_slice   ECO, routed (copies)     -14.9     -93.3     +6.4                    158     2,829.3
+fwu_warp_slice   threshold swaps (copies) +4.2      0         +6.4                    158     2,829.3
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -163,3 +171,9 @@ Rows marked (clean) are the clean build of commit 3872ee8, the flow without ``op
 5 ps margin in the swap round, made by ``make signoff SIGNOFF_FLAGS=--release`` in a clone of its own
 (release_1_0.rst). Its top was stopped in detailed routing. The slice's and the unit's sign-off figures of that
 build are in the record, not in runs/signoff.csv, since a release run does not record.
+
+Rows marked (SLVT gates) are the clean build's top from its placement on, with the output FIFO's clock gates in
+the SLVT flavour, on the clean build's partitions (output_gate_flavour.rst). Its sign-off figures are in
+runs/signoff.csv. Rows marked (copies) are the slice with the lane copies of S14 valid, the measured leads of
+its S14 and holding gates, and buffer removal in its global route's repair rounds; its ECO round's
+incremental route stopped at 158 markers at the top of the column (slice_broadcast_skew.rst).

@@ -35,19 +35,19 @@ fwu_top,bench_cycles,19351
 fwu_top,bench_hit_cycles_per_pixel,4
 fwu_top,bench_hit_latency_cycles,23
 fwu_top,bench_refill_cycles,195
-fwu_top,cell_area_um2,4681.49
+fwu_top,cell_area_um2,4662.74
 fwu_top,core_area_um2,77023.7
 fwu_top,die_area_um2,77640.5
 fwu_top,die_aspect_ratio,1.58779
 fwu_top,excepted_endpoints,0
 fwu_top,exceptions,2
-fwu_top,hold_slack_ns,0.004655
+fwu_top,hold_slack_ns,0.004016
 fwu_top,period_ns,0.943
-fwu_top,power_mw,210.121
-fwu_top,setup_slack_ns,0.004735
+fwu_top,power_mw,210.117
+fwu_top,setup_slack_ns,0.006214
 fwu_top,synth_cells,19704
 fwu_top,timed_endpoints,30044
-fwu_top,wire_length_um,477967
+fwu_top,wire_length_um,476845
 fwu_top-a1,bench_cycles,19351
 fwu_top-a1,bench_hit_cycles_per_pixel,4
 fwu_top-a1,bench_hit_latency_cycles,23

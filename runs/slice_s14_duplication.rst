@@ -1,8 +1,9 @@
 Lane copies of S14 valid
 ========================
 
-The change below stands on the branch ``slice-s14`` (commit 014595d) and is not on main: the S14 paths meet,
-but the slice misses by the same 5.7 ps on other paths.
+The change below was built first on the branch ``slice-s14`` (commit 014595d): the S14 paths met, but the slice
+missed by the same 5.7 ps on other paths. It is now on main together with measured clock leads for the gates
+of those other paths (slice_broadcast_skew.rst).
 
 Cause
 -----

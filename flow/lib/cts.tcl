@@ -65,6 +65,18 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# A level may also list gates whose registers must see the clock a given time ahead of another gate's
+# registers at SS (useful_lead in flow/LEVEL/useful_skew.tcl), since the tree builder's balancing buffers
+# above a gate differ from build to build.
+if {[info exists useful_lead]} {
+  foreach {gate reference lead} $useful_lead {
+    hang_to_lead $gate $reference $lead ss
+  }
+  repair_clock_nets
+  read_constraints
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # Repair

@@ -26,19 +26,18 @@ set before [worst_slacks]
 puts "eco: routed database $before"
 
 # Level settings
-# The incremental route gets the layer reserve of the level's own global route. The top's is 0.20, because
-# 0.25 overflowed there. A partition's hold is repaired to the 6 ps of the tree and global-route stages, which
-# it keeps because its hold reads 4 to 6 ps worse in flat timing.
-switch $level {
-  fwu_warp_slice {
-    set route_adjustments {M2-M6 0.0 M2 0.3 M3 0.2}
-  }
-  fwu_top {
-    set route_adjustments {M2-M7 0.20}
-  }
-  default {
-    set route_adjustments {M2-M6 0.25}
-  }
+# The incremental route gets the reserves of the level's own global route: those of its route_reserve.tcl
+# where it has one, layer by layer and region by region, else 0.20 at the top, where 0.25 overflowed, and the
+# platform's 0.25 elsewhere. A partition's hold is repaired to the 6 ps of the tree and global-route stages,
+# which it keeps because its hold reads 4 to 6 ps worse in flat timing.
+set reserve_script [file join $root flow $level route_reserve.tcl]
+if {[file exists $reserve_script]} {
+  source $reserve_script
+  set route_adjustments [list M2-$top_layer $route_adjustment {*}$route_layer_adjustments]
+} elseif {$level eq "fwu_top"} {
+  set route_adjustments {M2-M7 0.20}
+} else {
+  set route_adjustments {M2-M6 0.25}
 }
 set hold_margin 6
 # The top's incremental detailed route stopped with DRT-1231 (a pin without an access point) in its third pass
@@ -95,6 +94,11 @@ set pins_before [net_pins]
 # every stage.
 dict for {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
+}
+if {[info exists route_region_adjustments]} {
+  foreach {layer region adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
 }
 global_route -start_incremental
 set_false_path -setup -from [get_ports scan_en]

@@ -41,10 +41,12 @@ repair_hold 6
 
 # Hold cells at the ports can end up driving the long wire to their register, at over 300 ps of slew, and
 # the incremental route can detour such wires through the crowded rows under the pins. Slew and setup are
-# therefore repaired on the new routes up to three times, keeping every buffer.
+# therefore repaired on the new routes up to three times, keeping every buffer unless the level lets these
+# rounds remove them (route_remove_buffers).
+set keep_buffers [expr {[info exists route_remove_buffers] && $route_remove_buffers ? {} : {-skip_buffer_removal}}]
 for {set round 0} {$round < 3} {incr round} {
   repair_design
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$keep_buffers
   global_route -start_incremental
   detailed_placement
   tee -variable route_log -quiet {global_route -end_incremental -congestion_report_file $congestion -verbose}

@@ -33,7 +33,17 @@ top built on it stopped at its global-route gate at -64.2 ps, on the output FIFO
 5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives. A second clean
 build, of commit 3872ee8, gave the unit and its A1 SIGNOFF PASS in release mode again, but the slice missed
 setup by 5.9 ps on the broadcast of `s14_valid` to its four lanes, and the top stood at -28.9 ps at global
-routing on the same gate enables; that build was stopped in the top's detailed routing. The top's sign-off
+routing on the same gate enables; that build was stopped in the top's detailed routing.
+
+Since then the top's tree stage puts the output FIFO's clock gates in the SLVT flavour before it clones them
+(runs/output_gate_flavour.rst). Built on from that clean build's placement and partitions, the top reads +1.5 ps
+at global routing and +6.2 ps setup, +4.0 ps hold at FF in its final database, and its sign-off run passes 27
+checks and fails only `levels`, since the slice's run that it reads had failed. The slice now has a copy of S14
+valid for each lane, gates whose clock lead over the lanes is measured after the tree instead of counted, and
+global-route repair rounds that may remove buffers (runs/slice_broadcast_skew.rst). Built so, it reads +4.2 ps
+setup after its swap round, but its ECO round's incremental route stopped at 158 markers at the top of its
+column, where the round's hold repair had put 24 buffers; that round now gets the slice's region reserve there
+too. The top has not yet been built on this slice. The top's sign-off
 run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows;
 on a 48 GB machine give it swap (a 32 GB swap file served here).
 
@@ -82,7 +92,7 @@ which the throughput goal now allows.
 The RTL was frozen at commit c9911e3 (rtl/ unchanged from 0b24194 to that commit). The A1 unit change needs one
 spare flop, not two (runs/a1_eco.rst).
 
-Two RTL changes came after the freeze. The first one's reason is the slice's route. The warp slice's refill data port is
+Three RTL changes came after the freeze. The first one's reason is the slice's route. The warp slice's refill data port is
 128 bits wide instead of 256, because the slice's detailed route cannot finish where the wires of its 497 north
 pins enter the logic column (run record First full pass: the top routed, the slice's route capped, section
 Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
@@ -100,7 +110,14 @@ or tested at the ports (Chivilcoy-FWU specification, section Refill queue). The 
 before this change, and T7 and T8, whose sign-off run is in the table above, from the netlist after it
 (runs/refill_queue_reserve.rst).
 
-Both changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
+The third one is in the warp slice: each lane selects its first-pass operands, and the holding register's bytes
+for that lane, on a copy of the S14 valid register of its own (``s14_lane_valid``), while ``s14_valid`` keeps the
+pass valid bits and the clock-gate enables. The one register fed all four lanes through a buffer tree over the
+whole column, and every setup miss of the slice in the clean build of 3872ee8 started there
+(runs/slice_s14_duplication.rst, runs/slice_broadcast_skew.rst). Port behaviour is unchanged: the bench, the
+equivalence proof and the RTL comparison of sign-off passed on it.
+
+The first two changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
 DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
 move above (runs/refill_review.rst). The testbench runs that these findings call for are in the bench's misses,
 backpressure and refill_queue runs (runs/mutants.rst). The cache controller keeps ``demand_miss_waiting`` and
@@ -177,18 +194,17 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
 - Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, to its verdict
   table. The whole target takes about seven hours on this machine, longer than one working session here, so
   a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
-- The warp slice misses setup in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing
-  path from `s14_valid`, whose broadcast to the four lanes has two long wires (76.5 and 117.7 ps). The
-  verdicts above are of databases that the earlier flow built and the current flow does not rebuild; the
-  unit passes in both.
-- The top's output FIFO gate enables from `m_axis_warp_tready`: the port's 380 ps budget, a path across the
-  spine to 44 gate clones and clones clocked up to 162 ps before the mean leave a margin that moved from +4.9 ps
-  (T8) to -64.2 ps (clean build of 2f7cfee) and -28.9 ps (3872ee8) at global routing with placement alone.
-  No change is on main for it yet.
-- Two RTL changes aimed at those paths were built on branches and not merged, since each moved the miss
-  elsewhere: a copy of the S14 valid register for each lane (the slice -5.7 ps, runs/slice_s14_duplication.rst)
-  and the output FIFO's gates enabled without tready (the top -16.8 ps at global routing,
-  runs/output_fifo_hold_mux.rst).
+- The warp slice in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing path from
+  `s14_valid`. With the lane copies of S14 valid, measured leads and buffer removal at global routing it reads
+  +4.2 ps after its swap round, with 158 router markers left by its ECO round's incremental route; the ECO
+  round's region reserve at the top of the column is the fix on main, and its result is in
+  runs/slice_broadcast_skew.rst. Wire values fitted to the slice's extracted routes did not narrow the gap of
+  35 to 45 ps between its global and its detailed routes, and were not kept (same record). The verdicts above
+  are of databases that the earlier flow built and the current flow does not rebuild; the unit passes in both.
+- The top in the current flow has no sign-off run on the current slice. On the clean build's partitions, with
+  the SLVT output FIFO gates, every check of its own passes (runs/output_gate_flavour.rst).
+- The output FIFO's gates enabled without tready (branch output-mux, runs/output_fifo_hold_mux.rst) stays a
+  trial; the SLVT gates took its place.
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
   apply them), so the top alone reads paths into a partition better than flat timing does: 63.6 ps on the
   stall path into a slice in T8. Flat timing is the check across the levels, and the integration notes say so
