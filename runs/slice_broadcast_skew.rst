@@ -155,5 +155,19 @@ The ECO round's hold repair, however, found 23 scan-in pins under its 6 ps margi
 incremental detailed route stopped at 158 markers after 64 passes (103 metal spacing, 30 shorts), most of them
 between y 150 and 165 um. The global route of the ECO round had the slice's layer reserve but not the
 reserve on M2 to M4 at the top of the column that the slice's own global route has for that place. The ECO
-round now gives its incremental global route the level's region reserves as well.
+round now gives its incremental global route the level's reserves from ``flow/<level>/route_reserve.tcl``,
+regions included, which the slice's global route sources too.
+
+The ECO round was run again with that reserve (same routed database, same 24 hold buffers). Its first route
+stopped with DRT-1231 on ``hold_data[27]/D`` after two passes (959 and 149 markers), as the first attempt's had;
+the round then freed that pin's net and routed again, and the second route went from 1,101 markers to 144 in
+six passes and stayed at 144 for the 60 passes after, when the run was stopped. The reserve did not help. The
+stage is left open: the hold buffers on the scan-in nets at the top of the column have no room there. Not
+tried: a hold repair of those nets at the global-route stage, where the route can still go round them, or a
+smaller ECO hold margin for scan-in pins, which would need flat timing to show that their hold does not read
+worse across the levels.
+
+On main after this change, ``signoff run signoff/fwu_top.toml --only lock,design,bench,coverage -j 2`` passed
+lock, design, bench (16 of 16) and coverage. The slice of this build has no sign-off run, and the top was not
+built on it.
 

@@ -42,8 +42,8 @@ checks and fails only `levels`, since the slice's run that it reads had failed. 
 valid for each lane, gates whose clock lead over the lanes is measured after the tree instead of counted, and
 global-route repair rounds that may remove buffers (runs/slice_broadcast_skew.rst). Built so, it reads +4.2 ps
 setup after its swap round, but its ECO round's incremental route stopped at 158 markers at the top of its
-column, where the round's hold repair had put 24 buffers; that round now gets the slice's region reserve there
-too. The top has not yet been built on this slice. The top's sign-off
+column, where the round's hold repair had put 24 buffers on scan-in nets, and 144 with the slice's region
+reserve there. The top has not yet been built on this slice. The top's sign-off
 run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows;
 on a 48 GB machine give it swap (a 32 GB swap file served here).
 
@@ -196,9 +196,9 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
   a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
 - The warp slice in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing path from
   `s14_valid`. With the lane copies of S14 valid, measured leads and buffer removal at global routing it reads
-  +4.2 ps after its swap round, with 158 router markers left by its ECO round's incremental route; the ECO
-  round's region reserve at the top of the column is the fix on main, and its result is in
-  runs/slice_broadcast_skew.rst. Wire values fitted to the slice's extracted routes did not narrow the gap of
+  +4.2 ps after its swap round, but its ECO round's incremental route stops at 158 markers at the top of the
+  column (144 with the slice's region reserve there), where the round's hold repair puts 24 buffers on scan-in
+  nets (runs/slice_broadcast_skew.rst). Wire values fitted to the slice's extracted routes did not narrow the gap of
   35 to 45 ps between its global and its detailed routes, and were not kept (same record). The verdicts above
   are of databases that the earlier flow built and the current flow does not rebuild; the unit passes in both.
 - The top in the current flow has no sign-off run on the current slice. On the clean build's partitions, with
