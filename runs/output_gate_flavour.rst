@@ -77,3 +77,24 @@ limits beside it. The run recorded the top's figures, which are now in runs/sign
 476,845 um (477,967 um for T9), cell area 4,662.7 um2, setup 6.2 ps and hold 4.0 ps. The flat timing, clock
 skew and scan checks of the project were not run on this top, and the top was not built on the slice of
 slice_broadcast_skew.rst.
+
+A1 on this top
+--------------
+
+``make a1`` in the same scratch checkout built the A1 unit and then the A1 top from this top's final database
+(eco/a1_top.tcl). Its log::
+
+    a1: figure                       before      after
+    a1: sticky_crossing_hold_ff_ps       none      196.9
+    a1: hold_wns_ff_ps                  4.0        4.3
+    a1: setup_wns_func_ss_ps           -0.9      -53.0
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+with 17 spare cells taken. ``make a1-spares`` and ``make a1-xor`` passed. The A1 round routes the whole top again
+from its guides (top_t9.rst), and the new routes miss setup on the clock-gate enables that ``u_reset.rst_q``
+drives through its buffer tree: ``u_frontend.u_l4_gate.u_icg/ENA`` -53.0 ps, ``u_refill_split2.u_odd_gate`` -51.0
+ps, ``u_output.u_s22_gate`` -44.3 ps, and down to -7.4 ps on the output FIFO's gate clones. Before the round, on
+the A1 unit's views, the worst was -0.9 ps. On T9 the same round had ended at +4.9 ps (a1_eco.rst). The A1
+round may not size or add cells, so the A0 top needs the slack that a second route takes away, or the round must
+route only what it changes. ``make a1-flat-timing``, ``a1-clock-skew`` and ``a1-scan`` could not run in the
+scratch checkout, which had no sign-off run of the A1 unit and no placement reports of the unit.

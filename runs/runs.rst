@@ -125,6 +125,8 @@ fwu_warp_slice   clock tree (copies)      +7.3      0         +6.1              
 fwu_warp_slice   global route (copies)    +5.1      0         +3.5          0                 2,827.6
 fwu_warp_slice   ECO, routed (copies)     -14.9     -93.3     +6.4                    158     2,829.3
 fwu_warp_slice   threshold swaps (copies) +4.2      0         +6.4                    158     2,829.3
+fwu_warp_slice   ECO, hold to 2 ps        -14.7     -76.1     +2.0                    0       2,824.5
+fwu_warp_slice   threshold swaps (2 ps)   +5.1      0         +2.0                    0       2,824.5
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -176,4 +178,5 @@ Rows marked (SLVT gates) are the clean build's top from its placement on, with t
 the SLVT flavour, on the clean build's partitions (output_gate_flavour.rst). Its sign-off figures are in
 runs/signoff.csv. Rows marked (copies) are the slice with the lane copies of S14 valid, the measured leads of
 its S14 and holding gates, and buffer removal in its global route's repair rounds; its ECO round's
-incremental route stopped at 158 markers at the top of the column (slice_broadcast_skew.rst).
+incremental route stopped at 158 markers at the top of the column with hold repaired to 6 ps, and ended with
+none with hold repaired to 2 ps (slice_broadcast_skew.rst).

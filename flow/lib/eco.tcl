@@ -29,7 +29,9 @@ puts "eco: routed database $before"
 # The incremental route gets the reserves of the level's own global route: those of its route_reserve.tcl
 # where it has one, layer by layer and region by region, else 0.20 at the top, where 0.25 overflowed, and the
 # platform's 0.25 elsewhere. A partition's hold is repaired to the 6 ps of the tree and global-route stages,
-# which it keeps because its hold reads 4 to 6 ps worse in flat timing.
+# which it keeps because its hold reads 4 to 6 ps worse in flat timing. The slice's is 2 ps: at 6 ps the round
+# put 24 hold buffers on scan-in nets at the top of its column, where the incremental route stopped at 144 to
+# 158 markers, while those pins kept 1.9 ps of hold at FF (runs/slice_broadcast_skew.rst).
 set reserve_script [file join $root flow $level route_reserve.tcl]
 if {[file exists $reserve_script]} {
   source $reserve_script
@@ -39,7 +41,7 @@ if {[file exists $reserve_script]} {
 } else {
   set route_adjustments {M2-M6 0.25}
 }
-set hold_margin 6
+set hold_margin [expr {$level eq "fwu_warp_slice" ? 2 : 6}]
 # The top's incremental detailed route stopped with DRT-1231 (a pin without an access point) in its third pass
 # in every attempt, on scan and scan-enable pins of spine registers whose nets the change had not touched: in
 # T7 (three attempts), and in T8 on u_output.s22_data_n[109]/SE and, after the retry below, on

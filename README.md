@@ -40,10 +40,12 @@ Since then the top's tree stage puts the output FIFO's clock gates in the SLVT f
 at global routing and +6.2 ps setup, +4.0 ps hold at FF in its final database, and its sign-off run passes 27
 checks and fails only `levels`, since the slice's run that it reads had failed. The slice now has a copy of S14
 valid for each lane, gates whose clock lead over the lanes is measured after the tree instead of counted, and
-global-route repair rounds that may remove buffers (runs/slice_broadcast_skew.rst). Built so, it reads +4.2 ps
-setup after its swap round, but its ECO round's incremental route stopped at 158 markers at the top of its
-column, where the round's hold repair had put 24 buffers on scan-in nets, and 144 with the slice's region
-reserve there. The top has not yet been built on this slice. The top's sign-off
+global-route repair rounds that may remove buffers, and its ECO round repairs hold to 2 ps, since at 6 ps the
+round's hold buffers at the top of the column left 144 to 158 router markers (runs/slice_broadcast_skew.rst).
+Built so, it reads +5.1 ps setup and +2.0 ps hold at FF with no marker; its sign-off run is in that record.
+The top has not yet been built on this slice, and on the clean build's top the A1 change, whose round routes
+the whole top again, read -53.0 ps on the clock-gate enables from the reset register
+(runs/output_gate_flavour.rst). The top's sign-off
 run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows;
 on a 48 GB machine give it swap (a 32 GB swap file served here).
 
@@ -195,12 +197,16 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
   table. The whole target takes about seven hours on this machine, longer than one working session here, so
   a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
 - The warp slice in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing path from
-  `s14_valid`. With the lane copies of S14 valid, measured leads and buffer removal at global routing it reads
-  +4.2 ps after its swap round, but its ECO round's incremental route stops at 158 markers at the top of the
-  column (144 with the slice's region reserve there), where the round's hold repair puts 24 buffers on scan-in
-  nets (runs/slice_broadcast_skew.rst). Wire values fitted to the slice's extracted routes did not narrow the gap of
-  35 to 45 ps between its global and its detailed routes, and were not kept (same record). The verdicts above
-  are of databases that the earlier flow built and the current flow does not rebuild; the unit passes in both.
+  `s14_valid`. With the lane copies of S14 valid, measured leads, buffer removal at global routing and its ECO
+  round's hold repaired to 2 ps, it reads +5.1 ps setup and +2.0 ps hold at FF with no router marker
+  (runs/slice_broadcast_skew.rst). Its hold at FF is below the 6 ps that the partitions keep for flat timing,
+  and flat timing has not been run on it. Wire values fitted to the slice's extracted routes did not narrow
+  the gap of 35 to 45 ps between its global and its detailed routes, and were not kept (same record). The
+  verdicts above are of databases that the earlier flow built and the current flow does not rebuild; the unit
+  passes in both.
+- A1 top in the current flow: on the clean build's top with the SLVT gates, the A1 change (17 spare cells, no
+  marker, no cell moved, XOR below M1 empty) reads -53.0 ps setup after its round routes the whole top again,
+  on the clock-gate enables from `u_reset.rst_q`, which the A0 top met (runs/output_gate_flavour.rst).
 - The top in the current flow has no sign-off run on the current slice. On the clean build's partitions, with
   the SLVT output FIFO gates, every check of its own passes (runs/output_gate_flavour.rst).
 - The output FIFO's gates enabled without tready (branch output-mux, runs/output_fifo_hold_mux.rst) stays a
