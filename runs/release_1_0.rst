@@ -175,6 +175,21 @@ resizer's estimate and the detailed routes (25 to 52 ps at SS in every build so 
 aims 5 ps above zero. Closing it needs the estimate to see the detours (the slice's global-route layer
 adjustments are 0.3 on M2 and 0.2 on M3) or the critical nets kept off them.
 
+After the second clean build
+-----------------------------
+
+Three changes followed, each built in a scratch checkout from the clean build's databases and not yet in a
+clean build of its own:
+
+- 8c744bb: the top's output FIFO gates in the SLVT flavour. The top on the clean build's partitions ended at
+  +6.2 ps setup and +4.0 ps hold, and its sign-off run failed only ``levels`` (output_gate_flavour.rst). The A1
+  change on that top read -53.0 ps after its round routed the whole top again (same record).
+- dafa79c: the slice's lane copies of S14 valid, measured clock leads, buffer removal in its global-route
+  rounds and its region reserve in the ECO round (slice_broadcast_skew.rst). Fitted wire values, which did not
+  narrow the estimate's gap, stay on the branch ``slice-rc``.
+- 09a375f: the slice's ECO round repairs hold to 2 ps. The slice built with both reads +5.1 ps setup and
+  +2.0 ps hold at FF, with no marker (slice_broadcast_skew.rst).
+
 Not run
 -------
 

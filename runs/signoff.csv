@@ -69,15 +69,15 @@ fwu_warp_slice,bench_cycles,19351
 fwu_warp_slice,bench_hit_cycles_per_pixel,4
 fwu_warp_slice,bench_hit_latency_cycles,23
 fwu_warp_slice,bench_refill_cycles,195
-fwu_warp_slice,cell_area_um2,2870.86
+fwu_warp_slice,cell_area_um2,2827.65
 fwu_warp_slice,core_area_um2,10218.8
 fwu_warp_slice,die_area_um2,10467.2
 fwu_warp_slice,excepted_endpoints,0
 fwu_warp_slice,exceptions,2
-fwu_warp_slice,hold_slack_ns,0.006368
+fwu_warp_slice,hold_slack_ns,0.002019
 fwu_warp_slice,period_ns,0.943
-fwu_warp_slice,power_mw,41.5322
-fwu_warp_slice,setup_slack_ns,0.000262
-fwu_warp_slice,synth_cells,18613
-fwu_warp_slice,timed_endpoints,9710
-fwu_warp_slice,wire_length_um,184438
+fwu_warp_slice,power_mw,41.5313
+fwu_warp_slice,setup_slack_ns,0.005061
+fwu_warp_slice,synth_cells,18944
+fwu_warp_slice,timed_endpoints,9722
+fwu_warp_slice,wire_length_um,197862

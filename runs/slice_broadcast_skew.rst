@@ -178,3 +178,21 @@ across the levels is open.
 On main after this change, ``signoff run signoff/fwu_top.toml --only lock,design,bench,coverage -j 2`` passed
 lock, design, bench (16 of 16) and coverage. The top was not built on this slice.
 
+
+Sign-off of the slice built with hold repaired to 2 ps
+------------------------------------------------------
+
+``signoff run signoff/fwu_warp_slice.toml -j 6 --record --out build/signoff-full/fwu_warp_slice`` in the scratch
+checkout (409 s) ended::
+
+    SIGNOFF FAIL fwu_warp_slice (not signed off): 25 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    fail slew/func/SS: 2 pins over; worst place3235/A 0.3416 ns (at most 0.32), hold4113/Y 0.3225 ns (at most 0.32)
+    fail slew/shift/SS: 2 pins over; worst place3235/A 0.3416 ns (at most 0.32), hold4113/Y 0.3225 ns (at most 0.32)
+
+Slack passed at every corner (setup +5.06 ps at SS, hold +2.02 ps), and so did routing, DRC, LVS, clocks, IR,
+the bench, gatesim and mutants. The two pins over the slew limit are on two refill write nets: the output of
+the hold cell ``hold4113`` (an ``HB2xp67``), which drives bank 0's ``wd_in[116]``, and the input of the buffer
+``place3235`` on the net of the register ``u_refill.odd_data[126]``. The ECO round cannot repair them, since it
+neither adds nor sizes cells in a partition. ``lock`` could not run in a checkout
+without the locked limits beside it. The run recorded the slice's figures, now in runs/signoff.csv: wire length
+197,862 um (184,438 um in the record before), 18,944 synthesized cells, cell area 2,827.6 um2.
