@@ -127,6 +127,7 @@ fwu_warp_slice   ECO, routed (copies)     -14.9     -93.3     +6.4              
 fwu_warp_slice   threshold swaps (copies) +4.2      0         +6.4                    158     2,829.3
 fwu_warp_slice   ECO, hold to 2 ps        -14.7     -76.1     +2.0                    0       2,827.6
 fwu_warp_slice   threshold swaps (2 ps)   +5.1      0         +2.0                    0       2,827.6
+fwu_warp_slice   slew swaps (2 ps)        +5.1      0         +2.0                    0       2,827.6
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass

@@ -196,3 +196,27 @@ the hold cell ``hold4113`` (an ``HB2xp67``), which drives bank 0's ``wd_in[116]`
 neither adds nor sizes cells in a partition. ``lock`` could not run in a checkout
 without the locked limits beside it. The run recorded the slice's figures, now in runs/signoff.csv: wire length
 197,862 um (184,438 um in the record before), 18,944 synthesized cells, cell area 2,827.6 um2.
+
+Slew in the swap round
+----------------------
+
+The swap round (``flow/lib/eco_swaps.tcl``) now also clears pins over the slew limit: for each pin that the
+timer reports over it, the driver of its net takes the first faster flavour that clears the pin while the
+worst setup and hold slacks stay as they were or at zero. The round fails when the timer's report has lines
+it cannot read. On this slice's final database, its choice session (run again on the stage's database, which
+already held the round's 43 setup swaps) chose::
+
+    eco_swaps: hold4113 to HB2xp67_ASAP7_75t_L for the slew at hold4113/Y
+    eco_swaps: _34644_ to INVx2_ASAP7_75t_L for the slew at place3235/A
+    eco_swaps: 2 threshold swaps chosen, setup_wns_func_ps 5.1 hold_wns_ff_ps 2.0 hold_wns_ss_ps 6.0
+
+``_34644_`` drives the net of ``place3235/A``. The apply session swapped both, and ``make final views`` wrote
+the final database and views again. ``signoff run signoff/fwu_warp_slice.toml -j 8 --record`` then ended::
+
+    SIGNOFF PASS fwu_warp_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +5.06 ps at SS and hold +2.02 ps, and the same recorded figures as the run before. ``lock`` could not
+run in the scratch checkout. This is a scratch build, from the clean build's synthesis onward with the RTL and
+flow of main, in which the ECO stage ran three times and the swap round's slew step ran on the final
+database instead of inside the stage. A clean build repeats it in one pass. Flat timing with this slice, and
+the top built on it, were not run.

@@ -16,6 +16,21 @@ foreach corner $corners {
 }
 read_constraints
 
+# Pins over the slew limit, from the timer's own report, which must read in full
+proc slew_violators {} {
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [regexp -all {\(VIOLATED\)} $report]} {
+    error "eco_swaps: unparsed lines in the slew report:\n$report"
+  }
+  return [lsort -unique $pins]
+}
+
 proc masters {} {
   set found {}
   foreach inst [[block] getInsts] {
@@ -61,6 +76,40 @@ if {![info exists ::env(ECO_SWAPS_APPLY)]} {
     repair_timing -setup -setup_margin $swap_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
     unset_path_exceptions -setup -from [get_ports scan_en]
   }
+  # Slew
+  # The round cannot add or size cells, so a pin over the slew limit gets the driver of its net in a faster
+  # flavour, the first that clears the pin while the worst setup and hold slacks stay as they were or at zero.
+  # In the slice built with lane copies of S14 valid, two refill write nets read 341.6 and 322.5 ps against
+  # 320 ps at SS, and the LVT flavour of their drivers cleared both (runs/slice_broadcast_skew.rst).
+  foreach pin [slew_violators] {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+    if {[llength $cell] != 1} continue
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_(R|L|SL)$} $master -> base flavour]} continue
+    set kept [worst_slacks]
+    set cleared 0
+    foreach faster [dict get {R {L SL} L SL SL {}} $flavour] {
+      replace_cell $name ${base}_$faster
+      set now [worst_slacks]
+      set holds 1
+      dict for {key value} $kept {
+        if {[dict get $now $key] < min($value, 0.0)} {
+          set holds 0
+        }
+      }
+      if {$holds && [lsearch -exact [slew_violators] $pin] < 0} {
+        puts "eco_swaps: $name to ${base}_$faster for the slew at $pin"
+        set cleared 1
+        break
+      }
+    }
+    if {!$cleared} {
+      replace_cell $name $master
+      puts "eco_swaps: the slew at $pin stays, no faster flavour of $master clears it"
+    }
+  }
+
   # Every change must be a threshold swap in place: the same cell of another flavour, and no cell added. The
   # resizer's swap sequence can still size a cell up (the top T8: AO21x1 to AO21x2), which would have to move;
   # such a cell gets its old master back, and the figures below are timed without it.

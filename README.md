@@ -42,8 +42,9 @@ checks and fails only `levels`, since the slice's run that it reads had failed. 
 valid for each lane, gates whose clock lead over the lanes is measured after the tree instead of counted, and
 global-route repair rounds that may remove buffers, and its ECO round repairs hold to 2 ps, since at 6 ps the
 round's hold buffers at the top of the column left 144 to 158 router markers (runs/slice_broadcast_skew.rst).
-Built so, it reads +5.1 ps setup and +2.0 ps hold at FF with no marker, and its sign-off run passes 25 checks
-and fails only on slew, at two pins of refill write nets (341.6 ps against 320 ps at SS).
+Built so, it reads +5.1 ps setup and +2.0 ps hold at FF with no marker. Its first sign-off run failed only on
+slew, at two pins of refill write nets (341.6 ps against 320 ps at SS); the swap round now gives such a net's
+driver a faster flavour, and the slice then had SIGNOFF PASS (26 checks) in that scratch build.
 The top has not yet been built on this slice, and on the clean build's top the A1 change, whose round routes
 the whole top again, read -53.0 ps on the clock-gate enables from the reset register
 (runs/output_gate_flavour.rst). The top's sign-off
@@ -199,9 +200,8 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
   a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
 - The warp slice in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing path from
   `s14_valid`. With the lane copies of S14 valid, measured leads, buffer removal at global routing and its ECO
-  round's hold repaired to 2 ps, it reads +5.1 ps setup and +2.0 ps hold at FF with no router marker, and
-  its sign-off run fails only on the slew of two refill write nets, 341.6 ps at SS against 320 ps
-  (runs/slice_broadcast_skew.rst). Its hold at FF is below the 6 ps that the partitions keep for flat timing,
+  round's hold repaired to 2 ps and slew cleared by threshold swaps, it has SIGNOFF PASS in a scratch build
+  (+5.1 ps setup, +2.0 ps hold at FF, runs/slice_broadcast_skew.rst), not yet in a clean build. Its hold at FF is below the 6 ps that the partitions keep for flat timing,
   and flat timing has not been run on it. Wire values fitted to the slice's extracted routes did not narrow
   the gap of 35 to 45 ps between its global and its detailed routes, and were not kept (same record). The
   verdicts above are of databases that the earlier flow built and the current flow does not rebuild; the unit
