@@ -69,6 +69,67 @@ proc register_inverted {name} {
   return [$output getNet]
 }
 
+# Nets that carry a net's value: the net and the nets behind non-inverting buffers from it
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        set copy [$output getNet]
+        if {[$output isOutputSignal] && $copy ne "NULL" && [$copy getSigType] ne "CLOCK"} {
+          lappend copies $copy
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+# Net to hang a spare's input on for a point in um. The kit's scan flops drive through x1 output stages, and a
+# new wire on a register's own output slows every path through it (a1_eco.rst, section The reset tap). Of the
+# net's buffered copies whose driver has at least margin ps of setup slack, the one driven nearest the point is
+# taken; without one, the copy with the most slack. Slacks are read with the A0 parasitics.
+proc quiet_tap {net x y margin} {
+  set nearest ""
+  set nearest_distance 1e12
+  set widest ""
+  set widest_slack -1e12
+  foreach copy [buffered_copies $net] {
+    set driver [net_driver $copy]
+    if {$driver eq ""} {
+      error "no driver on [$copy getName]"
+    }
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map [list {[} {\[} {]} {\]}] $name]]
+    }
+    if {$pin eq ""} {
+      error "no timing pin $name"
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      error "no setup slack at $name: $slack"
+    }
+    lassign [box_center_um [[$driver getInst] getBBox]] driver_x driver_y
+    set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+    if {$slack >= $margin && $distance < $nearest_distance} {
+      set nearest [list $copy $name $slack $distance]
+      set nearest_distance $distance
+    }
+    if {$slack > $widest_slack} {
+      set widest [list $copy $name $slack $distance]
+      set widest_slack $slack
+    }
+  }
+  lassign [expr {$nearest ne "" ? $nearest : $widest}] copy name slack distance
+  puts [format "a1: tap %s for %s: driver %s, setup slack %.1f ps, %.1f um from (%.1f, %.1f), %d copies" \
+    [$copy getName] [$net getName] $name $slack $distance $x $y [llength [buffered_copies $net]]]
+  return $copy
+}
+
 # Every cell with its master, location, orientation and status
 proc cell_places {} {
   set places {}

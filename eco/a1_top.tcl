@@ -55,13 +55,24 @@ foreach role {inv or2 nand2 inv mux flop inv mux nor2 or2} \
   set spare($name) [take_spare $role {*}$register_point]
 }
 
+# Taps
+# Each input of the change is read from the copy of its net that has setup slack to give, nearest the spares
+# that read it (quiet_tap in a1_lib.tcl): read from u_reset.rst_q's own output, the reset's new wire slowed the
+# clock-gate enables behind it by 62 ps (a1_eco.rst, section The reset tap).
+set tap_margin 50
+set waiting_n [quiet_tap $waiting_n {*}$cache_point $tap_margin]
+foreach name {enable_n strobe_n seen_n data_n select_n in_reset} {
+  set $name [quiet_tap [set $name] {*}$register_point $tap_margin]
+}
+
 # Hold delay ahead of the flop
 # The clear comes from lite_clk registers and the flop is on clk, so those paths cross between the clocks and
 # keep the hold margin of the design review (DR-9: ECO_CROSSING_HOLD, 60 ps at FF). Without delay the strobe's
-# path had 16.8 ps (runs/release_1_0.rst). Six spare AO22s beside the flop, each with A1 and A2 joined and B
-# left tied low, buffer the next-state net: before routing, with the new nets unloaded, the crossing read 91.2 ps
-# at FF and the flop's setup 345.4 ps at SS (four gave 62.5 ps).
-set hold_cells 6
+# path had 16.8 ps (a1_eco.rst, section A1 across the levels). Spare AO22s beside the flop, each with A1 and A2
+# joined and B left tied low, buffer the next-state net. Routed, six of them gave the crossing 174.5 ps (T9) and
+# 207.5 ps of hold at FF, and with the reset read from its buffered copy they left the flop's setup at -20.8 ps
+# at SS, so four are taken (a1_eco.rst, section The reset tap).
+set hold_cells 4
 set flop_point [centre_of [list $spare(flop)]]
 for {set cell 1} {$cell <= $hold_cells} {incr cell} {
   set spare(hold$cell) [take_spare mux {*}$flop_point]

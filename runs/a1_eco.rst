@@ -522,6 +522,63 @@ frozen table and the goals pass as before.
 The shift mode passes the same items, and the stall paths into the partitions keep 113.2 ps or more. The
 worst crossing is A0's own again (74.4 ps against T9's 74.2 ps).
 
+The reset tap
+-------------
+
+On the top of commit 8c744bb (output_gate_flavour.rst, the clean build's partitions), the A1 round read
+-53.0 ps. Its worst paths ran from ``u_reset.rst_q`` through the reset's buffer tree to clock-gate enables, and
+they had +9.3 ps (``u_frontend.u_l4_gate``) and +8.8 ps (``u_refill_split2.u_odd_gate``) on the A0 database.
+Both databases were read again in OpenROAD with their SPEF, at SS. The change hung the reset inverter's input
+on the register's own QN net, ``_06243_``, which the SDFHx1 drives through its x1 output stage; the spare stood
+20 um from the register::
+
+    A0   u_reset.rst_q/QN   load 0.6 fF   slew  26.5 ps   delay  79.3 ps   slack  +9.3 ps
+    A1   u_reset.rst_q/QN   load 6.1 fF   slew 106.8 ps   delay 125.0 ps   slack -53.0 ps
+
+so 46 ps came from the QN stage and the rest from the slower edge at the first buffer. In the unit the same cause
+had been met on ``oof_strobe`` (section Unit, flag read behind the port buffer).
+
+Fix: ``quiet_tap`` (eco/a1_lib.tcl) takes each input of the change from a copy of its net behind
+non-inverting buffers. Of the copies whose driver has 50 ps or more of setup slack on the A0 parasitics, it
+takes the one driven nearest the spares that read it. On that A0 top it found 27 copies of the reset::
+
+    a1: tap net9913 for _06243_: driver rebuffer9932/Y, setup slack 221.7 ps, 13.6 um from (175.9, 215.1), 27 copies
+    a1: tap net8066 for _03425_: driver place8067/Y, setup slack 390.6 ps, 7.4 um from (175.9, 215.1), 3 copies
+
+and the four other register block inputs and the set stayed on their registers' QN nets. The round, run on the
+same A0 database (a scratch folder, six threads, 0 markers after its last pass), cleared the enables, but the
+sticky flop's own input then missed::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              462.8      420.6
+    a1: sticky_setup_ss_ps             none      -20.8
+    a1: sticky_hold_ff_ps              none      207.5
+    a1: sticky_crossing_hold_ff_ps       none      207.5
+    a1: hold_wns_ff_ps                  4.0        4.1
+    a1: setup_wns_func_ss_ps           -0.9      -20.8
+
+The missing path starts at ``u_regs.write_strobe_q[0]`` on ``lite_clk``. It runs through the strobe's copy behind
+``hold14224`` and ``place8067`` (130.7 ps at SS), the OR and the keep and next-state muxes, then the six AO22s
+of the hold chain (465.9 ps at SS). The same chain gave the crossing 207.5 ps of hold at FF against the 60 ps
+that it needs. The round now takes four AO22s instead of six, 15 spare cells in all.
+
+The round with four, on the same A0 database (a scratch folder, six threads, 0 markers after its last pass)::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              462.8      419.8
+    a1: read_hold_ff_ps                74.5       75.4
+    a1: sticky_setup_ss_ps             none      135.3
+    a1: sticky_hold_ff_ps              none      150.9
+    a1: sticky_crossing_hold_ff_ps       none      150.9
+    a1: hold_wns_ff_ps                  4.0        5.1
+    a1: setup_wns_func_ss_ps           -0.9       -0.6
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+The reset's enables and the sticky flop meet. The remaining -0.6 ps is the A0 top's own figure on the A1 unit's
+views (-0.9 ps before the round), which a metal-only round cannot size away; the A0 top that this was tried on
+is not the current flow's (it was built on the partitions of commit 3872ee8). Neither the sign-off run nor the
+A1 checks were run on it.
+
 Not run
 -------
 

@@ -190,6 +190,41 @@ clean build of its own:
 - 09a375f: the slice's ECO round repairs hold to 2 ps. The slice built with both reads +5.1 ps setup and
   +2.0 ps hold at FF, with no marker (slice_broadcast_skew.rst).
 
+Third clean build, commit 05fde89
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, started 13:49 UTC in a new clone under /var/cache whose ``build/``
+started empty, at the Makefile's thread counts. Free memory and swap were logged once a minute beside it.
+Nothing else ran in that clone.
+
+==========================  ===================  ============================================================
+level                       built (UTC)          result
+==========================  ===================  ============================================================
+fwu_consistency             13:49 to 14:32       ``--release``: SIGNOFF PASS (28 passed), setup +35.5 ps, hold
+                                                 +5.6 ps at SS, clock slew 50.0 ps, drop 0.61%, 30.1 mW, all
+                                                 18 record figures within their bounds
+fwu_consistency (A1)        to 14:44             ``--release``: SIGNOFF PASS (30 passed), setup +39.0 ps, hold
+                                                 +6.1 ps at FF
+fwu_warp_slice              13:49 to 15:00       ``--release``: SIGNOFF PASS (28 passed), setup +5.06 ps, hold
+                                                 +2.02 ps at FF, clock slew 54.0 ps, drop 0.72%, 41.5 mW,
+                                                 wire length 197,862 um, all 18 record figures within bounds
+==========================  ===================  ============================================================
+
+The slice came out as the scratch build of the same flow had (slice_broadcast_skew.rst), to the same wire
+length. Its routed database read -39.8 ps setup and +1.9 ps hold at FF; the ECO round added or resized 35 cells
+(30 of them threshold swaps in place) and rerouted 40 nets, and read -14.7 ps on its extracted routes; the swap
+round then chose 45 threshold swaps for +5.1 ps, two of them for slew::
+
+    eco_swaps: extracted ECO database setup_wns_func_ps -14.7 hold_wns_ff_ps 2.0 hold_wns_ss_ps 6.0
+    eco_swaps: hold4113 to HB2xp67_ASAP7_75t_L for the slew at hold4113/Y
+    eco_swaps: _34644_ to INVx2_ASAP7_75t_L for the slew at place3235/A
+    eco_swaps: 45 threshold swaps, setup_wns_func_ps 5.1 hold_wns_ff_ps 2.0 hold_wns_ss_ps 6.0
+
+The top, placed at 15:04 on that slice's views, read +6.5 ps after its tree and +3.7 ps at global routing with
+no overflow, and its detailed route ended at 16:43 with no marker. Its ECO round read -7.5 ps setup and
+-2.5 ps hold at FF on the extracted routes, and added or resized 121 cells before it routed the whole top
+again from its guides.
+
 Not run
 -------
 
