@@ -740,7 +740,7 @@ change uses at most 30 spare cells. A0 leaves what A1 needs as flop outputs with
      - the clamp flag is carried one stage through one spare flop, behind a spare mux selected by the partition's ``stall``, and ORed into the occlusion bit ahead of the result and confidence registers (5 spare cells)
      - ``oof_strobe`` two stages before the compare register; at least 100 ps of SS setup slack on the compare-result endpoint; a spare group with a low-threshold OR within 5 um of it
    * - refill queue full sticky bit (top)
-     - a sticky bit on a spare flop on ``clk``, set while ``demand_miss_waiting`` is 1, cleared by the STATUS write, reset with ``rst_n``, and ORed into read-data bit 2 while STATUS is selected; six spare AO22s as buffers ahead of the flop keep the clear's paths from ``lite_clk`` at the crossing hold margin of DR-9 (17 spare cells)
+     - a sticky bit on a spare flop on ``clk``, set while ``demand_miss_waiting`` is 1, cleared by the STATUS write, reset with ``rst_n``, and ORed into read-data bit 2 while STATUS is selected; four spare AO22s as buffers ahead of the flop keep the clear's paths from ``lite_clk`` at the crossing hold margin of DR-9, and each input is read from a buffered copy of its net that has setup slack to give (15 spare cells; the databases signed off on T9 used six AO22s and 17 cells)
      - ``demand_miss_waiting`` and ``refill_queue_full`` as registers, kept through synthesis although A0 reads neither as a status; the register block's registered read select, write strobes, write data and ``clear_seen_q``; STATUS[2] reserved
 
 One spare flop is enough in the unit. ``oof_strobe`` is loaded at S17, together with the compare's chunk

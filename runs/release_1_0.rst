@@ -208,6 +208,10 @@ fwu_consistency (A1)        to 14:44             ``--release``: SIGNOFF PASS (30
 fwu_warp_slice              13:49 to 15:00       ``--release``: SIGNOFF PASS (28 passed), setup +5.06 ps, hold
                                                  +2.02 ps at FF, clock slew 54.0 ps, drop 0.72%, 41.5 mW,
                                                  wire length 197,862 um, all 18 record figures within bounds
+fwu_top                     15:00 to 18:06       ``--release``: SIGNOFF PASS (30 passed, ``levels`` among them),
+                                                 setup +5.5 ps at SS, hold +4.8 ps at FF and +19.6 ps at SS,
+                                                 clock slew 41.7 ps, drop 1.90%, 210.1 mW, wire length 479,518
+                                                 um, all 19 record figures within bounds; run 18:06 to 18:58
 ==========================  ===================  ============================================================
 
 The slice came out as the scratch build of the same flow had (slice_broadcast_skew.rst), to the same wire
@@ -220,10 +224,27 @@ round then chose 45 threshold swaps for +5.1 ps, two of them for slew::
     eco_swaps: _34644_ to INVx2_ASAP7_75t_L for the slew at place3235/A
     eco_swaps: 45 threshold swaps, setup_wns_func_ps 5.1 hold_wns_ff_ps 2.0 hold_wns_ss_ps 6.0
 
-The top, placed at 15:04 on that slice's views, read +6.5 ps after its tree and +3.7 ps at global routing with
+The top, placed at 15:04 on that slice's views, read +6.5 ps after its tree and +3.5 ps at global routing with
 no overflow, and its detailed route ended at 16:43 with no marker. Its ECO round read -7.5 ps setup and
 -2.5 ps hold at FF on the extracted routes, and added or resized 121 cells before it routed the whole top
-again from its guides.
+again from its guides. That route ended with no marker, and the swap round read +5.5 ps and +4.8 ps on it,
+with one swap for slew (``place6841`` to BUFx3 in the L flavour) and the stall paths into the slices at 31.0 ps
+over the period less 64 ps::
+
+    eco_swaps: extracted ECO database setup_wns_func_ps 5.5 hold_wns_ff_ps 4.8 hold_wns_ss_ps 19.6
+    eco_swaps: 1 threshold swaps, setup_wns_func_ps 5.5 hold_wns_ff_ps 4.8 hold_wns_ss_ps 19.6
+
+The top's sign-off run in release mode::
+
+    SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+so A0 has SIGNOFF PASS in release mode at every level from a clean checkout. While the top's sign-off run and
+the A1 top's round ran side by side, memory in use peaked at 29.9 GB, and no swap was used up to that point
+(37.8 GB at the most over the run, when the scratch A1 trials of runs/a1_eco.rst ran beside it). The 67 GB
+peak of an earlier top sign-off run (README) did not recur at four jobs.
+
+At the time of this record the A1 top's round (the change of this commit, which reads the reset from its
+register's own output) and the project's checks were still running; their verdicts are not given here.
 
 Not run
 -------

@@ -128,6 +128,18 @@ fwu_warp_slice   threshold swaps (copies) +4.2      0         +6.4              
 fwu_warp_slice   ECO, hold to 2 ps        -14.7     -76.1     +2.0                    0       2,827.6
 fwu_warp_slice   threshold swaps (2 ps)   +5.1      0         +2.0                    0       2,827.6
 fwu_warp_slice   slew swaps (2 ps)        +5.1      0         +2.0                    0       2,827.6
+fwu_consistency  clock tree (release)     +14.1     0         +6.0                            3,375.9
+fwu_consistency  global route (release)   +20.0     0         +6.1          0                 3,378.2
+fwu_consistency  threshold swaps (rel.)   +35.3     0         +5.8                    0       3,381.2
+fwu_warp_slice   clock tree (release)     +7.3      0         +6.1                            2,816.9
+fwu_warp_slice   global route (release)   +5.1      0         +3.5          0                 2,827.6
+fwu_warp_slice   ECO, routed (release)    -39.8               +1.9                    0       2,827.6
+fwu_warp_slice   ECO, swaps (release)     -14.7     -76.1     +2.0                    0       2,827.6
+fwu_warp_slice   threshold swaps (rel.)   +5.1      0         +2.0                    0       2,827.6
+fwu_top          clock tree (release)     +6.5      0         +5.5                            4,408.1
+fwu_top          global route (release)   +3.5      0         +6.0          0                 4,640.5
+fwu_top          ECO, routed (release)    -7.5                -2.5                    0       4,640.5
+fwu_top          threshold swaps (rel.)   +5.5      0         +4.8                    0       4,648.9
 ===============  =======================  ========  ========  ============  ========  ======  ===========
 
 Rows marked (2nd) and T3 and T4 are from this pass (first_full_pass.rst). The final rows of the first pass
@@ -181,3 +193,9 @@ runs/signoff.csv. Rows marked (copies) are the slice with the lane copies of S14
 its S14 and holding gates, and buffer removal in its global route's repair rounds; its ECO round's
 incremental route stopped at 158 markers at the top of the column with hold repaired to 6 ps, and ended with
 none with hold repaired to 2 ps (slice_broadcast_skew.rst).
+
+Rows marked (release) and (rel.) are the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 05fde89 (release_1_0.rst, section Third clean build), from each stage's metrics. The routed ECO
+rows are the routed database on its extraction before the round; the last row of each level is its final
+database. A release run does not record, so its sign-off figures are in that record and not in
+runs/signoff.csv.

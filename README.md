@@ -25,31 +25,31 @@ of A1 across the levels found the sticky bit's flop with 16.8 ps of hold from th
 against the 60 ps that DR-9 asks between the clocks; six of the 17 spare cells now buffer its input, and A1's
 flat timing, clock skew and scan shift pass (runs/a1_eco.rst).
 
-**Release 1.0 is not made, and the design is not signed off from a clean checkout.** A clean clone of 2f7cfee
-rebuilt the unit and its A1 bit for bit, and both pass `signoff run --release`, but not the slice: the
-placer's `optimize_mirroring` does not repeat from one input, the slice came out 4.0 ps short of setup, and the
-top built on it stopped at its global-route gate at -64.2 ps, on the output FIFO's gate enables from
-`m_axis_warp_tready` (runs/release_1_0.rst). The flow now leaves mirroring out and its last swap round keeps
-5 ps of setup margin, so it no longer rebuilds the databases whose verdicts this page gives. A second clean
-build, of commit 3872ee8, gave the unit and its A1 SIGNOFF PASS in release mode again, but the slice missed
-setup by 5.9 ps on the broadcast of `s14_valid` to its four lanes, and the top stood at -28.9 ps at global
-routing on the same gate enables; that build was stopped in the top's detailed routing.
+**Release 1.0 is not signed off.** Its run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
+05fde89 with an empty build folder (runs/release_1_0.rst, section Third clean build), gave SIGNOFF PASS in
+release mode to the consistency unit (+35.5 ps setup at SS), its A1 (+39.0 ps) and the warp slice (+5.06 ps
+setup, +2.02 ps hold at FF), the first clean build in which the slice passes. The top built on them, with its
+partitions' own views, read +5.5 ps setup and +4.8 ps hold at FF after its ECO round, with no router marker, and
+has SIGNOFF PASS in release mode too (30 checks, `levels` among them). So A0 passes `signoff run --release` at
+every level from a clean checkout. When this page was written, the A1 top of that run and the project's own
+checks (flat timing, clock skew, scan shift, floorplan, spares, SLVT share, reset, the A1 checks) were still
+running, so the design is not signed off as the release asks.
 
-Since then the top's tree stage puts the output FIFO's clock gates in the SLVT flavour before it clones them
-(runs/output_gate_flavour.rst). Built on from that clean build's placement and partitions, the top reads +1.5 ps
-at global routing and +6.2 ps setup, +4.0 ps hold at FF in its final database, and its sign-off run passes 27
-checks and fails only `levels`, since the slice's run that it reads had failed. The slice now has a copy of S14
-valid for each lane, gates whose clock lead over the lanes is measured after the tree instead of counted, and
-global-route repair rounds that may remove buffers, and its ECO round repairs hold to 2 ps, since at 6 ps the
-round's hold buffers at the top of the column left 144 to 158 router markers (runs/slice_broadcast_skew.rst).
-Built so, it reads +5.1 ps setup and +2.0 ps hold at FF with no marker. Its first sign-off run failed only on
-slew, at two pins of refill write nets (341.6 ps against 320 ps at SS); the swap round now gives such a net's
-driver a faster flavour, and the slice then had SIGNOFF PASS (26 checks) in that scratch build.
-The top has not yet been built on this slice, and on the clean build's top the A1 change, whose round routes
-the whole top again, read -53.0 ps on the clock-gate enables from the reset register
-(runs/output_gate_flavour.rst). The top's sign-off
-run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows;
-on a 48 GB machine give it swap (a 32 GB swap file served here).
+Two clean builds before it had failed: at 2f7cfee the slice missed by 4.0 ps and the top stopped at its
+global-route gate, and at 3872ee8 the slice missed by 5.9 ps on the broadcast of `s14_valid` (same record).
+Between them and the release commit, the top's tree stage put the output FIFO's clock gates in the SLVT flavour
+(runs/output_gate_flavour.rst), and the slice took a copy of S14 valid for each lane, clock leads measured after
+its tree, buffer removal at global routing, hold repair to 2 ps in its ECO round and threshold swaps for slew
+(runs/slice_broadcast_skew.rst).
+
+On an earlier top of the current flow, the A1 top change read -53.0 ps: it hung a spare's input on the reset
+register's own QN, and that x1 output then slowed the reset's clock-gate enables by 62 ps. Commit e9c4159,
+after the release commit, reads each input of the change from a buffered copy of its net that has setup slack,
+and takes four spare AO22s for the sticky flop's crossing hold instead of six. On that top, that change read
+-0.6 ps, which was the A0 figure on the A1 unit's views, with 150.9 ps of crossing hold (runs/a1_eco.rst,
+section The reset tap). It has not been built on the release's top. The top's sign-off run once needed about
+67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows, so on a 48 GB machine
+give it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
@@ -57,7 +57,8 @@ Figures come from the runs named in the last column; "sign-off" means the level'
 build/signoff-full of this pass: the unit at commit efcea83, the slice at 20632bd, the top T9 at 642c376 (its
 sign-off run was made on that tree before the commit, with its records in the commits after it), the A1
 unit at 5821ff6 and the A1 top at 8f89293. Those databases were built by the flow before 8f89293, which placed
-with `optimize_mirroring`.
+with `optimize_mirroring`. The release run of commit 05fde89, the current flow from a clean checkout, has its own figures in
+runs/release_1_0.rst (section Third clean build): setup/hold at SS and FF, clock slew, drop, power and wire length of every level.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
@@ -183,7 +184,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 ## Status
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
-size with the two changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
+size with the three changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
 every level, A0 sign-off at every level on the development databases (SIGNOFF PASS for the slice, the unit and
 the top T9), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk
 skew and the crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and
@@ -195,22 +196,19 @@ handoff` (both revisions, built in the pass before this one, A1 without the hold
 
 Open (signoff/pending lists the clean build under `make-signoff`, a key of the project's own):
 
-- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, to its verdict
-  table. The whole target takes about seven hours on this machine, longer than one working session here, so
-  a release run has to be resumed from the stages that its first session finished (runs/release_1_0.rst).
-- The warp slice in the current flow: -5.9 ps at SS in the clean build of 3872ee8, every failing path from
-  `s14_valid`. With the lane copies of S14 valid, measured leads, buffer removal at global routing and its ECO
-  round's hold repaired to 2 ps and slew cleared by threshold swaps, it has SIGNOFF PASS in a scratch build
-  (+5.1 ps setup, +2.0 ps hold at FF, runs/slice_broadcast_skew.rst), not yet in a clean build. Its hold at FF is below the 6 ps that the partitions keep for flat timing,
-  and flat timing has not been run on it. Wire values fitted to the slice's extracted routes did not narrow
-  the gap of 35 to 45 ps between its global and its detailed routes, and were not kept (same record). The
-  verdicts above are of databases that the earlier flow built and the current flow does not rebuild; the unit
-  passes in both.
-- A1 top in the current flow: on the clean build's top with the SLVT gates, the A1 change (17 spare cells, no
-  marker, no cell moved, XOR below M1 empty) reads -53.0 ps setup after its round routes the whole top again,
-  on the clock-gate enables from `u_reset.rst_q`, which the A0 top met (runs/output_gate_flavour.rst).
-- The top in the current flow has no sign-off run on the current slice. On the clean build's partitions, with
-  the SLVT output FIFO gates, every check of its own passes (runs/output_gate_flavour.rst).
+- Release 1.0: the run of commit 05fde89 (runs/release_1_0.rst, section Third clean build) has SIGNOFF PASS
+  in release mode for the unit, its A1, the slice and the top; its A1 top and the project's checks have no
+  verdict on record yet. The whole target takes about seven hours on this machine, close to one working
+  session here. `make handoff` has not been run in a clean clone.
+- The warp slice's hold at FF, +2.02 ps in the release run, is below the 6 ps that the partitions keep for
+  flat timing (its ECO round repairs hold to 2 ps, since its hold buffers at 6 ps left router markers,
+  runs/slice_broadcast_skew.rst). Wire values fitted to the slice's extracted routes did not narrow the gap of
+  35 to 45 ps between its global and its detailed routes, and were not kept (same record).
+- A1 top: the change of the release commit hangs a spare's input on the reset register's own output, which
+  read -53.0 ps on an earlier top of the current flow. Commit e9c4159 reads every input from a buffered copy
+  with slack and reads -0.6 ps on that top, the A0 top's own figure on the A1 unit's views, which a
+  metal-only round cannot size away (runs/a1_eco.rst, section The reset tap). The release run builds the
+  release commit's change on its own top; the change of e9c4159 has not been built on that top.
 - The output FIFO's gates enabled without tready (branch output-mux, runs/output_fifo_hold_mux.rst) stays a
   trial; the SLVT gates took its place.
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
@@ -219,4 +217,3 @@ Open (signoff/pending lists the clean build under `make-signoff`, a key of the p
   (doc/integration.rst, section Hand-off files).
 - The incremental ECO route at the top stops with DRT-1231 for a reason not traced; the top's ECO and A1
   change route the whole top again from its guides instead (runs/top_t9.rst).
-- `make handoff` was not run in a clean clone.
