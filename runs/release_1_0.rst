@@ -243,8 +243,52 @@ the A1 top's round ran side by side, memory in use peaked at 29.9 GB, and no swa
 (37.8 GB at the most over the run, when the scratch A1 trials of runs/a1_eco.rst ran beside it). The 67 GB
 peak of an earlier top sign-off run (README) did not recur at four jobs.
 
-At the time of this record the A1 top's round (the change of this commit, which reads the reset from its
-register's own output) and the project's checks were still running; their verdicts are not given here.
+The A1 top's round (the change of this commit, which reads the reset from its register's own output) ended
+at 19:25 with no marker and no cell added or moved. On this top the reset's enables did not miss, but the round
+left setup 0.5 ps short and hold at FF at +1.6 ps::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              414.0      370.0
+    a1: sticky_setup_ss_ps             none      112.6
+    a1: sticky_crossing_hold_ff_ps       none      166.3
+    a1: hold_wns_ff_ps                  4.8        1.6
+    a1: setup_wns_func_ss_ps            5.5       -0.5
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+Its sign-off run was still going when this record was written.
+
+Project checks, run early
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the A1 top was being built, the A0 project checks were run by hand in the clone, one after another, on
+its final databases and sign-off runs (``make flat-timing``, ``clock-skew``, ``check-reset``, ``check-slvt``,
+``check-compare``, ``check-floorplan-<level>``, ``check-scan-<level>``). The target's own check step runs them
+again at its end. All passed except the scan shift of the top::
+
+    PASS setup func ss: worst slack 4.9 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 2.1 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 73.6 ps from u_regs.register[8].lane[0].used.lane_q[5]/QN to u_frontend.staged_alpha[5]/D
+    PASS stall func u_consistency: 6 endpoints, worst slack 93.1 ps at u_consistency/g_flow_bank[2].u_flow_bank.u_macro/ce_in, top share 385.0 ps
+    PASS clock skew ss: 204 lite_clk registers at 416.6 ps, 250 clk registers at 414.0 ps, worst 37.0 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS slvt build/fwu_top/6_final.odb: 9.6% of 28,126 cells (2,691 SLVT), at most 32%
+    PASS compare_slack: result_occluded$_DFF_P_/D 669.2 ps at SS, at least 100 ps
+    PASS scan_shift fwu_warp_slice: 6 chains of 353 to 354 flops, 2123 scan flops, 12 s
+    PASS scan_shift fwu_consistency: 5 chains of 438 to 439 flops, 2194 scan flops, 14 s
+    FAIL scan_shift: iverilog failed, see .../build/checks/scan/fwu_top/compile.log
+
+Flat timing reads the slice's hold at +2.1 ps inside the top, so the slice's 2 ps repair target held across the
+levels at this build. The floorplan checks passed at every level (top: 17.1% utilization, keep-out empty, 59
+spare groups at 1.79% of the cell area, farthest cell 20.7 um; slice 61.5%, unit 59.0%).
+
+The top's scan shift failed in compilation: ``ICGx1_ASAP7_75t_SL`` referenced 44 times and not defined. Since
+8c744bb the output FIFO's gates are SLVT, and the check's own model of the kit's clock gate
+(tests/scan_shift_cells.sv) covered only the R flavour, as the gate's Liberty view is a state table that Yosys
+does not turn into a model. The file now gives the L and SL flavours the same model. The fixed check, run on
+this build's databases from a scratch checkout whose build folders link to the clone's::
+
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 94 s
+
+The release clone itself was not changed, so the target's own check step will fail the top's scan shift again.
 
 Not run
 -------

@@ -18,3 +18,22 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// The same gate in the other threshold flavours (the top's output FIFO gates are SLVT)
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
+endmodule
