@@ -20,20 +20,10 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 
 // The same gate in the other threshold flavours (the top's output FIFO gates are SLVT)
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
-endmodule
+`define SCAN_SHIFT_ICG_FLAVOUR(name) \
+  module name (input logic CLK, input logic ENA, input logic SE, output logic GCLK); \
+    ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK); \
+  endmodule
 
-module ICGx1_ASAP7_75t_SL (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
-endmodule
+`SCAN_SHIFT_ICG_FLAVOUR(ICGx1_ASAP7_75t_L)
+`SCAN_SHIFT_ICG_FLAVOUR(ICGx1_ASAP7_75t_SL)
