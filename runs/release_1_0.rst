@@ -255,7 +255,66 @@ left setup 0.5 ps short and hold at FF at +1.6 ps::
     a1: setup_wns_func_ss_ps            5.5       -0.5
     a1: router violations 0, antenna violations 0, cells added, removed or moved 0
 
-Its sign-off run was still going when this record was written.
+Its sign-off run in release mode::
+
+    SIGNOFF FAIL fwu_top-a1 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+    fail setup/func/SS: -0.000542 ns (at least 0), u_reset.rst_q/QN to u_frontend.u_s4_gate.u_icg/ENA; 1 of 14375 endpoints miss, by 0.000542 ns in all
+
+The one failing path is of the kind that section The reset tap of a1_eco.rst traces: the change of this commit
+hangs the reset inverter's spare on ``u_reset.rst_q``'s own QN, and the clock-gate enables behind that register
+lose what the new wire costs. The frozen table, the goals (no cell added or moved) and every other check
+passed.
+
+The target's verdict table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target ended at 20:39 UTC, 6 hours 50 minutes after its start, with ``make: *** [flow/signoff.mk:26:
+signoff] Error 1``. Its verdicts file, in the order the steps ended::
+
+    build fwu_consistency PASS
+    signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    build a1 fwu_consistency PASS
+    signoff a1 fwu_consistency SIGNOFF PASS fwu_consistency-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build fwu_warp_slice PASS
+    signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    build fwu_top PASS
+    signoff fwu_top SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    build a1 fwu_top PASS
+    signoff a1 fwu_top SIGNOFF FAIL fwu_top-a1 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+    check check-reset PASS
+    check check-slvt PASS
+    check check-compare PASS
+    check flat-timing PASS
+    check clock-skew PASS
+    check check-floorplan-fwu_warp_slice PASS
+    check check-scan-fwu_warp_slice PASS
+    check check-floorplan-fwu_consistency PASS
+    check check-scan-fwu_consistency PASS
+    check check-floorplan-fwu_top PASS
+    check check-scan-fwu_top FAIL
+    check a1-clamp-align PASS
+    check a1-spares PASS
+    check a1-xor PASS
+    check a1-flat-timing FAIL
+    check a1-clock-skew PASS
+    check a1-scan FAIL
+
+A1 across the levels::
+
+    FAIL setup func ss: worst slack -0.5 ps, 1 endpoints below 0, total -0.5 ps (propagated)
+    PASS hold func ff: worst slack 0.6 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 204 endpoints, 0 under 60 ps, worst 69.9 ps from spare_49_flop1/QN to s_axil_rdata_reg[2]/D
+    PASS spare_count: fwu_top takes 17 spare cells, at most 30
+    PASS gds_xor: fwu_consistency 0 differences below M1
+    PASS gds_xor: fwu_top 0 differences below M1
+    PASS clock skew ss: 205 lite_clk registers at 416.5 ps, 251 clk registers at 416.3 ps, worst 35.8 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS scan_shift fwu_consistency: 5 chains of 438 to 439 flops, 2194 scan flops, 13 s
+    FAIL scan_shift: iverilog failed, see .../build/checks/scan-a1/fwu_top/compile.log
+
+The A1 flat-timing miss is the A1 top's own -0.5 ps path. Both scan-shift failures at the top are the
+check's missing model of the SLVT clock gate, described below. So release 1.0 at commit 05fde89 is A0
+signed off at every level, with every A0 project check passing except the top's scan shift, which is a fault
+of the check. A1 misses at the top by 0.54 ps of setup.
 
 Project checks, run early
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +347,11 @@ this build's databases from a scratch checkout whose build folders link to the c
 
     PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 94 s
 
-The release clone itself was not changed, so the target's own check step will fail the top's scan shift again.
+The release clone itself was not changed, so the target's own check step failed the top's scan shift again,
+and the A1 top's shift failed in the same way. The fixed check on the A1 top of this build, from the same
+scratch checkout (``scan_shift.py fwu_top --revision a1``)::
+
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 93 s
 
 Not run
 -------

@@ -31,13 +31,15 @@ release mode to the consistency unit (+35.5 ps setup at SS), its A1 (+39.0 ps) a
 setup, +2.02 ps hold at FF), the first clean build in which the slice passes. The top built on them, with its
 partitions' own views, read +5.5 ps setup and +4.8 ps hold at FF after its ECO round, with no router marker, and
 has SIGNOFF PASS in release mode too (30 checks, `levels` among them). So A0 passes `signoff run --release` at
-every level from a clean checkout. Its A0 project checks, run by hand in the clone, pass (flat timing
-+4.9 ps setup and +2.1 ps hold, crossing hold 73.6 ps, clock skew at most 37.0 ps, SLVT share, reset, compare
-reserve, floorplan and spares), except the top's scan shift, which failed to compile: the check's own model of
-the kit's clock gate lacked the SLVT flavour that the top's output FIFO gates now use. With the model fixed
-after the release commit, the shift passes on that build's databases (45 chains, 17,139 flops). The run's A1
-top came out at -0.5 ps setup and +1.6 ps hold at FF (no marker, no cell moved), and its sign-off run and the
-A1 checks had no verdict when this page was written. So the design is not signed off as the release asks.
+every level from a clean checkout. The target ended after 6 hours 50 minutes. Its A0 project checks
+pass (flat timing +4.9 ps setup and +2.1 ps hold, crossing hold 73.6 ps, clock skew at most 37.0 ps, SLVT
+share, reset, compare reserve, floorplan and spares), except the top's scan shift, which failed to compile:
+the check's own model of the kit's clock gate lacked the SLVT flavour that the top's output FIFO gates now
+use. With the model fixed after the release commit, the shift passes on that build's databases (45 chains,
+17,139 flops). The run's A1 top has SIGNOFF FAIL on slack alone, -0.54 ps at SS on one path from
+`u_reset.rst_q` to a clock-gate enable, and A1's flat timing fails on the same path; its spares (17), XOR
+below M1 (empty at both levels), clock skew and frozen table pass. **So release 1.0 at 05fde89 is not signed
+off: A0 passes at every level, A1 of the top misses by 0.54 ps.**
 
 Two clean builds before it had failed: at 2f7cfee the slice missed by 4.0 ps and the top stopped at its
 global-route gate, and at 3872ee8 the slice missed by 5.9 ps on the broadcast of `s14_valid` (same record).
@@ -201,10 +203,10 @@ handoff` (both revisions, built in the pass before this one, A1 without the hold
 Open (signoff/pending lists the clean build under `make-signoff`, a key of the project's own):
 
 - Release 1.0: the run of commit 05fde89 (runs/release_1_0.rst, section Third clean build) has SIGNOFF PASS
-  in release mode for the unit, its A1, the slice and the top. Its A1 top read -0.5 ps setup after its round,
-  and its sign-off run and A1 checks have no verdict on record yet. The top's scan shift failed in that
-  run's commit on a missing model of the SLVT clock gate in the check (fixed after it, passing on the same
-  databases). The whole target takes about seven hours on this machine, close to one working
+  in release mode for the unit, its A1, the slice and the top. Its A1 top has SIGNOFF FAIL on slack, -0.54 ps
+  from `u_reset.rst_q` to `u_frontend.u_s4_gate`, and `a1-flat-timing` fails on the same path. The top's
+  scan shift and A1 scan shift failed on a missing model of the SLVT clock gate in the check (fixed after it;
+  both pass on the same databases). The whole target takes about seven hours on this machine, close to one working
   session here. `make handoff` has not been run in a clean clone.
 - The warp slice's hold at FF, +2.02 ps in the release run, is below the 6 ps that the partitions keep for
   flat timing (its ECO round repairs hold to 2 ps, since its hold buffers at 6 ps left router markers,
