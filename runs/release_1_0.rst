@@ -353,8 +353,21 @@ scratch checkout (``scan_shift.py fwu_top --revision a1``)::
 
     PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 93 s
 
+Hand-off views from the clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the target had ended, ``make handoff -j 2`` ran in the same clone of 05fde89 (unchanged, its build kept),
+21:22 to 21:24 UTC. Make rebuilt nothing of the flow: each stage's input hashes matched, so it copied the
+levels' layouts, netlists, LEFs, Liberty and SPEF, and ran only the six OpenROAD sessions that write the top's
+own views (three corners of each revision, one corner a session, from an SDC without ``set_driving_cell``). It
+wrote 66 files under build/handoff (1.5 GB): for each of A0 and A1, and for each of the top, the consistency
+unit and the warp slice, the GDS, the netlist, the LEF, Liberty and SPEF at SS, TT and FF, and the func and
+shift SDC. No view session logged an error. The top's SPEF of the three corners differ only in the date line of
+their headers, since the kit gives one set of extraction rules. The A1 top in this clone is the round of commit
+05fde89, which misses setup by 0.54 ps (above); its views were written all the same, since the target builds
+whatever A1 database the clone holds.
+
 Not run
 -------
 
-- The release itself: a whole ``make signoff`` of one commit to its verdict table.
-- ``make handoff`` in a clean clone.
+- The release itself: a whole ``make signoff`` of one commit to its verdict table, all steps passing.
