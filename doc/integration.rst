@@ -128,8 +128,8 @@ Hand-off files
 timing views at SS, TT and FF, the netlist, SPEF for each corner and the SDC of each mode (func and shift) of
 the top, with the partitions' own views beside them. None of them is kept in the repository. The kit gives one
 set of extraction rules, so the three SPEF files of a level hold the same parasitics and differ only in their
-header's date (checked on the top's files of the release clone of 05fde89, release record, section Hand-off
-views from the clean clone). In a clean clone whose levels are built, the target takes about two minutes.
+header's date (checked on the top's files of the clean clone of 05fde89: run record Release 1.0, section
+Hand-off views from the clean clone). In a clean clone whose levels are built, the target takes about two minutes.
 
 The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session, from the block's
 constraints without ``set_driving_cell``. That command does not apply the constraints' ``set_timing_derate``
