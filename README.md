@@ -59,40 +59,39 @@ give it swap (a 32 GB swap file served here).
 
 ## Targets and results
 
-Figures come from the runs named in the last column; "sign-off" means the level's `signoff run` in
-build/signoff-full of this pass: the unit at commit efcea83, the slice at 20632bd, the top T9 at 642c376 (its
-sign-off run was made on that tree before the commit, with its records in the commits after it), the A1
-unit at 5821ff6 and the A1 top at 8f89293. Those databases were built by the flow before 8f89293, which placed
-with `optimize_mirroring`. The release run of commit 05fde89, the current flow from a clean checkout, has its own figures in
-runs/release_1_0.rst (section Third clean build): setup/hold at SS and FF, clock slew, drop, power and wire length of every level.
+Figures come from the release run of commit 05fde89 unless the row says otherwise: `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder (runs/release_1_0.rst, section Third clean
+build). "sign-off" means that run's `signoff run --release` of the level, and the project checks are the
+target's own check step or, for the top's scan shift, the fixed check on the same databases. The A1 top of that
+commit is the change before e9c4159.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | unit PASS, slice PASS, top T9 PASS (29 checks pass) | unit PASS, top PASS (30 checks pass); the slice is A0's | build/signoff-full, signoff/pending |
-| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +29.7/+5.8 ps, slice +0.26/+19.0 ps, top T9 +4.7/+14.8 ps; hold at FF: unit +6.5, slice +6.4, top T9 +4.7 ps | unit +29.9/+5.9 ps, top +4.9/+12.3 ps; hold at FF: top +4.2 ps | sign-off, runs/slice_setup.rst, runs/top_t9.rst |
-| flat timing | the top with its partitions | top T9: setup +0.2 ps at SS (inside a slice), hold +4.7 ps at FF, both modes; pass (T8: -7.0 ps and -1.2 ps) | setup +0.2 ps, hold +4.2 ps; pass | `make flat-timing` (build/timing), `make a1-flat-timing` |
-| stall share (DR-6) | stall paths met across the levels | every stall path met at SS, the clock-gate enables by 115.0 ps or more (T9) | 113.2 ps or more | `make flat-timing`, `make a1-flat-timing` |
-| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 29.4 ps (SS), 28.0 ps (TT), 29.0 ps (FF); 74.2 ps of hold at FF (T9) | at most 30.1 ps (SS), 28.2 ps (TT), 29.8 ps (FF); 74.4 ps of hold at FF (16.8 ps at the sticky flop before its buffers) | `make clock-skew`, `make flat-timing`, their `a1-` forms |
-| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 (unit bench) | sign-off bench `+test=workload` |
+| sign-off | SIGNOFF PASS at every level | unit PASS (28 checks), slice PASS (28), top PASS (30) | unit PASS (30 checks); top SIGNOFF FAIL on slack alone, -0.54 ps; the slice is A0's | sign-off, signoff/pending |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +35.5/+5.6 ps, slice +5.06/+6.2 ps, top +5.5/+19.6 ps; hold at FF: unit +5.8, slice +2.0, top +4.8 ps | setup/hold at SS: unit +39.0/+9.1 ps, top -0.54/+19.8 ps; hold at FF: unit +6.1, top +1.6 ps | sign-off |
+| flat timing | the top with its partitions | setup +4.9 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; pass | setup -0.5 ps (the A1 top's own path), hold +0.6 ps; fail | `make flat-timing`, `make a1-flat-timing` |
+| stall share (DR-6) | stall paths met across the levels | every stall path met at SS: the slices' clock-gate enables by 109.8 ps or more, the unit's SRAM enables by 93.1 ps | slices 110.1 ps or more, unit 89.2 ps | `make flat-timing`, `make a1-flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 37.0 ps (SS), 23.4 ps (TT), 21.9 ps (FF); 73.6 ps of hold at FF | at most 35.8 ps (SS), 22.8 ps (TT), 23.7 ps (FF); 69.9 ps of hold at FF | `make clock-skew`, `make flat-timing`, their `a1-` forms |
+| hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 | sign-off bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 116,914 synthesized: 18,613 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | `make synth-all`, sign-off |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 118,238 synthesized: 18,944 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | sign-off figure `synth_cells` |
 | SRAM macros | 22 | 22 | 22 | design |
 | outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 (goals pass) | same (metal-only) | top sign-off goals |
-| SLVT share | at most 32% at each level | final databases: slice 20.1%, unit 14.7%, top T9 9.5% (synthesis 20.6%, 18.9%, 23.3%) | not run | `make check-slvt` (build/signoff-full/check-slvt.log) |
+| SLVT share | at most 32% at each level | final databases: slice 16.6%, unit 14.8%, top 9.6% (synthesis 22.4%, 18.9%, 23.3%) | not run | `make check-slvt` |
 | routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit and top: no marker, DRC and LVS pass | sign-off |
-| macros and views | the layout made with the views that sign-off reads | unit, slice and top T9 pass | unit and top pass | sign-off `macros` |
-| slew | 320 ps | unit and slice pass; top T9 304.4 ps at SS (place6858) | unit passes; top 304.4 ps (place6858) | sign-off `electrical` |
-| clock slew | 60 ps | unit 46.8 ps, slice 55.3 ps, top T9 38.3 ps (TT) | unit passes; top 43.4 ps | sign-off `clocks` |
-| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.73%; top T9 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (T9) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` (build/checks/ir_margin) |
-| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top T9 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
-| coverage | 90% lines and branches | top 100% of 811 lines and 184 branches; partitions 100% | as A0 (A1 bench) | runs/mutants.rst, runs/a1_eco.rst |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 18 of 20 | unit as A0 | runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.07% (13.0 um), unit 2.17% (12.9 um), top T9 1.78% (20.7 um) | unit: 5 spare cells taken, top: 17, of 30 allowed each | `scripts/check_floorplan.tcl` on the final databases (build/signoff-full), `make a1-spares` |
-| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 62.4%, unit 59.1%, top T9 17.3% | unit as A0 | `scripts/check_floorplan.tcl` |
-| scan | every chain shifts | slice 6 chains, unit 5, top T9 45 chains through the partitions (17,131 flops) | unit 5 chains, top 45 chains | `scripts/scan_shift.py` on the final databases, `make a1-scan` |
+| macros and views | the layout made with the views that sign-off reads | unit, slice and top pass | unit and top pass | sign-off `macros` |
+| slew | 320 ps | worst at SS: slice 312.3 ps, unit 258.0 ps, top 265.0 ps | unit 258.0 ps, top 281.1 ps | sign-off `electrical` |
+| clock slew | 60 ps | unit 50.0 ps, slice 54.0 ps, top 41.7 ps (TT) | unit 50.0 ps, top 41.9 ps | sign-off `clocks` |
+| IR drop | 2% top, 1% partition | unit 0.61%, slice 0.72%; top 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (development top T9, runs/top_t9.rst) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` |
+| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
+| coverage | 90% lines and branches | 100% lines and branches at every level (top: 819 lines, 186 branches) | 100% (A1 bench) | sign-off `coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | unit 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, runs/mutants.rst |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.05% (13.3 um), unit 2.18% (12.8 um), top 1.79% (20.7 um) | unit: 5 spare cells taken, top: 17, of 30 allowed each | `make check-floorplan`, `make a1-spares` |
+| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 61.5%, unit 59.0%, top 17.1% | as A0 | `make check-floorplan` |
+| scan | every chain shifts | slice 6 chains, unit 5, top 45 chains through the partitions (17,139 flops, with the check's clock-gate model fixed after the release commit) | unit 5 chains, top 45 chains (same fixed check) | `make check-scan`, `make a1-scan` |
 | reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
-| metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `goals`, `scripts/gds_xor.py` |
-| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +666.4 ps | +627.8 ps | runs/a1_eco.rst |
+| metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `frozen` and `goals`, `make a1-xor` |
+| A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +669.2 ps | +627.8 ps (development A1 unit, runs/a1_eco.rst) | `make check-compare` |
 
 LANES was set to 4 after the first synthesis (runs/first_synthesis.rst): four lanes bring the slice nearest its
 22,000-cell estimate (18,972 mapped cells against 32,690 at eight lanes), so a pixel takes four cycles on hits,
