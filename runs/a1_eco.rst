@@ -579,6 +579,63 @@ views (-0.9 ps before the round), which a metal-only round cannot size away; the
 is not the current flow's (it was built on the partitions of commit 3872ee8). Neither the sign-off run nor the
 A1 checks were run on it.
 
+The reset tap on the release's top
+----------------------------------
+
+The round of e9c4159 was then run on the A0 top of the release run of 05fde89 (release_1_0.rst, section Third
+clean build), where the round of 05fde89 had read -0.54 ps. The inputs were that clone's final databases, its
+A1 unit views and the slice's views, linked into a scratch checkout of this commit; the round ran at the
+Makefile's eight threads, 21:22 to 22:55 UTC, beside the release run of 3568f3e, and its route ended with no
+marker. The reset now comes from one of 19 buffered copies, and the other inputs stay on their registers::
+
+    a1: tap net8590 for _06243_: driver place8591/Y, setup slack 85.3 ps, 16.2 um from (176.5, 214.9), 19 copies
+    a1: tap net8088 for _03425_: driver place8089/Y, setup slack 414.6 ps, 7.0 um from (176.5, 214.9), 3 copies
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              414.0      374.9
+    a1: read_hold_ff_ps                72.8       69.7
+    a1: sticky_setup_ss_ps             none      236.9
+    a1: sticky_hold_ff_ps              none      119.8
+    a1: sticky_crossing_hold_ff_ps       none      119.8
+    a1: hold_wns_ff_ps                  4.8        0.3
+    a1: setup_wns_func_ss_ps            5.5        9.6
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+Its layout was streamed with the flow's ``def2stream.py`` call of eco.mk, by hand, since make would have
+rebuilt the linked A0 stages from the scratch checkout's newer files. The sign-off run in release mode, with
+its own ``--out`` (``signoff run signoff/fwu_top_a1.toml -j 4 --release``, 22:58 to 00:09 UTC)::
+
+    SIGNOFF PASS fwu_top-a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+with setup +8.1 ps at SS (``s_axis_flow_tvalid`` to ``u_frontend.ready_q``), hold +0.3 ps at FF, clock slew
+41.1 ps at TT, drop 1.90%, 210.1 mW, the frozen table at 0 changes in placement, base layers, clock tree, ports,
+pins and outline, and the goals at 0 cells added or moved.
+
+The hold at FF fell from 4.8 ps to 0.3 ps on a path that the change does not touch: ``u_frontend.staged_height_m1[5]``
+through ``hold12332`` to ``u_frontend.frame_height_m1[5]``. Read again in OpenROAD with each database's SPEF at
+FF, its data path is the same within 1 ps (283.9 ps in A0, 284.8 ps in A1), but the capturing register's clock
+arrives 6.1 ps later in A1 (284.2 ps against 290.3 ps), since the round routes every wire of the top again from
+its guides (section Top, and top_t9.rst), the clock tree's wires with them; slack goes from +5.6 ps to +0.3 ps.
+It passes, with no margin left: a later A1 round on a different A0 top may read this path negative.
+
+The A1 checks on the same databases, each from the scratch checkout::
+
+    PASS spare_count: fwu_top takes 15 spare cells, at most 30
+    PASS gds_xor: fwu_top 0 differences below M1
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 97 s
+    PASS setup func ss: worst slack 1.5 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 0.3 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 204 endpoints, 0 under 60 ps, worst 69.7 ps from spare_49_flop1/QN to s_axil_rdata_reg[2]/D
+    PASS stall func u_consistency: 6 endpoints, worst slack 90.7 ps at u_consistency/g_flow_bank[2].u_flow_bank.u_macro/ce_in, top share 380.2 ps
+    PASS clock skew ss: 205 lite_clk registers at 417.0 ps, 251 clk registers at 415.5 ps, worst 36.3 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS clock skew tt: 205 lite_clk registers at 302.3 ps, 251 clk registers at 305.5 ps, worst 22.7 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS clock skew ff: 205 lite_clk registers at 236.3 ps, 251 clk registers at 244.3 ps, worst -22.3 ps (s_axil_rdata_reg[16] against u_regs.oof_last[16]), 0 pairs over 40 ps
+
+(``make a1-flat-timing`` and ``make a1-clock-skew``; the stall paths into the slices were met by 111.4 ps or more,
+in both modes). So on the release's A0 top, A1 of the top has SIGNOFF PASS in release mode and its project
+checks pass. This is a scratch build, not the release run: the release run of 3568f3e, which carries this
+round, is recorded in release_1_0.rst.
+
 Not run
 -------
 
