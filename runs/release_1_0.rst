@@ -3,8 +3,9 @@ Release 1.0: make signoff from a clean checkout
 
 Release 1.0 is the run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
 with its own build folder and nothing taken from the development build: both revisions, every level's
-``signoff run --release``, the XOR below M1 and the project's checks. It was not made in this pass. This record
-gives the two clean builds that were started, what they found, and what the flow changed because of it.
+``signoff run --release``, the XOR below M1 and the project's checks. No run has yet passed every step. This
+record gives the four clean builds that were started, what they found, and what the flow changed because of
+them.
 
 Each clone was made with ``git clone`` of the repository into a folder of its own outside the development
 checkout, whose ``build/`` started empty. The runs used the thread counts that the Makefile pins for each level
@@ -366,6 +367,34 @@ shift SDC. No view session logged an error. The top's SPEF of the three corners 
 their headers, since the kit gives one set of extraction rules. The A1 top in this clone is the round of commit
 05fde89, which misses setup by 0.54 ps (above); its views were written all the same, since the target builds
 whatever A1 database the clone holds.
+
+Fourth clean build, commit 3568f3e
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, started 21:20 UTC in a new clone under /var/cache whose ``build/``
+started empty, with free memory and swap logged once a minute beside it. The commit differs from 05fde89 in
+the A1 top round (e9c4159: each input read from a buffered copy with slack, four AO22s of hold instead of six),
+the scan shift check's model of the SLVT clock gate, and records; the A0 flow and sources are the same. For the
+first three hours the scratch A1 round of a1_eco.rst (section The reset tap on the release's top, eight
+threads) and then its sign-off run (four jobs) ran beside it, so its stages took longer than those of 05fde89.
+
+Every stage database that was compared came out byte for byte the same as in the run of 05fde89 (the top's
+``3_place``, ``4_cts`` and ``5_route`` databases; its ``5_1_grt`` database differs in its bytes), and the sign-off
+reports of the unit, its A1 and the slice give the same value for every figure. As the level runs repeat
+exactly at the Makefile's thread counts, the A1 top of this run is expected to be the scratch round's, which
+has SIGNOFF PASS in release mode; that is an expectation from the identical inputs, not a result of this run.
+
+When this record was written, the verdicts file read::
+
+    build fwu_consistency PASS
+    signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    build a1 fwu_consistency PASS
+    signoff a1 fwu_consistency SIGNOFF PASS fwu_consistency-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build fwu_warp_slice PASS
+    signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's detailed route ended at 00:32 UTC, and its ECO round was running. The top, its sign-off run, the A1
+top and the project checks had not ended.
 
 Not run
 -------

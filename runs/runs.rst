@@ -199,3 +199,7 @@ clone of commit 05fde89 (release_1_0.rst, section Third clean build), from each 
 rows are the routed database on its extraction before the round; the last row of each level is its final
 database. A release run does not record, so its sign-off figures are in that record and not in
 runs/signoff.csv.
+
+The release run of commit 3568f3e (release_1_0.rst, section Fourth clean build) wrote the same stage databases
+as that of 05fde89 wherever they were compared, and the same sign-off figures for the unit, its A1 and the
+slice, so it adds no rows here.

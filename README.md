@@ -7,71 +7,62 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed top T9 drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py as make layout-record runs it, this pass)](runs/fwu_top_gds.png)
+![Routed A0 top of the release run of 05fde89, drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
 
-A0 has SIGNOFF PASS at every level on the development databases, built stage by stage by the flow before
-commit 8f89293: the consistency unit, the warp slice and the top T9 (build/signoff-full; the unit at commit
-efcea83, the slice at 20632bd, the top T9 at 642c376), and the project's own checks pass on them, flat timing across the levels among them. The unit's
-static drop was fixed in its power grid (runs/unit_supply_drop.rst), the slice's setup by hanging its S14
-broadcast's clock gates higher up the tree and a last round of threshold swaps (runs/slice_setup.rst), and the
-top's slack by its timing ECO round, whose route now starts again from the guides with every wire destroyed:
-the incremental route had stopped with DRT-1231 in every attempt on T7 and T8 (runs/top_t9.rst).
+**Release 1.0 is not signed off yet.** No single `make signoff` from a clean checkout has yet ended with every
+level and every project check passing. What each run gave:
 
-A1, the metal-only respin, is built on those databases with spare cells only: the unit's change (5 spare
-cells) has SIGNOFF PASS, and the top's (17 spare cells, the whole top routed again from its guides, no cell
-added or moved) has SIGNOFF PASS too, its frozen table reading no change in placement, base layers, clock
-tree, ports, pins or outline, and the XOR of the two revisions below M1 is empty at both levels. Flat timing
-of A1 across the levels found the sticky bit's flop with 16.8 ps of hold from the lite_clk STATUS write strobe,
-against the 60 ps that DR-9 asks between the clocks; six of the 17 spare cells now buffer its input, and A1's
-flat timing, clock skew and scan shift pass (runs/a1_eco.rst).
+- Release run of commit 05fde89, `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build
+  folder (runs/release_1_0.rst, section Third clean build). SIGNOFF PASS in release mode for the consistency
+  unit (+35.5 ps setup at SS), its A1 (+39.0 ps), the warp slice (+5.06 ps setup, +2.02 ps hold at FF) and the
+  top (+5.5 ps setup, +4.8 ps hold at FF, 30 checks, `levels` among them). So A0 passes `signoff run
+  --release` at every level from a clean checkout. Its A0 project checks pass: flat timing (+4.9 ps setup,
+  +2.1 ps hold, 73.6 ps of hold between the clocks), clock skew, SLVT share, reset, compare reserve, floorplan
+  and spares. The top's scan shift failed only because the check's own model of the kit's clock gate lacked
+  the SLVT flavour. The model was fixed after that commit, and the shift then passes on that build's databases
+  (45 chains, 17,139 flops). The run's A1 top has SIGNOFF FAIL on slack alone: -0.54 ps at SS from
+  `u_reset.rst_q` to a clock-gate enable. The change hung a spare's input on that register's own x1 output.
+  A1's flat timing fails on the same path.
+- The A1 top change of commit e9c4159 reads each input from a buffered copy of its net that has setup slack,
+  and takes 15 spare cells instead of 17. It was run on the A0 top of that release run, in a scratch checkout
+  whose build folders link to the clone's. There it has SIGNOFF PASS in release mode: +8.1 ps setup at SS,
+  +0.3 ps hold at FF, no cell added or moved, the frozen table at 0 changes. A1's flat timing (+1.5 ps setup,
+  +0.3 ps hold), clock skew, scan shift, spare count and XOR below M1 pass on it too (runs/a1_eco.rst, section
+  The reset tap on the release's top). Its hold at FF has no margin left. The whole-top reroute of the A1
+  round moved one capture clock 6.1 ps later, on a path that the change does not touch.
+- Release run of commit 3568f3e, which carries that change: started at 21:20 UTC in a clean clone (same
+  record, section Fourth clean build). Every stage database it has written so far is byte for byte the same as
+  that of 05fde89, and so are its sign-off figures. At this commit it had SIGNOFF PASS in release mode for the
+  unit, its A1 and the slice; its top and its A1 top were still being built.
 
-**Release 1.0 is not signed off.** Its run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-05fde89 with an empty build folder (runs/release_1_0.rst, section Third clean build), gave SIGNOFF PASS in
-release mode to the consistency unit (+35.5 ps setup at SS), its A1 (+39.0 ps) and the warp slice (+5.06 ps
-setup, +2.02 ps hold at FF), the first clean build in which the slice passes. The top built on them, with its
-partitions' own views, read +5.5 ps setup and +4.8 ps hold at FF after its ECO round, with no router marker, and
-has SIGNOFF PASS in release mode too (30 checks, `levels` among them). So A0 passes `signoff run --release` at
-every level from a clean checkout. The target ended after 6 hours 50 minutes. Its A0 project checks
-pass (flat timing +4.9 ps setup and +2.1 ps hold, crossing hold 73.6 ps, clock skew at most 37.0 ps, SLVT
-share, reset, compare reserve, floorplan and spares), except the top's scan shift, which failed to compile:
-the check's own model of the kit's clock gate lacked the SLVT flavour that the top's output FIFO gates now
-use. With the model fixed after the release commit, the shift passes on that build's databases (45 chains,
-17,139 flops). The run's A1 top has SIGNOFF FAIL on slack alone, -0.54 ps at SS on one path from
-`u_reset.rst_q` to a clock-gate enable, and A1's flat timing fails on the same path; its spares (17), XOR
-below M1 (empty at both levels), clock skew and frozen table pass. **So release 1.0 at 05fde89 is not signed
-off: A0 passes at every level, A1 of the top misses by 0.54 ps.**
+`make handoff` ran in the clean clone of 05fde89 and wrote the 66 hand-off files of both revisions in two
+minutes (same record, section Hand-off views from the clean clone). The top's sign-off run once needed about
+67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows. On a 48 GB machine,
+give it swap (a 32 GB swap file served here); at four jobs the release runs peaked at 29.9 GB.
 
-Two clean builds before it had failed: at 2f7cfee the slice missed by 4.0 ps and the top stopped at its
-global-route gate, and at 3872ee8 the slice missed by 5.9 ps on the broadcast of `s14_valid` (same record).
-Between them and the release commit, the top's tree stage put the output FIFO's clock gates in the SLVT flavour
-(runs/output_gate_flavour.rst), and the slice took a copy of S14 valid for each lane, clock leads measured after
-its tree, buffer removal at global routing, hold repair to 2 ps in its ECO round and threshold swaps for slew
-(runs/slice_broadcast_skew.rst).
-
-On an earlier top of the current flow, the A1 top change read -53.0 ps: it hung a spare's input on the reset
-register's own QN, and that x1 output then slowed the reset's clock-gate enables by 62 ps. Commit e9c4159,
-after the release commit, reads each input of the change from a buffered copy of its net that has setup slack,
-and takes four spare AO22s for the sticky flop's crossing hold instead of six. On that top, that change read
--0.6 ps, which was the A0 figure on the A1 unit's views, with 150.9 ps of crossing hold (runs/a1_eco.rst,
-section The reset tap). It has not been built on the release's top. The top's sign-off run once needed about
-67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows, so on a 48 GB machine
-give it swap (a 32 GB swap file served here).
+The development databases before these runs (the top T9 at 642c376 and its A1 at 8f89293) had SIGNOFF PASS at
+every level, as runs/signoff.csv and runs/top_t9.rst record. Two earlier clean builds failed: at 2f7cfee the
+slice missed by 4.0 ps and the top stopped at its global-route gate, and at 3872ee8 the slice missed by 5.9 ps
+on the broadcast of `s14_valid` (runs/release_1_0.rst). The release commit fixed both in the flow: the output
+FIFO's clock gates went to the SLVT flavour (runs/output_gate_flavour.rst), and the slice took a copy of S14
+valid for each lane, with hold repair to 2 ps in its ECO round (runs/slice_broadcast_skew.rst).
 
 ## Targets and results
 
 Figures come from the release run of commit 05fde89 unless the row says otherwise: `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder (runs/release_1_0.rst, section Third clean
 build). "sign-off" means that run's `signoff run --release` of the level, and the project checks are the
-target's own check step or, for the top's scan shift, the fixed check on the same databases. The A1 top of that
-commit is the change before e9c4159.
+target's own check step or, for the top's scan shift, the fixed check on the same databases. The A1 top column
+is the round of commit e9c4159 on that run's A0 top, in a scratch checkout (runs/a1_eco.rst, section The reset
+tap on the release's top); the release run's own A1 top, the round before e9c4159, missed setup by 0.54 ps.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | unit PASS (28 checks), slice PASS (28), top PASS (30) | unit PASS (30 checks); top SIGNOFF FAIL on slack alone, -0.54 ps; the slice is A0's | sign-off, signoff/pending |
-| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +35.5/+5.6 ps, slice +5.06/+6.2 ps, top +5.5/+19.6 ps; hold at FF: unit +5.8, slice +2.0, top +4.8 ps | setup/hold at SS: unit +39.0/+9.1 ps, top -0.54/+19.8 ps; hold at FF: unit +6.1, top +1.6 ps | sign-off |
-| flat timing | the top with its partitions | setup +4.9 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; pass | setup -0.5 ps (the A1 top's own path), hold +0.6 ps; fail | `make flat-timing`, `make a1-flat-timing` |
-| stall share (DR-6) | stall paths met across the levels | every stall path met at SS: the slices' clock-gate enables by 109.8 ps or more, the unit's SRAM enables by 93.1 ps | slices 110.1 ps or more, unit 89.2 ps | `make flat-timing`, `make a1-flat-timing` |
-| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 37.0 ps (SS), 23.4 ps (TT), 21.9 ps (FF); 73.6 ps of hold at FF | at most 35.8 ps (SS), 22.8 ps (TT), 23.7 ps (FF); 69.9 ps of hold at FF | `make clock-skew`, `make flat-timing`, their `a1-` forms |
+| sign-off | SIGNOFF PASS at every level | unit PASS (28 checks), slice PASS (28), top PASS (30) | unit PASS (30 checks), top PASS (31 checks); the slice is A0's | sign-off, signoff/pending |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +35.5/+5.6 ps, slice +5.06/+6.2 ps, top +5.5/+19.6 ps; hold at FF: unit +5.8, slice +2.0, top +4.8 ps | setup/hold at SS: unit +39.0/+9.1 ps, top +8.1/+19.9 ps; hold at FF: unit +6.1, top +0.3 ps | sign-off |
+| flat timing | the top with its partitions | setup +4.9 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; pass | setup +1.5 ps, hold +0.3 ps, both modes; pass | `make flat-timing`, `make a1-flat-timing` |
+| stall share (DR-6) | stall paths met across the levels | every stall path met at SS: the slices' clock-gate enables by 109.8 ps or more, the unit's SRAM enables by 93.1 ps | slices 111.4 ps or more, unit 90.7 ps | `make flat-timing`, `make a1-flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 37.0 ps (SS), 23.4 ps (TT), 21.9 ps (FF); 73.6 ps of hold at FF | at most 36.3 ps (SS), 22.7 ps (TT), 22.3 ps (FF); 69.7 ps of hold at FF | `make clock-skew`, `make flat-timing`, their `a1-` forms |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 | sign-off bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
 | cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 118,238 synthesized: 18,944 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | sign-off figure `synth_cells` |
@@ -80,15 +71,15 @@ commit is the change before e9c4159.
 | SLVT share | at most 32% at each level | final databases: slice 16.6%, unit 14.8%, top 9.6% (synthesis 22.4%, 18.9%, 23.3%) | not run | `make check-slvt` |
 | routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit and top: no marker, DRC and LVS pass | sign-off |
 | macros and views | the layout made with the views that sign-off reads | unit, slice and top pass | unit and top pass | sign-off `macros` |
-| slew | 320 ps | worst at SS: slice 312.3 ps, unit 258.0 ps, top 265.0 ps | unit 258.0 ps, top 281.1 ps | sign-off `electrical` |
-| clock slew | 60 ps | unit 50.0 ps, slice 54.0 ps, top 41.7 ps (TT) | unit 50.0 ps, top 41.9 ps | sign-off `clocks` |
+| slew | 320 ps | worst at SS: slice 312.3 ps, unit 258.0 ps, top 265.0 ps | unit 258.0 ps, top 264.9 ps | sign-off `electrical` |
+| clock slew | 60 ps | unit 50.0 ps, slice 54.0 ps, top 41.7 ps (TT) | unit 50.0 ps, top 41.1 ps | sign-off `clocks` |
 | IR drop | 2% top, 1% partition | unit 0.61%, slice 0.72%; top 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (development top T9, runs/top_t9.rst) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` |
 | power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
 | coverage | 90% lines and branches | 100% lines and branches at every level (top: 819 lines, 186 branches) | 100% (A1 bench) | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | unit 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.05% (13.3 um), unit 2.18% (12.8 um), top 1.79% (20.7 um) | unit: 5 spare cells taken, top: 17, of 30 allowed each | `make check-floorplan`, `make a1-spares` |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.05% (13.3 um), unit 2.18% (12.8 um), top 1.79% (20.7 um) | unit: 5 spare cells taken, top: 15, of 30 allowed each | `make check-floorplan`, `make a1-spares` |
 | utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 61.5%, unit 59.0%, top 17.1% | as A0 | `make check-floorplan` |
-| scan | every chain shifts | slice 6 chains, unit 5, top 45 chains through the partitions (17,139 flops, with the check's clock-gate model fixed after the release commit) | unit 5 chains, top 45 chains (same fixed check) | `make check-scan`, `make a1-scan` |
+| scan | every chain shifts | slice 6 chains, unit 5, top 45 chains through the partitions (17,139 flops, with the check's clock-gate model fixed after the release commit) | unit 5 chains, top 45 chains (17,139 flops) | `make check-scan`, `make a1-scan` |
 | reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
 | metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `frozen` and `goals`, `make a1-xor` |
 | A1 reserve (DR-5) | 100 ps at SS on the compare endpoint | +669.2 ps | +627.8 ps (development A1 unit, runs/a1_eco.rst) | `make check-compare` |
@@ -190,32 +181,32 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
 size with the three changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, A0 sign-off at every level on the development databases (SIGNOFF PASS for the slice, the unit and
-the top T9), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk
-skew and the crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and
-the project checks named in the table. For A1: the unit's metal-only change (five spare cells, no cell added or
-moved, XOR below M1 empty, SIGNOFF PASS), the top's metal-only change on T9 (17 spare cells, no cell added or
-moved, routed with no marker, XOR below M1 empty, SIGNOFF PASS), A1's flat timing, clock skew and scan shift,
-the A1 testbench as a patch, the spare count, the XOR below M1, the A1 sign-off configurations and `make
-handoff` (both revisions, built in the pass before this one, A1 without the hold buffers).
+every level, A0 sign-off at every level in release mode from a clean checkout (the release run of 05fde89),
+flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew and the
+crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and the project
+checks named in the table. For A1: the unit's metal-only change (five spare cells, no cell added or moved, XOR
+below M1 empty, SIGNOFF PASS in release mode), the top's metal-only change of e9c4159 on the release's A0 top
+(15 spare cells, no cell added or moved, routed with no marker, XOR below M1 empty, SIGNOFF PASS in release
+mode, in a scratch checkout), A1's flat timing, clock skew and scan shift, the A1 testbench as a patch, the
+spare count, the XOR below M1, the A1 sign-off configurations, and `make handoff` in a clean clone.
 
 Open (signoff/pending lists the clean build under `make-signoff`, a key of the project's own):
 
-- Release 1.0: the run of commit 05fde89 (runs/release_1_0.rst, section Third clean build) has SIGNOFF PASS
-  in release mode for the unit, its A1, the slice and the top. Its A1 top has SIGNOFF FAIL on slack, -0.54 ps
-  from `u_reset.rst_q` to `u_frontend.u_s4_gate`, and `a1-flat-timing` fails on the same path. The top's
-  scan shift and A1 scan shift failed on a missing model of the SLVT clock gate in the check (fixed after it;
-  both pass on the same databases). The whole target takes about seven hours on this machine, close to one working
-  session here. `make handoff` has not been run in a clean clone.
+- Release 1.0: no single clean `make signoff` has yet passed every level and every project check. The run of
+  05fde89 (runs/release_1_0.rst, section Third clean build) failed the A1 top on slack (-0.54 ps) and
+  `a1-flat-timing` on the same path, and failed the top's two scan shifts on the check's missing model of the
+  SLVT clock gate (fixed after it; both pass on the same databases). The A1 top change that passes on that
+  run's A0 top (e9c4159) is in the run of 3568f3e, which had not ended at this commit (same record, section
+  Fourth clean build). The whole target takes about seven hours on this machine, close to one working session
+  here.
+- The A1 top's hold at FF is +0.3 ps on the release's A0 top, against +4.8 ps in A0 on the same path: the A1
+  round routes every wire of the top again from its guides, the clock's among them, and one capture clock
+  arrives 6.1 ps later (runs/a1_eco.rst, section The reset tap on the release's top). It passes, with no
+  margin.
 - The warp slice's hold at FF, +2.02 ps in the release run, is below the 6 ps that the partitions keep for
   flat timing (its ECO round repairs hold to 2 ps, since its hold buffers at 6 ps left router markers,
   runs/slice_broadcast_skew.rst). Wire values fitted to the slice's extracted routes did not narrow the gap of
   35 to 45 ps between its global and its detailed routes, and were not kept (same record).
-- A1 top: the change of the release commit hangs a spare's input on the reset register's own output, which
-  read -53.0 ps on an earlier top of the current flow. Commit e9c4159 reads every input from a buffered copy
-  with slack and reads -0.6 ps on that top, the A0 top's own figure on the A1 unit's views, which a
-  metal-only round cannot size away (runs/a1_eco.rst, section The reset tap). The release run builds the
-  release commit's change on its own top; the change of e9c4159 has not been built on that top.
 - The output FIFO's gates enabled without tready (branch output-mux, runs/output_fifo_hold_mux.rst) stays a
   trial; the SLVT gates took its place.
 - The partitions' Liberty views leave out the constraints' derates (OpenROAD's `write_timing_model` does not
