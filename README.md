@@ -31,19 +31,19 @@ level and every project check passing. What each run gave:
   The reset tap on the release's top). Its hold at FF has no margin left. The whole-top reroute of the A1
   round moved one capture clock 6.1 ps later, on a path that the change does not touch.
 - Release run of commit 3568f3e, which carries that change: started at 21:20 UTC in a clean clone (same
-  record, section Fourth clean build). Every stage database it has written so far is byte for byte the same as
-  that of 05fde89, and so are its sign-off figures. At this commit it had SIGNOFF PASS in release mode for the
+  record, section Fourth clean build). The top's placement, tree and route databases are byte for byte those of
+  05fde89, and the sign-off figures of its unit, A1 unit and slice are the same. At this commit it had SIGNOFF PASS in release mode for the
   unit, its A1 and the slice; its top and its A1 top were still being built.
 
 `make handoff` ran in the clean clone of 05fde89 and wrote the 66 hand-off files of both revisions in two
 minutes (same record, section Hand-off views from the clean clone). The top's sign-off run once needed about
 67 GB at its peak, most of it in the `signoff` process while it prepared the DRC windows. On a 48 GB machine,
-give it swap (a 32 GB swap file served here); at four jobs the release runs peaked at 29.9 GB.
+give it swap (a 32 GB swap file served here); at four jobs the release run of 05fde89 peaked at 29.9 GB.
 
 The development databases before these runs (the top T9 at 642c376 and its A1 at 8f89293) had SIGNOFF PASS at
 every level, as runs/signoff.csv and runs/top_t9.rst record. Two earlier clean builds failed: at 2f7cfee the
 slice missed by 4.0 ps and the top stopped at its global-route gate, and at 3872ee8 the slice missed by 5.9 ps
-on the broadcast of `s14_valid` (runs/release_1_0.rst). The release commit fixed both in the flow: the output
+on the broadcast of `s14_valid` (runs/release_1_0.rst). Commit 05fde89 fixed both in the flow: the output
 FIFO's clock gates went to the SLVT flavour (runs/output_gate_flavour.rst), and the slice took a copy of S14
 valid for each lane, with hold repair to 2 ps in its ECO round (runs/slice_broadcast_skew.rst).
 
