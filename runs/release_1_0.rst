@@ -393,8 +393,28 @@ When this record was written, the verdicts file read::
     build fwu_warp_slice PASS
     signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top's detailed route ended at 00:32 UTC, and its ECO round was running. The top, its sign-off run, the A1
-top and the project checks had not ended.
+The top's detailed route ended at 00:32 UTC and the top was built at 02:08, its ECO and swap rounds reading as
+in 05fde89 (+5.5 ps setup, +4.8 ps hold at FF, one swap); its final database is byte for byte the same. The
+A0 project checks that need no sign-off run were then run by hand in the clone, 02:08 to 02:13, one after
+another (``make check-reset``, ``check-slvt``, ``check-compare``, ``check-floorplan-<level>`` and
+``check-scan-<level>``); the target's own check step runs them again at its end. All passed, the top's scan
+shift among them, with the check's model of the SLVT clock gate::
+
+    PASS reset_xcheck: 14 control outputs known in 2856 samples, 200 clk cycles after rst_n, 0 s
+    PASS slvt build/fwu_warp_slice/6_final.odb: 16.6% of 21,703 cells (3,608 SLVT), at most 32%
+    PASS slvt build/fwu_consistency/6_final.odb: 14.8% of 23,691 cells (3,499 SLVT), at most 32%
+    PASS slvt build/fwu_top/6_final.odb: 9.6% of 28,126 cells (2,691 SLVT), at most 32%
+    PASS compare_slack: result_occluded$_DFF_P_/D 669.2 ps at SS, at least 100 ps
+    PASS spares: 41 groups, 2.05% of the cell area, farthest cell 13.3 um from a group, 0 gates without dont_touch
+    PASS spares: 52 groups, 2.18% of the cell area, farthest cell 12.8 um from a group, 0 gates without dont_touch, spare OR2 from result_occluded$_DFF_P_ 0.6 um
+    PASS spares: 59 groups, 1.79% of the cell area, farthest cell 20.7 um from a group, 0 gates without dont_touch
+    PASS keepout: 44.2 um square, 0 objects inside, placement blockage present, routing blockages on M1 M2 M3 M4 M5, 0 supply wires below M6
+    PASS scan_shift fwu_warp_slice: 6 chains of 353 to 354 flops, 2123 scan flops, 15 s
+    PASS scan_shift fwu_consistency: 5 chains of 438 to 439 flops, 2194 scan flops, 16 s
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 116 s
+
+(the SLVT lines of the earlier stages, and the other floorplan lines, all PASS, are left out here). The top's
+sign-off run and the A1 top's round then ran side by side.
 
 Not run
 -------
