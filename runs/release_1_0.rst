@@ -414,7 +414,21 @@ shift among them, with the check's model of the SLVT clock gate::
     PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 116 s
 
 (the SLVT lines of the earlier stages, and the other floorplan lines, all PASS, are left out here). The top's
-sign-off run and the A1 top's round then ran side by side.
+sign-off run and the A1 top's round then ran side by side. The top's run in release mode ended at 03:06 with
+the figures of 05fde89::
+
+    SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+so this run too gives A0 SIGNOFF PASS in release mode at every level. Flat timing and clock skew, by hand in
+the clone on the sign-off runs, 03:07 to 03:14, read as in 05fde89::
+
+    PASS setup func ss: worst slack 4.9 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 2.1 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 73.6 ps from u_regs.register[8].lane[0].used.lane_q[5]/QN to u_frontend.staged_alpha[5]/D
+    PASS clock skew ss: 204 lite_clk registers at 416.6 ps, 250 clk registers at 414.0 ps, worst 37.0 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+
+(the shift mode, the stall lines and the TT and FF skew passed as well). At 03:14 the A1 top's round was in
+its detailed route, and its sign-off run, the A1 checks and the target's own check step had not run.
 
 Not run
 -------
