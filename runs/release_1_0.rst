@@ -427,8 +427,13 @@ the clone on the sign-off runs, 03:07 to 03:14, read as in 05fde89::
     PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 73.6 ps from u_regs.register[8].lane[0].used.lane_q[5]/QN to u_frontend.staged_alpha[5]/D
     PASS clock skew ss: 204 lite_clk registers at 416.6 ps, 250 clk registers at 414.0 ps, worst 37.0 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
 
-(the shift mode, the stall lines and the TT and FF skew passed as well). At 03:14 the A1 top's round was in
-its detailed route, and its sign-off run, the A1 checks and the target's own check step had not run.
+(the shift mode, the stall lines and the TT and FF skew passed as well).
+
+The A1 top's round ended at 03:46 with no marker and no cell added or moved, reading +9.6 ps setup at SS and
++0.3 ps hold at FF, and its ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are byte for byte those of the
+scratch round on 05fde89's top, whose sign-off run in release mode and A1 checks passed (a1_eco.rst, section
+The reset tap on the release's top). The run's own A1 top sign-off, the A1 checks and the target's check step
+then started; they had not ended when this record was written, so this run's verdict table is not in it.
 
 Not run
 -------

@@ -34,7 +34,8 @@ level and every project check passing. What each run gave:
   record, section Fourth clean build). The top's placement, tree and route databases are byte for byte those of
   05fde89, and the sign-off figures of its unit, A1 unit and slice are the same. At this commit it had SIGNOFF PASS in release mode for the
   unit, its A1, the slice and the top, and its A0 project checks, run by hand in the clone, all passed, the
-  top's scan shift among them; its A1 top was still being built.
+  top's scan shift among them. Its A1 top database came out byte for byte the same as the scratch round's
+  above; its own sign-off run and the A1 checks had not ended.
 
 `make handoff` ran in the clean clone of 05fde89 and wrote the 66 hand-off files of both revisions in two
 minutes (same record, section Hand-off views from the clean clone). The top's sign-off run once needed about
