@@ -432,8 +432,19 @@ the clone on the sign-off runs, 03:07 to 03:14, read as in 05fde89::
 The A1 top's round ended at 03:46 with no marker and no cell added or moved, reading +9.6 ps setup at SS and
 +0.3 ps hold at FF, and its ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are byte for byte those of the
 scratch round on 05fde89's top, whose sign-off run in release mode and A1 checks passed (a1_eco.rst, section
-The reset tap on the release's top). The run's own A1 top sign-off, the A1 checks and the target's check step
-then started; they had not ended when this record was written, so this run's verdict table is not in it.
+The reset tap on the release's top). The run's own A1 top sign-off run then started. The A1 checks that need no sign-off run were run by hand in
+the clone beside it, 03:46 to 03:56::
+
+    PASS a1_clamp_align: the flag meets its own sample at the result register
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS spare_count: fwu_top takes 15 spare cells, at most 30
+    PASS scan_shift fwu_consistency: 5 chains of 438 to 439 flops, 2194 scan flops, 17 s
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 131 s
+    PASS gds_xor: fwu_consistency 0 differences below M1
+    PASS gds_xor: fwu_top 0 differences below M1
+
+The A1 top's sign-off run, A1's flat timing and clock skew (which read that run) and the target's own check
+step had not ended when this record was written, so this run's verdict table is not in it.
 
 Not run
 -------
