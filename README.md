@@ -35,7 +35,8 @@ level and every project check passing. What each run gave:
   05fde89, and the sign-off figures of its unit, A1 unit and slice are the same. At this commit it had SIGNOFF PASS in release mode for the
   unit, its A1, the slice and the top, and its A0 project checks, run by hand in the clone, all passed, the
   top's scan shift among them. Its A1 top database came out byte for byte the same as the scratch round's
-  above; its own sign-off run and the A1 checks had not ended.
+  above, and its A1 spare count (15), scan shift and XOR below M1 (empty) passed in the clone; its own A1 sign-off
+  run and A1's flat timing had not ended.
 
 `make handoff` ran in the clean clone of 05fde89 and wrote the 66 hand-off files of both revisions in two
 minutes (same record, section Hand-off views from the clean clone). The top's sign-off run once needed about
