@@ -23,7 +23,26 @@ signoff:
 	-@$(MAKE) --no-print-directory signoff-checks
 	@echo "=== verdicts"
 	@sort $(SIGNOFF_DIR)/verdicts.txt
-	@! grep -qv -E ' (PASS|SIGNOFF PASS)$$' $(SIGNOFF_DIR)/verdicts.txt
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The target passes only when the table holds one line for each step, each of them a pass: a build or check
+# line ends in PASS, a sign-off line carries the command's SIGNOFF PASS verdict line. A missing table, a missing
+# step, a FAIL, an ERROR or a line of another form fails.
+SIGNOFF_VERDICTS ?= $(SIGNOFF_DIR)/verdicts.txt
+SIGNOFF_PASS_LINE := ^((build|check)( a1)? [^ ]+ PASS|signoff( a1)? [^ ]+ SIGNOFF PASS( .*)?)$$
+SIGNOFF_STEPS := $(words $(LEVELS) $(A1_LEVELS) $(LEVELS) $(A1_LEVELS) $(SIGNOFF_CHECKS))
+.PHONY: signoff-verdict
+signoff-verdict:
+	@test -s $(SIGNOFF_VERDICTS) || { echo "FAIL signoff: no verdict table $(SIGNOFF_VERDICTS)"; exit 1; }
+	@lines=$$(wc -l < $(SIGNOFF_VERDICTS)); \
+	passed=$$(grep -cE '$(SIGNOFF_PASS_LINE)' $(SIGNOFF_VERDICTS)); \
+	if [ "$$lines" -eq $(SIGNOFF_STEPS) ] && [ "$$passed" -eq $(SIGNOFF_STEPS) ]; then \
+	  echo "PASS signoff: $$passed of $(SIGNOFF_STEPS) steps passed"; \
+	else \
+	  echo "FAIL signoff: $$passed of $(SIGNOFF_STEPS) steps passed, $$lines lines in $(SIGNOFF_VERDICTS)"; \
+	  grep -vE '$(SIGNOFF_PASS_LINE)' $(SIGNOFF_VERDICTS); \
+	  exit 1; \
+	fi
 
 signoff-build: $(foreach level,$(LEVELS),signoff-build-$(level)) $(foreach level,$(A1_LEVELS),signoff-build-a1-$(level))
 signoff-runs: $(foreach level,$(LEVELS),signoff-run-$(level)) $(foreach level,$(A1_LEVELS),signoff-run-a1-$(level))

@@ -1,5 +1,5 @@
-Project checks: reset, scan shift and SLVT share
-================================================
+Project checks: reset, scan shift, SLVT share and the verdict table
+===================================================================
 
 Sign-off does not simulate the block from an unknown start, shift the scan chains or count threshold flavours,
 so three short checks of our own cover these. Each has a make target, runs on what is already built, and fails
@@ -12,6 +12,8 @@ check-reset scripts/reset_xcheck.sh RTL and models/, Icarus 13                  
 check-scan  scripts/scan_shift.py   latest database from 3_place on, Icarus 13   12 to 141 s
 check-slvt  scripts/slvt_share.tcl  1_synth.v and every database from 3_place on 2 s
 =========== ======================= ============================================ ===========
+
+The verdict table of ``make signoff`` is judged by ``make signoff-verdict`` (flow/signoff.mk), below.
 
 Utilization is already held to its targets by scripts/check_floorplan.tcl, so the SLVT check leaves it out.
 
@@ -126,6 +128,37 @@ twin, as if synthesis had kept SLVT wherever it now has LVT::
 
     FAIL slvt build/checks/cases/slice_lvt_to_slvt.v: 36.5% of 18,972 cells (6,929 SLVT), at most 32%
     slvt_share: 0 passed, 1 failed
+
+Verdict table of make signoff
+-----------------------------
+
+``make signoff`` ends with ``make signoff-verdict``, which reads the table that its steps wrote
+(build/signoff-full/verdicts.txt, or ``SIGNOFF_VERDICTS``). It passes only when the table has one line for each
+of its 27 steps (five builds, five sign-off runs, 17 project checks) and every line is a pass: a build or check
+line ending in PASS, a sign-off line carrying the command's ``SIGNOFF PASS`` line. Up to and including commit
+3568f3e, the target's last line treated any line that did not end in PASS as a miss, and so failed every table, since a
+sign-off line ends with the command's list of checks that do not apply (release_1_0.rst, section Fourth clean
+build). On the verdict table of that run, and on three bad inputs::
+
+    make signoff-verdict SIGNOFF_VERDICTS=<the table of the run of 3568f3e>
+    PASS signoff: 27 of 27 steps passed
+
+    make signoff-verdict SIGNOFF_VERDICTS=tests/cases/signoff_verdicts_xor_failed.txt
+    FAIL signoff: 26 of 27 steps passed, 27 lines in tests/cases/signoff_verdicts_xor_failed.txt
+    check a1-xor FAIL
+
+    make signoff-verdict SIGNOFF_VERDICTS=<the table of 05fde89's run>
+    FAIL signoff: 23 of 27 steps passed, 27 lines in <...>
+    signoff a1 fwu_top SIGNOFF FAIL fwu_top-a1 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+    check check-scan-fwu_top FAIL
+    check a1-flat-timing FAIL
+    check a1-scan FAIL
+
+    make signoff-verdict SIGNOFF_VERDICTS=<the table of 3568f3e's first start, stopped in its A1 top run>
+    FAIL signoff: 9 of 27 steps passed, 9 lines in <...>
+
+tests/cases/signoff_verdicts_xor_failed.txt is the table of the run of 3568f3e with its ``a1-xor`` line set to
+FAIL. A missing table fails as well (``FAIL signoff: no verdict table``).
 
 Not checked
 -----------
