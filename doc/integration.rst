@@ -7,9 +7,9 @@ spine of logic. This page gives what the NPU top needs to place, connect, time a
 and registers are in the interface specification (Chivilcoy-FWU interface specification) and the internal
 design in the specification (Chivilcoy-FWU specification).
 
-Figures marked T9 come from the top's ninth layout and its sign-off run of this pass (run record Top T9: the
-timing ECO round routed again from its guides), which is SIGNOFF PASS. They will be replaced by the release
-figures.
+Figures come from release 1.0, the release run of commit 3568f3e (run record Release 1.0: make signoff from a
+clean checkout, section Fourth clean build), whose sign-off runs of both revisions are SIGNOFF PASS in release
+mode, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -48,14 +48,15 @@ The block's trees were built to these insertion delays, from the clock pin to th
 ========= ============== ==============
 Corner    clk            lite_clk
 ========= ============== ==============
-SS        394.8 ps       383.9 ps
-TT        291.2 ps       278.2 ps
-FF        234.0 ps       217.6 ps
+SS        411.7 ps       417.6 ps
+TT        304.2 ps       303.0 ps
+FF        244.4 ps       237.0 ps
 ========= ============== ==============
 
-These are T9 figures from the sign-off run's clock report (the mean over each clock's port registers). The
-registers that exchange data between the two clocks sit within 29.4 ps of each other at every corner (the
-clock-skew check, SS). The NPU's clock tree should deliver both clocks to
+These are the A0 top's figures from its sign-off run's clock report (the mean over each clock's port
+registers); A1, whose clock tree is A0's, reads within 1.3 ps of them. The registers that exchange data between
+the two clocks sit within 37.0 ps of each other at every corner in A0 and 36.3 ps in A1 (the clock-skew
+check, SS). The NPU's clock tree should deliver both clocks to
 the pins with the same latency, within the skew that its own budget allows.
 
 Resets
@@ -93,13 +94,14 @@ Power
 The block has one supply pair, VDD and VSS. Its M8/M9 mesh is fed from the NPU's bumps, and the
 static drop was judged with one VDD and one VSS bump every 80 um in x and y, the two grids offset by 40 um,
 with VSS bumps also on the west and south edges (specification, section Power grid). This is a requirement on
-the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the T9
-drop was 1.90% on VDD (at the consistency unit) and 1.60% on VSS, within the block's share of 2% of the 3% per
-rail. With the whole array shifted by 40 um along x, half the bump pitch, the T9 drop was 0.88% on VDD and
-0.88% on VSS (``make ir-margin``). The block keeps its share at both alignments, with 0.1% to spare at the
+the NPU top: the block's bumps must land on that array, aligned to the block as stated there. With it the
+release's drop was 1.90% on VDD (at the consistency unit) and 1.60% on VSS, in A0 and A1 alike, within the
+block's share of 2% of the 3% per rail. With the whole array shifted by 40 um along x, half the bump pitch, the
+drop was 0.88% on VDD and 0.88% on VSS (``make ir-margin`` on the top T9, run record Top T9, whose drop at the
+assumed bumps was also 1.90% and 1.60%). The block keeps its share at both alignments, with 0.1% to spare at the
 assumed one.
 
-Power at the workload (the testbench's sustained run at TT) was 210.1 mW in T9, most of it the SRAM macros'
+Power at the workload (the testbench's sustained run at TT) was 210.1 mW in A0 and in A1, most of it the SRAM macros'
 as their views give it. The macros are the kit's example memories with typical views only, so the figure is
 an estimate.
 
@@ -128,8 +130,9 @@ Hand-off files
 timing views at SS, TT and FF, the netlist, SPEF for each corner and the SDC of each mode (func and shift) of
 the top, with the partitions' own views beside them. None of them is kept in the repository. The kit gives one
 set of extraction rules, so the three SPEF files of a level hold the same parasitics and differ only in their
-header's date (checked on the top's files of the clean clone of 05fde89: run record Release 1.0, section
-Hand-off views from the clean clone). In a clean clone whose levels are built, the target takes about two minutes.
+header's date (checked on the files of the clean clones of 05fde89 and 3568f3e: run record Release 1.0,
+sections Hand-off views from the clean clone and Hand-off views of the release). In a clean clone whose levels
+are built, the target takes two to three minutes.
 
 The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session, from the block's
 constraints without ``set_driving_cell``. That command does not apply the constraints' ``set_timing_derate``

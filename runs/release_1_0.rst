@@ -3,9 +3,10 @@ Release 1.0: make signoff from a clean checkout
 
 Release 1.0 is the run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit,
 with its own build folder and nothing taken from the development build: both revisions, every level's
-``signoff run --release``, the XOR below M1 and the project's checks. No run has yet passed every step. This
-record gives the four clean builds that were started, what they found, and what the flow changed because of
-them.
+``signoff run --release``, the XOR below M1 and the project's checks. This record gives the four clean builds
+that were started, what they found, and what the flow changed because of them. The fourth, of commit 3568f3e,
+passed every step, in a second start of the target in its clone after the first was stopped (section Fourth
+clean build); release 1.0 is that commit's design.
 
 Each clone was made with ``git clone`` of the repository into a folder of its own outside the development
 checkout, whose ``build/`` started empty. The runs used the thread counts that the Makefile pins for each level
@@ -382,9 +383,10 @@ Every stage database that was compared came out byte for byte the same as in the
 ``3_place``, ``4_cts`` and ``5_route`` databases; its ``5_1_grt`` database differs in its bytes), and the sign-off
 reports of the unit, its A1 and the slice give the same value for every figure. As the level runs repeat
 exactly at the Makefile's thread counts, the A1 top of this run is expected to be the scratch round's, which
-has SIGNOFF PASS in release mode; that is an expectation from the identical inputs, not a result of this run.
+has SIGNOFF PASS in release mode; that was an expectation from the identical inputs until this run's own A1 top
+sign-off run passed (below).
 
-When this record was written, the verdicts file read::
+Before the top was built, the verdicts file read::
 
     build fwu_consistency PASS
     signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
@@ -443,10 +445,110 @@ the clone beside it, 03:46 to 03:56::
     PASS gds_xor: fwu_consistency 0 differences below M1
     PASS gds_xor: fwu_top 0 differences below M1
 
-The A1 top's sign-off run, A1's flat timing and clock skew (which read that run) and the target's own check
-step had not ended when this record was written, so this run's verdict table is not in it.
+The first start of the target was stopped at 04:55 UTC, with the session that ran it, while the A1 top's
+sign-off run was in its DRC step. Its table then held nine lines, all passes: the five builds and the sign-off
+runs of the unit, its A1, the slice and the top.
+
+The target a second time, in the same clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` was started again in the same clone, unchanged and with its build
+kept, at 05:10 UTC. The target empties its verdict table and runs every step again; its build steps found each
+stage's input hashes unchanged and rebuilt nothing (make's own lines: "Nothing to be done for 'views'" for the
+partitions, "is up to date" for the A1 unit's views, an empty log for the top; the A1 top's step ran only the
+links and its up-to-date checks). So the databases judged are those that the first start built from the empty
+folder, and all five sign-off runs and the 17 project checks ran anew. The target ended at 08:18 UTC (3 h 8 min).
+Memory, logged once a minute, peaked at 16.4 GB with no swap in use (the first start: 41.0 GB during the slice's
+build, no swap). Its table, as the target printed it::
+
+    build a1 fwu_consistency PASS
+    build a1 fwu_top PASS
+    build fwu_consistency PASS
+    build fwu_top PASS
+    build fwu_warp_slice PASS
+    check a1-clamp-align PASS
+    check a1-clock-skew PASS
+    check a1-flat-timing PASS
+    check a1-scan PASS
+    check a1-spares PASS
+    check a1-xor PASS
+    check check-compare PASS
+    check check-floorplan-fwu_consistency PASS
+    check check-floorplan-fwu_top PASS
+    check check-floorplan-fwu_warp_slice PASS
+    check check-reset PASS
+    check check-scan-fwu_consistency PASS
+    check check-scan-fwu_top PASS
+    check check-scan-fwu_warp_slice PASS
+    check check-slvt PASS
+    check clock-skew PASS
+    check flat-timing PASS
+    signoff a1 fwu_consistency SIGNOFF PASS fwu_consistency-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff a1 fwu_top SIGNOFF PASS fwu_top-a1: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    signoff fwu_top SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    make: *** [flow/signoff.mk:26: signoff] Error 1
+
+Every step passed, and the target still exited with an error: its last line, up to and including this
+commit, counted as a miss any line that did not end in PASS, and every sign-off line ends in the command's list
+of checks that do not apply. That line failed every table, and it went unseen because each earlier run had real
+misses. Commit d658b94 replaces it with ``make signoff-verdict``, which wants one pass line for each of the 27
+steps and is seen failing on bad inputs (project_checks.rst, section Verdict table of make signoff). The clone
+was then brought to d658b94 (a fast-forward; records and that target only) and the new line run on this table::
+
+    make signoff-verdict
+    PASS signoff: 27 of 27 steps passed
+
+The sign-off reports of the unit, its A1, the slice and the top give the same value for every figure as in the
+run of 05fde89, apart from run times (their report.json files compared figure by figure), and the A1 top's
+report the same as the scratch round's of a1_eco.rst, section The reset tap on the release's top. The A1 top's
+own figures in this run: +8.1 ps setup at SS, +0.3 ps hold at FF, 19,671 synthesized cells, 210.1 mW. The
+project checks gave::
+
+    PASS setup func ss: worst slack 4.9 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 2.1 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 203 endpoints, 0 under 60 ps, worst 73.6 ps from u_regs.register[8].lane[0].used.lane_q[5]/QN to u_frontend.staged_alpha[5]/D
+    PASS clock skew ss: 204 lite_clk registers at 416.6 ps, 250 clk registers at 414.0 ps, worst 37.0 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS reset_xcheck: 14 control outputs known in 2856 samples, 200 clk cycles after rst_n, 1 s
+    PASS compare_slack: result_occluded$_DFF_P_/D 669.2 ps at SS, at least 100 ps
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 149 s
+    PASS a1_clamp_align: the flag meets its own sample at the result register
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS spare_count: fwu_top takes 15 spare cells, at most 30
+    PASS gds_xor: fwu_consistency 0 differences below M1
+    PASS gds_xor: fwu_top 0 differences below M1
+    PASS setup func ss: worst slack 1.5 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS hold func ff: worst slack 0.3 ps, 0 endpoints below 0, total 0.0 ps (propagated)
+    PASS crossing hold func: 204 endpoints, 0 under 60 ps, worst 69.7 ps from spare_49_flop1/QN to s_axil_rdata_reg[2]/D
+    PASS clock skew ss: 205 lite_clk registers at 417.0 ps, 251 clk registers at 415.5 ps, worst 36.3 ps (s_axil_rdata_reg[21] against u_regs.refill_count[21]), 0 pairs over 40 ps
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 128 s
+
+(the lines from ``flat-timing``, ``clock-skew``, ``check-reset``, ``check-compare``, the top's ``check-scan``,
+then ``a1-clamp-align``, ``a1-spares``, ``a1-xor``, ``a1-flat-timing``, ``a1-clock-skew`` and ``a1-scan``; the
+shift mode, stall, TT and FF lines, the SLVT lines of every stage, the floorplan lines and the partitions' scan
+shifts passed as well and are left out here).
+
+So at commit 3568f3e both revisions have SIGNOFF PASS in release mode at every level, the XOR below M1 is empty
+at the unit and at the top, each A1 change takes at most 15 spare cells, and every project check passes, in one
+run of the target whose builds came from the empty folder of its first start. What this run is not: one
+uninterrupted start of the target from an empty folder to an exit status of 0. The first start built everything
+and was stopped in its last sign-off run; the second judged the same databases; the target's exit status of 0
+comes from its corrected last line, run on the second start's table.
+
+Hand-off views of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff -j 2`` then ran in the same clone, 08:19 to 08:22 UTC, and wrote the 66 files of both revisions
+as in the clone of 05fde89 (section Hand-off views from the clean clone). Compared with that clone's files
+byte for byte: 38 are the same (among them every netlist, LEF, Liberty view and SDC of A0, and the partitions'
+views of A1); every SPEF differs in its date line (the three compared, one of each level, differ in nothing
+else), every GDS differs in its bytes (not compared further), and the A1 top's GDS, netlist and Liberty views
+differ since its change is the round of e9c4159.
 
 Not run
 -------
 
-- The release itself: a whole ``make signoff`` of one commit to its verdict table, all steps passing.
+- One uninterrupted ``make signoff`` from an empty folder that exits with 0 (see above).
+- A second, independent clean clone of the final commit; the commits after 3568f3e change the target's last
+  line and records only.

@@ -201,5 +201,7 @@ database. A release run does not record, so its sign-off figures are in that rec
 runs/signoff.csv.
 
 The release run of commit 3568f3e (release_1_0.rst, section Fourth clean build) wrote the same stage databases
-as that of 05fde89 wherever they were compared, and the same sign-off figures for the unit, its A1 and the
-slice, so it adds no rows here.
+as that of 05fde89 wherever they were compared, and the same sign-off figures at every level, so it adds no rows
+here. Its A1 top is the round of e9c4159 (a1_eco.rst, section The reset tap on the release's top), with the
+same figures. In a second start of the target in its clone, on the first start's databases, every level of
+both revisions had SIGNOFF PASS in release mode and every project check passed; that is release 1.0.
