@@ -163,6 +163,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final LEVEL=...` | clock tree, routing, timing ECO on extracted parasitics ending with a round of threshold swaps, fill and GDS |
 | `make views LEVEL=...` | a routed partition's LEF and Liberty, one corner a session, for the top |
 | `make signoff` | every level from its sources to GDS, `signoff run` of each, the project's checks (A1's too), a verdict table; `SIGNOFF_FLAGS=--release` for the release, which then runs without `--record` |
+| `make signoff-verdict` | the target's last step: passes only when its verdict table has a pass line for each of the 27 steps (`SIGNOFF_VERDICTS` to read another table) |
 | `make check-floorplan LEVEL=...`, `make check-scan LEVEL=...` | floorplan, spare and scan targets; scan shift through every chain |
 | `make check-reset`, `make check-slvt`, `make check-compare` | four-state reset check, SLVT share, the A1 reserve of the compare endpoint |
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew; `make a1-flat-timing`, `make a1-clock-skew` on the A1 sign-off runs |
