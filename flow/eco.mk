@@ -130,7 +130,9 @@ a1-spares: $(foreach level,fwu_consistency fwu_top,$(A1_DIR)/$(level)/6_final.od
 	  log=$(A1_DIR)/checks/spare_count_$$level.log; \
 	  SPARE_A0=build/$$level/6_final.odb SPARE_A1=$(A1_DIR)/$$level/6_final.odb SPARE_LIMIT=$(SPARE_LIMIT) \
 	    openroad -no_init -exit -threads 1 scripts/spare_count.tcl > $$log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|spare_count)' $$log || { tail -5 $$log; failed=1; }; \
+	  grep -E '^(PASS|FAIL|spare_count)' $$log || tail -5 $$log; \
+	  grep -q '^PASS spare_count' $$log || failed=1; \
+	  ! grep -q '^FAIL' $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
 

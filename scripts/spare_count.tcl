@@ -24,6 +24,7 @@ proc connections {block} {
   return $cells
 }
 
+set passed 0
 set status [catch {
   set limit $::env(SPARE_LIMIT)
   set before [connections [load $::env(SPARE_A0)]]
@@ -69,8 +70,13 @@ set status [catch {
     puts "FAIL spare_count: $level takes no spare cell, so it holds no change"
   } else {
     puts "PASS spare_count: $level takes [llength $taken] spare cells, at most $limit"
+    set passed 1
   }
 } message]
 if {$status} {
   puts "FAIL spare_count: $message"
+}
+# A FAIL line, a caught error, or no verdict at all ends with a non-zero status
+if {!$passed} {
+  exit 1
 }
