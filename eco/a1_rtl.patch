@@ -93,7 +93,7 @@
  
 --- a/rtl/fwu_top.sv
 +++ b/rtl/fwu_top.sv
-@@ -505,6 +505,7 @@
+@@ -511,6 +511,7 @@
      .count_first          (count_first),
      .count_last           (count_last),
      .read_error           (read_error),

@@ -56,6 +56,7 @@ module fwu_top (
   logic         rst_q;
   logic         lite_rst_port_q;
   logic         lite_rst_q;
+  logic         flow_port_ready;
 
   // Configuration, live and per frame
   logic         cfg_enable;
@@ -164,10 +165,15 @@ module fwu_top (
     .lite_rst_q      (lite_rst_q)
   );
 
+  // The flow stream's beats are staged with the register block's configuration, so tready is low
+  // from the first clk edge after an edge that samples either reset low. lite_clk's rising edges
+  // are clk edges, so the lite_clk port register is read here as a signal of the clk domain.
+  assign flow_port_ready = rst_port_q & lite_rst_port_q;
+
   fwu_flow_frontend u_frontend (
     .clk                    (clk),
     .rst_n                  (rst_q),
-    .port_ready             (rst_port_q),
+    .port_ready             (flow_port_ready),
     .scan_en                (scan_en),
     .stall                  (stall_q),
     .s_axis_flow_tvalid     (s_axis_flow_tvalid),
