@@ -102,7 +102,12 @@ s_axil_rdata                                        out   32
 s_axil_rresp                                        out   2      always OKAY
 =================================================== ===== ====== ================================
 
-The write address and write data may arrive in either order, and the write takes effect once both are taken.
+The write address and write data may arrive in either order. A write of a configuration register takes effect
+at the second ``lite_clk`` edge after the one at which both AW and W have been taken, which is the first edge at
+which its response can be taken. A read whose address is taken before that edge returns the old value, because a
+read returns each register as it is at the first ``lite_clk`` edge after its address handshake. A first beat
+taken at or before that edge samples the old configuration, and ``s_axis_flow_tready`` follows ``CTRL.ENABLE``
+one ``clk`` cycle later.
 The block handles one write and one read at a time: ``awready`` and ``wready`` stay low from the write's
 completion until its ``bvalid`` has been taken, and ``arready`` stays low until ``rvalid`` has been taken.
 
@@ -250,18 +255,22 @@ Offset  Register      Bits       Access Reset Meaning
 0x20    ALPHA         [15:0]     RW     0     fraction of \|f\|^2 + \|b\|^2 in the threshold
 0x24    BETA          [31:0]     RW     0     offset of the threshold
 0x28    STATUS        [0]        W1C    0     READ_ERROR: a refill beat had ``rresp`` other than OKAY
-\                     [1]        W1C    0     FRAME_DONE: the last pixel of a frame was taken by the output
+\                     [1]        W1C    0     FRAME_DONE: set by the output handshake of the pixel with ``tlast``.
+                                              An abandoned frame (``tuser`` = 1 in mid-frame) does not set it
 \                     [2]        W1C    0     REFILL_QUEUE_FULL: a demand miss found the refill queue full (A1; reserved in A0, reads 0)
 \                     [3]        RO     0     BUSY: a pixel is in the pipeline or the output FIFO
 0x2C    OOF_COUNT     [21:0]     RO     0     out-of-frame samples of the running frame
-0x30    OOF_LAST      [21:0]     RO     0     OOF_COUNT of the last completed frame
+0x30    OOF_LAST      [21:0]     RO     0     OOF_COUNT of the last frame whose last pixel was counted. An
+                                              abandoned frame leaves it as it was
 0x34    REFILL_COUNT  [31:0]     RO     0     tiles refilled since ``rst_n`` (demand and prefetch), wraps
 0x38    PREFETCH      [2:0]      RW     4     RESERVE: prefetch allocates only while more than this many of the
                                               eight refill-queue entries are free (0 to 7)
 ======= ============= ========== ====== ===== ==============================================================
 
 The configuration registers (0x00 to 0x24, and PREFETCH at 0x38) belong to the ``lite_clk`` domain. STATUS and
-the three counters are kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once.
+the three counters are kept in the ``clk`` domain. A write of 1 to a W1C bit clears it exactly once. The clear
+acts at the third ``clk`` edge after the one at which both AW and W have been taken. A last pixel taken by the
+output at that edge or later, or an error beat taken at the edge before it or later, sets its bit again.
 ``OOF_COUNT`` restarts from 0 with the first sample of each frame, and ``OOF_LAST`` takes its final value when
 the frame's last sample has been counted, before that pixel leaves the block. ``REFILL_COUNT`` counts tiles
 whose slot turned valid, so a fill that was cancelled at a frame start does not count.
@@ -288,7 +297,9 @@ From the first edge that samples ``rst_n`` low until the internal reset ends (at
 ``rst_n`` rises), ``s_axis_flow_tready``, ``m_axis_warp_tvalid``, ``m_axi_refill_arvalid`` and
 ``m_axi_refill_rready`` are low. In the same way ``s_axil_awready``, ``wready``, ``arready``, ``bvalid`` and
 ``rvalid`` are low from the first ``lite_clk`` edge that samples ``lite_rst_n`` low until two ``lite_clk``
-cycles after it rises. A transfer offered in the first cycle after a reset ends simply waits for its ready.
+cycles after it rises. ``s_axis_flow_tready`` is low at every ``clk`` edge after the one that samples
+``lite_rst_n`` low, because a first beat is staged with the registers' values, and ``CTRL.ENABLE`` = 0 then keeps
+it low after the reset. A transfer offered in the first cycle after a reset ends simply waits for its ready.
 The two resets may be asserted together, in either order, or overlapping.
 
 Where requests meet

@@ -538,7 +538,8 @@ dropped every outstanding read before the block can issue a new AR. ``lite_rst_n
 A reset of one domain alone behaves as the interface specification, section Resets, describes. Inside, an
 ``rst_n`` alone also drops a STATUS clear that is crossing from ``lite_clk`` (the bits are being reset anyway),
 and a ``lite_rst_n`` alone leaves the snapshot of the running frame untouched. No port takes a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. The flow stream's ``tready`` is therefore gated by the port registers of both
+resets, because a first beat is staged with the register block's values.
 
 Modes and scan
 --------------
