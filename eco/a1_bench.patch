@@ -367,7 +367,7 @@
      wait_quiet();
      rounding_frames();
    endtask
-@@ -1996,6 +2225,49 @@
+@@ -2056,6 +2285,49 @@
      program_frame(frames_list[9]);
      clk_reset(frames_list[9]);
      wait_quiet();
@@ -417,7 +417,7 @@
    endtask
  
    task automatic test_golden();
-@@ -2011,7 +2283,7 @@
+@@ -2071,7 +2343,7 @@
      pixel_t p;
      $readmemh("tests/cases/golden_config.hex", config_words);
      $readmemh("tests/cases/golden_flow.hex", flow_words);
@@ -426,7 +426,7 @@
      $readmemh("tests/cases/golden_bursts.hex", burst_words);
  
      serial = new_frame(int'(config_words[0]), int'(config_words[1]), int'(config_words[7]));
-@@ -2137,6 +2409,81 @@
+@@ -2197,6 +2469,81 @@
      if (!fill_first_ar.exists(key)) fail($sformatf("%s: tile %s never requested", what, tile_name(key)));
    endtask
  
@@ -508,7 +508,7 @@
    // One 64 x 32 frame in four steps. Pixels 0 to 15 load sixteen tiles, one miss each, so every slot is
    // valid and tile (0,0) is the least recently used. The output is then held while the source offers
    // 16 hits on tile (7,1), the sample that needs (0,0) again, and twelve samples with a new tile each
-@@ -2145,7 +2492,7 @@
+@@ -2205,7 +2552,7 @@
    // output runs again, the sample that needs (0,0) misses with all prefetches still queued, since the
    // memory latency keeps the first of them out for longer than the 16 hits take. Four more samples
    // with new tiles are offered at that point, so a lookahead request exists while the miss waits.
@@ -517,7 +517,7 @@
      int     serial;
      int     prefetched;
      int     first_start;
-@@ -2197,6 +2544,11 @@
+@@ -2257,6 +2604,11 @@
      tready_force_low = 0;
  
      // the miss on (0,0), then a lookahead request while it waits
@@ -529,7 +529,7 @@
      while (!output_cycle.exists(sample - 5) && cycle < deadline) @(posedge clk);
      source_stop_index = QUEUE_SAMPLE + 17;
      while (fill_start_key.size() < first_start + prefetched + 1 && cycle < deadline) @(posedge clk);
-@@ -2253,9 +2605,12 @@
+@@ -2313,9 +2665,12 @@
        end
      end
  
@@ -544,7 +544,7 @@
  
      if (internal_cover) begin
        $display("reserve %0d: refill_queue_full %0d cycles, demand_miss_waiting %0d times", reserve,
-@@ -2381,6 +2736,13 @@
+@@ -2441,6 +2796,13 @@
      freeze_watch = 1;
      full_queue_frame(1201, 4, 0);
      full_queue_frame(1202, 0, 1);

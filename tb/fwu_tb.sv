@@ -1825,6 +1825,63 @@ module fwu_tb;
     expect_register(REFILL_COUNT, fills_completed, " (REFILL_COUNT)");
   endtask
 
+  // lite_rst_n alone, with a frame's first beat offered from another clk edge in each reset. l0 is the
+  // lite_clk edge that first samples lite_rst_n low, and the registers take their reset values two
+  // lite_clk edges later, so a beat taken after l0 could be staged with them. tready must stay low from
+  // l0 + 1 until software has programmed the frame again and set CTRL.ENABLE, and the waiting beat then
+  // opens the frame with that configuration. The AXI4-Lite handshakes are back at l0 + 12.
+  localparam int LITE_RESET_LAST_OFFSET = 14;
+
+  task automatic first_beat_in_lite_reset();
+    int     serial;
+    bit     enabling;
+    longint accepted_before;
+    memory_latency = 16;
+    set_enable(1);
+    for (int offset = 1; offset <= LITE_RESET_LAST_OFFSET; offset++) begin
+      serial = smooth_frame(16, 16, 840 + offset, random_between(-200, 200), random_between(-200, 200), 0, -40, 40);
+
+      // idle, first beat held back
+      wait_quiet();
+      hold_serial = serial;
+      hold_index = 0;
+      queue_frame(serial);
+      while (source_serial != serial) @(posedge clk);
+      accepted_before = beats_accepted;
+      enabling = 0;
+
+      // The checks run at the falling edge, where the beat can be released without racing the source.
+      // Iteration n sees what clk edge l0 + n samples, and l0 is the second clk edge from here.
+      @(posedge lite_clk);
+      fork
+        begin
+          lite_reset();
+          program_frame(serial);
+          if (beats_accepted != accepted_before) begin
+            fail($sformatf("lite_rst_n, first beat from l0 + %0d: a beat was taken before CTRL.ENABLE was set again", offset));
+          end
+          enabling = 1;
+          set_enable(1);
+        end
+        for (int n = -1; !enabling; n++) begin
+          @(negedge clk);
+          if (n == offset - 1) hold_serial = -1;
+          if (lite_rst_n !== (n >= 7) || s_axis_flow_tvalid !== (n >= offset)) begin
+            fail($sformatf("lite_rst_n, first beat from l0 + %0d: lite_rst_n %0b and tvalid %0b before l0 + %0d, not as planned",
+                           offset, lite_rst_n, s_axis_flow_tvalid, n));
+          end
+          if (n == 0 && !s_axis_flow_tready) begin
+            fail($sformatf("lite_rst_n, first beat from l0 + %0d: s_axis_flow_tready low before the reset", offset));
+          end
+          if (n >= 1 && s_axis_flow_tready) begin
+            fail($sformatf("lite_rst_n, first beat from l0 + %0d: s_axis_flow_tready high at l0 + %0d", offset, n));
+          end
+        end
+      join
+    end
+    wait_quiet();
+  endtask
+
   logic [31:0] background_data;
 
   task automatic test_resets();
@@ -1990,6 +2047,9 @@ module fwu_tb;
       expect_register(STATUS, 0, " after rst_n");
       expect_register(REFILL_COUNT, 0, " after rst_n");
     end
+
+    // lite_rst_n alone with a first beat offered from each clk edge of it
+    first_beat_in_lite_reset();
 
     // traffic after all of it
     frames_list[9] = smooth_frame(16, 16, 811, 100, -100, 0, -40, 40);
