@@ -170,7 +170,9 @@ Spare count and XOR
 -------------------
 
 scripts/spare_count.tcl compares a level's A1 database with its A0 one and counts the spare cells whose pins
-changed net. It fails above 30, on any added, removed or resized cell, and on a change that takes none::
+changed net. It fails above 30, on any added, removed or resized cell, on a change that takes none, on a missing
+input and on a Tcl error, and it ends with status 1 unless it printed its PASS line. ``make a1-spares`` also
+fails a level whose log holds no PASS line or any FAIL line::
 
     spare_count: fwu_consistency takes 5 spare cells: spare_51_flop0 spare_51_inv0 spare_51_inv1 spare_51_mux0 spare_51_or2
     PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
@@ -179,6 +181,16 @@ On a copy of the A0 unit in which tests/cases/spare_overuse.tcl moved one input 
 net it failed::
 
     FAIL spare_count: fwu_consistency takes 31 spare cells, at most 30
+
+Until 02b18a5 the script printed its FAIL lines and still ended with status 0, and the target's grep of the log
+passed on a FAIL line, so ``make a1-spares`` and ``make signoff`` could not fail on the count. Run again on the
+same bad input, a copy of the A0 unit of the release run of 4f4da38, the script of 30e89a8 ended with status 0
+and the current one with status 1. ``make a1-spares`` in a scratch checkout holding that copy as the A1 unit (and
+no top database) then failed::
+
+    FAIL spare_count: fwu_consistency takes 31 spare cells, at most 30
+    FAIL spare_count: missing build/fwu_top/6_final.odb
+    make: *** [flow/eco.mk:128: a1-spares] Error 1
 
 scripts/gds_xor.py XORs every layer below M1, listed by number from the kit's KLayout layer properties, in
 40 um tiles, and fails on any difference or on a layer of no known class. On a copy of the A0 unit's GDS in
