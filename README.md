@@ -7,47 +7,32 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed A0 top of the release run of 05fde89 (the run of 3568f3e built the same database), drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
+![Routed A0 top of release 1.1, from the release run of 4f4da38, drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
 
-**Release 1.0 is signed off**, with the one limit stated below. In the release run of commit 3568f3e, `make
-signoff SIGNOFF_FLAGS=--release` in a clean clone whose build folder started empty (runs/release_1_0.rst,
-section Fourth clean build), both revisions have SIGNOFF PASS in release mode at every level: the consistency
-unit (28 checks), its A1 (30), the warp slice (28), the top (30) and the A1 top (31). Every project check of the
-target passes: flat timing and lite_clk skew of A0 and A1, scan shift through every chain of every level (the
-top's 45 chains among them), the four-state reset check, SLVT share, the compare reserve, floorplan and spare
-targets, the A1 unit's flag alignment, the spare cells that each A1 change takes (5 and 15, at most 30) and the
-XOR below M1 (empty at the unit and the top).
+**Release 1.1 is not yet signed off.** Release 1.0 (commit 3568f3e) took a frame's first beat during a
+`lite_rst_n` alone, and the top's front end now holds `s_axis_flow_tready` low in that reset (section RTL
+freeze). Release 1.1 is that design built again from an empty folder by `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone (runs/release_1_1.rst). At landing this run had given SIGNOFF PASS in release mode to the
+consistency unit (28 checks), its A1 (30), the warp slice (28) and the top (TOPCHECKS), and every A0 project
+check that needs no sign-off run had passed: the four-state reset check, SLVT share, the compare reserve,
+floorplan and spare targets and scan shift through every chain at every level. The A1 top was being made again
+from the new A0 top, and its sign-off run, A1 flat timing, clock skew and scan shift, the spare count of the
+top and the XOR below M1 had not run. Until they pass, signoff/pending keeps the release open.
 
-The limit: the target's first start built every level from the empty folder and was stopped, with the session
-that ran it, during the A1 top's sign-off run. A second start in the same clone found every stage up to date,
-rebuilt nothing, and ran all five sign-off runs and all 17 checks again: every step passed. Its last line then
-exited with an error on a table of passes, because it read a sign-off line's trailing list of checks that do
-not apply as a miss. Commit d658b94 corrects that line (`make signoff-verdict`, seen failing on bad inputs in
-runs/project_checks.rst), and it passes on that table: 27 of 27 steps. So no single uninterrupted start of the
-target from an empty folder has yet ended with an exit status of 0. The commits after 3568f3e change that line
-and records only; release 1.0 is the design of 3568f3e.
+Release 1.0 had SIGNOFF PASS in release mode at every level of both revisions and passed every project check,
+in two starts of the target in one clean clone (runs/release_1_0.rst, section Fourth clean build). The
+partitions of release 1.1 give the same value for every sign-off figure as those of release 1.0.
 
-`make handoff` wrote the 66 hand-off files of both revisions in the same clone in two and a half minutes (same
-record, section Hand-off views of the release). The target took 7 h 35 min in its first start up to the stop
-and 3 h 8 min in its second. The top's sign-off run once needed about 67 GB at its peak, most of it in the
-`signoff` process while it prepared the DRC windows; the whole release run of 05fde89 peaked at 29.9 GB, the first
-start of 3568f3e at 41.0 GB (in the slice's build, with a scratch A1 round beside it) and its second start at
-16.4 GB, with no swap in use. On a 48 GB machine, give it swap all the same
-(a 32 GB swap file served here).
-
-Earlier clean builds and what they changed: at 2f7cfee the slice missed by 4.0 ps and the top stopped at its
-global-route gate, and at 3872ee8 the slice missed by 5.9 ps on the broadcast of `s14_valid`. Commit 05fde89
-fixed both in the flow: the output FIFO's clock gates went to the SLVT flavour (runs/output_gate_flavour.rst),
-and the slice took a copy of S14 valid for each lane, with hold repair to 2 ps in its ECO round
-(runs/slice_broadcast_skew.rst). The run of 05fde89 gave A0 SIGNOFF PASS at every level, and failed its A1 top
-on slack (-0.54 ps at SS from `u_reset.rst_q`, where the change hung a spare's input on that register's own x1
-output) and the top's scan shift on the check's missing model of the SLVT clock gate. Commit e9c4159 reads
-each input of the A1 top change from a buffered copy of its net that has setup slack (runs/a1_eco.rst, section
-The reset tap on the release's top), and 3568f3e carries it with the corrected scan check.
+One start of the target from an empty folder takes about seven hours on this 15-core machine. The top's
+sign-off run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the
+DRC windows, and whole release runs have peaked between 16 and 41 GB. On a 48 GB machine, give it swap all
+the same (a 32 GB swap file served here).
 
 ## Targets and results
 
-Figures come from the release run of commit 3568f3e (runs/release_1_0.rst, section Fourth clean build):
+Figures come from release 1.0, the release run of commit 3568f3e (runs/release_1_0.rst, section Fourth clean
+build), as release 1.1 has no complete run yet. Release 1.1 rebuilt the partitions to the same figures, and its
+top's own figures are in runs/release_1_1.rst.
 "sign-off" is that run's `signoff run --release` of the level, and the project checks are the target's own
 check step. Its sign-off reports give the same value for every figure as the release run of 05fde89 (Third
 clean build), apart from run times, and its A1 top's the same as the round of e9c4159 on that run's top
@@ -90,7 +75,7 @@ which the throughput goal now allows.
 The RTL was frozen at commit c9911e3 (rtl/ unchanged from 0b24194 to that commit). The A1 unit change needs one
 spare flop, not two (runs/a1_eco.rst).
 
-Three RTL changes came after the freeze. The first one's reason is the slice's route. The warp slice's refill data port is
+Four RTL changes came after the freeze. The first one's reason is the slice's route. The warp slice's refill data port is
 128 bits wide instead of 256, because the slice's detailed route cannot finish where the wires of its 497 north
 pins enter the logic column (run record First full pass: the top routed, the slice's route capped, section
 Detailed routes with a pass cap). A slice now takes a feature beat as two bank words in consecutive cycles, fed
@@ -114,6 +99,12 @@ pass valid bits and the clock-gate enables. The one register fed all four lanes 
 whole column, and every setup miss of the slice in the clean build of 3872ee8 started there
 (runs/slice_s14_duplication.rst, runs/slice_broadcast_skew.rst). Port behaviour is unchanged: the bench, the
 equivalence proof and the RTL comparison of sign-off passed on it.
+
+The fourth one is in the top: the flow front end's port ready is the AND of both reset port registers
+(``rst_port_q & lite_rst_port_q``). With the ``rst_n`` register alone, ``s_axis_flow_tready`` stayed high for
+five ``clk`` cycles after the ``lite_clk`` edge that first samples ``lite_rst_n`` low, and a first beat taken at
+the fifth was staged with the registers' reset values (runs/release_1_1.rst). The bench's resets run offers a
+first beat at each of these edges and fails without the change.
 
 The first two changes were then reviewed against the requirements and the specification alone (design review, DR-15 to
 DR-29). The findings were settled in the specification, and none showed a fault of the RTL beyond the register
@@ -178,22 +169,26 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 ## Status
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
-size with the three changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, sign-off of both revisions at every level in release mode from a clean clone (the release run of
-3568f3e), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew
+size with the four changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
+every level, sign-off of both revisions of release 1.0 at every level in release mode from a clean clone (the
+release run of 3568f3e), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew
 and the crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and the
 project checks named in the table. For A1: the unit's metal-only change (five spare cells) and the top's
 (15 spare cells), each with no cell added or moved, the clock tree and base layers unchanged and the XOR below
 M1 empty; A1's flat timing, clock skew and scan shift; the A1 testbench as a patch; the A1 sign-off
 configurations; and `make handoff` in the release clone.
 
-Open, and weaknesses found (none is a sign-off miss; signoff/pending was removed with the release):
+Open, and weaknesses found:
 
-- The release run is two starts of the target in one clean clone, the second on the first one's databases,
-  and its exit status of 0 comes from the target's corrected last line run on the second start's table
-  (above, and runs/release_1_0.rst, section Fourth clean build). One uninterrupted start from an empty
-  folder takes about seven and a half hours on this machine, close to one working session here, and has not
-  been run at the final commit.
+- Release 1.1 (signoff/pending, key make-signoff): the A1 top's sign-off run and the A1 checks have not run on
+  the new top (above, and runs/release_1_1.rst). One uninterrupted start of the target from an empty folder
+  takes about seven hours here, close to one working session, and none has yet ended with exit status 0.
+- Release 1.0 is two starts of the target in one clean clone, the second on the first one's databases, and
+  its exit status of 0 comes from the target's corrected last line run on the second start's table
+  (runs/release_1_0.rst, section Fourth clean build).
+- The hand-off SDC files are the flow's constraint files as they stand. They source the sign-off command's
+  helper for their port budgets, and their case analysis and propagated clocks depend on flow variables, so
+  they cannot be read in a plain STA session outside the flow.
 - The A1 top's hold at FF is +0.3 ps, against +4.8 ps in A0 on the same path: the A1
   round routes every wire of the top again from its guides, the clock's among them, and one capture clock
   arrives 6.1 ps later (runs/a1_eco.rst, section The reset tap on the release's top). It passes, with no
