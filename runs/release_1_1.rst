@@ -86,3 +86,25 @@ The spare count of the A1 unit, run by hand in the clone with the script that no
 passed with exit status 0::
 
     PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+
+The top's sign-off run in release mode ended at 04:35 UTC, with the A1 top's round beside it::
+
+    signoff fwu_top SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================  ==================  ==================
+top figure             release 1.0         release 1.1
+=====================  ==================  ==================
+setup at SS            +5.5 ps             +5.4 ps
+hold                   +4.8 ps             +4.8 ps
+synthesized cells      19,704              19,909
+cell area              not compared        4,695.2 um2
+power at the workload  210.1 mW            210.2 mW
+=====================  ==================  ==================
+
+So A0 of release 1.1 has SIGNOFF PASS in release mode at every level. Flat timing and clock skew were started
+by hand on these runs at 04:37. The A1 top's round was still routing when the session's work was landed, so
+the A1 top's sign-off run, the A1 checks (flat timing, clock skew, scan shift, the top's spare count, the XOR
+below M1) and the target's check step and verdict line have no result for this release. Memory stayed above
+22 GB free, with no swap in use, up to that point.
+
+Not run: the A1 top of release 1.1 and everything after it in the target, and ``make handoff`` on this build.

@@ -13,7 +13,7 @@ port.
 `lite_rst_n` alone, and the top's front end now holds `s_axis_flow_tready` low in that reset (section RTL
 freeze). Release 1.1 is that design built again from an empty folder by `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone (runs/release_1_1.rst). At landing this run had given SIGNOFF PASS in release mode to the
-consistency unit (28 checks), its A1 (30), the warp slice (28) and the top (TOPCHECKS), and every A0 project
+consistency unit (28 checks), its A1 (30), the warp slice (28) and the top (30 checks, +5.4 ps setup at SS, +4.8 ps hold), and every A0 project
 check that needs no sign-off run had passed: the four-state reset check, SLVT share, the compare reserve,
 floorplan and spare targets and scan shift through every chain at every level. The A1 top was being made again
 from the new A0 top, and its sign-off run, A1 flat timing, clock skew and scan shift, the spare count of the
