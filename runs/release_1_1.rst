@@ -101,8 +101,18 @@ cell area              not compared        4,695.2 um2
 power at the workload  210.1 mW            210.2 mW
 =====================  ==================  ==================
 
-So A0 of release 1.1 has SIGNOFF PASS in release mode at every level. Flat timing and clock skew were started
-by hand on these runs at 04:37. The A1 top's round was still routing when the session's work was landed, so
+So A0 of release 1.1 has SIGNOFF PASS in release mode at every level. Flat timing and clock skew then ran by
+hand on these runs, 04:37 to 04:44. Flat timing passes (setup +5.1 ps at SS, hold +2.1 ps at FF inside a slice,
+the stall paths into the slices by 98.2 ps or more, 211 crossings with at least 74.1 ps of hold). The lite_clk
+skew check fails at every corner against its 40 ps::
+
+    FAIL clock skew ss: 205 lite_clk registers at 384.2 ps, 253 clk registers at 393.8 ps, worst -50.7 ps (u_regs.register[0].lane[0].used.lane_q[0] against u_frontend.ready_q), 19 pairs over 40 ps
+    FAIL clock skew tt: 205 lite_clk registers at 278.2 ps, 253 clk registers at 291.3 ps, worst -46.2 ps (s_axil_rdata_reg[3] against u_output.head_valid), 11 pairs over 40 ps
+    FAIL clock skew ff: 205 lite_clk registers at 217.4 ps, 253 clk registers at 234.2 ps, worst -45.2 ps (s_axil_rdata_reg[3] against u_output.head_valid), 11 pairs over 40 ps
+
+Release 1.0 had at most 37.0 ps. The new top's tree puts the clk registers that meet lite_clk later than
+before, and the new ``ready_q`` pair is among the worst. The cause in the tree has not been traced, and no fix
+has been tried. The A1 top's round was still routing when the session's work was landed, so
 the A1 top's sign-off run, the A1 checks (flat timing, clock skew, scan shift, the top's spare count, the XOR
 below M1) and the target's check step and verdict line have no result for this release. Memory stayed above
 22 GB free, with no swap in use, up to that point.

@@ -15,7 +15,9 @@ freeze). Release 1.1 is that design built again from an empty folder by `make si
 in a clean clone (runs/release_1_1.rst). At landing this run had given SIGNOFF PASS in release mode to the
 consistency unit (28 checks), its A1 (30), the warp slice (28) and the top (30 checks, +5.4 ps setup at SS, +4.8 ps hold), and every A0 project
 check that needs no sign-off run had passed: the four-state reset check, SLVT share, the compare reserve,
-floorplan and spare targets and scan shift through every chain at every level. The A1 top was being made again
+floorplan and spare targets and scan shift through every chain at every level. Flat timing passes (+5.1 ps
+setup, +2.1 ps hold), but the lite_clk skew misses its 40 ps at every corner (50.7 ps at SS), where release 1.0
+had 37.0 ps. The A1 top was being made again
 from the new A0 top, and its sign-off run, A1 flat timing, clock skew and scan shift, the spare count of the
 top and the XOR below M1 had not run. Until they pass, signoff/pending keeps the release open.
 
@@ -183,6 +185,8 @@ Open, and weaknesses found:
 - Release 1.1 (signoff/pending, key make-signoff): the A1 top's sign-off run and the A1 checks have not run on
   the new top (above, and runs/release_1_1.rst). One uninterrupted start of the target from an empty folder
   takes about seven hours here, close to one working session, and none has yet ended with exit status 0.
+- Release 1.1 (signoff/pending, key clock-skew): lite_clk skew 50.7 ps at SS, 46.2 ps at TT, 45.2 ps at FF,
+  against 40 ps, on the new top's clock tree; not traced yet.
 - Release 1.0 is two starts of the target in one clean clone, the second on the first one's databases, and
   its exit status of 0 comes from the target's corrected last line run on the second start's table
   (runs/release_1_0.rst, section Fourth clean build).
