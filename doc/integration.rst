@@ -127,12 +127,49 @@ Hand-off files
 --------------
 
 ``make handoff`` builds the views of both revisions under ``build/handoff``: the GDS, the LEF abstract, Liberty
-timing views at SS, TT and FF, the netlist, SPEF for each corner and the SDC of each mode (func and shift) of
-the top, with the partitions' own views beside them. None of them is kept in the repository. The kit gives one
-set of extraction rules, so the three SPEF files of a level hold the same parasitics and differ only in their
-header's date (checked on the files of the clean clones of 05fde89 and 3568f3e: run record Release 1.0,
-sections Hand-off views from the clean clone and Hand-off views of the release). In a clean clone whose levels
-are built, the target takes two to three minutes.
+timing views at SS, TT and FF, the netlist, SPEF for each corner and an SDC for each mode (func and shift) and
+corner, of the top, with the partitions' own views beside them. None of them is kept in the repository. The kit
+gives one set of extraction rules, so the three SPEF files of a level hold the same parasitics and differ only in
+their header's date (checked on the files of the clean clones of 05fde89 and 3568f3e: run record Release 1.0,
+sections Hand-off views from the clean clone and Hand-off views of the release).
+
+The SDC files, ``LEVEL_MODE_CORNER.sdc``, stand alone. They need neither the sign-off helper that the project's
+constraints source nor any variable of the sign-off session, and their first lines name the script and the inputs
+that wrote them. ``flow/lib/handoff_sdc.tcl`` reads ``constraints/LEVEL_MODE.sdc`` as sign-off reads it, in an
+OpenROAD session for each mode and corner on the routed database and the delivered SPEF, and writes back what the
+timer holds with ``write_sdc``. Clocks are propagated, and ``scan_en`` is held at 0 in func mode and at 1 in shift
+mode. Every input is driven by a BUFx4_ASAP7_75t_R and every output drives 8 fF. The files carry the derates that
+sign-off times with, 5% early and late on cells and nets and 10% on the SRAM macros, whose cells they name in any
+library. Times are in ps and capacitances in fF, and the ``set_units`` line warns in a session whose Liberty has
+other units.
+
+Each port budget counts from the clock pin of one register, the one nearest the mean clock arrival
+(``-reference_pin``). Sign-off times each corner in a session of its own, and each corner finds its own register,
+so a file matches sign-off only with the Liberty and SPEF of its own corner, one corner a session. In the A0 unit
+of the clean build of 2265c09 the register of one corner sits up to 0.6 ps from the mean at another. The pins
+carry the names of the delivered netlist, such as ``u_occlusion_compare.total_carry[43]/CLK``, so the files time
+that netlist with its SPEF and do not apply to the Liberty view.
+
+Two parts of sign-off's timing are settings of the session rather than of the SDC. Sign-off times recovery,
+removal and clock gating checks (``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled`` in
+OpenSTA). It also reads the kit's sequential cells with the condition taken off the clock gates' falling arc from
+CLK to GCLK. With ``scan_en`` at 1 that condition always holds and OpenSTA drops the gate's default arc, so the
+registers behind a clock gate would get no rising edge. Shift mode would then lose the checks of most registers,
+1,952 of the 2,199 in that unit. A session that times shift mode therefore reads copies of
+``asap7sc7p5t_SEQ_*_nldm_220123.lib`` without that ``when`` line, as ``flow/lib/handoff_liberty.tcl`` writes them.
+
+``make handoff`` also checks every SDC that it delivers (``make handoff-sdc-check``, or
+``make handoff-sdc-check-a0-fwu_consistency`` for one level of one revision). The check reads the file in plain
+OpenSTA (``sta``) with the delivered netlist and SPEF of its level and corner, the kit's Liberty and, at the top,
+the partitions' delivered views. It fails on an error and on any warning, since OpenSTA reports an object that it
+can't find or a command that it ignores only as a warning. It also fails on an SDC that sources a file, on an
+ideal clock, on ``scan_en`` not held at 0 in func mode or at 1 in shift mode, and on a session that ends without
+its verdict. The netlists hold tap and filler cells, which have no timing view, and their black boxes are
+accepted. On the partitions of both revisions and the A0 top of that build, the plain session's worst slack
+equals the sign-off run's in both modes at every corner, and the files hold the constraints that sign-off read,
+reference pins included. At SS in func mode the A0 unit has 35.5 ps of setup slack and 5.6 ps of hold slack, and
+the A0 top 5.4 ps and 24.3 ps. In a clean clone whose levels are built, ``make handoff`` takes about half an hour,
+most of it in the SDC sessions.
 
 The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session, from the block's
 constraints without ``set_driving_cell``. That command does not apply the constraints' ``set_timing_derate``
