@@ -165,9 +165,9 @@ the partitions' delivered views. It fails on an error and on any warning, since 
 can't find or a command that it ignores only as a warning. It also fails on an SDC that sources a file, on an
 ideal clock, on ``scan_en`` not held at 0 in func mode or at 1 in shift mode, and on a session that ends without
 its verdict. The netlists hold tap and filler cells, which have no timing view, and their black boxes are
-accepted. On the partitions of both revisions and the A0 top of that build, the plain session's worst slack
-equals the sign-off run's in both modes at every corner, and the files hold the constraints that sign-off read,
-reference pins included. At SS in func mode the A0 unit has 35.5 ps of setup slack and 5.6 ps of hold slack, and
+accepted. On every level of both revisions of that build, the plain session's worst slack equals the sign-off
+run's in both modes at every corner, and the files hold the constraints that sign-off read, reference pins
+included. At SS in func mode the A0 unit has 35.5 ps of setup slack and 5.6 ps of hold slack, and
 the A0 top 5.4 ps and 24.3 ps. In a clean clone whose levels are built, ``make handoff`` takes about half an hour,
 most of it in the SDC sessions.
 

@@ -118,3 +118,14 @@ below M1) and the target's check step and verdict line have no result for this r
 22 GB free, with no swap in use, up to that point.
 
 Not run: the A1 top of release 1.1 and everything after it in the target, and ``make handoff`` on this build.
+
+After landing time, the A1 top of this build (setup +3.0 ps at SS, hold +4.5 ps at FF in its ECO log) was read
+by the spare count by hand, which passed with exit status 0 (``PASS spare_count: fwu_top takes 15 spare cells,
+at most 30``). Its sign-off run and the other A1 checks were not run.
+
+The self-contained hand-off SDC files were generated and read back in plain OpenSTA sessions for every level
+of both revisions on copies of this build's databases, in a scratch checkout: 36 of 36 passed, with the same
+worst slack as the sign-off runs (A0 top func SS +5.4 ps, A1 top +3.0 ps). Before that, the flow's own top
+constraint file in the delivered slot failed the check::
+
+    FAIL fwu_top fwu_top_func_ss.sdc: Error: fwu_top_func_ss.sdc, 35 sources /opt/signoff/sdc.tcl, which is not delivered

@@ -162,7 +162,7 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 | `make flat-timing`, `make clock-skew` | timing across the levels, lite_clk insertion skew; `make a1-flat-timing`, `make a1-clock-skew` on the A1 sign-off runs |
 | `make a1` | A1 of the unit and the top from their routed A0 databases: RTL patch on a copy, ECO, GDS |
 | `make a1-clamp-align`, `make a1-spares`, `make a1-xor`, `make a1-scan` | the unit's flag alignment in simulation, spare cells taken by each change (at most 30), XOR of A0 and A1 below M1, scan shift of the A1 databases |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode of A0 and A1, top and partitions, under build/handoff |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF per corner and SDC per mode and corner of A0 and A1, top and partitions, under build/handoff |
 | `make bump-sources` | the top's supply sources at the assumed bumps |
 | `make ir-margin` | the top's static drop with the bump array shifted by BUMP_SHIFT (40 um) |
 | `make layout-record LEVEL=...` | a picture of the level's GDS with its metals, copied to runs/ |
@@ -190,9 +190,10 @@ Open, and weaknesses found:
 - Release 1.0 is two starts of the target in one clean clone, the second on the first one's databases, and
   its exit status of 0 comes from the target's corrected last line run on the second start's table
   (runs/release_1_0.rst, section Fourth clean build).
-- The hand-off SDC files are the flow's constraint files as they stand. They source the sign-off command's
-  helper for their port budgets, and their case analysis and propagated clocks depend on flow variables, so
-  they cannot be read in a plain STA session outside the flow.
+- The hand-off SDC files (one per level, mode and corner, written from a session of the routed database and
+  read back by `make handoff` in a plain OpenSTA session) were run on the databases of the release run of
+  4f4da38 in a scratch checkout, 36 of 36 passing with the sign-off slack, but not yet by `make handoff` in
+  a clone of the final commit (doc/integration.rst, section Hand-off files).
 - The A1 top's hold at FF is +0.3 ps, against +4.8 ps in A0 on the same path: the A1
   round routes every wire of the top again from its guides, the clock's among them, and one capture clock
   arrives 6.1 ps later (runs/a1_eco.rst, section The reset tap on the release's top). It passes, with no
