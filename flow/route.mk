@@ -48,10 +48,13 @@ build/%/5_1_grt.inputs: build/%/4_cts.odb constraints/%_func.sdc $(LAYOUT_LIB) $
 build/%/5_1_grt.odb: build/%/5_1_grt.inputs
 	$(call openroad,$*,$(call stage_script,$*,global_route),5_1_grt)
 
-# The top's stage has a second session, which repairs hold once more on the saved database
-build/fwu_top/5_1_grt.inputs: flow/fwu_top/global_route_lib.tcl flow/fwu_top/global_route_hold.tcl
+# The top's stage has a second session, which repairs hold once more on the saved database,
+build/fwu_top/5_1_grt.inputs: flow/fwu_top/global_route_lib.tcl flow/fwu_top/global_route_hold.tcl \
+	flow/fwu_top/global_route_clock.tcl flow/fwu_top/lite_clock.tcl
 
+# and a first one, which trims the lite_clk tree's root chain on the global routes
 build/fwu_top/5_1_grt.odb: build/fwu_top/5_1_grt.inputs
+	$(call openroad,fwu_top,flow/fwu_top/global_route_clock.tcl,5_1_grt_clock)
 	$(call openroad,fwu_top,flow/fwu_top/global_route.tcl,5_1_grt)
 	$(call openroad,fwu_top,flow/fwu_top/global_route_hold.tcl,5_1_grt_hold)
 

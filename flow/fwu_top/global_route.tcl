@@ -1,8 +1,10 @@
 # Chivilcoy-FWU top global routing, with repair on its parasitics
+#
+# It opens the tree stage's database as the lite_clk chain trim left it (global_route_clock.tcl).
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] .. lib layout.tcl]
 set ::clock_tree_built 1
-open_stage 4_cts
+open_stage 4_cts_lite
 keepout_box
 source [file join [file dirname [info script]] global_route_lib.tcl]
 

@@ -3,6 +3,8 @@
 # The stage runs in two sessions. global_route.tcl routes and repairs, and global_route_hold.tcl repairs hold
 # once more on the saved database before detailed routing (see there).
 
+source [file join [file dirname [info script]] lite_clock.tcl]
+
 # Layers
 # Signals run up to M7, under the M8/M9 mesh, and the clock stays on M4 to M7, against which the tree was sized.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -110,6 +112,12 @@ proc global_route_end {route_log} {
     set path [lindex [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff] 0]
     dict set figures hold_${from}_to_${to}_ff_ps [format %.1f [get_property $path slack]]
   }
+  dict for {scene entry} [lite_pair_range [lite_pairs]] {
+    lassign $entry least greatest
+    dict set figures lite_pair_least_${scene}_ps [format %.1f $least]
+    dict set figures lite_pair_greatest_${scene}_ps [format %.1f $greatest]
+  }
+  dict set figures lite_delay_stages [llength [lite_chain]]
   set metrics [stage_reports 5_1_grt $figures]
 
   # Gate to detailed routing
