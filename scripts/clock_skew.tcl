@@ -2,10 +2,11 @@
 
 set env(TIMING_STEP) load
 source [file join [file dirname [info script]] flat_timing.tcl]
+source [file join [file dirname [info script]] .. flow fwu_top lite_clock.tcl]
 
 # Midway between the early and late arrival of the rising clock edge
 proc insertion {register} {
-  set pin [get_pins [get_full_name $register]/CLK]
+  set pin [get_pins $register/CLK]
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 
@@ -16,34 +17,15 @@ proc measure_skew {corner limit} {
     error "the top has no clock tree in [dict get $inputs fwu_top source], so no insertion delay can be measured"
   }
 
-  set core {}
-  foreach register [all_registers -clock clk -cells -edge_triggered] {
-    dict set core [get_full_name $register] $register
-  }
-  set lite [all_registers -clock lite_clk -cells -edge_triggered]
-  if {![llength $lite]} {
+  if {![llength [all_registers -clock lite_clk -cells -edge_triggered]]} {
     error "no register is clocked by lite_clk"
   }
 
-  # Register pairs
+  # Register pairs, as the top's global-route stage finds them when it trims the lite_clk tree
   set pairs {}
-  set lite_registers {}
-  foreach register $lite {
-    set name [get_full_name $register]
-    dict set lite_registers $name $register
-    set outputs [get_pins -of_objects $register -filter "direction == output"]
-    set data [get_pins -of_objects $register -filter "direction == input && lib_pin_name != CLK"]
-    set partners [get_fanout -from $outputs -endpoints_only -flat -only_cells -trace_arcs enabled]
-    lappend partners {*}[get_fanin -to $data -startpoints_only -flat -only_cells -trace_arcs enabled]
-    foreach partner $partners {
-      set partner_name [get_full_name $partner]
-      if {[dict exists $core $partner_name]} {
-        dict set pairs $name $partner_name 1
-      }
-    }
-  }
-  if {![dict size $pairs]} {
-    error "no lite_clk register exchanges data with a clk register"
+  foreach pair [lite_pairs] {
+    lassign $pair name partner
+    dict set pairs $name $partner 1
   }
 
   set channel [open $work/clock_skew_$corner.rpt w]
@@ -56,10 +38,10 @@ proc measure_skew {corner limit} {
   set worst ""
   set failures 0
   dict for {name partners} $pairs {
-    set lite_delay [insertion [dict get $lite_registers $name]]
+    set lite_delay [insertion $name]
     dict set lite_delays $name $lite_delay
     foreach partner [dict keys $partners] {
-      set core_delay [insertion [dict get $core $partner]]
+      set core_delay [insertion $partner]
       dict set core_delays $partner $core_delay
       set skew [expr {$lite_delay - $core_delay}]
       puts $channel [format "%-50s %9.1f %-50s %9.1f %7.1f" $name $lite_delay $partner $core_delay $skew]
