@@ -129,3 +129,86 @@ worst slack as the sign-off runs (A0 top func SS +5.4 ps, A1 top +3.0 ps). Befor
 constraint file in the delivered slot failed the check::
 
     FAIL fwu_top fwu_top_func_ss.sdc: Error: fwu_top_func_ss.sdc, 35 sources /opt/signoff/sdc.tcl, which is not delivered
+
+Second layout round: the lite_clk chain trimmed on the global routes
+--------------------------------------------------------------------
+
+Cause of the skew miss. The clock skew check pairs each ``lite_clk`` register with every ``clk`` register in
+its fan-out and fan-in (262 pairs) and limits each pair's insertion difference to 40 ps. On the first top's
+sign-off parasitics the ``clk`` partners fall in two groups at SS: 55 registers at 374 to 389 ps, the front
+end's staged configuration (``staged_width_m1``, ``staged_height_m1``, the staged bases and reserve), and 39 at
+410 to 440 ps, the front end's and register block's single control registers (``ready_q``, ``free_q``,
+``drained_q``, ``s1_valid``, ``read_error_q``, ``frame_done_q``) and ``u_output.head_valid``. The ``lite_clk``
+registers sit at 380 to 392 ps. The tree stage adds buffer stages at the root of the ``lite_clk`` tree until
+the mean of the ``lite_clk`` registers meets the mean of their partners (13 stages of about 18 ps at SS), and
+with two groups 60 ps apart the mean lies near neither end of the pairs.
+
+The pairs' extremes were read in OpenROAD sessions on that build's saved databases (the check's pairing,
+arrival midway between early and late, ps):
+
+================================  ===================  ===================
+database and parasitics           SS least / greatest  FF least / greatest
+================================  ===================  ===================
+tree stage, placement estimate    -60.7 / +0.6         -58.2 / -21.8
+global route, its estimate        -53.7 / +15.1        -45.7 / -3.5
+routed, extracted                 -51.8 / +15.0        -46.7 / -2.9
+after the ECO, extracted          -50.7 / +15.7        -45.2 / -2.1
+sign-off parasitics (the check)   -50.7 / +15.7        -45.2 / -2.1
+================================  ===================  ===================
+
+The global routes read within 3 ps of the final routes, and the placement estimate up to 20 ps off (in its
+session on the saved tree database; the tree stage's own report, in the session that built the tree, gives
+the means 1.5 ps apart at SS). The OpenROAD reading of the ECO's extraction equals the check's on sign-off's
+parasitics.
+
+Change (e2ce8e7). The top's global-route stage has a first session (flow/fwu_top/global_route_clock.tcl): it
+routes the tree stage's database globally, reads the pairs, and adds or takes off stages at the port end of
+the chain, at most three, to the count that brings the worst pair of both corners nearest zero at the stage
+delay measured on the chain. It saves the database for the session that routes again and repairs, which so
+sees the new clock before any repair. Done in that session instead, ``repair_design`` stopped with EST-0104
+(inconsistent parasitics state) after the stage was created, whether the stage was routed incrementally or
+the whole design again; this was seen on copies of the first top's tree database in a scratch checkout. The
+stage's metrics carry the pairs' extremes and the chain's length. The clock skew check now takes its pairs
+from the same procedure (95b3533); on the first top's sign-off netlist and parasitics it gives the same report
+line for line and the same FAIL at SS (-50.7 ps, 19 pairs over 40 ps), exit status 1.
+
+The round. The clone of the first round was brought forward to e2ce8e7 at 05:59 UTC on 2026-12-28, and to
+95b3533 at 06:16, which changes only the check. ``make signoff SIGNOFF_FLAGS=--release`` then rebuilt what the
+new inputs reach: the top from its global route on, its A1, and every sign-off run and check. The partitions,
+the top's synthesis, floorplan, placement and tree are the first round's databases, whose inputs did not
+change. The first session added one stage (14 in the chain)::
+
+    clock: 262 lite_clk pairs at ss -53.7 to 15.1, ff -45.7 to -3.5, stage ss 17.9, ff 10.1
+    clock: +1 lite_clk stages at the port, 14 in the chain, worst pair 35.8 ps expected
+
+At the end of the routing session the pairs read -34.9 to +33.9 ps at SS and -35.1 to +7.0 ps at FF, with no
+overflow, func setup +5.1 ps at SS (as in the first round) and 82.1 ps of hold from clk to lite_clk at FF.
+
+Routed, with the route stage's extraction, the pairs read -34.0 to +31.1 ps at SS and -36.1 to +6.4 ps at FF
+(an OpenROAD session on the saved database, as in the table above), with no router marker.
+
+The ECO round added or resized 82 cells (five of them threshold swaps) and routed every wire again from its
+guides, with no router marker; the routed database read +1.4 ps setup and +0.2 ps hold before it, and the
+final stage +6.3 ps and +4.6 ps. The top was built at 09:42 UTC. Its sign-off run in release mode ended at
+11:03::
+
+    signoff fwu_top SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +6.3 ps at SS, hold +4.6 ps, 19,909 synthesized cells, 4,692.7 um2 of cells and 210.2 mW at the
+workload. The partitions' runs of this round gave SIGNOFF PASS again (unit 28 checks, A1 unit 30, slice 28).
+The A0 project checks of the new top, run by hand in the clone beside the sign-off run, passed: SLVT share
+(top 9.7% on the final database), floorplan (17.3% utilization, keep-out clear, 59 spare groups, farthest cell
+20.3 um), scan shift (45 chains, 17,139 scan flops) and the four-state reset check.
+
+Flat timing and clock skew then ran by hand on these runs, 11:10 to 11:29 UTC, and passed::
+
+    PASS clock skew ss: 205 lite_clk registers at 401.6 ps, 253 clk registers at 394.8 ps, worst -32.4 ps (u_regs.register[0].lane[0].used.lane_q[0] against u_frontend.ready_q), 0 pairs over 40 ps
+    PASS clock skew tt: 205 lite_clk registers at 290.9 ps, 253 clk registers at 291.8 ps, worst -33.0 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+    PASS clock skew ff: 205 lite_clk registers at 227.3 ps, 253 clk registers at 234.4 ps, worst -34.9 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+
+Flat timing: setup +5.1 ps at SS, hold +2.1 ps at FF, both modes; stall paths into the slices by 102.6 ps or more
+and into the unit by 124.5 ps; 211 crossings with at least 74.9 ps of hold at FF. The skew passes with 5.1 ps
+to spare: the trim centres the pairs, but the two groups of clk partners keep them 67 ps wide at SS. The
+README's layout picture is this top. At landing (11:35 UTC) the A1 top was still being made from this A0
+top. Not run in this round: the A1 top's sign-off run, a1-flat-timing, a1-clock-skew, a1-scan, a1-spares,
+a1-xor, the target's check step and verdict line, and ``make handoff``.

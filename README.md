@@ -7,19 +7,20 @@ check finds occluded, and zeroes them before temporal fusion. It is built in ASA
 consistency unit. A 16-slot tile cache refills features, backward flow and confidence over a 256-bit AXI4 read
 port.
 
-![Routed A0 top of release 1.1, from the release run of 4f4da38, drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
+![Routed A0 top of release 1.1, second layout round (the release run of 95b3533), drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
 
 **Release 1.1 is not yet signed off.** Release 1.0 (commit 3568f3e) took a frame's first beat during a
 `lite_rst_n` alone, and the top's front end now holds `s_axis_flow_tready` low in that reset (section RTL
-freeze). Release 1.1 is that design built again from an empty folder by `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone (runs/release_1_1.rst). At landing this run had given SIGNOFF PASS in release mode to the
-consistency unit (28 checks), its A1 (30), the warp slice (28) and the top (30 checks, +5.4 ps setup at SS, +4.8 ps hold), and every A0 project
-check that needs no sign-off run had passed: the four-state reset check, SLVT share, the compare reserve,
-floorplan and spare targets and scan shift through every chain at every level. Flat timing passes (+5.1 ps
-setup, +2.1 ps hold), but the lite_clk skew misses its 40 ps at every corner (50.7 ps at SS), where release 1.0
-had 37.0 ps. The A1 top was being made again
-from the new A0 top, and its sign-off run, A1 flat timing, clock skew and scan shift, the spare count of the
-top and the XOR below M1 had not run. Until they pass, signoff/pending keeps the release open.
+freeze). Release 1.1 is that design built by `make signoff SIGNOFF_FLAGS=--release` in a clean clone whose
+folder started empty (runs/release_1_1.rst). Its first top missed the lite_clk skew limit (50.7 ps at SS
+against 40 ps), so the top's global-route stage now trims the lite_clk tree's root chain to the extremes of the
+lite_clk / clk register pairs, and the clone, brought forward, rebuilt the top from its global route
+(section Second layout round of that record). In that round the unit (28 checks), its A1 (30), the slice (28)
+and the top (30 checks, +6.3 ps setup at SS, +4.6 ps hold) have SIGNOFF PASS in release mode, and the A0 checks
+run by hand pass: flat timing (+5.1 ps setup, +2.1 ps hold, crossings 74.9 ps), lite_clk skew at most 34.9 ps (FF), SLVT share, floorplan and spare targets, scan shift through
+every chain and the four-state reset check. At landing the A1 top was still being made from the new A0 top, so
+its sign-off run, the A1 checks (flat timing, clock skew, scan shift, spare count, the XOR below M1) and the
+target's verdict line have not run. Until they pass, signoff/pending keeps the release open.
 
 Release 1.0 had SIGNOFF PASS in release mode at every level of both revisions and passed every project check,
 in two starts of the target in one clean clone (runs/release_1_0.rst, section Fourth clean build). The
@@ -182,11 +183,12 @@ configurations; and `make handoff` in the release clone.
 
 Open, and weaknesses found:
 
-- Release 1.1 (signoff/pending, key make-signoff): the A1 top's sign-off run and the A1 checks have not run on
-  the new top (above, and runs/release_1_1.rst). One uninterrupted start of the target from an empty folder
-  takes about seven hours here, close to one working session, and none has yet ended with exit status 0.
-- Release 1.1 (signoff/pending, key clock-skew): lite_clk skew 50.7 ps at SS, 46.2 ps at TT, 45.2 ps at FF,
-  against 40 ps, on the new top's clock tree; not traced yet.
+- Release 1.1 (signoff/pending, key make-signoff): the A1 top's sign-off run, the A1 checks and the
+  target's verdict line have not run on the second round's top (above, and runs/release_1_1.rst). One
+  uninterrupted start of the target from an empty folder takes about seven hours here, longer than a session
+  leaves before landing.
+- The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF): the clk registers that meet lite_clk stand in
+  two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
 - Release 1.0 is two starts of the target in one clean clone, the second on the first one's databases, and
   its exit status of 0 comes from the target's corrected last line run on the second start's table
   (runs/release_1_0.rst, section Fourth clean build).
