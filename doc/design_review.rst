@@ -53,7 +53,7 @@ registers, resets, golden, random) and the project's own runs named in the table
      - The stall's partition share of 45% is counted from the registers' clock, but its endpoints are clock-gate enables clocked about 56 ps earlier. After uncertainty, setup and derate about 260 ps remain for a path that needs about 330 ps.
      - The split is counted to the ICG clock pins: 35% for the top, 65% for the partition. Stall-driven clock gates are few and near each partition's north edge.
      - flat-timing (stall path)
-     - release run of 3568f3e (``make flat-timing`` and ``make a1-flat-timing`` in the target's check step, runs/release_1_0.rst, section Fourth clean build): every stall path meets at SS in both modes; the paths to the slices' clock-gate enables by 109.8 to 129.0 ps with a top share of 239.8 to 252.4 ps, to the unit's SRAM enables by 93.1 ps with a top share of 385.0 ps; in A1 by 111.4 ps and 90.7 ps. Earlier, on the top T9 (runs/top_t9.rst), the stall path to the SRAM address pin of ``u_slice3`` bank 0, which missed by 7.0 ps in T8, met after the top's swap round chose its one swap for it
+     - release 1.1 (``make flat-timing`` and ``make a1-flat-timing`` in the target's check step, runs/release_1_1.rst, section The A1 top and the target's verdict): every stall path meets at SS in both modes; the paths to the slices' clock-gate enables by 102.6 to 114.5 ps with a top share of 254.7 to 273.6 ps, to the unit's SRAM enables by 124.5 ps with a top share of 362.3 ps; in A1 by 98.9 ps and 114.3 ps. Earlier, on the top T9 (runs/top_t9.rst), the stall path to the SRAM address pin of ``u_slice3`` bank 0, which missed by 7.0 ps in T8, met after the top's swap round chose its one swap for it
    * - DR-7
      - medium
      - A 1,920-pixel frame with flow past the right edge clamps to x = 1919.0. Its x0+1 neighbor (tile column 240) does not exist but is compared and refilled, and at 2,048 pixels column 256 wraps to 0 in the 8-bit tag field.
@@ -71,7 +71,7 @@ registers, resets, golden, random) and the project's own runs named in the table
      - ``clk`` and ``lite_clk`` have separate trees: the top's ``clk`` registers sit at about 250 ps of insertion, ``lite_clk``'s at 60 to 90 ps, and no skew budget exists, though A1 crosses both ways with spare cells only.
      - The ``lite_clk`` tree is built to the insertion delay of the ``clk`` registers it talks to, within 40 ps at every corner. A0 keeps 60 ps of hold slack at FF on paths between the clocks.
      - clock-skew script, resets
-     - release run of 3568f3e (``make clock-skew``, ``make flat-timing`` and their ``a1-`` forms in the target's check step, runs/release_1_0.rst, section Fourth clean build): the ``lite_clk`` registers' mean insertion is within 8 ps of the ``clk`` registers' at every corner (416.6 against 414.0 ps at SS, 236.1 against 243.0 ps at FF), the worst pair differs by 37.0 ps against 40, and the 203 paths between the clocks keep 73.6 ps of hold at FF against 60. In A1 the worst pair differs by 36.3 ps and the 204 crossing paths keep 69.7 ps. An earlier A1 round had 16.8 ps there, from the ``lite_clk`` STATUS write strobe to the sticky bit's flop (runs/a1_eco.rst)
+     - release 1.1 (``make clock-skew``, ``make flat-timing`` and their ``a1-`` forms in the target's check step, runs/release_1_1.rst, sections Second layout round and The A1 top and the target's verdict): the top's global-route stage trims the ``lite_clk`` root chain to the extremes of the pairs; the ``lite_clk`` registers' mean insertion is within 8 ps of the ``clk`` registers' at every corner (401.6 against 394.8 ps at SS, 227.3 against 234.4 ps at FF), the worst pair differs by 34.9 ps against 40 (at FF), and the 211 paths between the clocks keep 74.9 ps of hold at FF against 60. In A1 the worst pair differs by 34.9 ps and the 212 crossing paths keep 75.7 ps. An earlier A1 round had 16.8 ps there, from the ``lite_clk`` STATUS write strobe to the sticky bit's flop (runs/a1_eco.rst)
    * - DR-10
      - high
      - One parity bit cannot tell frame N from frame N+2. Frame N fills all 16 slots, frame N+1 with flow of -8 pixels uses only 12 tiles and never evicts the other four, and the last tile row of frame N+2 hits those four with matching parity.

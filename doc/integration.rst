@@ -7,9 +7,9 @@ spine of logic. This page gives what the NPU top needs to place, connect, time a
 and registers are in the interface specification (Chivilcoy-FWU interface specification) and the internal
 design in the specification (Chivilcoy-FWU specification).
 
-Figures come from release 1.0, the release run of commit 3568f3e (run record Release 1.0: make signoff from a
-clean checkout, section Fourth clean build), whose sign-off runs of both revisions are SIGNOFF PASS in release
-mode, unless a figure names another run.
+Figures come from release 1.1, the target's run in its clean clone (run record Release 1.1: the flow stream's
+ready in a lite_clk reset, sections Second layout round and The A1 top and the target's verdict), whose sign-off
+runs of both revisions are SIGNOFF PASS in release mode, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -48,16 +48,17 @@ The block's trees were built to these insertion delays, from the clock pin to th
 ========= ============== ==============
 Corner    clk            lite_clk
 ========= ============== ==============
-SS        411.7 ps       417.6 ps
-TT        304.2 ps       303.0 ps
-FF        244.4 ps       237.0 ps
+SS        419.5 ps       402.8 ps
+TT        310.3 ps       292.0 ps
+FF        249.5 ps       228.3 ps
 ========= ============== ==============
 
 These are the A0 top's figures from its sign-off run's clock report (the mean over each clock's port
-registers); A1, whose clock tree is A0's, reads within 1.3 ps of them. The registers that exchange data between
-the two clocks sit within 37.0 ps of each other at every corner in A0 and 36.3 ps in A1 (the clock-skew
-check, SS). The NPU's clock tree should deliver both clocks to
-the pins with the same latency, within the skew that its own budget allows.
+registers); A1, whose clock tree is A0's, reads within 0.6 ps of them. The means differ by up to 21 ps, but the
+registers that exchange data between the two clocks sit within 34.9 ps of each other at every corner in A0 and
+in A1 (the clock-skew check, worst at FF), since the lite_clk tree is built to those pairs and not to the means.
+The NPU's clock tree should deliver both clocks to the pins with the same latency, within the skew that its own
+budget allows.
 
 Resets
 ------
@@ -101,7 +102,7 @@ drop was 0.88% on VDD and 0.88% on VSS (``make ir-margin`` on the top T9, run re
 assumed bumps was also 1.90% and 1.60%). The block keeps its share at both alignments, with 0.1% to spare at the
 assumed one.
 
-Power at the workload (the testbench's sustained run at TT) was 210.1 mW in A0 and in A1, most of it the SRAM macros'
+Power at the workload (the testbench's sustained run at TT) was 210.2 mW in A0 and in A1, most of it the SRAM macros'
 as their views give it. The macros are the kit's example memories with typical views only, so the figure is
 an estimate.
 
@@ -130,8 +131,8 @@ Hand-off files
 timing views at SS, TT and FF, the netlist, SPEF for each corner and an SDC for each mode (func and shift) and
 corner, of the top, with the partitions' own views beside them. None of them is kept in the repository. The kit
 gives one set of extraction rules, so the three SPEF files of a level hold the same parasitics and differ only in
-their header's date (checked on the files of the clean clones of 05fde89 and 3568f3e: run record Release 1.0,
-sections Hand-off views from the clean clone and Hand-off views of the release).
+their header's date (compared with their ``*DATE`` lines left out, on every level of both revisions of release 1.1:
+run record Release 1.1: the flow stream's ready in a lite_clk reset, section Hand-off).
 
 The SDC files, ``LEVEL_MODE_CORNER.sdc``, stand alone. They need neither the sign-off helper that the project's
 constraints source nor any variable of the sign-off session, and their first lines name the script and the inputs
@@ -165,11 +166,12 @@ the partitions' delivered views. It fails on an error and on any warning, since 
 can't find or a command that it ignores only as a warning. It also fails on an SDC that sources a file, on an
 ideal clock, on ``scan_en`` not held at 0 in func mode or at 1 in shift mode, and on a session that ends without
 its verdict. The netlists hold tap and filler cells, which have no timing view, and their black boxes are
-accepted. On every level of both revisions of that build, the plain session's worst slack equals the sign-off
-run's in both modes at every corner, and the files hold the constraints that sign-off read, reference pins
-included. At SS in func mode the A0 unit has 35.5 ps of setup slack and 5.6 ps of hold slack, and
-the A0 top 5.4 ps and 24.3 ps. In a clean clone whose levels are built, ``make handoff`` takes about half an hour,
-most of it in the SDC sessions.
+accepted. In ``make handoff`` of release 1.1, in its clean clone, all 36 files passed, and on every level of both
+revisions the plain session's worst slack equals the sign-off run's in both modes at every corner (to the
+0.1 ps that the check prints). At SS in func mode the A0 unit has 35.5 ps of setup slack and 5.6 ps of hold
+slack, the A0 top 6.3 ps and 23.3 ps, and the A1 top 4.6 ps and 22.4 ps (run record Release 1.1: the flow
+stream's ready in a lite_clk reset, section Hand-off). In a clone whose levels are built, ``make handoff -j4``
+wrote the 90 files of both revisions in 7 minutes.
 
 The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session, from the block's
 constraints without ``set_driving_cell``. That command does not apply the constraints' ``set_timing_derate``

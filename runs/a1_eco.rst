@@ -192,6 +192,13 @@ no top database) then failed::
     FAIL spare_count: missing build/fwu_top/6_final.odb
     make: *** [flow/eco.mk:128: a1-spares] Error 1
 
+Inside ``make signoff SIGNOFF_FLAGS=--release`` of release 1.1, on that release's A1 databases, the target's
+``a1-spares`` step passed both levels with this script (run record Release 1.1: the flow stream's ready in a
+lite_clk reset, section The A1 top and the target's verdict)::
+
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS spare_count: fwu_top takes 15 spare cells, at most 30
+
 scripts/gds_xor.py XORs every layer below M1, listed by number from the kit's KLayout layer properties, in
 40 um tiles, and fails on any difference or on a layer of no known class. On a copy of the A0 unit's GDS in
 which tests/cases/gds_spare_moved.py moved the spare tie cell of group 51 by one site (0.054 um), it failed::

@@ -117,7 +117,8 @@ the A1 top's sign-off run, the A1 checks (flat timing, clock skew, scan shift, t
 below M1) and the target's check step and verdict line have no result for this release. Memory stayed above
 22 GB free, with no swap in use, up to that point.
 
-Not run: the A1 top of release 1.1 and everything after it in the target, and ``make handoff`` on this build.
+Not run in this first round: the A1 top's sign-off run and everything after it in the target, and ``make
+handoff``.
 
 After landing time, the A1 top of this build (setup +3.0 ps at SS, hold +4.5 ps at FF in its ECO log) was read
 by the spare count by hand, which passed with exit status 0 (``PASS spare_count: fwu_top takes 15 spare cells,
@@ -209,6 +210,109 @@ Flat timing and clock skew then ran by hand on these runs, 11:10 to 11:29 UTC, a
 Flat timing: setup +5.1 ps at SS, hold +2.1 ps at FF, both modes; stall paths into the slices by 102.6 ps or more
 and into the unit by 124.5 ps; 211 crossings with at least 74.9 ps of hold at FF. The skew passes with 5.1 ps
 to spare: the trim centres the pairs, but the two groups of clk partners keep them 67 ps wide at SS. The
-README's layout picture is this top. At landing (11:35 UTC) the A1 top was still being made from this A0
-top. Not run in this round: the A1 top's sign-off run, a1-flat-timing, a1-clock-skew, a1-scan, a1-spares,
-a1-xor, the target's check step and verdict line, and ``make handoff``.
+README's layout picture is this top. The A1 top was then made from it in the same start of the target (next
+section).
+
+The A1 top and the target's verdict
+------------------------------------
+
+The second start of ``make signoff SIGNOFF_FLAGS=--release`` in the clone, begun at 05:59 UTC on 2026-12-28
+and at 95b3533 from 06:16, ended at 13:34 UTC. It made the A1 top from the second round's A0 top (the A1 top
+was built at 11:50), ran its sign-off run and every project check, and its last step passed; ``make
+signoff-verdict``, run again on its table afterwards, ends with exit status 0::
+
+    build a1 fwu_consistency PASS
+    build a1 fwu_top PASS
+    build fwu_consistency PASS
+    build fwu_top PASS
+    build fwu_warp_slice PASS
+    check a1-clamp-align PASS
+    check a1-clock-skew PASS
+    check a1-flat-timing PASS
+    check a1-scan PASS
+    check a1-spares PASS
+    check a1-xor PASS
+    check check-compare PASS
+    check check-floorplan-fwu_consistency PASS
+    check check-floorplan-fwu_top PASS
+    check check-floorplan-fwu_warp_slice PASS
+    check check-reset PASS
+    check check-scan-fwu_consistency PASS
+    check check-scan-fwu_top PASS
+    check check-scan-fwu_warp_slice PASS
+    check check-slvt PASS
+    check clock-skew PASS
+    check flat-timing PASS
+    signoff a1 fwu_consistency SIGNOFF PASS fwu_consistency-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff a1 fwu_top SIGNOFF PASS fwu_top-a1: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    signoff fwu_top SIGNOFF PASS fwu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS signoff: 27 of 27 steps passed
+
+So release 1.1 has SIGNOFF PASS in release mode at every level of both revisions, and every project check of
+the target passes, in one clean clone (the build history is above: a first start from an empty folder at
+2265c09, brought forward to 4f4da38 before any sign-off step, and a second start at e2ce8e7, then 95b3533,
+that rebuilt the top from its global route on). No single start from an empty folder at the final commit has run.
+
+The A1 top change (eco/a1_top.tcl, from its log; read and sticky are the two A1 status paths)::
+
+    a1: figure                       before      after
+    a1: read_setup_ss_ps              447.6      399.5
+    a1: read_hold_ff_ps                78.4       79.3
+    a1: sticky_setup_ss_ps             none      268.6
+    a1: sticky_hold_ff_ps              none      104.8
+    a1: hold_wns_ff_ps                  4.6        3.8
+    a1: setup_wns_func_ss_ps            6.3        4.6
+    a1: router violations 0, antenna violations 0, cells added, removed or moved 0
+
+Its sign-off run: setup +4.6 ps at SS (``u_consistency/refill_ready`` to ``u_tile_cache.tile_refilled``), hold
++3.8 ps at FF and +22.4 ps at SS, worst slew 290.2 ps, clock slew 34.4 ps, drop 1.90% on VDD and 1.60% on VSS,
+210.2 mW at the workload, 0 cells added, removed, resized or moved and 17,930 nets routed again. The A1 top's
+hold at FF (+3.8 ps) is 0.8 ps under A0's; release 1.0 had +0.3 ps there.
+
+The A1 checks of the target::
+
+    PASS spare_count: fwu_consistency takes 5 spare cells, at most 30
+    PASS spare_count: fwu_top takes 15 spare cells, at most 30
+    PASS gds_xor: fwu_consistency 0 differences below M1
+    PASS gds_xor: fwu_top 0 differences below M1
+    PASS a1_clamp_align: the flag meets its own sample at the result register
+    PASS scan_shift fwu_consistency: 5 chains of 438 to 439 flops, 2194 scan flops, 18 s
+    PASS scan_shift fwu_top: 45 chains of 276 to 439 flops, 17139 scan flops, 113 s
+    PASS clock skew ss: 206 lite_clk registers at 401.2 ps, 254 clk registers at 395.0 ps, worst -34.4 ps (u_regs.register[0].lane[0].used.lane_q[0] against u_frontend.ready_q), 0 pairs over 40 ps
+    PASS clock skew tt: 206 lite_clk registers at 290.6 ps, 254 clk registers at 291.9 ps, worst -33.3 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+    PASS clock skew ff: 206 lite_clk registers at 227.1 ps, 254 clk registers at 234.5 ps, worst -34.9 ps (s_axil_rdata_reg[3] against u_output.head_valid), 0 pairs over 40 ps
+
+A1 flat timing passes: setup +4.3 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; stall paths into
+the slices by 98.9 ps or more and into the unit by 114.3 ps; 212 crossings with at least 75.7 ps of hold at FF.
+The spare counts ran inside the target with the script that ends with status 1 on any FAIL verdict (runs/a1_eco.rst,
+section Spare count and XOR).
+
+The A0 checks ran again inside the target, 13:02 to 13:16 UTC, on the same databases as the hand runs above,
+with the same figures: flat timing +5.1 / +2.1 ps, crossings 74.9 ps, stall paths 102.6 ps or more; lite_clk
+skew at most 32.4 ps (SS), 33.0 ps (TT), 34.9 ps (FF); SLVT share 16.6% (slice), 14.8% (unit), 9.7% (top) on
+the final databases; compare reserve 669.2 ps; floorplan and spares at every level (top 17.3%, 59 groups,
+farthest cell 20.3 um); scan shift at every level (top 45 chains, 17,139 flops); the four-state reset check
+(14 outputs known 200 cycles after ``rst_n``). Free memory, logged once a minute, stayed above 20 GB, and no
+swap was used.
+
+Hand-off
+--------
+
+``make handoff -j4`` ran in the clone, at 11b9e7f (records only since 95b3533), on the target's databases, from
+15:17 to 15:24 UTC, and ended with exit status 0. It wrote 90 files under build/handoff: for each revision and
+level the GDS, netlist, LEF, Liberty at SS, TT and FF, a SPEF per corner, and an SDC per mode and corner. Each
+of the 36 SDC files passed its read-back in a plain OpenSTA session with the delivered netlist and SPEF of its
+corner (flow/lib/handoff_sdc_check.tcl), with no error and no warning but the 7 tap and filler black boxes.
+The worst slack of each session (ps, func mode, setup / hold; shift mode gives the same hold)::
+
+    level            revision  SS            TT             FF
+    fwu_warp_slice   A0        5.1 / 6.2     115.5 / 8.9    168.4 / 2.0
+    fwu_consistency  A0        35.5 / 5.6    131.7 / 10.8   185.2 / 5.8
+    fwu_consistency  A1        39.0 / 9.1    132.0 / 11.1   185.3 / 6.1
+    fwu_top          A0        6.3 / 23.3    140.9 / 12.3   205.6 / 4.6
+    fwu_top          A1        4.6 / 22.4    140.9 / 11.3   206.1 / 3.8
+
+Each equals its level's sign-off figure to the 0.1 ps that the check prints (the slice's A1 files are its A0
+views). The three SPEF files of each level and revision are the same but for their ``*DATE`` line.

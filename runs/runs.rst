@@ -205,3 +205,8 @@ as that of 05fde89 wherever they were compared, and the same sign-off figures at
 here. Its A1 top is the round of e9c4159 (a1_eco.rst, section The reset tap on the release's top), with the
 same figures. In a second start of the target in its clone, on the first start's databases, every level of
 both revisions had SIGNOFF PASS in release mode and every project check passed; that is release 1.0.
+
+Release 1.1 is the target's run in a clean clone of 2265c09 (release_1_1.rst). Its partitions' stage databases
+give the same sign-off figures as release 1.0's, so they add no rows here. The top's stages of both rounds, the
+first and the one with the lite_clk trim on the global routes, are tabled in that record, with the sign-off
+figures of every level of both revisions.

@@ -9,22 +9,16 @@ port.
 
 ![Routed A0 top of release 1.1, second layout round (the release run of 95b3533), drawn from its GDS with its metals: the spine along the north edge, the flow queue SRAM and four warp slices in the row below, the consistency unit at the east end, the M8/M9 supply mesh over all (flow/lib/gds_image.py, the picture that make layout-record draws)](runs/fwu_top_gds.png)
 
-**Release 1.1 is not yet signed off.** Release 1.0 (commit 3568f3e) took a frame's first beat during a
-`lite_rst_n` alone, and the top's front end now holds `s_axis_flow_tready` low in that reset (section RTL
-freeze). Release 1.1 is that design built by `make signoff SIGNOFF_FLAGS=--release` in a clean clone whose
-folder started empty (runs/release_1_1.rst). Its first top missed the lite_clk skew limit (50.7 ps at SS
-against 40 ps), so the top's global-route stage now trims the lite_clk tree's root chain to the extremes of the
-lite_clk / clk register pairs, and the clone, brought forward, rebuilt the top from its global route
-(section Second layout round of that record). In that round the unit (28 checks), its A1 (30), the slice (28)
-and the top (30 checks, +6.3 ps setup at SS, +4.6 ps hold) have SIGNOFF PASS in release mode, and the A0 checks
-run by hand pass: flat timing (+5.1 ps setup, +2.1 ps hold, crossings 74.9 ps), lite_clk skew at most 34.9 ps (FF), SLVT share, floorplan and spare targets, scan shift through
-every chain and the four-state reset check. At landing the A1 top was still being made from the new A0 top, so
-its sign-off run, the A1 checks (flat timing, clock skew, scan shift, spare count, the XOR below M1) and the
-target's verdict line have not run. Until they pass, signoff/pending keeps the release open.
-
-Release 1.0 had SIGNOFF PASS in release mode at every level of both revisions and passed every project check,
-in two starts of the target in one clean clone (runs/release_1_0.rst, section Fourth clean build). The
-partitions of release 1.1 give the same value for every sign-off figure as those of release 1.0.
+**Release 1.1 is signed off**: every level of both revisions has SIGNOFF PASS in release mode and every
+project check passes, in `make signoff SIGNOFF_FLAGS=--release` run in one clean clone (runs/release_1_1.rst).
+Release 1.0 (commit 3568f3e) took a frame's first beat during a `lite_rst_n` alone, and the top's front end
+now holds `s_axis_flow_tready` low in that reset (section RTL freeze). The clone's build folder started empty
+at 2265c09. Its first top missed the lite_clk skew limit (50.7 ps at SS against 40 ps), so the top's
+global-route stage now trims the lite_clk tree's root chain to the extremes of the lite_clk / clk register
+pairs, and a second start of the target in the clone, at e2ce8e7 (brought forward to 95b3533, a change of the
+clock skew check alone, while the top was routing), rebuilt the top from its global route, made A1 from it, and
+ran every sign-off run and check. Its verdict table reads 27 of 27 steps passed. No single
+start from an empty folder at the final commit has run; the record gives the build's history.
 
 One start of the target from an empty folder takes about seven hours on this 15-core machine. The top's
 sign-off run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the
@@ -33,37 +27,34 @@ the same (a 32 GB swap file served here).
 
 ## Targets and results
 
-Figures come from release 1.0, the release run of commit 3568f3e (runs/release_1_0.rst, section Fourth clean
-build), as release 1.1 has no complete run yet. Release 1.1 rebuilt the partitions to the same figures, and its
-top's own figures are in runs/release_1_1.rst.
-"sign-off" is that run's `signoff run --release` of the level, and the project checks are the target's own
-check step. Its sign-off reports give the same value for every figure as the release run of 05fde89 (Third
-clean build), apart from run times, and its A1 top's the same as the round of e9c4159 on that run's top
-(runs/a1_eco.rst). Rows that name another run say so.
+Figures come from release 1.1, the target's run in its clean clone (runs/release_1_1.rst, sections Second
+layout round and The A1 top and the target's verdict). "sign-off" is that run's `signoff run --release` of the
+level, and the project checks are the target's own check step. The partitions give the same value for every
+sign-off figure as release 1.0's. Rows that name another run say so.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | unit PASS (28 checks), slice PASS (28), top PASS (30) | unit PASS (30 checks), top PASS (31 checks); the slice is A0's | sign-off |
-| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +35.5/+5.6 ps, slice +5.06/+6.2 ps, top +5.5/+19.6 ps; hold at FF: unit +5.8, slice +2.0, top +4.8 ps | setup/hold at SS: unit +39.0/+9.1 ps, top +8.1/+19.9 ps; hold at FF: unit +6.1, top +0.3 ps | sign-off |
-| flat timing | the top with its partitions | setup +4.9 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; pass | setup +1.5 ps, hold +0.3 ps, both modes; pass | `make flat-timing`, `make a1-flat-timing` |
-| stall share (DR-6) | stall paths met across the levels | every stall path met at SS: the slices' clock-gate enables by 109.8 ps or more, the unit's SRAM enables by 93.1 ps | slices 111.4 ps or more, unit 90.7 ps | `make flat-timing`, `make a1-flat-timing` |
-| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 37.0 ps (SS), 23.4 ps (TT), 21.9 ps (FF); 73.6 ps of hold at FF | at most 36.3 ps (SS), 22.7 ps (TT), 22.3 ps (FF); 69.7 ps of hold at FF | `make clock-skew`, `make flat-timing`, their `a1-` forms |
+| clock | 943 ps at SS, 5% OCV | setup/hold at SS: unit +35.5/+5.6 ps, slice +5.06/+6.2 ps, top +6.3/+23.3 ps; hold at FF: unit +5.8, slice +2.0, top +4.6 ps | setup/hold at SS: unit +39.0/+9.1 ps, top +4.6/+22.4 ps; hold at FF: unit +6.1, top +3.8 ps | sign-off |
+| flat timing | the top with its partitions | setup +5.1 ps at SS, hold +2.1 ps at FF (inside a slice), both modes; pass | setup +4.3 ps, hold +2.1 ps, both modes; pass | `make flat-timing`, `make a1-flat-timing` |
+| stall share (DR-6) | stall paths met across the levels | every stall path met at SS: the slices' clock-gate enables by 102.6 ps or more, the unit's SRAM enables by 124.5 ps | slices 98.9 ps or more, unit 114.3 ps | `make flat-timing`, `make a1-flat-timing` |
+| lite_clk skew (DR-9) | within 40 ps at every corner, 60 ps of hold between the clocks | at most 32.4 ps (SS), 33.0 ps (TT), 34.9 ps (FF); 74.9 ps of hold at FF | at most 34.4 ps (SS), 33.3 ps (TT), 34.9 ps (FF); 75.7 ps of hold at FF | `make clock-skew`, `make flat-timing`, their `a1-` forms |
 | hit throughput | 16/LANES cycles a pixel, at most 4.0 (LANES = 4) | 4.0 | 4.0 | sign-off bench `+test=workload` |
 | hit latency | at most 24 cycles | 23 cycles | 23 cycles | sign-off bench |
-| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 118,238 synthesized: 18,944 a slice, 22,758 unit, 19,704 top | unit 22,708, top 19,671 synthesized | sign-off figure `synth_cells` |
+| cells | about 118,000 (22,000 a slice, 20,000 unit, 10,000 top) | 118,443 synthesized: 18,944 a slice, 22,758 unit, 19,909 top | unit 22,708, top 19,801 synthesized | sign-off figure `synth_cells` |
 | SRAM macros | 22 | 22 | 22 | design |
 | outline | at most 78,810 um2, width over height 1.52 to 1.68 | 351.11 x 221.13 um, 77,641 um2, 1.588:1 (goals pass) | same (metal-only) | top sign-off goals |
-| SLVT share | at most 32% at each level | final databases: slice 16.6%, unit 14.8%, top 9.6% (synthesis 22.4%, 18.9%, 23.3%) | not run | `make check-slvt` |
+| SLVT share | at most 32% at each level | final databases: slice 16.6%, unit 14.8%, top 9.7% (synthesis 22.4%, 18.9%, 23.5%) | not run | `make check-slvt` |
 | routing, DRC, LVS | no marker | unit, slice and top: no router marker, DRC and LVS pass | unit and top: no marker, DRC and LVS pass | sign-off |
 | macros and views | the layout made with the views that sign-off reads | unit, slice and top pass | unit and top pass | sign-off `macros` |
-| slew | 320 ps | worst at SS: slice 312.3 ps, unit 258.0 ps, top 265.0 ps | unit 258.0 ps, top 264.9 ps | sign-off `electrical` |
-| clock slew | 60 ps | unit 50.0 ps, slice 54.0 ps, top 41.7 ps (TT) | unit 50.0 ps, top 41.1 ps | sign-off `clocks` |
+| slew | 320 ps | worst at SS: slice 312.3 ps, unit 258.0 ps, top 290 ps | unit 258.0 ps, top 290.2 ps | sign-off `electrical` |
+| clock slew | 60 ps | unit 50.0 ps, slice 54.0 ps, top 34.5 ps (TT) | unit 50.0 ps, top 34.4 ps | sign-off `clocks` |
 | IR drop | 2% top, 1% partition | unit 0.61%, slice 0.72%; top 1.90% (VDD) and 1.60% (VSS) at the assumed bumps; 0.88% and 0.88% with the bumps shifted by 40 um (development top T9, runs/top_t9.rst) | unit 0.61%; top 1.90% (VDD), 1.60% (VSS) | sign-off, `make ir-margin` |
-| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 210.1 mW with the partitions | unit 30.1 mW, top 210.1 mW | sign-off `power` |
-| coverage | 90% lines and branches | 100% lines and branches at every level (top: 819 lines, 186 branches) | 100% (A1 bench) | sign-off `coverage` |
+| power at the workload (TT) | | unit 30.1 mW, slice 41.5 mW, top 210.2 mW with the partitions | unit 30.1 mW, top 210.2 mW | sign-off `power` |
+| coverage | 90% lines and branches | 100% lines and branches at every level (top: 819 lines, 186 branches) | 100% (A1 bench; top: 824 lines, 188 branches) | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 19 of 20, unit 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | unit 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, runs/mutants.rst |
-| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.05% (13.3 um), unit 2.18% (12.8 um), top 1.79% (20.7 um) | unit: 5 spare cells taken, top: 15, of 30 allowed each | `make check-floorplan`, `make a1-spares` |
-| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 61.5%, unit 59.0%, top 17.1% | as A0 | `make check-floorplan` |
+| spare cells | about 2% of cell area, every cell within 25 um of a group | slice 2.05% (13.3 um), unit 2.18% (12.8 um), top 1.77% (20.3 um) | unit: 5 spare cells taken, top: 15, of 30 allowed each | `make check-floorplan`, `make a1-spares` |
+| utilization | 54% slice, 56% unit at the start, at most 72% | routed: slice 61.5%, unit 59.0%, top 17.3% | as A0 | `make check-floorplan` |
 | scan | every chain shifts | slice 6 chains, unit 5, top 45 chains through the partitions (17,139 flops) | unit 5 chains, top 45 chains (17,139 flops) | `make check-scan`, `make a1-scan` |
 | reset | no unknown control output after reset | 14 outputs known 200 cycles after rst_n | not run | `make check-reset` |
 | metal-only A1 | no cell added or moved, XOR below M1 empty | | unit and top: 0 cells added or moved, clock tree and base layers unchanged, 0 differences below M1 | A1 sign-off `frozen` and `goals`, `make a1-xor` |
@@ -173,33 +164,31 @@ floorplan and scan targets, and runs the four-state reset check and the scan shi
 
 Closed: the specification and review table (DR-1 to DR-29), the Murphi models, the RTL of every unit at full
 size with the four changes after freeze, the testbench with twelve runs (100% lines and branches), synthesis at
-every level, sign-off of both revisions of release 1.0 at every level in release mode from a clean clone (the
-release run of 3568f3e), flat timing across the levels, the stall's share at the clock-gate enables (DR-6), the lite_clk skew
-and the crossing hold between the clocks (DR-9), the timing ECO stage with its threshold-swap round, and the
-project checks named in the table. For A1: the unit's metal-only change (five spare cells) and the top's
-(15 spare cells), each with no cell added or moved, the clock tree and base layers unchanged and the XOR below
-M1 empty; A1's flat timing, clock skew and scan shift; the A1 testbench as a patch; the A1 sign-off
-configurations; and `make handoff` in the release clone.
+every level, sign-off of both revisions of release 1.1 at every level in release mode from a clean clone, with
+every check of the target passing (runs/release_1_1.rst), flat timing across the levels, the stall's share at the
+clock-gate enables (DR-6), the lite_clk skew and the crossing hold between the clocks (DR-9), the timing ECO
+stage with its threshold-swap round, and the project checks named in the table. For A1: the unit's metal-only
+change (five spare cells) and the top's (15 spare cells), each with no cell added or moved, the clock tree and
+base layers unchanged and the XOR below M1 empty; A1's flat timing, clock skew and scan shift; the A1 testbench
+as a patch; the A1 sign-off configurations; and `make handoff` in the release clone, whose SDC files each pass
+a plain OpenSTA session (doc/integration.rst, section Hand-off files).
 
 Open, and weaknesses found:
 
-- Release 1.1 (signoff/pending, key make-signoff): the A1 top's sign-off run, the A1 checks and the
-  target's verdict line have not run on the second round's top (above, and runs/release_1_1.rst). One
-  uninterrupted start of the target from an empty folder takes about seven hours here, longer than a session
-  leaves before landing.
-- The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF): the clk registers that meet lite_clk stand in
-  two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
-- Release 1.0 is two starts of the target in one clean clone, the second on the first one's databases, and
-  its exit status of 0 comes from the target's corrected last line run on the second start's table
-  (runs/release_1_0.rst, section Fourth clean build).
-- The hand-off SDC files (one per level, mode and corner, written from a session of the routed database and
-  read back by `make handoff` in a plain OpenSTA session) were run on the databases of the release run of
-  4f4da38 in a scratch checkout, 36 of 36 passing with the sign-off slack, but not yet by `make handoff` in
-  a clone of the final commit (doc/integration.rst, section Hand-off files).
-- The A1 top's hold at FF is +0.3 ps, against +4.8 ps in A0 on the same path: the A1
-  round routes every wire of the top again from its guides, the clock's among them, and one capture clock
-  arrives 6.1 ps later (runs/a1_eco.rst, section The reset tap on the release's top). It passes, with no
-  margin.
+- Release 1.1 is two starts of the target in one clean clone: the first from an empty folder at 2265c09
+  (brought forward to 4f4da38 before any sign-off step), the second at e2ce8e7 and then 95b3533 on the first
+  one's databases, rebuilding the top from its global route on. No single start from an empty folder at the final commit has
+  run; one takes about seven hours here, longer than a session leaves before landing.
+- The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF, in both revisions): the clk registers that meet
+  lite_clk stand in two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
+- The placement estimate of the lite_clk pairs, read in a fresh session on the saved tree database, is up to
+  20 ps off the final routes, while the tree stage's own report in its session gives the means 1.5 ps apart.
+  The difference was not traced; the trim reads the global routes instead (runs/release_1_1.rst).
+- The resets run of the bench keeps one clk to lite_clk phase (the bench has no other), idle frames only and the
+  same ALPHA, BETA and PREFETCH for every frame, and does not offer a beat at l0 itself (runs/release_1_1.rst,
+  section Test).
+- The A1 top's hold at FF is +3.8 ps, 0.8 ps under A0's: the A1 round routes every wire of the top again from
+  its guides, the clock's among them (runs/a1_eco.rst).
 - The warp slice's hold at FF, +2.02 ps in the release run, is below the 6 ps that the partitions keep for
   flat timing (its ECO round repairs hold to 2 ps, since its hold buffers at 6 ps left router markers,
   runs/slice_broadcast_skew.rst). Wire values fitted to the slice's extracted routes did not narrow the gap of
@@ -212,3 +201,5 @@ Open, and weaknesses found:
   (doc/integration.rst, section Hand-off files).
 - The incremental ECO route at the top stops with DRT-1231 for a reason not traced; the top's ECO and A1
   change route the whole top again from its guides instead (runs/top_t9.rst).
+- The list of the kit's Liberty files is written twice, in flow/lib/setup.tcl and in
+  flow/lib/handoff_liberty.tcl.
