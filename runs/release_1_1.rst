@@ -151,16 +151,25 @@ arrival midway between early and late, ps):
 database and parasitics           SS least / greatest  FF least / greatest
 ================================  ===================  ===================
 tree stage, placement estimate    -60.7 / +0.6         -58.2 / -21.8
+the same, clock wires as M5       -43.7 / +28.8        -37.0 / +8.2
 global route, its estimate        -53.7 / +15.1        -45.7 / -3.5
 routed, extracted                 -51.8 / +15.0        -46.7 / -2.9
 after the ECO, extracted          -50.7 / +15.7        -45.2 / -2.1
 sign-off parasitics (the check)   -50.7 / +15.7        -45.2 / -2.1
 ================================  ===================  ===================
 
-The global routes read within 3 ps of the final routes, and the placement estimate up to 20 ps off (in its
-session on the saved tree database; the tree stage's own report, in the session that built the tree, gives
-the means 1.5 ps apart at SS). The OpenROAD reading of the ECO's extraction equals the check's on sign-off's
-parasitics.
+The global routes read within 3 ps of the final routes, and the two placement estimates 7 to 20 ps off
+them. The first placement row is a session on the saved tree database with the kit's wire values; the second
+is the same session with the clock wires set as M5 (``set_wire_rc -clock -layer M5``), as the tree stage
+sets them. With M5 the session gives the tree stage's own means, line for line (``lite_clk`` registers 391.0
+ps, their 253 ``clk`` partners 389.5 ps at SS; 220.5 and 228.3 ps at FF), and with the kit's values the
+partners read 411.9 ps at SS and 256.6 ps at FF, while the ``lite_clk`` registers move 3.3 ps at most, since their tree
+is short. So the tree stage's means, 1.5 ps apart at SS, and the pairs' extremes of the first row differ
+only by the clock wire values of the session, not by any state of the session that built the tree. The M5
+values read the pairs 7 to 13 ps higher than the routes do, so a tree balanced on them leaves the
+pairs low. The session (an OpenROAD script outside the repository, on the first round's 4_cts database in the
+release clone) ran on 2026-12-28 after the release. The OpenROAD reading of the ECO's extraction equals the
+check's on sign-off's parasitics.
 
 Change (e2ce8e7). The top's global-route stage has a first session (flow/fwu_top/global_route_clock.tcl): it
 routes the tree stage's database globally, reads the pairs, and adds or takes off stages at the port end of

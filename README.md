@@ -181,9 +181,10 @@ Open, and weaknesses found:
   run; one takes about seven hours here, longer than a session leaves before landing.
 - The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF, in both revisions): the clk registers that meet
   lite_clk stand in two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
-- The placement estimate of the lite_clk pairs, read in a fresh session on the saved tree database, is up to
-  20 ps off the final routes, while the tree stage's own report in its session gives the means 1.5 ps apart.
-  The difference was not traced; the trim reads the global routes instead (runs/release_1_1.rst).
+- The tree stage balances the lite_clk tree on a placement estimate with the clock wires as M5, which reads
+  the lite_clk / clk pairs 7 to 13 ps higher than the routes do; the top's global-route stage corrects the
+  chain on the global routes, which read within 3 ps of the final routes (runs/release_1_1.rst, section
+  Second layout round).
 - The resets run of the bench keeps one clk to lite_clk phase (the bench has no other), idle frames only and the
   same ALPHA, BETA and PREFETCH for every frame, and does not offer a beat at l0 itself (runs/release_1_1.rst,
   section Test).
