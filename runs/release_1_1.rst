@@ -325,3 +325,41 @@ The worst slack of each session (ps, func mode, setup / hold; shift mode gives t
 
 Each equals its level's sign-off figure to the 0.1 ps that the check prints (the slice's A1 files are its A0
 views). The three SPEF files of each level and revision are the same but for their ``*DATE`` line.
+
+Clean start at 9eb7c36
+----------------------
+
+To have one start of the target from an empty folder at the final flow, ``make signoff SIGNOFF_FLAGS=--release``
+began at 15:39 UTC on 2026-12-28 in a new clone of 9eb7c36 under /var/cache, whose build folder started empty.
+9eb7c36 changes only records after 95b3533. Each database of this start was compared with the release clone's
+by MD5, and each stage's metrics file by content:
+
+=====================================  ============================  ==================================
+database                               bytes                         stage metrics
+=====================================  ============================  ==================================
+synthesized netlists, every level      the same
+unit: placement, routed, final, A1     the same
+slice: floorplan, placement, tree      the same
+slice: global route, routed, final     550, 417 and 46 bytes differ  the same at every stage
+top: floorplan, placement, tree        the same
+top: tree with the lite_clk trim       the same                      (one stage added, 14 in the chain)
+top: global route                      8 bytes shorter               the same
+top: routed, ECO, final                the same                      the same
+=====================================  ============================  ==================================
+
+The sign-off runs of the unit, the A1 unit and the slice in release mode gave SIGNOFF PASS (28, 30 and 28
+checks), with every figure of their reports the same as the release clone's except the bench's run time::
+
+    signoff fwu_consistency SIGNOFF PASS fwu_consistency: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    signoff a1 fwu_consistency SIGNOFF PASS fwu_consistency-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff fwu_warp_slice SIGNOFF PASS fwu_warp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice's global-route, routed and final databases differ from the release clone's in a few hundred bytes
+at most, and the top's global-route database in its length, with the same logs (bar run times and paths) and
+the same figures; the top's routed database, made from that one, is byte for byte the release clone's, and
+so are its ECO and final databases (built at 20:54 UTC). So the A0 top of this start is the one that has
+SIGNOFF PASS above. The differences were not traced.
+
+The target went on to the top's sign-off run and the A1 top, which end past the session's landing time, so
+this start was stopped there: its own sign-off run of the top, the A1 top, the checks and the verdict line
+have not run.

@@ -17,8 +17,8 @@ at 2265c09. Its first top missed the lite_clk skew limit (50.7 ps at SS against 
 global-route stage now trims the lite_clk tree's root chain to the extremes of the lite_clk / clk register
 pairs, and a second start of the target in the clone, at e2ce8e7 (brought forward to 95b3533, a change of the
 clock skew check alone, while the top was routing), rebuilt the top from its global route, made A1 from it, and
-ran every sign-off run and check. Its verdict table reads 27 of 27 steps passed. No single
-start from an empty folder at the final commit has run; the record gives the build's history.
+ran every sign-off run and check. Its verdict table reads 27 of 27 steps passed. No single start from an
+empty folder at the final flow has ended; the record gives the build's history.
 
 One start of the target from an empty folder takes about seven hours on this 15-core machine. The top's
 sign-off run once needed about 67 GB at its peak, most of it in the `signoff` process while it prepared the
@@ -177,8 +177,11 @@ Open, and weaknesses found:
 
 - Release 1.1 is two starts of the target in one clean clone: the first from an empty folder at 2265c09
   (brought forward to 4f4da38 before any sign-off step), the second at e2ce8e7 and then 95b3533 on the first
-  one's databases, rebuilding the top from its global route on. No single start from an empty folder at the final commit has
-  run; one takes about seven hours here, longer than a session leaves before landing.
+  one's databases, rebuilding the top from its global route on. A start from an empty folder at 9eb7c36
+  (records only after 95b3533) gave the same sign-off figures for the unit, its A1 and the slice, and the
+  same A0 top databases, final one included, byte for byte; it was stopped before the top's own sign-off run
+  and the A1 top, so no single start at the final flow has ended (runs/release_1_1.rst, section Clean start at 9eb7c36). One takes about
+  seven hours here.
 - The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF, in both revisions): the clk registers that meet
   lite_clk stand in two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
 - The tree stage balances the lite_clk tree on a placement estimate with the clock wires as M5, which reads
