@@ -180,8 +180,8 @@ Open, and weaknesses found:
   one's databases, rebuilding the top from its global route on. A start from an empty folder at 9eb7c36
   (records only after 95b3533) gave the same sign-off figures for the unit, its A1 and the slice, and the
   same A0 top databases, final one included, byte for byte; it was stopped before the top's own sign-off run
-  and the A1 top, so no single start at the final flow has ended (runs/release_1_1.rst, section Clean start at 9eb7c36). One takes about
-  seven hours here.
+  and the A1 top, so no single start at the final flow has ended (runs/release_1_1.rst, section Clean
+  start at 9eb7c36). One takes about seven hours here.
 - The lite_clk skew passes with 5.1 ps to spare (34.9 ps at FF, in both revisions): the clk registers that meet
   lite_clk stand in two groups about 60 ps apart at SS, so the trim can centre the pairs but not narrow them.
 - The tree stage balances the lite_clk tree on a placement estimate with the clock wires as M5, which reads
