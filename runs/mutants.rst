@@ -121,6 +121,51 @@ The refill times come from REFILL_COUNT read back to back, about ten cycles apar
 a few cycles late can escape a single fill's check. The fault of four cycles was caught on the two-tile
 sample and not on the single miss.
 
+Frames at the largest sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame may be 16 to 2048 pixels wide and high (interface specification, section Frame and pixel order). The
+bench's other frames are at most 64 pixels wide and high, so only the two below take a sample's tile column or
+row to 128 or above, where the eighth bit of the 8-bit tile field is set.
+``tests/cases/tile_column_eighth_bit_dropped.patch`` is a fault of that bit: the cache compares the first
+neighbor column of the compare-stage sample (``s5_column[0]``) without its eighth bit, so columns 128 to 255
+are compared, and fetched, as columns 0 to 127. Without the two frames it passes all twelve runs.
+
+Two runs take a frame of the largest size each:
+
+* ``frames`` ends with a 2048 x 16 frame with flows of -40 to +40 (in 1/64 pixel) on each axis, cut after its
+  first tile row (16,384 beats) by a 16 x 16 frame. Its samples need tile columns 0 to 255.
+* ``borders`` starts with a 16 x 2048 frame whose flow is 500 pixels down with the same spread, cut after 544
+  rows (8,704 beats) by the run's first border frame. Its samples need tile rows 62 to 130.
+
+Both frames are cut because a whole one of 32,768 beats takes more than the bench's run watchdog of 150,000
+cycles, at about 6.5 cycles a beat in these runs; runs with the whole frames stopped on that watchdog. The cut
+frames leave out the wide frame's second tile row and the tall frame's tile rows above 130, and no run ends a
+frame of either largest size.
+
+With the fault patch applied to a copy of the tree, ``signoff run signoff/fwu_top.toml --only
+lock,design,bench`` fails the frames run alone, at the first pixel whose sample lies in column 128::
+
+    FAIL  bench        15 of 16 items passed, 35 s
+            fail run/test=frames: BENCH FAIL (4254 errors), after: ERROR cycle 76127: frame 8 pixel 8192 (1024,0) flow 00000000: tuser 0f7 tlast 0, expected 081 0; 64 channels differ (ch0 d5, expected 0e)
+
+The A1 bench, built by hand from the A1 sources with the same line changed, fails its frames run at the same
+pixel (3,981 errors). The same fault on the rows is kept as ``tests/cases/tile_row_eighth_bit_dropped.patch``
+(``s5_row[0]`` without its eighth bit), and the same command fails the borders run alone, on the tall frame::
+
+    FAIL  bench        15 of 16 items passed, 30 s
+            fail run/test=borders: BENCH FAIL (396 errors), after: ERROR cycle 53421: AR 148233c000: tile (0,0) of frame 4 is not needed by any sample of the frame
+
+On the tree, the frames run takes 129,332 cycles in A0 and A1, and the borders run 66,780 cycles in A0 and
+91,098 in A1 (``+seed=1``); with ``+seed=2`` to ``5`` the A1 borders run took 87,994 to 88,712 cycles. The
+twelve runs of the top's bench check take 12.1 s of simulation together, against 6.2 s before. ``signoff run
+signoff/fwu_top.toml --only lock,design,bench,coverage,mutants`` (``make ci-design``) passed every part it ran
+on this bench, with 100% of 819 lines and 186 branches, 30 of 30 and 19 of 20, and draw 98 the one survivor as
+before. The partitions' runs of the same parts passed with the counts of the table below, and so did the A1
+configurations of the top (824 lines, 188 branches, 30 of 30, 19 of 20) and of the unit (155 lines, 34
+branches, 28 of 30, 20 of 20). Gate simulation has not run on this bench: it needs the final netlists of a
+whole build, and none was made with it.
+
 Consistency unit
 ----------------
 
@@ -237,6 +282,9 @@ warp slice        with occlusion and the rounding frames  28 of 30     18 of 20
 top               128-bit slice refill port               30 of 30     19 of 20
 warp slice        128-bit slice refill port               30 of 30     18 of 20
 top               tests of the two refill changes         30 of 30     19 of 20
+top               frames at the largest sizes             30 of 30     19 of 20
+consistency unit  frames at the largest sizes             28 of 30     20 of 20
+warp slice        frames at the largest sizes             30 of 30     17 of 20
 ================  ======================================  ===========  =============
 
 The unit's row in the pending list now covers nothing, and its sign-off fails on that until the row is removed.

@@ -1317,6 +1317,7 @@ module fwu_tb;
     int frame_b;
     int strict;
     int corners;
+    int tall;
     int x;
     int y;
     memory_latency = 12;
@@ -1363,7 +1364,13 @@ module fwu_tb;
     end
     build_frame(corners, MODE_SMOOTH);
 
+    // A frame of the largest height, its flow about 500 pixels down, cut after 544 rows by the next
+    // frame: its samples reach tile rows 62 to 130, and from row 128 on the eighth bit of the row is
+    // set. The whole frame would outrun the run's watchdog.
+    tall = smooth_frame(16, 2048, 405, 0, 500 * 64, 0, -40, 40);
+
     set_enable(1);
+    queue_frame(tall, 16 * 544);
     queue_frame(frame_a);
     queue_frame(frame_b);
     queue_frame(strict);
@@ -1617,6 +1624,8 @@ module fwu_tb;
     int frame_n;
     int frame_n1;
     int frame_n2;
+    int wide;
+    int after_wide;
     memory_latency = 16;
     first = smooth_frame(16, 16, 501, 30, 30, 0, -20, 20);
     second = smooth_frame(16, 16, 502, -30, 20, 0, -20, 20);
@@ -1646,6 +1655,15 @@ module fwu_tb;
     queue_frame(frame_n);
     queue_frame(frame_n1);
     queue_frame(frame_n2);
+    wait_quiet();
+
+    // A frame of the largest width, cut after its first tile row, which takes the samples through tile
+    // columns 0 to 255: from column 128 on, the eighth bit of the column is set. The whole frame would
+    // outrun the run's watchdog.
+    wide = smooth_frame(2048, 16, 513, 0, 0, 0, -40, 40);
+    after_wide = smooth_frame(16, 16, 514, 0, 0, 0, -40, 40);
+    queue_frame(wide, 2048 * 8);
+    queue_frame(after_wide);
     wait_quiet();
   endtask
 

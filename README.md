@@ -188,6 +188,12 @@ Open, and weaknesses found:
   the lite_clk / clk pairs 7 to 13 ps higher than the routes do; the top's global-route stage corrects the
   chain on the global routes, which read within 3 ps of the final routes (runs/release_1_1.rst, section
   Second layout round).
+- The bench's frames of the largest sizes are cut to stay within its run watchdog of 150,000 cycles: the
+  frames run takes the first tile row of a 2048 x 16 frame (tile columns 0 to 255), and the borders run the
+  first 544 rows of a 16 x 2048 frame with its flow 500 pixels down (tile rows 62 to 130). No run ends a frame
+  of either largest size (runs/mutants.rst, section Frames at the largest sizes). Release 1.1 was signed off
+  with the bench before these frames; on the present bench the bench, coverage and mutants parts of every
+  level's sign-off configuration passed, and gate simulation has not run.
 - The resets run of the bench keeps one clk to lite_clk phase (the bench has no other), idle frames only and the
   same ALPHA, BETA and PREFETCH for every frame, and does not offer a beat at l0 itself (runs/release_1_1.rst,
   section Test).
